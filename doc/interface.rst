@@ -317,7 +317,7 @@ The AHB-Lite slave runs on ``hclk``. It takes a transfer in the address phase
 (``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high), holds
 ``ahb_hreadyout`` low while the access crosses to the core clock and back, and
 completes it with OKAY or with the two-cycle ERROR response. A transfer takes
-between 8 and 12 ``hclk`` cycles. ERROR is given, and nothing is changed, for an
+between 6 and 11 ``hclk`` cycles, and a refused one 4. ERROR is given, and nothing is changed, for an
 address that is not in the table, a size other than 32 bits, an address that is
 not a multiple of four, a write to a read-only register, a rotation other than
 2, 4 or 6, and any access while the core is in reset or its reset release has
