@@ -1,0 +1,12 @@
+include = "signoff/bomarea_exu.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/bomarea_exu/1_synth.v"
+odb = "build/bomarea_exu/final.odb"
+gds = "build/bomarea_exu/final.gds"
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
