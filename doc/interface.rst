@@ -180,7 +180,9 @@ Issue rules
   any source that it uses or its destination is reserved in the scoreboard
   (warp and register). A store reserves nothing. Instructions are taken and
   started in order, so a held instruction holds all that follow it.
-- A load is also held while the load table (8 entries) is full.
+- ``issue_ready`` stays low while the load table (8 entries) is full, whatever
+  the next instruction is. A taken load therefore always finds an entry, and its
+  beats can never block the beats of the loads already in the table.
 - An illegal instruction is taken, reserves nothing and does not run. It is
   released on the ``sb_`` port with ``sb_release_fault`` set and raises fault
   code 3.
@@ -206,7 +208,11 @@ Every load returns exactly four beats, one for each thread slot, in any slot
 order. Beats of different loads may interleave. The unit keeps each load's
 thread mask in its load table and writes only the active threads of a beat.
 ``ldret_ready`` is a register output and falls when the two-beat buffer is
-full.
+full. Two loads in flight to the same warp and register carry the same tag, so
+the load-store unit must return the beats of such loads in issue order (all four
+beats of the older first). A beat may arrive while its load still waits in the
+issue register; it then waits in the buffer, and the other buffered beat can
+still be written.
 
 A beat is written to its bank only once every instruction that was taken before
 its load has read all its sources. Until then it waits in the buffer. The load's
@@ -255,8 +261,9 @@ within the next 16 cycles, and the unit's own scoreboard keeps the register
 reserved until they are done) or when it faults. A store is released when its
 check passes or faults, ahead of its beats. A load is released after its last
 beat is written. An illegal instruction is released after it is taken. The
-order of releases is free between instructions; between instructions of one
-warp and register it is the issue order.
+order of releases is free between instructions; between instructions that write
+the same warp and register it is the issue order. A store's release may pass or
+be passed by that of an instruction that writes its ``srca``.
 
 Faults
 ------
@@ -356,16 +363,18 @@ bits   field    meaning
 4:2    LANE     lane 0 to 7
 ====== ======== ===============================================================
 
-MODE 1 flips bit 0 of the second-pass result of thread slot 0 on lane LANE in
-the next instruction that starts its first pass after the write has reached the
+MODE 1 flips bit 0 of the second-pass result of thread LANE (slot 0, lane
+LANE), which runs on lane (LANE + r) mod 8, in the next instruction that starts its first pass after the write has reached the
 core; its replay is clean. MODE 2 does the same on the attempt and on the
 replay, which gives fault code 1. MODE 3 flips the first parity bit (bit 32) of
 the lane LANE word in the next bank write, either the first slot write of a
 release or the first load beat, whichever comes first; the fault shows when that
 word is read. MODE returns to 0 once the injection is applied, and
 ``STATUS.INJECT`` is high until then. The injection only changes a result if
-the chosen lane is active: on slot 0 for modes 1 and 2, and in the written
-slot for mode 3.
+the chosen thread is active: thread LANE for modes 1 and 2, and lane LANE of
+the written slot for mode 3. Only a passing release or a load beat takes a mode 3
+injection; a store or a faulted instruction writes nothing and leaves it
+pending.
 
 Order where requests meet
 -------------------------
@@ -483,7 +492,7 @@ res_pass            out   1
 res_slot            out   SB
 res_set             out   2
 res_retry           out   1
-res_active          out   LANES       thread active (first pass)
+res_active          out   LANES       the computed thread is active
 res_poison          out   LANES       parity error on a source of this lane
 res_data            out   W LANES     lane j at bits j W
 rel_valid           in    1           release decision, from the check

@@ -76,8 +76,9 @@ FMA and ALU result register, drives        e+7
 check input register (operands)            e+3
 check output register, ``rot_`` pins       e+4
 lane pair's rotated register               e+5
-second pass of the same slot, ``ex_``      e+4 (so that its select in e+5 finds
-command at the pins                        the rotated register)
+second pass of the same slot, ``ex_``      e+SLOTS (e+4; the lane pair keeps
+command at the pins                        the rotated operands for SLOTS - 4
+                                           more cycles at ``LANES`` = 1)
 check input register (results)             e+8 (first pass), e+12 (second pass)
 decision at the ``rel_`` registers of      E+16, where E is the first pass
 the lane pairs and the top                 command of slot 0
@@ -112,8 +113,14 @@ a fault decision. An instruction whose sources share a bank is read over two or
 three frames, and runs in the frame after the last. An instruction with no
 sources still takes a read frame, in which its fields are loaded into the set.
 
-A dependent instruction can start its reads in the frame after the release
-writes, three frames after its producer's read.
+The top clears the scoreboard bit at cycle FRAME - 4 of the write frame, so a
+dependent instruction leaves the issue register at the end of cycle FRAME - 2
+and starts its reads in the next frame, four frames after its producer's read.
+Its first macro read comes one cycle after the last release write.
+
+At ``LANES`` = 1 the decision arrives at cycle 8 of the frame after the run
+frame, too late for that frame's write half, so the release writes and a replay
+take the frame after that.
 
 Replay
 ~~~~~~
@@ -144,8 +151,9 @@ Release queue
 
 Check decisions, load completions and illegal instructions join a four-entry
 release queue in the top, which drives ``sb_`` and ``fault_`` one event a cycle.
-At most one decision, one illegal instruction and two load completions arise in
-a frame, so four entries never overflow.
+At most one decision and two load completions arise in a frame. An illegal
+instruction leaves the issue register only when the queue has room, so the
+queue never overflows (an assertion checks it).
 
 Check partition
 ---------------
