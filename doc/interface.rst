@@ -240,8 +240,9 @@ unless ``st_ready`` is low. Stores leave in the order of their release, which is
 the order of issue except after a replay (see Release and faults). The outputs
 hold while ``st_valid`` is high and ``st_ready`` low. The data of an inactive
 thread is the register's content and has no meaning. ``st_error`` is set on all
-four beats of a store whose release is a fault; the data of those beats is the
-first pass's.
+four beats of a store whose release is a fault, and on a beat in which a lane
+pair finds a held first-pass word with bad parity as it reads the beat out; the
+data of those beats is the first pass's.
 
 Scoreboard release
 ------------------
@@ -441,7 +442,8 @@ port                dir   width       meaning
 clk, rst_n          in    1           core clock, synchronous reset from the top
 lanepair_id         in    2           partition number p, tied at the top
 scan_en             in    1
-scan_in, scan_out   in/out 4          chains 0 to 3
+scan_in             in    4           chains 0 to 3
+scan_out            out   4           tied low in the RTL
 rd_valid            in    1           read one slot of the enabled sources
 rd_set              in    2           operand set to fill
 rd_slot             in    SB          thread slot
@@ -480,6 +482,7 @@ sr_set              in    2
 sr_slot             in    SB
 st_out_valid        out   1           store data, two cycles after sr_valid
 st_out_data         out   32 LANES
+st_out_error        out   1           a held word of this store slot has bad parity
 op_valid            out   1           operands of a first pass, to the check
 op_slot             out   SB
 op_net              out   5
@@ -513,7 +516,8 @@ port                dir   width       meaning
 =================== ===== =========== =============================================
 clk, rst_n          in    1
 scan_en             in    1
-scan_in, scan_out   in/out 4
+scan_in             in    4
+scan_out            out   4
 rel_valid           out   5           copy p for ``u_lp<p>``, copy 4 for the top
 rel_set             out   10
 rel_outcome         out   10

@@ -429,6 +429,7 @@ module bomarea_exu
   // STORES
   logic [PAIRS-1:0]          st_out_valid;
   logic [PAIRS*32*LANES-1:0] st_out_data;
+  logic [PAIRS-1:0]          st_out_error;
   logic                      store_busy;
 
   exu_store_buffer u_store_buffer (
@@ -444,6 +445,7 @@ module bomarea_exu
     .sr_slot    (sr_slot),
     .data_valid (st_out_valid),
     .data       (st_out_data),
+    .data_error (st_out_error),
     .st_valid   (st_valid),
     .st_ready   (st_ready),
     .st_tag     (st_tag),
@@ -529,6 +531,7 @@ module bomarea_exu
       .sr_slot       (sr_slot),
       .st_out_valid  (st_out_valid[p]),
       .st_out_data   (st_out_data[p*32*LANES +: 32*LANES]),
+      .st_out_error  (st_out_error[p]),
       .op_valid      (op_valid[p]),
       .op_slot       (op_slot[p*SB +: SB]),
       .op_net        (op_net[p*5 +: 5]),

@@ -56,6 +56,7 @@ module exu_lanepair
   input  logic [SB-1:0]        sr_slot,
   output logic                 st_out_valid,
   output logic [32*LANES-1:0]  st_out_data,
+  output logic                 st_out_error,
 
   output logic                 op_valid,
   output logic [SB-1:0]        op_slot,
@@ -538,7 +539,9 @@ module exu_lanepair
   assign res_data   = lane_out_word;
 
   // RESULT HOLD AND STORE READ
-  logic [LANES-1:0][31:0] store_data;
+  logic [LANES-1:0][WORD-1:0] store_word;
+  logic [LANES-1:0][31:0]     store_data;
+  logic                       store_parity_error;
 
   exu_result_hold u_hold (
     .clk       (clk),
@@ -552,8 +555,18 @@ module exu_lanepair
     .write_word(hold_word),
     .store_set (sr_set_q),
     .store_slot(sr_slot_q),
-    .store_data(store_data)
+    .store_word(store_word)
   );
+
+  // A held word that lost its parity is flagged on its store beat, because
+  // both passes agreed on it and nothing else would see the fault.
+  always_comb begin
+    store_parity_error = 1'b0;
+    for (int j = 0; j < LANES; j++) begin
+      store_data[j] = store_word[j][31:0];
+      store_parity_error |= store_word[j] != with_parity(store_word[j][31:0]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -565,6 +578,7 @@ module exu_lanepair
 
   always_ff @(posedge clk) begin
     st_out_data <= store_data;
+    st_out_error <= store_parity_error;
   end
 
 endmodule

@@ -16,7 +16,7 @@ module exu_result_hold
 
   input  logic [1:0]                    store_set,
   input  logic [SB-1:0]                 store_slot,
-  output logic [LANES-1:0][31:0]        store_data
+  output logic [LANES-1:0][WORD-1:0]    store_word
 );
 
   logic [LANES-1:0][WORD-1:0] held [SETS][SLOTS];
@@ -44,10 +44,6 @@ module exu_result_hold
 
   assign write_word = held[write_set][write_slot];
 
-  always_comb begin
-    for (int j = 0; j < LANES; j++) begin
-      store_data[j] = held[store_set][store_slot][j][31:0];
-    end
-  end
+  assign store_word = held[store_set][store_slot];
 
 endmodule

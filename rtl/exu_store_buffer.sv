@@ -17,6 +17,7 @@ module exu_store_buffer
   input  logic [SB-1:0] sr_slot,
   input  logic [PAIRS-1:0] data_valid, // st_out_valid of the lane pairs
   input  logic [32*ALL_LANES-1:0] data,   // st_out_data of the four lane pairs
+  input  logic [PAIRS-1:0] data_error,    // st_out_error of the four lane pairs
 
   // STORE LINK
   output logic          st_valid,
@@ -76,6 +77,7 @@ module exu_store_buffer
   logic         arrive;
   logic [1:0]   beat_slot;
   logic [255:0] beat_data;
+  logic         beat_error;
   beat_t        arriving;
 
   assign beat_slot = 2'(read_slot_2 >> HB);
@@ -89,16 +91,26 @@ module exu_store_buffer
       end
     end
 
+    logic low_error;
+
+    always_ff @(posedge clk) begin
+      if (read_valid_2 && !read_slot_2[0]) begin
+        low_error <= |data_error;
+      end
+    end
+
     assign arrive = read_valid_2 && read_slot_2[0];
     assign beat_data = {data[LW-1:0], low_half};
+    assign beat_error = low_error || |data_error;
   end else begin : g_whole
     assign arrive = read_valid_2;
     assign beat_data = data;
+    assign beat_error = |data_error;
   end
 
   assign arriving.tag = {beat_slot, store_tag};
   assign arriving.mask = store_mask[8*beat_slot +: 8];
-  assign arriving.error = store_error;
+  assign arriving.error = store_error || beat_error;
   assign arriving.data = beat_data;
 
   always_ff @(posedge clk) begin

@@ -67,6 +67,8 @@ module exu_lanepair_tb;
 
   // OUTPUTS OF THE LANE PAIRS
   logic [PAIRS-1:0]      st_out_valid;
+  logic [PAIRS-1:0]      st_out_error;
+  logic                  stuck_store_error = 1'b0;
   logic [ALL_LANES-1:0][31:0] st_all;
   logic [PAIRS-1:0]      op_valid;
   logic [SB-1:0]         op_slot [PAIRS];
@@ -129,6 +131,7 @@ module exu_lanepair_tb;
       .sr_slot       (sr_slot),
       .st_out_valid  (st_out_valid[p]),
       .st_out_data   (st_all[p*LANES +: LANES]),
+      .st_out_error  (st_out_error[p]),
       .op_valid      (op_valid[p]),
       .op_slot       (op_slot[p]),
       .op_net        (op_net[p]),
@@ -166,6 +169,7 @@ module exu_lanepair_tb;
   } instr_t;
 
   instr_t prog [PROGRAM];
+  int     program_length = PROGRAM;
 
   // REFERENCE STATE
   logic [WORD-1:0] regs [8][32][THREADS];
@@ -178,6 +182,9 @@ module exu_lanepair_tb;
   logic [1:0]      set_expected [SETS];
   logic            outcome_ready [SETS];
   logic [1:0]      outcome [SETS];
+  int              instr_set [PROGRAM];
+  int              instr_outcome [PROGRAM];
+  logic [1:0][ALL_LANES-1:0] instr_poison [PROGRAM];    // active lanes with poison in the stuck slot, by pass
 
   int errors = 0;
   int checks = 0;
@@ -263,6 +270,92 @@ module exu_lanepair_tb;
       in.rw_mode = in.opcode != OP_ST && $urandom_range(7) == 0;
       in.rw_lane = 4'($urandom_range(ALL_LANES - 1));
       prog[k] = in;
+    end
+  endtask
+
+  // STUCK-BIT SCENARIOS
+  // One bit of one held word is stuck at the opposite of the value that the
+  // scenario's instruction puts there. With stuck_bits=2 the parity bit of that
+  // half is stuck as well, so the word keeps good parity. The store scenario
+  // uses the result hold word with a store of the cleared r1.
+  localparam int STUCK_LANE = 3;
+  localparam int STUCK_PAIR = STUCK_LANE / LANES;
+  localparam int STUCK_INDEX = STUCK_LANE % LANES;      // lane within the pair
+  localparam int STUCK_SLOT = 2;
+  localparam int STUCK_THREAD = STUCK_SLOT * ALL_LANES + STUCK_LANE;
+  localparam int STUCK_MACRO = (LANES == 2) ? STUCK_INDEX : STUCK_SLOT / 4;
+  localparam int STUCK_SET = 0;
+  localparam int STUCK_SOURCE = 0;
+  localparam int STUCK_BIT = 5;
+  localparam int STUCK_PARITY = 32 + STUCK_BIT / 16;
+  localparam logic [31:0] STUCK_DATA = 32'h1234_5680;
+  localparam logic [1:0] STUCK_ROTATION = 2'd1;
+
+  string           stuck = "";
+  int              stuck_bits = 1;
+  logic            stuck_result = 1'b0;      // result hold word, the result and store scenarios
+  logic            stuck_store = 1'b0;
+  logic            stuck_operand = 1'b0;
+  logic [WORD-1:0] stuck_word;
+  logic [WORD-1:0] stuck_mask = '0;
+  logic [31:0]     stuck_store_data = 'x;
+
+  function automatic logic [WORD-1:0] with_stuck(input logic hit, input logic [WORD-1:0] word);
+    with_stuck = hit ? (word & ~stuck_mask) | (stuck_word & stuck_mask) : word;
+  endfunction
+
+  function automatic logic [WORD-1:0] held_result(input int set, input int t, input logic [WORD-1:0] word);
+    held_result = with_stuck(stuck_result && set == STUCK_SET && t == STUCK_THREAD, word);
+  endfunction
+
+  function automatic logic [WORD-1:0] held_operand(input int set, input int s, input int t, input logic [WORD-1:0] word);
+    held_operand = with_stuck(stuck_operand && set == STUCK_SET && s == STUCK_SOURCE && t == STUCK_THREAD, word);
+  endfunction
+
+  function automatic instr_t directed(input logic [5:0] opcode, input logic [4:0] dst, input logic [4:0] srca,
+                                     input logic [31:0] mask, input logic [31:0] imm);
+    directed = '0;
+    directed.opcode = opcode;
+    directed.dst = dst;
+    directed.src[0] = srca;
+    directed.mask = mask;
+    directed.imm = imm;
+    directed.rotation = STUCK_ROTATION;
+  endfunction
+
+  // r1 is written through set 0, the three fillers take sets 1 to 3, so
+  // instruction 4 is read from set 0 after r1 has reached the bank and
+  // instruction 5 from set 1. In the result scenario instruction 4 leaves the
+  // stuck thread out.
+  task automatic make_stuck_program();
+    logic [31:0] all;
+    all = '1;
+    if (stuck_store) begin
+      prog[0] = directed(OP_ST, 5'd1, 5'd1, all, 32'h0000_00a5);
+      program_length = 1;
+      return;
+    end
+    prog[0] = directed(OP_MOVI, 5'd1, 5'd0, all, STUCK_DATA);
+    prog[1] = directed(OP_MOVI, 5'd8, 5'd0, all, 32'h0000_1111);
+    prog[2] = directed(OP_MOVI, 5'd9, 5'd0, all, 32'h0000_2222);
+    prog[3] = directed(OP_MOVI, 5'd10, 5'd0, all, 32'h0000_3333);
+    prog[4] = directed(OP_IADDI, 5'd2, 5'd1, stuck_result ? ~(32'd1 << STUCK_THREAD) : all, 32'd1);
+    prog[5] = directed(OP_IADDI, 5'd3, 5'd1, all, 32'd1);
+    program_length = 6;
+  endtask
+
+  task automatic force_stuck();
+    if (stuck_result) begin
+      force g_pair[STUCK_PAIR].u_dut.u_hold.g_set[STUCK_SET].g_slot[STUCK_SLOT].word[STUCK_INDEX][STUCK_BIT] = stuck_word[STUCK_BIT];
+      if (stuck_bits == 2) begin
+        force g_pair[STUCK_PAIR].u_dut.u_hold.g_set[STUCK_SET].g_slot[STUCK_SLOT].word[STUCK_INDEX][STUCK_PARITY] = stuck_word[STUCK_PARITY];
+      end
+    end
+    if (stuck_operand) begin
+      force g_pair[STUCK_PAIR].u_dut.u_collector.g_set[STUCK_SET].g_slot[STUCK_SLOT].g_src[STUCK_SOURCE].word[STUCK_INDEX][STUCK_BIT] = stuck_word[STUCK_BIT];
+      if (stuck_bits == 2) begin
+        force g_pair[STUCK_PAIR].u_dut.u_collector.g_set[STUCK_SET].g_slot[STUCK_SLOT].g_src[STUCK_SOURCE].word[STUCK_INDEX][STUCK_PARITY] = stuck_word[STUCK_PARITY];
+      end
     end
   endtask
 
@@ -368,7 +461,7 @@ module exu_lanepair_tb;
     end
 
     // Read, before the writes of this frame
-    if (reading < 0 && next_instr < PROGRAM) begin
+    if (reading < 0 && next_instr < program_length) begin
       for (int k = 0; k < SETS; k++) begin
         if (reading < 0 && set_instr[k] < 0) begin
           instr_t in;
@@ -377,6 +470,7 @@ module exu_lanepair_tb;
           next_instr++;
           read_set = k;
           set_instr[k] = reading;
+          instr_set[reading] = k;
           in = prog[reading];
           left = used_sources(in.opcode);
           read_group_count = 0;
@@ -410,7 +504,7 @@ module exu_lanepair_tb;
       for (int s = 0; s < 3; s++) begin
         if (read_groups[read_step][s]) begin
           for (int t = 0; t < THREADS; t++) begin
-            set_operand[read_set][s][t] = regs[in.warp][in.src[s]][t];
+            set_operand[read_set][s][t] = held_operand(read_set, s, t, regs[in.warp][in.src[s]][t]);
           end
         end
       end
@@ -458,7 +552,7 @@ module exu_lanepair_tb;
                 int t;
                 t = i * ALL_LANES + m;
                 if (in.mask[t]) begin
-                  regs[in.warp][in.dst][t] = set_result[k][t];
+                  regs[in.warp][in.dst][t] = held_result(k, t, set_result[k][t]);
                   regs[in.warp][in.dst][t][32] ^= c_rw_inject[SLOTS + i] == m;
                   slot_writes++;
                 end
@@ -636,6 +730,9 @@ module exu_lanepair_tb;
                          res_active[m], res_poison[m], expected, in.mask[t], set_poison[set][t]));
         end
         seen_poison[set] |= res_poison[m] && res_active[m];
+        if (slot == STUCK_SLOT && res_poison[m] && res_active[m]) begin
+          instr_poison[set_instr[set]][pass][m] = 1'b1;
+        end
         if (!pass) begin
           first_word[set][t] = res_all[m];
         end else if (res_active[m] && res_all[m] !== first_word[set][t]) begin
@@ -652,6 +749,7 @@ module exu_lanepair_tb;
         rel_set <= 2'(set);
         rel_outcome <= decision;
         outcome[set] = decision;
+        instr_outcome[set_instr[set]] = int'(decision);
         outcome_ready[set] = 1'b1;
       end
     end else if (rst_n && |res_valid) begin
@@ -680,9 +778,32 @@ module exu_lanepair_tb;
       end else if (sr_valid_d2) begin
         beats_seen++;
         for (int m = 0; m < ALL_LANES; m++) begin
+          int t;
+          logic [WORD-1:0] expected;
+          t = int'(sr_slot_d2) * ALL_LANES + m;
+          expected = held_result(int'(sr_set_d2), t, set_result[sr_set_d2][t]);
           checks++;
-          if (st_all[m] !== set_result[sr_set_d2][int'(sr_slot_d2) * ALL_LANES + m][31:0]) begin
+          if (t == STUCK_THREAD) begin
+            stuck_store_data = st_all[m];
+            stuck_store_error = st_out_error[m / LANES];
+          end
+          if (st_all[m] !== expected[31:0]) begin
             fail($sformatf("st_out_data lane %0d slot %0d", m, sr_slot_d2));
+          end
+        end
+        for (int p = 0; p < PAIRS; p++) begin
+          logic bad;
+          bad = 1'b0;
+          for (int j = 0; j < LANES; j++) begin
+            int t;
+            logic [WORD-1:0] expected;
+            t = int'(sr_slot_d2) * ALL_LANES + p * LANES + j;
+            expected = held_result(int'(sr_set_d2), t, set_result[sr_set_d2][t]);
+            bad |= expected != with_parity(expected[31:0]);
+          end
+          checks++;
+          if (st_out_error[p] !== bad) begin
+            fail($sformatf("st_out_error pair %0d slot %0d", p, sr_slot_d2));
           end
         end
       end
@@ -711,6 +832,114 @@ module exu_lanepair_tb;
     end
   end
 
+  // STUCK-BIT VERDICT
+  logic [WORD-1:0] stuck_bank_word [1:3];    // the stuck thread's r1 to r3 of warp 0
+
+  for (genvar b = 1; b < 4; b++) begin : g_stuck_bank
+    always @(check_banks) begin
+      stuck_bank_word[b] = g_pair[STUCK_PAIR].u_dut.u_banks.g_bank[b].g_macro[STUCK_MACRO].u_ram.u_ram.mem[STUCK_SLOT % 4];
+    end
+  end
+
+  task automatic expect_word(input int number, input logic [WORD-1:0] expected);
+    if (stuck_bank_word[number] !== expected) begin
+      fail($sformatf("stuck thread r%0d in the bank is %h, expected %h", number, stuck_bank_word[number], expected));
+    end
+  endtask
+
+  task automatic expect_outcome(input int instr, input int expected);
+    if (instr_outcome[instr] != expected) begin
+      fail($sformatf("instruction %0d outcome %0d, expected %0d", instr, instr_outcome[instr], expected));
+    end
+  endtask
+
+  // Instruction 5 is the first whose stuck thread reads the bad r1 word in
+  // the result scenario, instruction 4 the one that selects the stuck operand.
+  task automatic check_stuck();
+    logic [WORD-1:0]      clean;
+    logic [WORD-1:0]      wrong;
+    logic [ALL_LANES-1:0] home;
+    logic [ALL_LANES-1:0] guest;
+    int                   reader;
+    int                   target;
+    int                   errors_before;
+    string                name;
+    string                seen;
+    string                parity;
+    string                verdict;
+
+    errors_before = errors;
+    clean = with_parity(STUCK_DATA);
+    wrong = with_stuck(1'b1, clean);
+    home = ALL_LANES'(1) << STUCK_LANE;
+    guest = ALL_LANES'(1) << ((STUCK_LANE + int'(STUCK_ROTATION) * LANES) % ALL_LANES);
+    reader = stuck_result ? 5 : 4;
+    target = stuck_result ? 3 : 2;
+    name = $sformatf("STUCK %s bits=%0d (LANES=%0d, lane %0d, slot %0d, set %0d, bit %0d)", stuck, stuck_bits, LANES,
+                     STUCK_LANE, STUCK_SLOT, STUCK_SET, STUCK_BIT);
+
+    if (instr_set[stuck_result ? 0 : 4] != STUCK_SET) begin
+      fail("the scenario instruction did not use the stuck set");
+    end
+
+    // The store read checks the parity of the held word and flags its beat
+    if (stuck_store) begin
+      wrong = with_stuck(1'b1, '0);
+      expect_outcome(0, OUT_PASS);
+      if (stuck_store_data !== wrong[31:0]) begin
+        fail($sformatf("stuck thread store data %h, expected %h", stuck_store_data, wrong[31:0]));
+      end
+      if (stuck_store_error !== 1'b1) begin
+        fail("the stuck store word left without its error flag");
+      end
+      $display("%s: %s, store of r1 (00000000) outcome %0d, stuck thread sent %h, %s", name,
+               (errors == errors_before) ? "PASS" : "FAIL", instr_outcome[0], stuck_store_data,
+               stuck_store_error ? "detected on its beat" : "not detected");
+      return;
+    end
+
+    if (stuck_result) begin
+      expect_word(1, wrong);
+      expect_outcome(4, OUT_PASS);
+    end else begin
+      expect_word(1, clean);
+      expect_outcome(5, OUT_PASS);
+      expect_word(3, with_parity(STUCK_DATA + 32'd1));
+    end
+
+    if (stuck_bits == 1) begin
+      if (stuck_result && !bad_parity(stuck_bank_word[1])) begin
+        fail("the stuck result bit reached the bank with good parity");
+      end
+      expect_outcome(reader, OUT_PARITY);
+      if (instr_poison[reader] !== {guest, home}) begin
+        fail($sformatf("poison of instruction %0d on lanes %b / %b, expected %b / %b", reader, instr_poison[reader][0],
+                       instr_poison[reader][1], home, guest));
+      end
+      expect_word(target, '0);
+    end else begin
+      // Data and parity bit stuck together keep the word consistent, which the scheme cannot see
+      expect_outcome(reader, OUT_PASS);
+      if (instr_poison[reader] !== '0) begin
+        fail($sformatf("poison of instruction %0d with parity kept", reader));
+      end
+      if (bad_parity(wrong) || wrong === clean) begin
+        fail("the two stuck bits do not make a consistent wrong word");
+      end
+      expect_word(target, with_parity(wrong[31:0] + 32'd1));
+    end
+
+    seen = $sformatf("instruction %0d outcome %0d, poison lane mask %b / %b (first / second pass), r%0d %h (clean %h)",
+                     reader, instr_outcome[reader], instr_poison[reader][0], instr_poison[reader][1], target,
+                     stuck_bank_word[target], with_parity(STUCK_DATA + 32'd1));
+    if (stuck_result) begin
+      parity = bad_parity(stuck_bank_word[1]) ? "bad" : "good";
+      seen = $sformatf("r1 %h (parity %s), %s", stuck_bank_word[1], parity, seen);
+    end
+    verdict = (instr_outcome[reader] == OUT_PARITY) ? "detected" : "not detected";
+    $display("%s: %s, %s, %s", name, (errors == errors_before) ? "PASS" : "FAIL", seen, verdict);
+  endtask
+
   // SEQUENCE
   initial begin
     int frames;
@@ -719,7 +948,26 @@ module exu_lanepair_tb;
       seed = 1;
     end
     void'($urandom(seed));
-    make_program();
+    if ($value$plusargs("stuck=%s", stuck)) begin
+      void'($value$plusargs("stuck_bits=%d", stuck_bits));
+      stuck_store = stuck == "store";
+      stuck_result = stuck == "result" || stuck_store;
+      stuck_operand = stuck == "operand";
+      if (!(stuck_result || stuck_operand) || !(stuck_bits inside {1, 2})) begin
+        $fatal(1, "FAIL: +stuck=%s +stuck_bits=%0d, expected result, operand or store and 1 or 2", stuck, stuck_bits);
+      end
+      stuck_word = with_parity(STUCK_DATA ^ (32'd1 << STUCK_BIT));
+      stuck_mask = (WORD'(1) << STUCK_BIT) | ((stuck_bits == 2) ? WORD'(1) << STUCK_PARITY : '0);
+      loads_on = 1'b0;
+      make_stuck_program();
+    end else begin
+      make_program();
+    end
+    for (int n = 0; n < PROGRAM; n++) begin
+      instr_set[n] = -1;
+      instr_outcome[n] = -1;
+      instr_poison[n] = '0;
+    end
     for (int k = 0; k < SETS; k++) begin
       set_instr[k] = -1;
       outcome_ready[k] = 1'b0;
@@ -765,10 +1013,11 @@ module exu_lanepair_tb;
     @(negedge clk);
     clr_valid = 1'b0;
     repeat (3) @(negedge clk);
+    force_stuck();
 
     // Frames
     frames = 0;
-    while (done_count < PROGRAM && frames < MAX_FRAMES) begin
+    while (done_count < program_length && frames < MAX_FRAMES) begin
       for (int c = 0; c < FRAME; c++) begin
         if (c == 0) begin
           plan_frame();
@@ -790,16 +1039,19 @@ module exu_lanepair_tb;
     end
     ->check_banks;
     #1;
+    if (stuck_result || stuck_operand) begin
+      check_stuck();
+    end
 
-    if (done_count != PROGRAM) begin
-      fail($sformatf("only %0d of %0d instructions finished", done_count, PROGRAM));
+    if (done_count != program_length) begin
+      fail($sformatf("only %0d of %0d instructions finished", done_count, program_length));
     end
     if (results_seen != runs * 2 * SLOTS) begin
       fail($sformatf("%0d result slots for %0d runs", results_seen, runs));
     end
-    if (outcomes_seen[OUT_PASS] == 0 || outcomes_seen[OUT_REPLAY] == 0 || outcomes_seen[OUT_MISMATCH] == 0
+    if (stuck == "" && (outcomes_seen[OUT_PASS] == 0 || outcomes_seen[OUT_REPLAY] == 0 || outcomes_seen[OUT_MISMATCH] == 0
         || outcomes_seen[OUT_PARITY] == 0 || beats_seen == 0 || slot_writes == 0 || load_beats == 0
-        || dropped_writes == 0) begin
+        || dropped_writes == 0)) begin
       fail("a case was not exercised");
     end
     $display("LANES=%0d seed %0d: %0d instructions in %0d frames, %0d runs, outcomes pass %0d replay %0d mismatch %0d parity %0d",
