@@ -1,0 +1,129 @@
+LEVEL ?= exu_lanepair
+PARTITIONS := exu_lanepair exu_check
+TOP := bomarea_exu
+
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export FLOW_DIR := flow
+export BUILD_ROOT := build
+export CLOCK_PERIOD_PS := 1066
+export SYNTH_LIB_DIR := build/lib
+THREADS := 4
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+# Each level reads only the files of its own hierarchy, so that a change in
+# the top's RTL does not rebuild the partitions.
+$(foreach level,$(PARTITIONS) $(TOP),$(eval RTL_FILES_$(level) := $(shell python3 flow/synth/rtl_files.py $(level))))
+LIB_TOOLS := flow/lib/common.tcl flow/lib/plan.tcl flow/lib/pins.tcl flow/lib/scan.tcl
+LEVEL_FILES = flow/$*/setup.tcl flow/sdc/$*.sdc $(LIB_TOOLS)
+VIEWS = $(foreach block,$(BLOCKS_$*),$(foreach view,$(block).lef $(block)_slow.lib $(block)_fast.lib,build/$(block)/abstract/$(view)))
+BLOCKS_bomarea_exu := $(PARTITIONS)
+BLACKBOXES_bomarea_exu := $(PARTITIONS)
+
+.PHONY: synth floorplan pdn gplace place abstract image congestion check all ci test clean_level
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+
+synth: build/$(LEVEL)/1_synth.v
+floorplan: build/$(LEVEL)/2_floorplan.odb
+pdn: build/$(LEVEL)/3_pdn.odb
+gplace: build/$(LEVEL)/4_gplace.odb
+place: build/$(LEVEL)/5_place.odb build/$(LEVEL)/5_place.png build/$(LEVEL)/5_place.json
+abstract: build/$(LEVEL)/abstract/$(LEVEL).lef build/$(LEVEL)/abstract/$(LEVEL)_slow.lib build/$(LEVEL)/abstract/$(LEVEL)_fast.lib build/$(LEVEL)/abstract/$(LEVEL)_typical.lib
+image: build/$(LEVEL)/5_place.png
+congestion: build/$(LEVEL)/6_groute.odb build/$(LEVEL)/6_congestion.png
+
+all:
+	$(MAKE) LEVEL=exu_lanepair place abstract
+	$(MAKE) LEVEL=exu_check place abstract congestion
+	$(MAKE) LEVEL=bomarea_exu place congestion
+
+# CI: the lane pair through global placement, then the floorplan rules.
+ci:
+	$(MAKE) LEVEL=exu_lanepair gplace
+	$(MAKE) LEVEL=exu_lanepair build/exu_lanepair/4_gplace.json
+	python3 scripts/check_floorplan.py exu_lanepair --stage 4_gplace
+
+test:
+	python3 -m pytest -q tests
+
+# LIBERTY FOR SYNTHESIS
+# Yosys and ABC read plain text, so the slow views are unpacked once.
+build/lib/.unpacked:
+	mkdir -p build/lib
+	for file in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*; do \
+	  name=$$(basename $$file .gz); \
+	  case $$file in *.gz) zcat $$file > build/lib/$$name ;; *) cp $$file build/lib/$$name ;; esac; \
+	done
+	touch $@
+
+# SYNTHESIS
+build/%/1_synth.v: $$(RTL_FILES_$$*) flow/synth/synth.tcl flow/synth/abc_speed.script build/lib/.unpacked
+	mkdir -p build/$*
+	LEVEL=$* BUILD=build/$* RTL_FILES="$(RTL_FILES_$*)" BLACKBOXES="$(BLACKBOXES_$*)" TMPDIR=/tmp \
+	  yosys -q -l build/$*/1_synth.log -c flow/synth/synth.tcl
+
+# PHYSICAL STAGES
+build/%/2_floorplan.odb: build/%/1_synth.v flow/lib/floorplan.tcl flow/$$*/floorplan.tcl $$(LEVEL_FILES) $$(VIEWS) $$(PIN_ORDER_$$*)
+	LEVEL=$* BUILD=build/$* $(OPENROAD) -log build/$*/2_floorplan.log flow/lib/floorplan.tcl
+
+build/%/3_pdn.odb: build/%/2_floorplan.odb flow/lib/pdn.tcl flow/$$*/pdn.tcl flow/$$*/setup.tcl $(LIB_TOOLS)
+	LEVEL=$* BUILD=build/$* $(OPENROAD) -log build/$*/3_pdn.log flow/lib/pdn.tcl
+
+build/%/4_gplace.odb: build/%/3_pdn.odb flow/lib/gplace.tcl $$(LEVEL_FILES)
+	LEVEL=$* BUILD=build/$* $(OPENROAD) -log build/$*/4_gplace.log flow/lib/gplace.tcl
+
+build/%/5_place.odb: build/%/4_gplace.odb flow/lib/place.tcl flow/lib/report.tcl $$(LEVEL_FILES)
+	LEVEL=$* BUILD=build/$* $(OPENROAD) -log build/$*/5_place.log flow/lib/place.tcl
+
+# The router's heat map is only reachable from the GUI, so this stage runs
+# in one on a virtual display.
+build/%/6_groute.odb: build/%/5_place.odb flow/lib/groute.tcl flow/lib/report.tcl $$(LEVEL_FILES)
+	LEVEL=$* BUILD=build/$* xvfb-run -a openroad -no_init -no_splash -gui -threads $(THREADS) -log build/$*/6_groute.log flow/lib/groute.tcl
+
+# Floorplan facts of a stage for scripts/check_floorplan.py.
+define FACT_RULES
+build/%/$(1).json: build/%/$(1).odb flow/lib/describe.tcl flow/lib/scan.tcl flow/lib/pins.tcl
+	LEVEL=$$* BUILD=build/$$* STAGE=$(1) $$(OPENROAD) -log build/$$*/$(1)_describe.log flow/lib/describe.tcl
+endef
+$(foreach stage,4_gplace 5_place,$(eval $(call FACT_RULES,$(stage))))
+
+check: build/$(LEVEL)/5_place.json
+	python3 scripts/check_floorplan.py $(LEVEL)
+
+# ABSTRACTS
+# One corner a session: with several loaded, a view takes the slow corner's
+# clock to output and hides hold at the top.
+define VIEW_RULES
+build/$(1)/abstract/$(1).lef: build/$(1)/5_place.odb flow/lib/abstract.tcl
+	mkdir -p build/$(1)/abstract
+	LEVEL=$(1) BUILD=build/$(1) VIEW=lef CORNERS=slow $$(OPENROAD) -log build/$(1)/abstract/lef.log flow/lib/abstract.tcl
+
+build/$(1)/abstract/$(1)_%.lib: build/$(1)/5_place.odb flow/lib/abstract.tcl
+	mkdir -p build/$(1)/abstract
+	LEVEL=$(1) BUILD=build/$(1) VIEW=lib CORNERS=$$* $$(OPENROAD) -log build/$(1)/abstract/$$*.log flow/lib/abstract.tcl
+endef
+$(foreach block,$(PARTITIONS),$(eval $(call VIEW_RULES,$(block))))
+
+# PICTURES
+# KLayout draws each picture from a DEF of the stage.
+BLOCK_LEFS = $(foreach block,$(BLOCKS_$*),build/$(block)/abstract/$(block).lef)
+KLAYOUT := QT_QPA_PLATFORM=offscreen klayout -z
+
+build/%/5_place.png: build/%/5_place.odb flow/lib/image.tcl flow/lib/image.py
+	LEVEL=$* BUILD=build/$* STAGE=5_place $(OPENROAD) -log build/$*/5_place_def.log flow/lib/image.tcl
+	$(KLAYOUT) -rd def_file=build/$*/5_place.def -rd png_file=$@ -rd block_lefs="$(BLOCK_LEFS)" -rd markers= -rd heatmap= -r flow/lib/image.py
+
+build/%/6_congestion.png: build/%/6_groute.odb flow/lib/image.tcl flow/lib/image.py
+	LEVEL=$* BUILD=build/$* STAGE=6_groute $(OPENROAD) -log build/$*/6_groute_def.log flow/lib/image.tcl
+	$(KLAYOUT) -rd def_file=build/$*/6_groute.def -rd png_file=$@ -rd block_lefs="$(BLOCK_LEFS)" \
+	  -rd markers=build/$*/reports/6_congestion.rpt -rd heatmap=build/$*/reports/6_congestion.csv -r flow/lib/image.py
+
+# TOP PIN ORDER
+PIN_ORDER_bomarea_exu := build/bomarea_exu/south_pins.txt
+build/bomarea_exu/south_pins.txt: scripts/pin_order.py
+	mkdir -p build/bomarea_exu
+	python3 scripts/pin_order.py > $@
+
+clean_level:
+	rm -f build/$(LEVEL)/*.odb build/$(LEVEL)/*.json

@@ -1,0 +1,200 @@
+Bomarea-EXU floorplan
+=====================
+
+The die holds four lane-pair partitions in two columns, with the check
+partition as a vertical strip between the columns. The top's own logic lives
+in a south strip under the partitions, a west strip beside them and the
+channels between them. Every partition is hardened on its own and placed at
+the top as a block.
+
+.. code-block:: text
+
+   +---------------------------------------------------------------+
+   |   | u_lp0 (R0)          |   |u_check|   | u_lp2 (MY)          | |
+   |   | rams along north    |   |       |   | rams along north    | |
+   | W |                 inner->  |       |  <-inner               | |
+   | e +---------------------+   |       |   +---------------------+ |
+   | s   channel                 |       |       channel             |
+   | t +---------------------+   |       |   +---------------------+ |
+   |   | u_lp1 (R0)          |   |       |   | u_lp3 (MY)          | |
+   |   |                 inner->  |       |  <-inner               | |
+   |   +---------------------+   +-------+   +---------------------+ |
+   |   south strip: link registers, scheduler, store and load paths  |
+   +---------------------------------------------------------------+
+                  wide links and clk on the south edge
+
+Sizes
+-----
+
+All sizes are snapped to the placement site (0.054 um by 0.270 um), so that
+the rows of a partition line up with those of the top. Every partition keeps
+a 1.08 um ring between its outline and its core, which keeps the power
+straps clear of the edge pins.
+
+================== ============ ============= ============================
+outline            width (um)   height (um)   placed at (um)
+================== ============ ============= ============================
+die                432.11       197.10        origin
+``u_lp0``          181.98       80.46         (9.99, 114.48), R0
+``u_lp1``          181.98       80.46         (9.99, 24.03), R0
+``u_lp2``          181.98       80.46         (247.97, 114.48), MY
+``u_lp3``          181.98       80.46         (247.97, 24.03), MY
+``u_check``        36.02        170.91        (201.96, 24.03), R0
+================== ============ ============= ============================
+
+The channels between the lane pairs and the check partition, and between
+the two rows of lane pairs, are 9.99 um wide. The south strip is 24.03 um
+tall, the west strip 9.99 um wide, and a 2.16 um margin is kept on the north
+and east edges, where no pins sit. The die is 2.19 times as wide as it is
+tall.
+
+Lane pair
+~~~~~~~~~
+
+The outline follows the first synthesis with the final settings (Yosys with
+the delay script of ``flow/synth``): 38,811 cells, of which 6,798 flops and
+68 clock gates, and 5,028.7 um\ :sup:`2` of standard cells. Scan flops add
+0.0729 um\ :sup:`2` each (SDFHx1 over DFFHQNx1), 495.6 um\ :sup:`2` in all,
+so placement starts from 5,524.3 um\ :sup:`2`.
+
+- At 54% this needs 10,230 um\ :sup:`2` of free rows.
+- The eight macros (8.93 by 42.0 um) stand in four back-to-back pairs of
+  17.86 um along the north edge. With a 2 um keep-out on the three sides that
+  face the logic, each pair blocks 21.86 by 44.0 um, 3,847 um\ :sup:`2` for
+  the four.
+- The core must then cover 14,078 um\ :sup:`2`. We keep the core 78.30 um
+  tall (the macros plus a 36 um band of logic under them), which makes it
+  179.8 um wide. With the 1.08 um ring the outline is 181.98 by 80.46 um.
+
+The left macro of each pair is placed R0 and the right one MY, so both have
+their pins (all on the M4 west edge of the view) facing the gaps between the
+pairs. The three gaps and the two ends are 21.7 um wide. The macros are sorted
+by name, so each pair holds one bank, lane 0 on the west.
+
+Check partition
+~~~~~~~~~~~~~~~
+
+Its height is fixed by the two rows of lane pairs and the channel between
+them, 170.91 um. Its width is set by the wires along it, not by its area.
+
+- Area: 12,673 cells, 1,712.0 um\ :sup:`2`, and 3,080 flops, which gives
+  1,936.5 um\ :sup:`2` with scan. At 46% this would need a core 25.0 um wide,
+  an outline of 27.1 um.
+- Wires: the one-pair stage of the rotation moves every lane pair's operands
+  into the other row (``u_lp0`` to ``u_lp1``, ``u_lp1`` to ``u_lp2`` and so
+  on), 4 x 207 wires, and the inverse move brings 4 x 70 result and poison
+  wires back. These 1,108 wires cross the partition's middle on M3 and M5.
+  A core of 33.86 um has 940 M3 and 705 M5 tracks there, about 1,230 after
+  the router's 25% reserve and the M5 straps, so the cut runs at 90%.
+- At 27.1 um the cut would hold only 960 tracks. We keep the planned 36.02 um
+  outline, and the partition starts at 35% utilization.
+
+The global route of the placed partition is the check of this cut (see
+Congestion below).
+
+Top
+~~~
+
+The top's first synthesis gave 20,280 cells, 2,682.8 um\ :sup:`2` and 4,180
+flops, against 9,000 planned. With scan that is 2,987.5 um\ :sup:`2`. The south
+strip alone holds 9,870 um\ :sup:`2` of rows, and the channels and the west
+strip add 8,570 um\ :sup:`2`, so the top starts at about 16%. The south strip
+is 24 um tall because its east-west link nets need the tracks, not because of
+area.
+
+Pins
+----
+
+Wide buses cross each channel straight: both ends of a lane pair's check bus
+use one order and the same stretch of rows, with operand and rotated operand
+bits alternating.
+
+================== ===== ====== ===== ===== =========================================
+level              south west   east  north layers
+================== ===== ====== ===== ===== =========================================
+``exu_lanepair``   293   0      503   0     south M5, east M4 and M6 in turn
+``exu_check``      11    1,011  1,006 0     south M5, west and east M4 and M6
+``bomarea_exu``    654   144    0     0     south M5, west M4 and M6
+================== ===== ====== ===== ===== =========================================
+
+- Lane pair: the check bus (``op_``, ``res_``, ``rot_``, ``rel_``) on the
+  east edge of the view, which is the inner edge for the R0 copies and, after
+  mirroring, for the MY copies. The top bus, the clock (near the centre),
+  reset, ``lanepair_id`` and scan on the south edge, with load and store data
+  bits alternating.
+- Check partition: the bus of ``u_lp0`` on the north half of the west edge,
+  ``u_lp1`` on the south half, ``u_lp2`` and ``u_lp3`` likewise on the east
+  edge, each over the rows of its lane pair. The top's copy of the decision
+  (``rel_`` bit 4) leaves west at mid-height into the channel between
+  ``u_lp0`` and ``u_lp1``. Clock, reset and scan leave south.
+- Top: ``issue_``, ``ldret_``, ``st_`` and ``sb_`` on the south edge in the
+  order of ``scripts/pin_order.py``, with ``clk`` at the centre. A 256-bit
+  bus is interleaved: bus bit 32 l + b (bit b of lane l) takes position
+  8 b + l of its bus. The AHB port, ``hclk``, both resets, ``fault_`` and
+  scan are on the west edge.
+
+Partition port budgets
+----------------------
+
+Every partition output comes from a register and every input goes to one,
+so a path between partitions is register to register across the top. We
+split its 1,066.7 ps cycle into 267 ps inside the sender, 533 ps of top wiring
+and 267 ps inside the receiver. Each side's SDC gives the other two shares as
+its external delay. The clock uncertainty comes out of each side's own share.
+
+The release decision is the exception. ``exu_check`` drives ``rel_``
+combinationally from its input registers (inverse move, compare, decision),
+and the value is captured in the same cycle by the ``rel_`` registers of the
+four lane pairs and the top. The first placed check partition needed 736 ps
+for it, so the split is 767 ps in the check, 167 ps of top wiring and 133 ps
+in the receiver.
+
+=================================== =========== ========= ======= ==========
+ports                               level       direction max (ps) min (ps)
+=================================== =========== ========= ======= ==========
+``rd_ ex_ rw_ lw_ clr_ sr_ rst_n``  lane pair   in        800     0
+``st_out_``                         lane pair   out       800     0
+``op_ res_``                        lane pair   out       800     0
+``rot_``                            lane pair   in        800     0
+``rel_``                            lane pair   in        933     0
+``op_ res_ rst_n``                  check       in        800     0
+``rot_``                            check       out       800     0
+``rel_``                            check       out       300     0
+``lanepair_id``                     lane pair   in        0       0
+``scan_en``                         both        in        200     0
+``scan_in``, ``scan_out``           both        in, out   800     0
+=================================== =========== ========= ======= ==========
+
+``lanepair_id`` is tied at the top and never switches. ``scan_en`` changes
+only between shift bursts, which leaves most of the cycle to its buffer tree
+of several thousand loads. All delays count from the mean clock arrival at
+the registers (``at_mean_arrival``), so they stay right once the tree is
+built.
+
+Power grid
+----------
+
+- Partitions: M1 and M2 rails, M5 straps (0.12 um) and M6 straps (0.288 um),
+  both at a 5.4 um pitch. The M6 straps are the supply pins. The M5 straps
+  run over the macros and take their M4 supply pins.
+- Top: the same rails and straps in the strips and channels, and M7 straps
+  (0.544 um, 10.8 um pitch) over the whole die, which also reach the M6 pins
+  of the partitions. The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um,
+  which keeps them at the deck's V6 spacing.
+
+Routing layers are M2 to M6 in the partitions and M2 to M7 at the top.
+
+Scan
+----
+
+Flops are swapped to their scan twins (SDFHx1 to x4, same pins plus SI and
+SE) after the floorplan and stitched after global placement. Each partition
+has four chains on ``clk``, the top three on ``clk`` (20 to 22) and one on
+``hclk`` (23). The flops of one clock are cut into vertical stripes of equal
+count, one a chain, and each stripe is walked in 5 um rows from the south
+edge. SDFH has only QN, so the data inverts at every stage of a chain.
+
+A synchronizer's first stage (a flop whose D cone starts at ``rst_n``,
+``hresetn`` or a flop of the other clock) is moved in front of its second
+stage, so that its output only reaches the synchronizer, and never ends a
+chain.

@@ -1,0 +1,8 @@
+# CLOCK TREE
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_root_buffer BUFx12f_ASAP7_75t_R
+set cts_wire_layer M5
+set cts_sink_cluster_size 20
+set cts_sink_cluster_diameter 40
+set cts_detach_macros 0
+set hold_margin 20

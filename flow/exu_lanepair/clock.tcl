@@ -1,0 +1,17 @@
+# CLOCK TREE
+# RVT buffers, the tree's wires estimated on M5 rather than the platform's
+# 51 ohm/um.
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_root_buffer BUFx12f_ASAP7_75t_R
+set cts_wire_layer M5
+set cts_sink_cluster_size 20
+set cts_sink_cluster_diameter 40
+
+# The macros' clock pins are taken off before the tree is built and hung on
+# its nearest leaf net afterwards, since the tree builder would give them a
+# separate, early branch.
+set cts_detach_macros 1
+
+# Hold repair after the tree: the macro inputs want about 50 ps at every
+# corner.
+set hold_margin 20

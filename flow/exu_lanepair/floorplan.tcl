@@ -1,0 +1,32 @@
+# MACROS
+# Four back-to-back pairs along the north edge, one pair a bank. The left
+# macro keeps its pins on the west side and the right one is mirrored, so
+# both face the logic in the gaps between the pairs.
+set by_name {}
+foreach inst [block_instances] {
+  dict set by_name [$inst getName] $inst
+}
+set macros [lmap name [lsort -dictionary [dict keys $by_name]] {dict get $by_name $name}]
+if {[llength $macros] != 8} { error "expected 8 macros, found [llength $macros]" }
+set ram_w [um [[[lindex $macros 0] getMaster] getWidth]]
+set ram_h [um [[[lindex $macros 0] getMaster] getHeight]]
+lassign $core_area core_x0 core_y0 core_x1 core_y1
+set gap [expr {($core_x1 - $core_x0 - 8 * $ram_w) / 5.0}]
+set ram_y [expr {$core_y1 - $ram_h}]
+foreach {left right} $macros pair {0 1 2 3} {
+  set x [expr {$core_x0 + $gap + $pair * (2 * $ram_w + $gap)}]
+  place_macro -macro_name [$left getName] -location [list [snap $x 0.001] $ram_y] -orientation R0 -exact
+  place_macro -macro_name [$right getName] -location [list [snap [expr {$x + $ram_w}] 0.001] $ram_y] -orientation MY -exact
+}
+
+# PINS
+# The check bus leaves on the inner edge, M4 and M6 in turn. Everything from
+# the top comes in on the south edge, with the clock near its centre.
+place_edge_pins [check_bus_pins ""] $check_bus_edge $check_bus_layers [expr {$block_inset + 0.5}] [expr {$lp_h - $block_inset - 0.5}]
+
+set west_half [port_names {rd_* ex_* rw_* clr_* lanepair_id* rst_n scan_*}]
+set east_half [port_names {sr_* lw_valid lw_warp* lw_reg* lw_slot* lw_lane_en* lw_inject* st_out_valid}]
+foreach load [port_names lw_data*] store [port_names st_out_data*] {
+  lappend east_half $load $store
+}
+place_edge_pins [concat $west_half clk $east_half] $top_bus_edge $top_bus_layers 2.0 [expr {$lp_w - 2.0}]

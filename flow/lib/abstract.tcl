@@ -1,0 +1,27 @@
+source $::env(FLOW_DIR)/lib/common.tcl
+
+# Bus bits keep plain brackets in the views, so that the top links them to
+# the partition's buses.
+proc unescape_buses {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set handle [open $file w]
+  puts -nonewline $handle [string map {"\\[" "[" "\\]" "]"} $text]
+  close $handle
+}
+
+# One view a session. The SDC has no driving cell on the clock, so its
+# delay is not folded into every arc of the view.
+if {$::env(VIEW) eq "lef"} {
+  read_db $build/5_place.odb
+  set view $build/abstract/$level.lef
+  write_abstract_lef -bloat_occupied_layers $view
+} else {
+  load_stage 5_place
+  estimate_parasitics -placement
+  set corner [lindex $corners 0]
+  set view $build/abstract/${level}_$corner.lib
+  write_timing_model -library_name ${level}_$corner -cell_name $level $view
+}
+unescape_buses $view

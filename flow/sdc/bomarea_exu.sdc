@@ -1,0 +1,106 @@
+set sdc_mode [expr {[info exists ::SIGNOFF_MODE] ? $::SIGNOFF_MODE : "flow"}]
+
+# CLOCKS
+set clk_period [expr {$sdc_mode eq "shift" ? 10000.0 : 1066.7}]
+set hclk_period [expr {$sdc_mode eq "shift" ? 10000.0 : 4000.0}]
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+set_clock_uncertainty -setup 32 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks {clk hclk}]
+}
+
+# MODE
+# Capture holds the scan enable low and shift holds it high, which also
+# opens every clock gate. The flow leaves it free so that placement and hold
+# repair see the functional and the shift paths together.
+if {$sdc_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$sdc_mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set bus_clock [at_mean_arrival hclk]
+
+# ISSUE AND LOAD RETURN
+# The ready outputs take the budget of their link's inputs.
+set_input_delay {*}$core_clock -max 430 [get_ports {issue_valid issue_data*}]
+set_input_delay {*}$core_clock -min 0 [get_ports {issue_valid issue_data*}]
+set_output_delay {*}$core_clock -max 430 [get_ports issue_ready]
+set_output_delay {*}$core_clock -min 0 [get_ports issue_ready]
+set_input_delay {*}$core_clock -max 480 [get_ports {ldret_valid ldret_tag* ldret_data*}]
+set_input_delay {*}$core_clock -min 0 [get_ports {ldret_valid ldret_tag* ldret_data*}]
+set_output_delay {*}$core_clock -max 480 [get_ports ldret_ready]
+set_output_delay {*}$core_clock -min 0 [get_ports ldret_ready]
+
+# STORE, RELEASE AND FAULT
+set store_outputs [get_ports {st_valid st_tag* st_mask* st_error st_data*}]
+set_output_delay {*}$core_clock -max 480 $store_outputs
+set_output_delay {*}$core_clock -min 0 $store_outputs
+set_input_delay {*}$core_clock -max 480 [get_ports st_ready]
+set_input_delay {*}$core_clock -min 0 [get_ports st_ready]
+set_output_delay {*}$core_clock -max 535 [get_ports sb_*]
+set_output_delay {*}$core_clock -min 0 [get_ports sb_*]
+set_output_delay {*}$core_clock -max 480 [get_ports fault_*]
+set_output_delay {*}$core_clock -min 0 [get_ports fault_*]
+
+# AHB
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+set_input_delay {*}$bus_clock -max 2000 $ahb_inputs
+set_input_delay {*}$bus_clock -min 0 $ahb_inputs
+set_output_delay {*}$bus_clock -max 2000 $ahb_outputs
+set_output_delay {*}$bus_clock -min 0 $ahb_outputs
+
+# SCAN
+# Half a period for the chain ends. Chain 23 shifts on hclk, the others on
+# clk. The enable changes only between shift bursts and arrives early, which
+# leaves most of the cycle to its buffer tree.
+set_input_delay {*}$core_clock -max 200 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+set clk_scan_in [get_ports scan_in*]
+set clk_scan_out [get_ports scan_out*]
+set hclk_scan_in [get_ports {scan_in[23]}]
+set hclk_scan_out [get_ports {scan_out[23]}]
+set clk_scan_in [lsearch -all -inline -not -exact $clk_scan_in $hclk_scan_in]
+set clk_scan_out [lsearch -all -inline -not -exact $clk_scan_out $hclk_scan_out]
+set_input_delay {*}$core_clock -max [expr {$clk_period / 2}] $clk_scan_in
+set_input_delay {*}$core_clock -min 0 $clk_scan_in
+set_output_delay {*}$core_clock -max [expr {$clk_period / 2}] $clk_scan_out
+set_output_delay {*}$core_clock -min 0 $clk_scan_out
+set_input_delay {*}$bus_clock -max [expr {$hclk_period / 2}] $hclk_scan_in
+set_input_delay {*}$bus_clock -min 0 $hclk_scan_in
+set_output_delay {*}$bus_clock -max [expr {$hclk_period / 2}] $hclk_scan_out
+set_output_delay {*}$bus_clock -min 0 $hclk_scan_out
+
+# RESETS
+# Both resets are asynchronous at their pins and reach only synchronizer
+# first stages: rst_n those of clk and hclk, hresetn that of hclk. Each is
+# bounded to one core clock period and has no hold check.
+set_input_delay {*}$core_clock 0 [get_ports rst_n]
+set_input_delay {*}$bus_clock 0 [get_ports hresetn]
+set_max_delay 1066.7 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_false_path -hold -from [get_ports {rst_n hresetn}]
+
+# CLOCK CROSSINGS
+# clk and hclk are asynchronous. Requests and acknowledges cross through
+# synchronizers and the address and data they carry are held until the
+# synchronized handshake samples them, so every crossing path is bounded to
+# one core clock period, launch to capture, and has no hold check.
+set_max_delay 1066.7 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 1066.7 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -1,0 +1,60 @@
+set sdc_mode [expr {[info exists ::SIGNOFF_MODE] ? $::SIGNOFF_MODE : "flow"}]
+
+# CLOCK
+set clk_period [expr {$sdc_mode eq "shift" ? 10000.0 : 1066.7}]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 32 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# MODE
+# Capture holds the scan enable low and shift holds it high, which also
+# opens every clock gate. The flow leaves it free so that placement and hold
+# repair see the functional and the shift paths together.
+if {$sdc_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$sdc_mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# LOADS
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# TOP
+# Register to register across the top: 267 ps in the sender, 533 ps of top
+# wiring and 267 ps in the receiver.
+set_input_delay {*}$outside -max 800 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# LANE PAIR BUSES
+set_input_delay {*}$outside -max 800 [get_ports {op_* res_*}]
+set_input_delay {*}$outside -min 0 [get_ports {op_* res_*}]
+set_output_delay {*}$outside -max 800 [get_ports rot_*]
+set_output_delay {*}$outside -min 0 [get_ports rot_*]
+
+# The release decision leaves without a register and reaches the rel_
+# registers of the lane pairs and the top in the same cycle: 767 ps here,
+# 167 ps of top wiring and 133 ps in the receiver.
+set_output_delay {*}$outside -max 300 [get_ports rel_*]
+set_output_delay {*}$outside -min 0 [get_ports rel_*]
+
+# SCAN
+# The enable changes only between shift bursts and arrives early, which
+# leaves most of the cycle to its buffer tree of several thousand loads.
+set_input_delay {*}$outside -max 200 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max 800 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 800 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

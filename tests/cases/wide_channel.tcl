@@ -1,0 +1,1 @@
+set channel [snap 14.0 $site_w]
