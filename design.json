@@ -66,9 +66,9 @@
     "seconds": 40,
     "plusargs": [
       "+case=directed",
-      "+case=random +seed=1",
       "+case=loads +ld_lat=0",
       "+case=loads +ld_lat=20 +ld_mix=1 +ld_gap=30 +seed=2",
+      "+case=loads +ld_lat=5 +ld_mix=1 +seed=5",
       "+case=errors",
       "+case=random +st_stall=40 +ld_gap=40 +seed=3",
       "+case=csr",

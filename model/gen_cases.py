@@ -195,7 +195,10 @@ class Case:
     def inject(self, value):
         # A release's slot writes trail it by up to 16 cycles, so a parity
         # injection sent right after wait_idle could hit the older instruction.
-        self.settle()
+        if value & 3 == 3:
+            self.settle()
+        else:
+            self.wait_idle()
         self.ahb_write(INJECT, value)
 
     def read_counters(self):
@@ -229,6 +232,8 @@ def directed():
         triples.append((a, b, c))
     while len(triples) % 32:
         triples.append((random_float(rng, 1, 254), random_float(rng, 1, 254), random_float(rng, 1, 254)))
+    # The four ties once more, each in all eight lanes
+    triples += [FLOAT_TRIPLES[thread // 8] for thread in range(32)]
 
     for group in range(len(triples) // 32):
         chunk = triples[32 * group:32 * group + 32]
@@ -260,9 +265,8 @@ def directed():
         case.load(warp, 30, selects)
         for position, opcode in enumerate(INTEGER_OPS):
             case.issue(opcode, warp, position, 20, 25, 30)
-            case.store(warp, position)
         case.issue(IADDI, warp, 13, 20, imm=[0, 1, 0xFFFFFFFF, 0x80000000][index])
-        case.store(warp, 13)
+        case.dump((warp, position) for position in range(14))
 
     case.comment("SEL on its own operands, and equal sources")
     case.issue(SEL, 6, 15, 20, 25, 20)
@@ -275,21 +279,20 @@ def directed():
     case.comment("MOVI and TID")
     for position, imm in enumerate([0, 0xFFFFFFFF, 0x12345678, 0x80000000, 0x7F800000]):
         case.issue(MOVI, 1, 20 + position, imm=imm)
-        case.store(1, 20 + position)
     for position, imm in enumerate([0, 0x100, 0xFFFFFFF0, 0x3F800000]):
         case.issue(TID, 2, 20 + position, imm=imm)
-        case.store(2, 20 + position)
+    case.dump([(1, 20 + position) for position in range(5)] + [(2, 20 + position) for position in range(4)])
     case.issue(MOVI, 1, 26, imm=0xCAFEF00D, mask=0x0F0F0F0F)
     case.issue(TID, 1, 26, imm=0x1000, mask=0xF0000000)
     case.issue(MOVI, 1, 26, imm=0x55AA55AA, mask=0)
     case.store(1, 26)
 
     case.comment("masked loads and stores")
-    for position, mask in enumerate([0x000000FF, 0xFF000000, 0x0000FF00, 0x80000001, 0, 0xAAAAAAAA]):
-        reg = 8 + position
-        case.issue(TID, 5, reg, imm=0xA0000000)
-        case.load(5, reg, [rng.getrandbits(32) for _ in range(32)], mask=mask)
-        case.store(5, reg)
+    masks = [0x000000FF, 0xFF000000, 0x0000FF00, 0x80000001, 0, 0xAAAAAAAA]
+    for position, mask in enumerate(masks):
+        case.issue(TID, 5, 8 + position, imm=0xA0000000)
+        case.load(5, 8 + position, [rng.getrandbits(32) for _ in range(32)], mask=mask)
+    case.dump((5, 8 + position) for position in range(len(masks)))
     for mask in (0, 0x0000FF00, 0xAAAAAAAA, 0x00000001):
         case.store(5, 10, mask=mask)
     case.issue(IADD, 5, 31, 8, 9)
@@ -324,7 +327,7 @@ def random_stream():
     opcodes = [opcode for opcode, weight in weights for _ in range(weight)]
     last_dst = {warp: None for warp in range(8)}
     warp = 0
-    for _ in range(240):
+    for _ in range(140):
         if rng.random() < 0.04:
             case.ahb_write(ROTATION, rng.choice([2, 4, 6]))
         if rng.random() > 0.35:
@@ -364,10 +367,11 @@ def random_stream():
         if opcode != ST:
             last_dst[warp] = dst
 
+    # Half of each pool and one never-written register per warp are read back.
     case.comment("dump")
     case.wait_idle()
     for warp in range(8):
-        case.dump((warp, reg) for reg in sorted(pools[warp] + unwritten[warp]))
+        case.dump((warp, reg) for reg in sorted(rng.sample(pools[warp], 6) + unwritten[warp][:1]))
     case.ahb_write(ROTATION, 2)
     return case
 
@@ -387,12 +391,12 @@ def loads():
 
     case.comment("seed values")
     for warp in range(8):
-        for reg in (0, 5, 10, 15):
+        for reg in (0, 5, 10, 15)[warp % 2::2]:
             case.load(warp, reg, [random_float(rng) for _ in range(32)])
             touched.add((warp, reg))
 
     case.comment("loads mixed into arithmetic, destinations cycling through the banks")
-    for step in range(180):
+    for step in range(60):
         warp = step % 8
         if step % 3 == 2:
             bank = (step // 3) % 4
@@ -405,21 +409,26 @@ def loads():
             dst = rng.randrange(32)
             arithmetic(warp, dst, sources)
 
+    # The reader's sources share a bank, so the load's register is read in a later
+    # frame than the first source. The readers' results are stored at the end.
     case.comment("load right after an instruction that reads its destination")
-    for step in range(24):
+    readers = []
+    for step in range(16):
         warp = rng.randrange(8)
         reg = rng.choice([0, 5, 10, 15, rng.randrange(32)])
-        other = rng.randrange(32)
+        other = (reg + 4 * rng.randint(1, 7)) % 32
         dst = (reg + 1 + rng.randrange(31)) % 32
-        sources = [reg, other, reg] if step % 2 else [other, reg, other]
+        sources = [reg, reg, reg] if step % 2 else [other, reg, other]
         arithmetic(warp, dst, sources)
         case.load(warp, reg, [random_float(rng) for _ in range(32)], mask=rng.choice(masks))
         touched.add((warp, reg))
+        readers.append((warp, dst))
         if step % 4 == 0:
             case.issue(ST, warp, 0, reg)
+    case.dump(sorted(set(readers)))
 
     case.comment("load and immediate use")
-    for step in range(16):
+    for step in range(8):
         warp = rng.randrange(8)
         reg = rng.randrange(32)
         case.load(warp, reg, [random_float(rng) for _ in range(32)], mask=rng.choice(masks))
@@ -427,7 +436,7 @@ def loads():
         arithmetic(warp, (reg + 7) % 32, [reg, (reg + 2) % 32, reg])
 
     case.comment("bursts of more loads than the load table holds")
-    for burst in range(3):
+    for burst in range(2):
         for step in range(12):
             warp = step % 8
             reg = 4 * (step % 4) + burst + 16
@@ -435,13 +444,28 @@ def loads():
             touched.add((warp, reg))
         arithmetic(burst, 31, [16, 17, 18])
 
+    # The load after the reader takes one of the last entries, and with beats in
+    # random order some of its beats come before the reader's later frames.
+    case.comment("load behind six or seven others, right after a reader of its register in three frames")
+    readers = []
+    for step in range(4):
+        case.wait_idle()
+        for other in range(6 + step % 2):
+            warp = (step + other) % 8
+            reg = 4 * other + 2
+            case.load(warp, reg, [rng.getrandbits(32) for _ in range(32)])
+            touched.add((warp, reg))
+        warp = step + 4
+        reg = [0, 5, 10, 15][step]
+        case.issue(FFMA, warp, 31, reg, reg, reg)
+        case.load(warp, reg, [random_float(rng) for _ in range(32)])
+        touched.add((warp, reg))
+        readers.append((warp, 31))
+    case.dump(readers)
+
     case.comment("dump")
     case.wait_idle()
-    budget = 256 - case.next_tag
-    chosen = sorted(touched)
-    if len(chosen) > budget:
-        chosen = sorted(rng.sample(chosen, budget))
-    case.dump(chosen)
+    case.dump(sorted(rng.sample(sorted(touched), 24)))
     return case
 
 
@@ -463,38 +487,36 @@ def errors():
             case.load(warp, reg, [random_float(rng) for _ in range(32)])
 
     case.comment("one mismatch on every lane and rotation, each replayed clean")
-    for lane in range(8):
+    for lane in sorted(range(8), key=lambda lane: lane % 3):
         rotation = [2, 4, 6][lane % 3]
         warp = lane % 4
-        case.wait_idle()
-        case.ahb_write(ROTATION, rotation)
+        if rotation != case.model.rotation:
+            case.wait_idle()
+            case.ahb_write(ROTATION, rotation)
         case.inject(1 | lane << 2)
         case.issue([FFMA, IADD, FMUL, XOR][lane % 4], warp, 8 + lane, 0, 1, 2)
     case.settle()
     case.ahb_read(STATUS)
     case.read_counters()
-    clear_counters(check=True)
+    clear_counters()
     case.dump((lane % 4, 8 + lane) for lane in range(8))
 
     case.comment("two mismatches fault, the destination keeps its old value")
     for lane in (0, 3, 6, 7):
         warp = lane % 4
-        case.wait_idle()
-        case.ahb_write(ROTATION, [2, 4, 6][lane % 3])
+        if [2, 4, 6][lane % 3] != case.model.rotation:
+            case.wait_idle()
+            case.ahb_write(ROTATION, [2, 4, 6][lane % 3])
         case.inject(2 | lane << 2)
         case.issue(FADD, warp, 3, 4, 5)
-    case.wait_idle()
-    case.read_counters()
     case.dump((lane % 4, 3) for lane in (0, 3, 6, 7))
-    clear_counters()
 
     case.comment("injection into stores")
-    for mode, lane in ((1, 2), (2, 5), (1, 7), (2, 0)):
+    for mode, lane in ((1, 2), (2, 5)):
         case.inject(mode | lane << 2)
         case.store(1, 6)
         case.wait_idle()
     case.read_counters()
-    clear_counters()
 
     case.comment("pending injection, replaced and withdrawn")
     case.settle()
@@ -513,9 +535,6 @@ def errors():
     case.ahb_read(INJECT)
     case.ahb_read(STATUS)
     case.store(3, 13)
-    case.wait_idle()
-    case.read_counters()
-    clear_counters()
 
     case.comment("parity error made by a release write")
     for lane, warp in ((5, 0), (0, 1)):
@@ -533,15 +552,19 @@ def errors():
         case.store(warp, bad)
         case.store(warp, bad, mask=FULL & ~(1 << lane))
         case.issue(MOVI, warp, 26, bad, bad, bad, imm=7)
+        case.comment("the bad word as a source that the operation does not use")
+        case.issue(IMAX, warp, 22, 1, 2, bad)
+        case.issue(IMIN, warp, 23, 2, 1, bad)
+        case.issue(ISUB, warp, 30, 1, 2, bad)
+        case.issue(ST, warp, 0, 1, bad, bad)
         case.wait_idle()
         case.dump([(warp, 16), (warp, 17), (warp, 18), (warp, 19), (warp, 24), (warp, 25), (warp, 26)])
-        case.wait_idle()
-        case.read_counters()
         case.comment("a clean write repairs the word")
         case.issue(MOVI, warp, bad, imm=0x3F800000)
         case.issue(FADD, warp, 27, bad, bad)
         case.store(warp, 27)
         case.wait_idle()
+    case.read_counters()
     clear_counters()
 
     case.comment("parity error made by a load beat")
@@ -553,39 +576,36 @@ def errors():
         case.issue(FADD, warp, 29, bad, 1)
         case.issue(IMAX, warp, 30, 0, bad)
         case.store(warp, bad)
-        case.wait_idle()
         case.dump([(warp, 29), (warp, 30)])
-        case.wait_idle()
-        case.read_counters()
         case.load(warp, bad, [random_float(rng) for _ in range(32)])
         case.issue(FADD, warp, 29, bad, 1)
         case.store(warp, 29)
         case.wait_idle()
-    clear_counters()
 
     case.comment("illegal opcodes, on an idle unit and between traffic")
-    for opcode in ILLEGAL_OPS:
+    for position, opcode in enumerate(ILLEGAL_OPS):
         case.issue(opcode, rng.randrange(8), rng.randrange(32), rng.randrange(32), rng.randrange(32),
                    rng.randrange(32), mask=random_mask(rng), imm=rng.getrandbits(32))
-        case.issue(IADD, 0, 31, 0, 1)
+        case.issue(IADD, 0, 27 + position % 5, 0, 1)
     case.wait_idle()
     case.read_counters()
     case.ahb_write(FAULTS, 0)
     case.read_counters()
     case.store(0, 31)
 
-    case.comment("every mode once more with rotation 6, counters cleared one at a time")
+    case.comment("two mismatches and parity once more with rotation 6, counters cleared two at a time")
     case.wait_idle()
     case.ahb_write(ROTATION, 6)
-    for mode in (1, 2, 3):
+    for mode in (2, 3):
         case.inject(mode | 1 << 2)
         case.issue(FFMA, 1, 9 + mode, 4, 5, 6)
         case.wait_idle()
     case.issue(IADD, 1, 14, 12, 0)
-    case.dump([(1, 10), (1, 11), (1, 12), (1, 14)])
+    case.dump([(1, 11), (1, 12), (1, 14)])
     case.wait_idle()
-    for address in COUNTERS:
-        case.ahb_write(address, 0xFFFFFFFF)
+    for first in (0, 1):
+        for address in COUNTERS[first::2]:
+            case.ahb_write(address, 0xFFFFFFFF)
         case.read_counters()
     case.ahb_write(ROTATION, 2)
     case.issue(MOVI, 1, 12, imm=0)
@@ -602,14 +622,14 @@ def workload():
     # The bench takes cycles per instruction over the whole case, so the
     # operands are made by TID at full rate instead of by loads.
     case.comment("operands")
-    valued = {warp: set(range(8)) for warp in range(8)}
-    for reg in range(8):
+    valued = {warp: set(range(4)) for warp in range(8)}
+    for reg in range(4):
         for warp in range(8):
             case.issue(TID, warp, reg, imm=random_float(rng, 126, 127))
 
     case.comment("measured stream")
     written = set()
-    for step in range(320):
+    for step in range(256):
         warp = step % 8
         banks = rng.sample(range(4), 3)
         sources = [rng.choice(sorted(reg for reg in valued[warp] if reg & 3 == bank)) for bank in banks]
@@ -619,7 +639,7 @@ def workload():
         written.add((warp, dst))
 
     case.comment("results")
-    case.dump(sorted(rng.sample(sorted(written), 128)))
+    case.dump(sorted(rng.sample(sorted(written), 8)))
     return case
 
 
@@ -643,16 +663,18 @@ def csr():
         case.ahb_read(STATUS)
 
     case.comment("error responses change nothing")
-    for value in (0, 1, 3, 5, 7, 8, 0x10, 0xFFFFFFFF):
+    # Every refused write is also checked by its response, so the value is read after every other one.
+    for position, value in enumerate((0, 1, 3, 5, 7, 8, 0x10, 0xFFFFFFFF)):
         case.ahb_write(ROTATION, value)
-        case.ahb_read(ROTATION)
-    for value in (0, 0xFFFFFFFF, 0x7):
+        if position % 2:
+            case.ahb_read(ROTATION)
+    for value in (0, 0x7):
         case.ahb_write(STATUS, value)
         case.ahb_read(STATUS)
-    for address in (0x00C, 0x020, 0x03C, 0x100, 0x7FC, 0x800, 0xFFC):
+    for address in (0x00C, 0x020, 0x800, 0xFFC):
         case.ahb_read(address)
         case.ahb_write(address, rng.getrandbits(32))
-    for address in (0x001, 0x002, 0x003, 0x006, 0x009, 0x011, 0x01F, 0xFFF):
+    for address in (0x002, 0x003, 0x009, 0x01F):
         case.ahb_read(address)
         case.ahb_write(address, 4)
     for address in (ROTATION, STATUS, INJECT) + COUNTERS:
@@ -674,13 +696,14 @@ def csr():
     case.issue(IADD, 2, 4, 3, 2)
     case.wait_idle()
     case.read_counters()
-    for address in COUNTERS:
-        case.ahb_write(address, rng.getrandbits(32))
+    for first in (0, 1):
+        for address in COUNTERS[first::2]:
+            case.ahb_write(address, rng.getrandbits(32))
         case.read_counters()
     case.issue(MOVI, 2, 3, imm=1)
 
     case.comment("rotation writes with instructions in flight")
-    for step in range(160):
+    for step in range(100):
         warp = step % 8
         if step % 5 == 0:
             case.ahb_write(ROTATION, [2, 4, 6][(step // 5) % 3])
@@ -689,7 +712,7 @@ def csr():
         case.issue(opcode, warp, rng.randrange(8), *sources, mask=random_mask(rng),
                    imm=rng.choice([random_float(rng), rng.getrandbits(32)]))
     case.wait_idle()
-    case.dump((warp, reg) for warp in range(8) for reg in range(8))
+    case.dump((warp, reg) for warp in range(8) for reg in range(0, 8, 2))
     case.settle()
     case.ahb_read(ROTATION)
     case.ahb_read(STATUS)

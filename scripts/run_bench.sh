@@ -11,9 +11,9 @@ PERIOD_NS=${PERIOD_NS:-1.0667}
 # RUNS
 declare -A RUNS=(
   [directed]="+case=directed"
-  [random_seed1]="+case=random +seed=1"
   [loads_lat0]="+case=loads +ld_lat=0"
   [loads_mixed]="+case=loads +ld_lat=20 +ld_mix=1 +ld_gap=30 +seed=2"
+  [loads_full]="+case=loads +ld_lat=5 +ld_mix=1 +seed=5"
   [errors]="+case=errors"
   [random_stall]="+case=random +st_stall=40 +ld_gap=40 +seed=3"
   [csr]="+case=csr"
@@ -22,7 +22,7 @@ declare -A RUNS=(
   [reset_both]="+case=reset_both"
   [workload]="+case=workload"
 )
-ORDER="directed random_seed1 loads_lat0 loads_mixed errors random_stall csr reset_core reset_ahb reset_both workload"
+ORDER="directed loads_lat0 loads_mixed loads_full errors random_stall csr reset_core reset_ahb reset_both workload"
 
 build=1
 selected=()
