@@ -29,7 +29,8 @@ one of a bank's two macros. Everything below is written for ``LANES`` = 2, with
 and every frame is 16 cycles.
 
 Thread t runs in lane l = t mod 8 and slot t / 8. Lane l sits in lane pair
-l / 2.
+l / 2. The lane pairs are one generate loop in the RTL, so lane pair p is the
+instance ``g_lp[p].u_lp``; this document and the floorplan call it ``u_lp<p>``.
 
 Register banks
 --------------
