@@ -38,14 +38,15 @@ all:
 	$(MAKE) LEVEL=exu_check place abstract congestion
 	$(MAKE) LEVEL=bomarea_exu place congestion
 
-# CI: the lane pair through global placement, then the floorplan rules.
+# CI: sign-off of the RTL and bench at every level, early sign-off of every
+# level, and the lane pair placed. The flow stages stop on an unconstrained
+# endpoint, an SDC query that matches nothing, an illegal macro, a port
+# without a pin or an unconnected supply.
 ci:
-	$(MAKE) LEVEL=exu_lanepair gplace
-	$(MAKE) LEVEL=exu_lanepair build/exu_lanepair/4_gplace.json
-	python3 scripts/check_floorplan.py exu_lanepair --stage 4_gplace
+	bash scripts/ci.sh
 
 test:
-	python3 -m pytest -q tests
+	python3 -m pytest -q model tests
 
 # LIBERTY FOR SYNTHESIS
 # Yosys and ABC read plain text, so the slow views are unpacked once.

@@ -55,7 +55,9 @@ The outline follows the first synthesis with the final settings (Yosys with
 the delay script of ``flow/synth``): 38,811 cells, of which 6,798 flops and
 68 clock gates, and 5,028.7 um\ :sup:`2` of standard cells. Scan flops add
 0.0729 um\ :sup:`2` each (SDFHx1 over DFFHQNx1), 495.6 um\ :sup:`2` in all,
-so placement starts from 5,524.3 um\ :sup:`2`.
+so placement starts from 5,524.3 um\ :sup:`2`. The stock mapping had given
+33,288 cells, but it turned the FMA's prefix adders into long AND chains,
+which missed the cycle by 300 ps before placement.
 
 - At 54% this needs 10,230 um\ :sup:`2` of free rows.
 - The eight macros (8.93 by 42.0 um) stand in four back-to-back pairs of
@@ -95,10 +97,10 @@ Congestion below).
 Top
 ~~~
 
-The top's first synthesis gave 20,280 cells, 2,682.8 um\ :sup:`2` and 4,180
-flops, against 9,000 planned. With scan that is 2,987.5 um\ :sup:`2`. The south
+The top's synthesis gives 22,040 cells, 2,812.8 um\ :sup:`2` and 4,188 flops,
+against 9,000 planned. With scan that is 3,118.1 um\ :sup:`2`. The south
 strip alone holds 9,870 um\ :sup:`2` of rows, and the channels and the west
-strip add 8,570 um\ :sup:`2`, so the top starts at about 16%. The south strip
+strip add 8,570 um\ :sup:`2`, so the top starts at about 17%. The south strip
 is 24 um tall because its east-west link nets need the tracks, not because of
 area.
 
@@ -112,7 +114,7 @@ bits alternating.
 ================== ===== ====== ===== ===== =========================================
 level              south west   east  north layers
 ================== ===== ====== ===== ===== =========================================
-``exu_lanepair``   293   0      503   0     south M5, east M4 and M6 in turn
+``exu_lanepair``   294   0      503   0     south M5, east M4 and M6 in turn
 ``exu_check``      11    1,011  1,006 0     south M5, west and east M4 and M6
 ``bomarea_exu``    654   144    0     0     south M5, west M4 and M6
 ================== ===== ====== ===== ===== =========================================
@@ -194,7 +196,50 @@ has four chains on ``clk``, the top three on ``clk`` (20 to 22) and one on
 count, one a chain, and each stripe is walked in 5 um rows from the south
 edge. SDFH has only QN, so the data inverts at every stage of a chain.
 
-A synchronizer's first stage (a flop whose D cone starts at ``rst_n``,
-``hresetn`` or a flop of the other clock) is moved in front of its second
-stage, so that its output only reaches the synchronizer, and never ends a
-chain.
+A flop whose D input is reached within four gates from ``rst_n``,
+``hresetn`` or a flop of the other clock is taken as the first stage of a
+crossing. A synchronizer's first stage is moved in front of its second
+stage, so that its output only reaches the synchronizer, and no such flop
+ends a chain. The data registers of the AHB crossing fall under the same
+rule.
+
+Placement results
+-----------------
+
+Each level was placed timing-driven with scan flops, clock gates, the 5% and
+10% derates and the clock uncertainty in, and timed with estimated wires at
+the slow corner (SS, 0.63 V, 100 C). The clocks are still ideal. The flow's
+SDC leaves ``scan_en`` free, so its slack also holds the scan enable at the
+functional period; the functional mode column holds it low, as sign-off's
+``func`` mode does.
+
+============== ======= ======= ============ ================ ================ =========
+level          cells   util.   Vt R/L/SL    WNS / TNS (flow) WNS / TNS (func) overflow
+============== ======= ======= ============ ================ ================ =========
+exu_lanepair   38,923  55.5%   20/80/0.1%   0 / 0 ps         --               --
+exu_check      15,873  40.5%   31/67/1.6%   0 / 0 ps         --               0
+bomarea_exu    23,068  21.2%   23/77/0.5%   -378 / -9,965 ps -55 / -267 ps    0
+============== ======= ======= ============ ================ ================ =========
+
+- Lane pair: the worst path is a ``st_out_data`` register to its pin
+  (+0.5 ps). The FMA sums, 200 ps short with the stock mapping, now meet.
+- Check partition: the worst paths are ``rot_data`` registers to pins
+  (+0.1 ps). With global-route parasitics the release decision to
+  ``rel_outcome`` reads -22 ps.
+- Top: the flow's worst paths are the scan enable, which crosses the die
+  through a chain of buffers to the partitions' ``scan_en`` pins, and in the
+  functional mode only the partitions' scan outputs miss, on their way to
+  the west edge. Both only switch at the 10 ns shift clock.
+
+Congestion
+~~~~~~~~~~
+
+The check partition routes globally without overflow. M3 is at 58% and M5
+at 45% on average, and the map (``build/exu_check/6_congestion.png``) shows
+the cut across the middle of the strip at 85 to 100%, as planned. The top
+routes globally without overflow as well, with M2 to M6 below 30% on
+average. Its map (``build/bomarea_exu/6_congestion.png``, where the
+partitions show full because their layers are blocked) has the south strip
+at 70 to 100% from the west strip to the check partition and below the
+check partition, so the 24 um strip holds its east-west nets with little to
+spare.

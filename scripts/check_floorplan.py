@@ -188,7 +188,7 @@ def chains(report, words):
         if chain["output"] != f"scan_out[{index}]":
             problems.append(f"chain {index} ends at {chain['output'] or 'no port'}")
         if chain["last_is_first_stage"]:
-            problems.append(f"chain {index} ends on the synchronizer stage {chain['last']}")
+            problems.append(f"chain {index} ends on the crossing first stage {chain['last']}")
     if report["plain_flops"]:
         problems.append(f"{len(report['plain_flops'])} flops without scan, such as {report['plain_flops'][0]}")
     if report["flops_on_chains"] != report["scan_flops"]:
@@ -223,12 +223,38 @@ def channels(report, level, get):
     planned = float(get("channel"))
     if planned > MAX_CHANNEL_UM:
         problems.append(f"planned channel {planned:.2f} um is wider than {MAX_CHANNEL_UM:.0f} um")
-    if not report["channels"]:
+    widths = facing_gaps(report["macros"])
+    if not widths:
         problems.append("no channels between blocks were measured")
-    for channel in report["channels"]:
-        if channel["width"] > MAX_CHANNEL_UM + 1e-3:
-            problems.append(f"channel between {' and '.join(channel['between'])} is {channel['width']:.2f} um")
+    for names, width in widths:
+        if width > MAX_CHANNEL_UM + 1e-3:
+            problems.append(f"channel between {' and '.join(names)} is {width:.2f} um")
     return problems
+
+
+# Gaps between blocks that face each other with no block between them.
+def facing_gaps(blocks):
+    gaps = []
+    for first in blocks:
+        for second in blocks:
+            if first["name"] >= second["name"]:
+                continue
+            a, b = first["box"], second["box"]
+            if a[1] < b[3] and b[1] < a[3]:
+                low, high = sorted([(a[0], a[2]), (b[0], b[2])])
+                gap = high[0] - low[1]
+                between = [c for c in blocks if c["box"][0] >= low[1] - 1e-3 and c["box"][2] <= high[0] + 1e-3
+                           and c["box"][1] < max(a[3], b[3]) and c["box"][3] > min(a[1], b[1])]
+            elif a[0] < b[2] and b[0] < a[2]:
+                low, high = sorted([(a[1], a[3]), (b[1], b[3])])
+                gap = high[0] - low[1]
+                between = [c for c in blocks if c["box"][1] >= low[1] - 1e-3 and c["box"][3] <= high[0] + 1e-3
+                           and c["box"][0] < max(a[2], b[2]) and c["box"][2] > min(a[0], b[0])]
+            else:
+                continue
+            if gap >= 0 and not between:
+                gaps.append(((first["name"], second["name"]), gap))
+    return gaps
 
 
 def main():

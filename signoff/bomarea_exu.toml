@@ -15,3 +15,11 @@ model = ["tb/models/fakeram7_256x34.sv"]
 module = "exu_load_table"
 text = ["assign second = half ? half_second"]
 reason = "half stays 0 at LANES = 2, where a beat is written in one cycle, so the half-way choice is only made at LANES = 1"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/bomarea_exu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/bomarea_exu.sdc"]

@@ -9,3 +9,33 @@ gds = "build/exu_lanepair/final.gds"
 [[macro]]
 name = "fakeram7_256x34"
 model = ["tb/models/fakeram7_256x34.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/exu_lanepair.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/exu_lanepair.sdc"]
+
+# PORT BUDGETS
+# The partition's budgets, derived in the floorplan document from the
+# pipeline: registers on both sides of every top and check-bus port, and the
+# release decision, which arrives from the check partition without a register.
+[[timing.port]]
+name = ["rel_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.933]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.8]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

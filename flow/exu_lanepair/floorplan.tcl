@@ -24,9 +24,17 @@ foreach {left right} $macros pair {0 1 2 3} {
 # the top comes in on the south edge, with the clock near its centre.
 place_edge_pins [check_bus_pins ""] $check_bus_edge $check_bus_layers [expr {$block_inset + 0.5}] [expr {$lp_h - $block_inset - 0.5}]
 
+set check_bus [check_bus_pins ""]
+set loads [port_names lw_data*]
+set stores [port_names st_out_data*]
 set west_half [port_names {rd_* ex_* rw_* clr_* lanepair_id* rst_n scan_*}]
-set east_half [port_names {sr_* lw_valid lw_warp* lw_reg* lw_slot* lw_lane_en* lw_inject* st_out_valid}]
-foreach load [port_names lw_data*] store [port_names st_out_data*] {
+set east_half {}
+foreach name [port_names *] {
+  if {$name ni $check_bus && $name ni $loads && $name ni $stores && $name ni $west_half && $name ne "clk"} {
+    lappend east_half $name
+  }
+}
+foreach load $loads store $stores {
   lappend east_half $load $store
 }
 place_edge_pins [concat $west_half clk $east_half] $top_bus_edge $top_bus_layers 2.0 [expr {$lp_w - 2.0}]

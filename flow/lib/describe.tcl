@@ -148,28 +148,6 @@ foreach bterm [$block getBTerms] {
     last [json_string $last] last_is_first_stage [expr {$last ne "" && $last in $stages ? "true" : "false"}]]]
 }
 
-# CHANNELS
-# Gaps between facing blocks, measured where their edges overlap.
-set channels {}
-set insts [block_instances]
-foreach a $insts {
-  foreach b $insts {
-    if {[$a getName] >= [$b getName]} continue
-    set p [$a getBBox]
-    set q [$b getBBox]
-    if {[$p yMin] < [$q yMax] && [$q yMin] < [$p yMax]} {
-      set gap [expr {max([$q xMin] - [$p xMax], [$p xMin] - [$q xMax])}]
-    } elseif {[$p xMin] < [$q xMax] && [$q xMin] < [$p xMax]} {
-      set gap [expr {max([$q yMin] - [$p yMax], [$p yMin] - [$q yMax])}]
-    } else {
-      continue
-    }
-    if {$gap >= 0} {
-      lappend channels [json_object [list between [json_list [list [json_string [$a getName]] [json_string [$b getName]]]] width [um $gap]]]
-    }
-  }
-}
-
 set report [json_object [list \
   level [json_string $level] stage [json_string $stage] \
   die [box_um [$block getDieArea]] core [box_um $core] \
@@ -179,8 +157,7 @@ set report [json_object [list \
   routing_layers [json_list [list [json_string $min_layer] [json_string $max_layer]]] \
   scan_flops [llength $flops] plain_flops [json_list [lmap name $plain {json_string $name}]] \
   flops_on_chains $on_chain chains [json_list $chains] \
-  first_stages [json_list [lmap name $stages {json_string $name}]] \
-  channels [json_list $channels]]]
+  first_stages [json_list [lmap name $stages {json_string $name}]]]]
 set handle [open $build/$stage.json w]
 puts $handle $report
 close $handle

@@ -16,6 +16,11 @@ source $platform/openRoad/make_tracks.tcl
 # MACROS AND PINS
 source $flow/$level/floorplan.tcl
 check_macros $macro_halo
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![llength [$bterm getBPins]]} {
+    error "port [$bterm getName] has no pin"
+  }
+}
 
 # TAPS
 # Rows stop a halo short of every macro, so that its pins keep their access.

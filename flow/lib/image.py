@@ -53,6 +53,7 @@ if heatmap:
             cell.shapes(layers[band]).insert(pya.DBox(x0, y0, x1, y1).to_itype(layout.dbu))
     view = pya.LayoutView()
     view.show_layout(usage, False)
+    view.clear_layers()
     for number, (limit, colour) in enumerate(bands):
         properties = pya.LayerPropertiesNode()
         properties.source = f"{1000 + number}/0"
@@ -63,7 +64,9 @@ if heatmap:
     properties = pya.LayerPropertiesNode()
     properties.source = "1100/0"
     properties.frame_color = 0xFFFFFF
+    properties.dither_pattern = 1
     view.insert_layer(view.end_layers(), properties)
+    view.max_hier()
     top = cell
 
 view.zoom_fit()

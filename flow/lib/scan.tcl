@@ -24,35 +24,47 @@ proc scan_swap {} {
 }
 
 # SYNCHRONIZER FIRST STAGES
-# A flop is a first stage when its D cone starts at an asynchronous input or
-# at a flop of another clock. Such a flop must never end a chain.
+# A flop is a first stage when its D input is reached, within a few gates,
+# from an asynchronous input or from a flop of another clock. Such a flop
+# must never end a chain.
 proc flop_clock {inst} {
-  return [get_full_name [get_property [get_pins [$inst getName]/CLK] clocks]]
+  set name [$inst getName]
+  if {![dict exists $::flop_clocks $name]} {
+    dict set ::flop_clocks $name [get_full_name [get_property [get_pins $name/CLK] clocks]]
+  }
+  return [dict get $::flop_clocks $name]
 }
+set ::flop_clocks {}
 
-proc cone_sources {iterm} {
+proc cone_sources {iterm {depth 4}} {
   set found {}
   set seen {}
   set work [list $iterm]
-  while {[llength $work]} {
-    set work [lassign $work sink]
-    set net [$sink getNet]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { lappend found port [$bterm getName] }
-    }
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} continue
-      set inst [$driver getInst]
-      if {[$inst findITerm CLK] ne "NULL" && [[$inst getMaster] isSequential]} {
-        lappend found flop $inst
-      } else {
-        foreach input [$inst getITerms] {
-          if {[$input isInputSignal]} { lappend work $input }
+  for {set level 0} {$level <= $depth && [llength $work]} {incr level} {
+    set next {}
+    foreach sink $work {
+      set net [$sink getNet]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { lappend found port [$bterm getName] }
+      }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock]} {
+          # Partition outputs come from the partitions' own registers.
+          continue
+        } elseif {[$inst findITerm CLK] ne "NULL" && [[$inst getMaster] isSequential]} {
+          lappend found flop $inst
+        } else {
+          foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} { lappend next $input }
+          }
         }
       }
     }
+    set work $next
   }
   return $found
 }
@@ -138,7 +150,13 @@ proc protect_first_stages {chain stages} {
     }
     set chain [linsert $chain $to $first]
   }
-  return $chain
+  set last [expr {[llength $chain] - 1}]
+  while {$last >= 0 && [lindex $chain $last] in $stages} {
+    incr last -1
+  }
+  if {$last < 0} { error "a chain holds first stages only" }
+  set tail [lindex $chain $last]
+  return [concat [lreplace $chain $last $last] [list $tail]]
 }
 
 # A bus bit of a port, whether the netlist kept the bus or split it into

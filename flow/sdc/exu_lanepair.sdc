@@ -28,7 +28,15 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x34]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x34]
 
-# LOADS
+# DRIVERS AND LOADS
+# The timing views are written without a driving cell on the clock, since
+# write_timing_model would count it into every arc. Sign-off reads the SDC in
+# its own modes and gets the driver on every input.
+set data_inputs [all_inputs]
+if {$sdc_mode eq "flow"} {
+  set data_inputs [lsearch -all -inline -not -exact $data_inputs [get_ports clk]]
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
