@@ -34,6 +34,10 @@ flow_step() {
     && signoff run signoff/exu_lanepair.toml --early build/exu_lanepair/5_place.odb --out "$out/early_exu_lanepair" -j 2
 }
 
+# The Liberty files for synthesis are unpacked once, ahead of the three
+# synthesis runs that read them.
+make build/lib/.unpacked > "$out/libraries.log" 2>&1 || { echo "FAIL libraries"; cat "$out/libraries.log"; exit 1; }
+
 step model python3 -m pytest -q model tests
 step signoff_top signoff_step bomarea_exu 5 lock,design,bench,coverage,mutants
 step signoff_lanepair signoff_step exu_lanepair 3 lock,design,bench,mutants
