@@ -1,0 +1,70 @@
+Runs
+====
+
+Every run that decided something, in the order they were made. Slack is at
+the slow corner (SS, 0.63 V, 100 C) with placement or global-route
+parasitics, as the stage gives them. "Flow" slack times ``scan_en`` free at
+the functional period; "func" and "shift" are the sign-off modes, reported by
+``flow/lib/modes.tcl`` on the same database. No run has reached the clock
+tree, so hold, detailed routing and DRC have no figures yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 10 22 8 10 8 14
+
+   * - run
+     - level
+     - stage
+     - setup WNS / TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um\ :sup:`2`), cells
+   * - ``lp-place-1`` (record: lanepair-place)
+     - exu_lanepair
+     - placement
+     - flow -210.1 / -34,211
+     - not run
+     - not run
+     - not run
+     - 8,413, 35,447
+   * - ``lp-place-2`` (record: lanepair-place)
+     - exu_lanepair
+     - placement
+     - flow -7.7 / -13.6
+     - not run
+     - not run
+     - not run
+     - 8,679, 38,585
+   * - ``lp-place-3``
+     - exu_lanepair
+     - placement
+     - flow 0.0 / 0.0; func 0.0; shift 0.0
+     - not run
+     - not run
+     - not run
+     - 8,684, 38,923
+   * - ``check-groute`` (record: dr12-check-groute)
+     - exu_check
+     - global route
+     - flow -22.4 / -614.5 (placement 0.0); func 0.0 and shift 0.0 at placement
+     - not run
+     - 0
+     - not run
+     - 2,315, 15,873
+   * - ``check-groute-shuffle`` (record: dr12-check-groute)
+     - exu_check, shuffle revision
+     - global route
+     - flow -217.9 (``scan_en``); placement -59.1
+     - not run
+     - 0
+     - not run
+     - not recorded, 15,831 synthesized
+   * - ``top-place`` (record: top-place)
+     - bomarea_exu
+     - global route
+     - placement: flow -378 / -9,965, func -16.5 / -57.4, shift 0.0; route: flow -594.5
+     - not run
+     - 0
+     - not run
+     - 68,092 with blocks, 23,067 own cells
