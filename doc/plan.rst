@@ -24,7 +24,16 @@ check partition     exu_check       u_check   18,000       none    46%
 
 ``LANES`` (lanes per partition) is 2. At 1 the unit has four lanes of eight
 thread slots, runs one instruction every 16 cycles, and ``slot[2]`` selects
-one of a bank's two macros. Everything below is written for ``LANES`` = 2, with
+one of a bank's two macros.
+
+The first synthesis with the final settings gave 39,084 cells for the lane
+pair, 12,674 for the check partition and 22,040 of the top's own. A lane is
+about 6,850 cells, so ``LANES`` = 1 would bring the lane pair to about 22,500,
+nearer the estimate of 23,000. It would also halve the throughput to one
+instruction every 16 cycles, against the specified one every 8 cycles (a
+locked goal of the sign-off configuration), so ``LANES`` stays 2. Outlines,
+pins and margins derived from these sizes are in the floorplan document
+(doc/floorplan.rst). Everything below is written for ``LANES`` = 2, with
 ``SLOTS`` = 4 thread slots per lane; at ``LANES`` = 1 every four becomes eight
 and every frame is 16 cycles.
 
