@@ -29,7 +29,7 @@ Diagnosis and fix
 In the sign-off modes ``scan_en`` is held by case analysis (low in ``func``,
 high in ``shift`` at 10 ns), so the free-enable figure is the flow's own
 margin, not a sign-off miss. The chain ends carry nothing in the functional
-mode, so they now keep a bound of one period there and half a period in
+mode, so they now keep a tenth of a period there and half a period in
 shift mode. ``flow/lib/modes.tcl`` reports the placed top in each sign-off
 mode:
 

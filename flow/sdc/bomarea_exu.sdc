@@ -67,7 +67,7 @@ set_output_delay {*}$bus_clock -min 0 $ahb_outputs
 
 # SCAN
 # Half a period for the chain ends in shift mode. In the functional mode the
-# chain ends carry nothing, so they only keep a bound of one period there.
+# chain ends carry nothing, so they keep only a tenth of a period there.
 # Chain 23 shifts on hclk, the others on clk. The enable changes only between shift bursts and arrives early, which
 # leaves most of the cycle to its buffer tree.
 set_input_delay {*}$core_clock -max 200 [get_ports scan_en]
@@ -78,7 +78,7 @@ set hclk_scan_in [get_ports {scan_in[23]}]
 set hclk_scan_out [get_ports {scan_out[23]}]
 set clk_scan_in [lsearch -all -inline -not -exact $clk_scan_in $hclk_scan_in]
 set clk_scan_out [lsearch -all -inline -not -exact $clk_scan_out $hclk_scan_out]
-set scan_share [expr {$sdc_mode eq "shift" ? 0.5 : 0.0}]
+set scan_share [expr {$sdc_mode eq "shift" ? 0.5 : 0.1}]
 set_input_delay {*}$core_clock -max [expr {$clk_period * $scan_share}] $clk_scan_in
 set_input_delay {*}$core_clock -min 0 $clk_scan_in
 set_output_delay {*}$core_clock -max [expr {$clk_period * $scan_share}] $clk_scan_out
