@@ -152,9 +152,10 @@ for it, so the split is 767 ps in the check, 167 ps of top wiring and 133 ps
 in the receiver.
 
 =================================== =========== ========= ======= ==========
-ports                               level       direction max (ps) min (ps)
+ports                               level       direction max, ps min, ps
 =================================== =========== ========= ======= ==========
 ``rd_ ex_ rw_ lw_ clr_ sr_ rst_n``  lane pair   in        800     0
+``lanepair_id``                     lane pair   in        800     0
 ``st_out_``                         lane pair   out       800     0
 ``op_ res_``                        lane pair   out       800     0
 ``rot_``                            lane pair   in        800     0
@@ -162,12 +163,12 @@ ports                               level       direction max (ps) min (ps)
 ``op_ res_ rst_n``                  check       in        800     0
 ``rot_``                            check       out       800     0
 ``rel_``                            check       out       300     0
-``lanepair_id``                     lane pair   in        0       0
 ``scan_en``                         both        in        200     0
 ``scan_in``, ``scan_out``           both        in, out   800     0
 =================================== =========== ========= ======= ==========
 
-``lanepair_id`` is tied at the top and never switches. ``scan_en`` changes
+``lanepair_id`` is tied at the top and never switches, but keeps the budget of
+the other top inputs. ``scan_en`` changes
 only between shift bursts, which leaves most of the cycle to its buffer tree
 of several thousand loads. All delays count from the mean clock arrival at
 the registers (``at_mean_arrival``), so they stay right once the tree is

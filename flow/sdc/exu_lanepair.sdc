@@ -45,14 +45,11 @@ set outside [at_mean_arrival clk]
 # TOP COMMANDS
 # Register to register across the top: 267 ps in the sender, 533 ps of top
 # wiring and 267 ps in the receiver.
-set top_inputs [get_ports {rst_n rd_* ex_* rw_* lw_* clr_* sr_*}]
+set top_inputs [get_ports {rst_n lanepair_id* rd_* ex_* rw_* lw_* clr_* sr_*}]
 set_input_delay {*}$outside -max 800 $top_inputs
 set_input_delay {*}$outside -min 0 $top_inputs
 set_output_delay {*}$outside -max 800 [get_ports st_out_*]
 set_output_delay {*}$outside -min 0 [get_ports st_out_*]
-
-# The partition number is tied at the top and never switches.
-set_input_delay {*}$outside 0 [get_ports lanepair_id*]
 
 # CHECK BUS
 set_input_delay {*}$outside -max 800 [get_ports rot_*]
