@@ -1,0 +1,115 @@
+Verification
+============
+
+The unit is verified against a Python reference model (``model/``), written
+from the specification before the RTL. The model computes, in program order,
+every release, fault, store beat and register value, with an exact FP32
+fused multiply-add. ``model/gen_cases.py`` turns its programs into the test
+cases in ``tests/cases/``, and the self-checking top-level testbench
+(``tb/exu_tb.sv``) runs them against ``bomarea_exu`` with a model of the
+load-store unit and an AHB-Lite master. The partitions are tested where they
+stand, by the same bench.
+
+Bench runs
+----------
+
+The runs are listed in ``design.json``; each ends with ``BENCH PASS``.
+
+================================================ =====================================
+run                                              purpose
+================================================ =====================================
+``case=directed``                                every operation class with FP and
+                                                 integer edge values, masked loads and
+                                                 stores
+``case=loads +ld_lat=0``                         zero-latency loads onto sources still
+                                                 to be read (DR-04)
+``case=loads +ld_lat=20 +ld_mix=1 +ld_gap=30``   interleaved beats with gaps, loads in
+                                                 every bank among arithmetic (DR-02)
+``case=loads +ld_lat=5 +ld_mix=1 +seed=5``       a full load table with interleaved
+                                                 beats (R2-4)
+``case=errors``                                  injected mismatch, replay, second
+                                                 mismatch, parity on a source, a store
+                                                 and a load write, illegal opcodes,
+                                                 counters (DR-06)
+``case=random +st_stall=40 +ld_gap=40``          random streams over eight warps,
+                                                 partial masks, never-written
+                                                 registers, dependent chains, bank
+                                                 conflicts, store back-pressure (DR-01,
+                                                 DR-03, DR-07)
+``case=csr``                                     register map, ERROR responses,
+                                                 rotation writes in flight
+``case=reset_core``, ``reset_ahb``,              each reset alone in mid-traffic and
+``reset_both``                                   both together at their minimum
+                                                 lengths, an access right after each
+                                                 reset, resets in each cycle of a CSR
+                                                 transfer (DR-08, DR-11, R2-5)
+``case=workload``                                256 FFMA back to back; prints
+                                                 ``FIGURE cycles_per_instruction``
+================================================ =====================================
+
+The case format is one command a line (``issue``, ``load``,
+``expect_release``, ``expect_store``, ``expect_fault``, ``ahb_write``,
+``ahb_read``, ``wait_idle``, ``delay``, ``core_reset``, ``ahb_reset``,
+``drop``, ``end``, and for the reset cases ``rst_n``, ``hresetn``, their
+``_pulse`` forms, ``wait_ready``, ``hdelay``, ``ahb_start_write``,
+``ahb_start_read``, ``ahb_wait`` and ``ahb_read_either``). Releases and faults
+are matched in any order; store beats by tag and slot.
+
+Results of the sign-off command
+-------------------------------
+
+``signoff run --only lock,design,bench,coverage,mutants`` passes at every
+level (run of commit ``bb00450``):
+
+- bench: 11 runs in 19 s, 8.00 cycles per instruction;
+- coverage: 100% of lines and 99.7% of branches. The branch left is a new AHB
+  request decoded while the previous acknowledge is still high, which the
+  bench's master, with its idle cycle between transfers, cannot reach;
+- mutants at the top: 27 of 30 and 17 of 20 caught.
+
+The mutants that survive, and why no test catches them yet:
+
+======================================= =============================================
+survivor                                reading
+======================================= =============================================
+top 1, ``exu_fma_lzc`` node stuck at 1  probably equivalent: the count always stops
+                                        at a fixed one below that node (not proved)
+top 5, lane pair 101, collector         a capture also loads another slot of the
+``cap_slot`` and ``cap_set`` compares   set, which is always captured again before
+                                        use
+top 16, clock gate test input at 0      shows only with ``scan_en`` high; the bench
+                                        holds it low
+top 99, check 21, redundant resets      the registers clear through their own
+                                        pipeline within the minimum reset length
+top 103, scheduler ``READ_END`` enable  at two lanes a set becomes ready to write only
+                                        at cycle 0, so the value a cycle earlier is
+                                        the same
+top 106, release-queue head reset       the queue reads relative to its head
+lane pair 23, shuffle field bit         the shuffle field is zero in the base
+lane pair 97, bank enable               an extra enable of an idle macro
+check 12, 16, 20, 90, 91, 101, 105,     the poison and activity of inactive threads
+107, 109                                in the held first pass, the first-slot flag
+                                        and the rotation of slot 0: **no test yet**;
+                                        the check partition passes the bars exactly
+                                        (26 of 30, 14 of 20)
+======================================= =============================================
+
+Own scripts
+-----------
+
+- ``scripts/run_lanes1.sh``: the bench at one lane per partition (DR-09), with
+  an injected mismatch and its replay; 16.00 cycles per instruction.
+- ``tests/unit/run_stuck.sh``: stuck bits forced into the lane pair's held
+  copies (R2-1). Single bits in the result copy, a held operand or a store
+  word are caught at both lane counts; a data bit stuck together with the
+  parity bit of its half is not (weakness W-1 in the design review).
+- ``scripts/compare_ports.sh``: the ports of every level in the base and the
+  shuffle revision.
+- ``scripts/check_floorplan.py``: the placed design against the floorplan and
+  scan rules; ``tests/test_check_floorplan.py`` shows it failing on a wide
+  channel.
+- Unit benches of the FMA (200,000 vectors against the model), the check
+  partition, the CSR crossing and the lane pair, under ``tests/unit/``.
+
+Not run yet: gate-level simulation, the scan shift through every chain, the
+four-state reset simulation, equivalence and the clock-domain crossing check.
