@@ -82,7 +82,9 @@
   "spec": "doc/interface.rst",
   "model": "model/exu_model.py",
   "macros": [
-    "fakeram7_256x34"
+    "fakeram7_256x34",
+    "exu_lanepair",
+    "exu_check"
   ],
   "platform": "asap7",
   "flow": {
