@@ -57,7 +57,7 @@ every level: coverage 100% of lines and 99.7% of branches, mutants 27 of 30 and
 | `scripts/` | pin order, floorplan rules check, bench and LANES = 1 runs, revision copies |
 | `signoff/`, `design.json`, `designs/` | sign-off configurations and the locked limits |
 | `eco/shuffle/` | the shuffle revision (final RTL drop) as patches to the base |
-| `doc/` | specification (`plan.rst`, `interface.rst`), floorplan, design review |
+| `doc/` | specification (`plan.rst`, `interface.rst`), floorplan, design review, verification |
 | `runs/` | table of runs and records of the runs that decided something |
 
 ## Tools
