@@ -9,6 +9,8 @@ export BUILD_ROOT := build
 export CLOCK_PERIOD_PS := 1066
 export SYNTH_LIB_DIR := build/lib
 THREADS := 4
+# Detailed routing runs on more threads; its result repeats at this count.
+ROUTE_THREADS := 8
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 # Each level reads only the files of its own hierarchy, so that a change in
@@ -20,7 +22,7 @@ VIEWS = $(foreach block,$(BLOCKS_$*),$(foreach view,$(block).lef $(block)_slow.l
 BLOCKS_bomarea_exu := $(PARTITIONS)
 BLACKBOXES_bomarea_exu := $(PARTITIONS)
 
-.PHONY: synth floorplan pdn gplace place abstract image congestion check all ci test clean_level
+.PHONY: synth floorplan pdn gplace place cts groute route final gds abstract image congestion check all ci test clean_level handoff signoff
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 
@@ -29,6 +31,11 @@ floorplan: build/$(LEVEL)/2_floorplan.odb
 pdn: build/$(LEVEL)/3_pdn.odb
 gplace: build/$(LEVEL)/4_gplace.odb
 place: build/$(LEVEL)/5_place.odb build/$(LEVEL)/5_place.png build/$(LEVEL)/5_place.json
+cts: build/$(LEVEL)/6_cts.odb
+groute: build/$(LEVEL)/7_groute.odb
+route: build/$(LEVEL)/8_route.odb
+final: build/$(LEVEL)/final.odb
+gds: build/$(LEVEL)/final.gds build/$(LEVEL)/final.png
 abstract: build/$(LEVEL)/abstract/$(LEVEL).lef build/$(LEVEL)/abstract/$(LEVEL)_slow.lib build/$(LEVEL)/abstract/$(LEVEL)_fast.lib build/$(LEVEL)/abstract/$(LEVEL)_typical.lib
 image: build/$(LEVEL)/5_place.png
 congestion: build/$(LEVEL)/6_groute.odb build/$(LEVEL)/6_congestion.png
@@ -77,6 +84,27 @@ build/%/4_gplace.odb: build/%/3_pdn.odb flow/lib/gplace.tcl $$(LEVEL_FILES)
 build/%/5_place.odb: build/%/4_gplace.odb flow/lib/place.tcl flow/lib/report.tcl $$(LEVEL_FILES)
 	LEVEL=$* BUILD=build/$* $(OPENROAD) -log build/$*/5_place.log flow/lib/place.tcl
 
+build/%/6_cts.odb: build/%/5_place.odb flow/lib/cts.tcl flow/lib/report.tcl $$(LEVEL_FILES) flow/$$*/clock.tcl
+	LEVEL=$* BUILD=build/$* $(OPENROAD) -log build/$*/6_cts.log flow/lib/cts.tcl
+
+build/%/7_groute.odb: build/%/6_cts.odb flow/lib/route.tcl flow/lib/report.tcl $$(LEVEL_FILES)
+	LEVEL=$* BUILD=build/$* $(OPENROAD) -log build/$*/7_groute.log flow/lib/route.tcl
+
+build/%/8_route.odb: build/%/7_groute.odb flow/lib/droute.tcl $$(LEVEL_FILES)
+	LEVEL=$* BUILD=build/$* openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log build/$*/8_route.log flow/lib/droute.tcl
+
+# The database, DEF, netlists and parasitics of the routed level.
+build/%/final.odb: build/%/8_route.odb flow/lib/final.tcl flow/lib/report.tcl $$(LEVEL_FILES)
+	LEVEL=$* BUILD=build/$* $(OPENROAD) -log build/$*/final.log flow/lib/final.tcl
+
+build/%/final.gds: build/%/final.odb flow/lib/gds.py $$(GDS_IN_$$*)
+	KLAYOUT_LEFS="$(KIT_LEFS) $(BLOCK_LEFS)"; \
+	$(KLAYOUT) -rd def_file=build/$*/final.def -rd gds_file=$@ -rd lefs="$$KLAYOUT_LEFS" \
+	  -rd gds_in="$(KIT_GDS) $(GDS_IN_$*)" -r flow/lib/gds.py > build/$*/gds.log 2>&1 || (cat build/$*/gds.log; rm -f $@; exit 1)
+
+build/%/final.png: build/%/final.odb flow/lib/image.py
+	$(KLAYOUT) -rd def_file=build/$*/final.def -rd png_file=$@ -rd block_lefs="$(BLOCK_LEFS)" -rd markers= -rd heatmap= -r flow/lib/image.py
+
 # The router's heat map is only reachable from the GUI, so this stage runs
 # in one on a virtual display.
 build/%/6_groute.odb: build/%/5_place.odb flow/lib/groute.tcl flow/lib/report.tcl $$(LEVEL_FILES)
@@ -96,19 +124,22 @@ check: build/$(LEVEL)/5_place.json
 # One corner a session: with several loaded, a view takes the slow corner's
 # clock to output and hides hold at the top.
 define VIEW_RULES
-build/$(1)/abstract/$(1).lef: build/$(1)/5_place.odb flow/lib/abstract.tcl
+build/$(1)/abstract/$(1).lef: build/$(1)/final.odb flow/lib/abstract.tcl
 	mkdir -p build/$(1)/abstract
-	LEVEL=$(1) BUILD=build/$(1) VIEW=lef CORNERS=slow $$(OPENROAD) -log build/$(1)/abstract/lef.log flow/lib/abstract.tcl
+	LEVEL=$(1) BUILD=build/$(1) SOURCE=final VIEW=lef CORNERS=slow $$(OPENROAD) -log build/$(1)/abstract/lef.log flow/lib/abstract.tcl
 
-build/$(1)/abstract/$(1)_%.lib: build/$(1)/5_place.odb flow/lib/abstract.tcl
+build/$(1)/abstract/$(1)_%.lib: build/$(1)/final.odb flow/lib/abstract.tcl
 	mkdir -p build/$(1)/abstract
-	LEVEL=$(1) BUILD=build/$(1) VIEW=lib CORNERS=$$* $$(OPENROAD) -log build/$(1)/abstract/$$*.log flow/lib/abstract.tcl
+	LEVEL=$(1) BUILD=build/$(1) SOURCE=final VIEW=lib CORNERS=$$* $$(OPENROAD) -log build/$(1)/abstract/$$*.log flow/lib/abstract.tcl
 endef
-$(foreach block,$(PARTITIONS),$(eval $(call VIEW_RULES,$(block))))
+$(foreach block,$(PARTITIONS) $(TOP),$(eval $(call VIEW_RULES,$(block))))
 
 # PICTURES
 # KLayout draws each picture from a DEF of the stage.
 BLOCK_LEFS = $(foreach block,$(BLOCKS_$*),build/$(block)/abstract/$(block).lef)
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_IN_bomarea_exu := $(foreach block,$(PARTITIONS),build/$(block)/final.gds)
 KLAYOUT := QT_QPA_PLATFORM=offscreen klayout -z
 
 build/%/5_place.png: build/%/5_place.odb flow/lib/image.tcl flow/lib/image.py
@@ -128,3 +159,28 @@ build/bomarea_exu/south_pins.txt: scripts/pin_order.py
 
 clean_level:
 	rm -f build/$(LEVEL)/*.odb build/$(LEVEL)/*.json
+
+# HAND-OFF VIEWS
+# The top as chip integration takes it: layout, abstract, timing views per
+# corner, netlists and parasitics of every level, and the SDC.
+HANDOFF := build/handoff
+LEVELS := $(PARTITIONS) $(TOP)
+handoff: $(foreach level,$(LEVELS),build/$(level)/final.gds build/$(level)/abstract/$(level).lef \
+    $(foreach corner,slow fast typical,build/$(level)/abstract/$(level)_$(corner).lib))
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/lib $(HANDOFF)/sdc
+	cp build/$(TOP)/final.gds build/$(TOP)/abstract/$(TOP).lef $(HANDOFF)/
+	cp build/$(TOP)/abstract/$(TOP)_*.lib $(HANDOFF)/lib/
+	for level in $(LEVELS); do \
+	  cp build/$$level/final.v $(HANDOFF)/netlist/$$level.v; \
+	  cp build/$$level/final.spef $(HANDOFF)/spef/$$level.spef; \
+	  cp flow/sdc/$$level.sdc $(HANDOFF)/sdc/$$level.sdc; \
+	done
+	cd $(HANDOFF) && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the sign-off command on each
+# (partitions first, since the top takes their DRC and LVS runs), and the
+# project's own checks.
+signoff: handoff
+	bash scripts/signoff_all.sh

@@ -12,6 +12,6 @@ set cts_sink_cluster_diameter 40
 # separate, early branch.
 set cts_detach_macros 1
 
-# Hold repair after the tree: the macro inputs want about 50 ps at every
-# corner.
-set hold_margin 20
+# Hold repair after the tree. A margin of 20 ps took 6,933 buffers, most of
+# them on the scan links; 10 ps still covers the flat timing's few ps.
+set hold_margin 10

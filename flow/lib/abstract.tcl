@@ -13,14 +13,19 @@ proc unescape_buses {file} {
 
 # One view a session. The SDC has no driving cell on the clock, so its
 # delay is not folded into every arc of the view.
+set source $::env(SOURCE)
 if {$::env(VIEW) eq "lef"} {
-  read_db $build/5_place.odb
+  read_db $build/$source.odb
   set view $build/abstract/$level.lef
   write_abstract_lef -bloat_occupied_layers $view
 } else {
-  load_stage 5_place
-  estimate_parasitics -placement
+  load_stage $source
   set corner [lindex $corners 0]
+  if {$source eq "final"} {
+    read_spef $build/final.spef
+  } else {
+    estimate_parasitics -placement
+  }
   set view $build/abstract/${level}_$corner.lib
   write_timing_model -library_name ${level}_$corner -cell_name $level $view
 }

@@ -56,7 +56,11 @@ proc read_timing {} {
   source $::platform/liberty_suppressions.tcl
 }
 
+# Stages from the clock tree on read the SDC with propagated clocks.
 proc load_stage {name {timing 1}} {
+  if {[regexp {^(\d+)_} $name -> number] && $number >= 6 && $name ne "6_groute" || $name eq "final"} {
+    set ::clock_tree_built 1
+  }
   if {$timing} { read_timing }
   read_db $::build/$name.odb
   if {$timing} {

@@ -1,0 +1,118 @@
+source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/lib/report.tcl
+source $flow/$level/clock.tcl
+
+load_stage 5_place
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+
+# CLOCK WIRES
+# The tree's wires are estimated on the layer they are routed on, rather
+# than at the platform's 51 ohm/um.
+set_wire_rc -clock -layer $cts_wire_layer
+
+# MACRO CLOCK PINS
+# The tree builder puts SRAMs on a separate macro branch and clocks them
+# well before the flops. Their clock pins are taken off the net before the
+# tree is built and hung on the nearest leaf net afterwards.
+proc clock_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
+      return $iterm
+    }
+  }
+  error "no clock pin on [$inst getName]"
+}
+
+proc detach_macro_clocks {} {
+  set detached {}
+  foreach inst [block_instances] {
+    if {[lsearch -exact $::blocks [[$inst getMaster] getName]] >= 0} continue
+    set iterm [clock_pin $inst]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    $iterm disconnect
+    lappend detached $iterm [$net getName]
+  }
+  return $detached
+}
+
+proc leaf_nets {root_name} {
+  # Nets driven by a clock buffer that load at least one flop.
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[$iterm getInst] findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr flops
+      }
+    }
+    if {$driver ne "" && $flops} { lappend leaves $net $driver }
+  }
+  return $leaves
+}
+
+proc attach_macro_clocks {detached} {
+  set leaves [leaf_nets ""]
+  if {![llength $leaves]} { error "no leaf clock nets found" }
+  foreach {iterm root} $detached {
+    lassign [$iterm getAvgXY] ok x y
+    set best ""
+    set best_d 1e30
+    foreach {net driver} $leaves {
+      lassign [$driver getAvgXY] ok dx dy
+      set d [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$d < $best_d} {
+        set best_d $d
+        set best $net
+      }
+    }
+    $iterm connect $best
+    puts [format "macro clock %s/%s on leaf net %s, %.1f um from its driver" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [um $best_d]]
+  }
+}
+
+set detached {}
+if {$cts_detach_macros} { set detached [detach_macro_clocks] }
+
+# TREE
+# The hardened partitions' clock pins are sinks whose insertion delay comes
+# from their timing views (max_clock_tree_path), so the tree clocks the top's
+# own registers at the partitions' arrival (DR-14).
+set tree_options {}
+if {[info exists cts_balance_blocks] && !$cts_balance_blocks} { lappend tree_options -no_insertion_delay }
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $cts_sink_cluster_size \
+  -sink_clustering_max_diameter $cts_sink_cluster_diameter -repair_clock_nets {*}$tree_options
+
+if {[llength $detached]} { attach_macro_clocks $detached }
+
+# The SDC is read again with the tree built: its port budgets are measured
+# from the registers' mean clock arrival, which was zero before the tree.
+set ::clock_tree_built 1
+set_wire_rc -clock -layer $cts_wire_layer
+estimate_parasitics -placement
+read_constraints
+report_clock_skew > $build/reports/6_cts_skew.rpt
+detailed_placement
+
+# REPAIR
+# Timing repair with the tree in place; hold keeps a margin for the later
+# stages, at both corners.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0 -max_passes 20 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+check_constraints
+report_stage 6_cts
+report_clock_skew >> $build/reports/6_cts_skew.rpt
+save_stage 6_cts

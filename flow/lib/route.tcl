@@ -1,0 +1,32 @@
+source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/lib/report.tcl
+source $flow/$level/clock.tcl
+
+load_stage 6_cts
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+file mkdir $build/reports
+
+# GLOBAL ROUTE
+# Overflow stops the stage: detailed routing starts only from a clean
+# global route.
+global_route -congestion_report_file $build/reports/7_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 7_groute_before_repair
+
+# REPAIR WITH ROUTED PARASITICS
+# Incremental: only the nets that the repair touches are routed again.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0 -max_passes 20 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/7_congestion_incremental.rpt
+check_placement -verbose
+
+# ANTENNAS
+# The kit's technology LEF states no antenna rules, so no diodes are placed.
+estimate_parasitics -global_routing
+check_constraints
+report_stage 7_groute
+save_stage 7_groute
