@@ -440,7 +440,7 @@ fixed latency.
 port                dir   width       meaning
 =================== ===== =========== =============================================
 clk, rst_n          in    1           core clock, synchronous reset from the top
-lanepair_id         in    2           partition number p, tied at the top
+lanepair_id         in    2           partition number p, tied at the top and registered inside
 scan_en             in    1
 scan_in             in    4           chains 0 to 3
 scan_out            out   4           tied low in the RTL

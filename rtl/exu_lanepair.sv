@@ -85,12 +85,13 @@ module exu_lanepair
 
   assign scan_out = '0;
 
-  // Global lane number of each own lane, static
+  // Global lane number of each own lane. The strap is registered, since the
+  // lane arithmetic on it does not fit in its port budget.
   logic [LANES-1:0][LW-1:0] home_lane;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int j = 0; j < LANES; j++) begin
-      home_lane[j] = LW'(lanepair_id * LANES + j);
+      home_lane[j] <= LW'(lanepair_id * LANES + j);
     end
   end
 
