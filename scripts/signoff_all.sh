@@ -34,7 +34,9 @@ done
 for level in exu_lanepair exu_check bomarea_exu; do
   run "scan_shift_$level" python3 scripts/scan_shift.py "$level"
 done
-run reset_xcheck bash scripts/reset_xcheck.sh
+# Icarus refuses some packed-array selects of the lane pair, so the bench
+# runs on the design as Yosys elaborates it.
+run reset_xcheck bash scripts/reset_xcheck.sh --yosys
 run flat_timing bash scripts/flat_timing.sh
 run layout python3 scripts/check_layout.py
 
