@@ -40,8 +40,8 @@ make build/lib/.unpacked > "$out/libraries.log" 2>&1 || { echo "FAIL libraries";
 
 step model python3 -m pytest -q model tests
 step signoff_top signoff_step bomarea_exu 5 lock,design,bench,coverage,mutants
-step signoff_lanepair signoff_step exu_lanepair 3 lock,design,bench,mutants
-step signoff_check signoff_step exu_check 3 lock,design,bench,mutants
+step signoff_lanepair signoff_step exu_lanepair 3 lock,design,bench,coverage,mutants
+step signoff_check signoff_step exu_check 3 lock,design,bench,coverage,mutants
 step flow_lanepair flow_step
 step early_check early_step exu_check synth build/exu_check/1_synth.v
 step early_top early_step bomarea_exu synth build/bomarea_exu/1_synth.v

@@ -1,4 +1,4 @@
-include = "signoff/bomarea_exu.limits.toml"
+include = ["signoff/bomarea_exu.limits.toml", "signoff/bomarea_exu.power.toml"]
 design = "design.json"
 patience = 4
 

@@ -19,6 +19,11 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$sdc_mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  # Only the shift paths' hold needs the free enable. Its own setup paths to
+  # several thousand SE pins across the die are left unrepaired, since both
+  # sign-off modes hold it constant.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # DERATES
