@@ -22,7 +22,7 @@ VIEWS = $(foreach block,$(BLOCKS_$*),$(foreach view,$(block).lef $(block)_slow.l
 BLOCKS_bomarea_exu := $(PARTITIONS)
 BLACKBOXES_bomarea_exu := $(PARTITIONS)
 
-.PHONY: synth floorplan pdn gplace place cts groute route final gds abstract image congestion check all ci test clean_level handoff signoff
+.PHONY: synth floorplan pdn gplace place cts groute route eco final gds abstract image congestion check all ci test clean_level handoff signoff
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 
@@ -34,6 +34,7 @@ place: build/$(LEVEL)/5_place.odb build/$(LEVEL)/5_place.png build/$(LEVEL)/5_pl
 cts: build/$(LEVEL)/6_cts.odb
 groute: build/$(LEVEL)/7_groute.odb
 route: build/$(LEVEL)/8_route.odb
+eco: build/$(LEVEL)/9_eco.odb
 final: build/$(LEVEL)/final.odb
 gds: build/$(LEVEL)/final.gds build/$(LEVEL)/final.png
 abstract: build/$(LEVEL)/abstract/$(LEVEL).lef build/$(LEVEL)/abstract/$(LEVEL)_slow.lib build/$(LEVEL)/abstract/$(LEVEL)_fast.lib build/$(LEVEL)/abstract/$(LEVEL)_typical.lib
@@ -84,7 +85,7 @@ build/%/4_gplace.odb: build/%/3_pdn.odb flow/lib/gplace.tcl $$(LEVEL_FILES)
 build/%/5_place.odb: build/%/4_gplace.odb flow/lib/place.tcl flow/lib/report.tcl $$(LEVEL_FILES)
 	LEVEL=$* BUILD=build/$* $(OPENROAD) -log build/$*/5_place.log flow/lib/place.tcl
 
-build/%/6_cts.odb: build/%/5_place.odb flow/lib/cts.tcl flow/lib/report.tcl $$(LEVEL_FILES) flow/$$*/clock.tcl
+build/%/6_cts.odb: build/%/5_place.odb flow/lib/cts.tcl flow/lib/report.tcl $$(LEVEL_FILES) flow/$$*/clock.tcl flow/lib/balance.tcl
 	LEVEL=$* BUILD=build/$* $(OPENROAD) -log build/$*/6_cts.log flow/lib/cts.tcl
 
 build/%/7_groute.odb: build/%/6_cts.odb flow/lib/route.tcl flow/lib/report.tcl $$(LEVEL_FILES)
@@ -93,8 +94,13 @@ build/%/7_groute.odb: build/%/6_cts.odb flow/lib/route.tcl flow/lib/report.tcl $
 build/%/8_route.odb: build/%/7_groute.odb flow/lib/droute.tcl $$(LEVEL_FILES)
 	LEVEL=$* BUILD=build/$* openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log build/$*/8_route.log flow/lib/droute.tcl
 
+# Repair of the last misses on the routed layout, with extracted parasitics.
+build/%/9_eco.odb: build/%/8_route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/report.tcl $$(LEVEL_FILES)
+	LEVEL=$* BUILD=build/$* STAGE=8_route $(OPENROAD) -log build/$*/8_route_extract.log flow/lib/extract.tcl
+	LEVEL=$* BUILD=build/$* openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log build/$*/9_eco.log flow/lib/eco.tcl
+
 # The database, DEF, netlists and parasitics of the routed level.
-build/%/final.odb: build/%/8_route.odb flow/lib/final.tcl flow/lib/report.tcl $$(LEVEL_FILES)
+build/%/final.odb: build/%/9_eco.odb flow/lib/final.tcl flow/lib/report.tcl $$(LEVEL_FILES)
 	LEVEL=$* BUILD=build/$* $(OPENROAD) -log build/$*/final.log flow/lib/final.tcl
 
 build/%/final.gds: build/%/final.odb flow/lib/gds.py $$(GDS_IN_$$*)

@@ -12,3 +12,9 @@ set cts_detach_macros 0
 # paths across the hierarchy see no skew of the tree's making.
 set cts_balance_blocks 1
 set hold_margin 20
+
+# Leaf clusters further than this below the latest are delayed (ps).
+set cts_leaf_band 40
+
+# Registers clocked late for their port budget.
+set cts_late_registers {}

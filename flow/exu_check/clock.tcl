@@ -6,3 +6,9 @@ set cts_sink_cluster_size 20
 set cts_sink_cluster_diameter 40
 set cts_detach_macros 0
 set hold_margin 20
+
+# Leaf clusters further than this below the latest are delayed (ps).
+set cts_leaf_band 40
+
+# Registers clocked late for their port budget.
+set cts_late_registers {}

@@ -15,3 +15,11 @@ set cts_detach_macros 1
 # Hold repair after the tree. A margin of 20 ps took 6,933 buffers, most of
 # them on the scan links; 10 ps still covers the flat timing's few ps.
 set hold_margin 10
+
+# Leaf clusters further than this below the latest are delayed (ps).
+set cts_leaf_band 40
+
+# The release decision arrives 933 ps after the mean clock edge, which
+# leaves its registers only the port buffer and one gate: they are clocked
+# about 40 ps late.
+set cts_late_registers {rel_*_q*_reg}

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 source $flow/$level/clock.tcl
+source $::env(FLOW_DIR)/lib/balance.tcl
 
 load_stage 5_place
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
@@ -92,10 +93,19 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 
 if {[llength $detached]} { attach_macro_clocks $detached }
 
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $cts_wire_layer
+foreach clock [all_clocks] {
+  set name [get_full_name $clock]
+  puts "leaf balance $name: [balance_leaves $name $cts_leaf_band 4] buffers"
+}
+if {[llength $cts_late_registers]} {
+  delay_registers $cts_late_registers 2
+}
+
 # The SDC is read again with the tree built: its port budgets are measured
 # from the registers' mean clock arrival, which was zero before the tree.
-set ::clock_tree_built 1
-set_wire_rc -clock -layer $cts_wire_layer
 estimate_parasitics -placement
 read_constraints
 report_clock_skew > $build/reports/6_cts_skew.rpt

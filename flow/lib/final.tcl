@@ -1,14 +1,18 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 
-load_stage 8_route
+load_stage 9_eco
 file mkdir $build/reports
 
 # FILL
 # Every row is filled, decaps first, so that the wells run unbroken between
-# the taps.
-set fillers {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# the taps. Each threshold flavor needs its own fillers beside its cells.
+set fillers {}
+foreach vt $vts {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_$vt
+  }
+}
 filler_placement $fillers
 global_connect
 check_placement -verbose

@@ -15,10 +15,12 @@ estimate_parasitics -global_routing
 report_stage 7_groute_before_repair
 
 # REPAIR WITH ROUTED PARASITICS
-# Incremental: only the nets that the repair touches are routed again.
+# Incremental: only the nets that the repair touches are routed again. Setup
+# keeps 20 ps for detailed routing, which took the check partition from
+# -15.5 to -26.3 ps.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0 -max_passes 20 -repair_tns 100
+repair_timing -setup -setup_margin 20 -max_passes 20 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/7_congestion_incremental.rpt

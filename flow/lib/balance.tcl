@@ -1,0 +1,154 @@
+# LEAF BALANCING
+# Sign-off wants every register on a port path within 5% of the period of
+# the clock's mean arrival. The tree builder leaves whole leaf clusters
+# 60 ps early or late, so each leaf buffer is judged by the mean arrival of
+# its registers at the slow corner: a late leaf is hung one level higher in
+# the tree, and every leaf more than band ps below the latest is delayed by
+# buffers in front of it.
+proc leaf_groups {clock} {
+  set groups {}
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $all $clock]} { return {} }
+  dict for {pin corners} [dict get $all $clock] {
+    set time [expr {[lindex [dict values $corners] 0] * 1e12}]
+    set driver [leaf_driver [$pin net]]
+    if {$driver eq ""} continue
+    dict lappend groups $driver $time
+  }
+  return [dict map {driver times} $groups { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
+}
+
+proc leaf_driver {net} {
+  set pins [$net pin_iterator]
+  set driver ""
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_driver] && ![$pin is_top_level_port]} { set driver [get_full_name [$pin instance]] }
+  }
+  $pins finish
+  return $driver
+}
+
+proc buffer_input {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {"[" "\\[" "]" "\\]"} $name]] }
+  if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} { return "" }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc lift_leaf {name} {
+  set input [buffer_input $name]
+  if {$input eq ""} { return 0 }
+  set parent ""
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
+  }
+  if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} { return 0 }
+  set above [buffer_input [$parent getName]]
+  if {$above eq "" || [$above getNet] eq "NULL"} { return 0 }
+  $input disconnect
+  $input connect [$above getNet]
+  return 1
+}
+
+# A buffer in front of the leaf, placed on it; legalization moves it aside.
+proc delay_leaf {input} {
+  set block [ord::get_db_block]
+  set tag [incr ::balance_index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] clkbalance_$tag]
+  set net [odb::dbNet_create $block clkbalance_net_$tag]
+  $net setSigType CLOCK
+  set parent [$input getNet]
+  $input disconnect
+  $input connect $net
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  $buffer setLocation {*}[[$input getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+proc balance_leaves {clock band rounds} {
+  set count 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set groups [leaf_groups $clock]
+    if {![dict size $groups]} { return $count }
+    set times [dict values $groups]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set latest [tcl::mathfunc::max {*}$times]
+    set earliest [tcl::mathfunc::min {*}$times]
+    puts [format "leaf balance %s round %d: %d leaves, %.1f to %.1f ps, mean %.1f" $clock $round [dict size $groups] $earliest $latest $mean]
+    set changed 0
+    if {$round == 0} {
+      dict for {driver time} $groups {
+        if {$time > $mean + $band} { incr changed [lift_leaf $driver] }
+      }
+      if {$changed} {
+        puts "leaf balance $clock: $changed late leaves lifted"
+        continue
+      }
+    }
+    dict for {driver time} $groups {
+      if {$time >= $latest - $band} continue
+      set input [buffer_input $driver]
+      if {$input eq ""} continue
+      delay_leaf $input
+      incr changed
+    }
+    incr count $changed
+    if {!$changed} break
+  }
+  detailed_placement
+  return $count
+}
+set ::balance_index 0
+
+# PORT REGISTERS CLOCKED LATE
+# A register whose input budget leaves no room for its port buffer is
+# clocked later by a chain of buffers in front of its clock pin, within the
+# window that sign-off allows around the mean arrival.
+proc delay_registers {patterns stages} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || ![[$inst getMaster] isSequential]} continue
+    set plain [string map {"\\" ""} $name]
+    foreach pattern $patterns {
+      if {[string match $pattern $plain]} {
+        dict lappend groups [[$clock getNet] getName] $clock
+        break
+      }
+    }
+  }
+  dict for {net_name pins} $groups {
+    set net [$block findNet $net_name]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set tag [incr ::balance_index]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] clkdelay_$tag]
+      set next [odb::dbNet_create $block clkdelay_net_$tag]
+      $next setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $next
+      [$buffer findITerm VDD] connect [$block findNet VDD]
+      [$buffer findITerm VSS] connect [$block findNet VSS]
+      $buffer setLocation {*}[[[lindex $pins 0] getInst] getLocation]
+      $buffer setPlacementStatus PLACED
+      set net $next
+    }
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
+    }
+    puts "clock delay: [llength $pins] registers on $net_name behind $stages buffers"
+  }
+  detailed_placement
+  return [dict size $groups]
+}
