@@ -35,15 +35,17 @@ straps clear of the edge pins.
 outline            width (um)   height (um)   placed at (um)
 ================== ============ ============= ============================
 die                432.11       197.10        origin
-``u_lp0``          181.98       80.46         (9.99, 114.48), R0
-``u_lp1``          181.98       80.46         (9.99, 24.03), R0
-``u_lp2``          181.98       80.46         (247.97, 114.48), MY
-``u_lp3``          181.98       80.46         (247.97, 24.03), MY
-``u_check``        36.02        170.91        (201.96, 24.03), R0
+``u_lp0``          181.98       80.46         (9.984, 114.432), R0
+``u_lp1``          181.98       80.46         (9.984, 24.0), R0
+``u_lp2``          181.98       80.46         (247.98, 114.432), MY
+``u_lp3``          181.98       80.46         (247.98, 24.0), MY
+``u_check``        36.02        170.91        (201.984, 24.0), R0
 ================== ============ ============= ============================
 
-The channels between the lane pairs and the check partition, and between
-the two rows of lane pairs, are 9.99 um wide. The south strip is 24.03 um
+The plan derives the channels as 9.99 um. Each block is then moved by at
+most 0.048 um, so that its pins lie on the top's routing tracks (x on the
+M5 grid, y on a common step of the M4 and M6 grids), which leaves the
+channels 9.97 to 10.02 um wide. The south strip is 24.03 um
 tall, the west strip 9.99 um wide, and a 2.16 um margin is kept on the north
 and east edges, where no pins sit. The die is 2.19 times as wide as it is
 tall.
@@ -71,7 +73,10 @@ which missed the cycle by 300 ps before placement.
 The left macro of each pair is placed R0 and the right one MY, so both have
 their pins (all on the M4 west edge of the view) facing the gaps between the
 pairs. The three gaps and the two ends are 21.7 um wide. The macros are sorted
-by name, so each pair holds one bank, lane 0 on the west.
+by name, so each pair holds one bank, lane 0 on the west. The row of macros
+sits 0.036 um below the core's north edge, where their M4 pins fall on the
+M4 tracks (a step of 0.048 um). With the pins between tracks, the detailed
+router found no path to one address pin (DRT-0255).
 
 Check partition
 ~~~~~~~~~~~~~~~

@@ -11,12 +11,24 @@ set place_density 0.45
 # Lane pairs by their lanepair_id: the west column is placed as drawn, the
 # east column mirrored so that the inner edge of every lane pair faces the
 # check partition.
+# Each block is moved by at most half a step from the plan, so that its pins
+# fall on the top's tracks: x on the M5 grid (0.048 um, offset 0.012), y on
+# both the M4 and the M6 grid (0.192 um). A mirrored block's pins count
+# from its far edge.
+proc track_snap {value pitch offset} {
+  return [expr {round(($value - $offset) / $pitch) * $pitch + $offset}]
+}
+set mirror_offset [expr {fmod(fmod(0.024 - $lp_w, 0.048) + 0.048, 0.048)}]
+set west_x [track_snap $lp_x_west 0.048 0.0]
+set east_x [track_snap $lp_x_east 0.048 $mirror_offset]
+set north_y [track_snap $lp_y_north 0.192 0.0]
+set south_y [track_snap $lp_y_south 0.192 0.0]
 set block_places [list \
-  0 [list $lp_x_west $lp_y_north R0] \
-  1 [list $lp_x_west $lp_y_south R0] \
-  2 [list $lp_x_east $lp_y_north MY] \
-  3 [list $lp_x_east $lp_y_south MY] \
-  check [list $check_x $check_y R0]]
+  0 [list $west_x $north_y R0] \
+  1 [list $west_x $south_y R0] \
+  2 [list $east_x $north_y MY] \
+  3 [list $east_x $south_y MY] \
+  check [list [track_snap $check_x 0.048 0.0] [track_snap $check_y 0.192 0.0] R0]]
 set macro_halo 1.08
 set macro_orients {R0 MY}
 set max_channel 12.0

@@ -12,11 +12,14 @@ set ram_w [um [[[lindex $macros 0] getMaster] getWidth]]
 set ram_h [um [[[lindex $macros 0] getMaster] getHeight]]
 lassign $core_area core_x0 core_y0 core_x1 core_y1
 set gap [expr {($core_x1 - $core_x0 - 8 * $ram_w) / 5.0}]
-set ram_y [expr {$core_y1 - $ram_h}]
+# place_macro puts each macro where its M4 pins fall on the tracks, at the
+# nearest step of 0.048 um, so the row is offered one step low. Off-track
+# pins stopped the detailed router (DRT-0255 on addr_in[2]).
+set ram_y [expr {$core_y1 - $ram_h - 0.048}]
 foreach {left right} $macros pair {0 1 2 3} {
   set x [expr {$core_x0 + $gap + $pair * (2 * $ram_w + $gap)}]
-  place_macro -macro_name [$left getName] -location [list [snap $x 0.001] $ram_y] -orientation R0 -exact
-  place_macro -macro_name [$right getName] -location [list [snap [expr {$x + $ram_w}] 0.001] $ram_y] -orientation MY -exact
+  place_macro -macro_name [$left getName] -location [list [snap $x 0.001] $ram_y] -orientation R0
+  place_macro -macro_name [$right getName] -location [list [snap [expr {$x + $ram_w}] 0.001] $ram_y] -orientation MY
 }
 
 # PINS

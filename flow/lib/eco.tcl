@@ -8,13 +8,12 @@ set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 file mkdir $build/reports
 
 # EXTRACTED TIMING
-# The global route is made afresh first: the guides left in the routed
-# database are incomplete, which stops the repair's estimates (RSZ-0074),
-# and without a router session a repair move crashes in addDirtyNet. Nets
-# that the repair changes are estimated from placement; every other net
+# A global route is made first, since a repair move crashes in addDirtyNet
+# without one. The incremental mode is not used: it makes the repair
+# estimate from the router's own trees, which stop at some nets (RSZ-0074).
+# Nets that the repair changes are estimated from placement; every other net
 # keeps its extracted parasitics.
 global_route
-global_route -start_incremental
 estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $build/8_route.spef
@@ -31,13 +30,15 @@ proc worst {side} {
 
 # REPAIR
 # Only when the routed layout misses: the cells that the repair adds or moves
-# lose their wires, and the router connects them again.
+# lose their wires, and the router connects them again. Setup is repaired by
+# sizing and threshold swaps alone, since rebuffering asks the router for
+# trees that the routed database doesn't hold (RSZ-0074).
 if {[worst max] < 0 || [worst min] < 0} {
   set places {}
   foreach inst [[ord::get_db_block] getInsts] {
     dict set places [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
   }
-  repair_timing -setup -setup_margin 0 -max_passes 20 -repair_tns 100
+  repair_timing -setup -setup_margin 0 -max_passes 20 -repair_tns 100 -skip_buffering -skip_gate_cloning
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5
   detailed_placement
   set touched {}
@@ -54,9 +55,7 @@ if {[worst max] < 0 || [worst min] < 0} {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  global_route -end_incremental
+  global_route
   detailed_route -output_drc $build/reports/9_eco_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1
-} else {
-  global_route -end_incremental
 }
 save_stage 9_eco
