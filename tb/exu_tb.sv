@@ -72,6 +72,15 @@ module exu_tb;
   logic rst_n = 1'b0;
   logic hresetn = 1'b0;
 
+  // The design's assertions wait for the first core reset to reach every
+  // register, since a gate-level run starts from a random state.
+  initial begin
+    $assertoff(0, dut);
+    @(posedge rst_n);
+    repeat (RST_EFFECT) @(posedge clk);
+    $asserton(0, dut);
+  end
+
   logic issue_valid = 1'b0;
   logic issue_ready;
   logic [95:0] issue_data = '0;
