@@ -302,6 +302,7 @@ module exu_tb;
   longint rst_fall_cycle = 0;
   longint rst_rise_cycle = -1;
   bit rst_effect_done = 1'b0;
+  bit powered_up = 1'b0;                  // outputs are judged once the first reset has reached them
   bit clearing = 1'b0;
 
   // hresetn tracking, in hclk edges
@@ -631,7 +632,7 @@ module exu_tb;
     p_st_mask = s_st_mask;
     p_st_error = s_st_error;
     p_st_data = s_st_data;
-    if (!(s_st_valid && s_st_ready)) return;
+    if (!(s_st_valid && s_st_ready && powered_up)) return;
     trace($sformatf("store beat tag %03h mask %02h error %0d", s_st_tag, s_st_mask, s_st_error));
     store_beat_count++;
     last_progress = cycle;
@@ -667,6 +668,7 @@ module exu_tb;
   task automatic release_edge();
     release_t r;
     fault_t f;
+    if (!powered_up) return;
     if (s_fault_valid && !(s_sb_valid && s_sb_fault))
       fail($sformatf("fault code %0d warp %0d without a faulting release", s_fault_code, s_fault_warp));
     if (s_sb_valid && s_sb_fault && !s_fault_valid)
@@ -698,6 +700,7 @@ module exu_tb;
     longint since_rise;
     if (!rst_effect_done && cycle >= rst_fall_cycle + RST_EFFECT) begin
       rst_effect_done = 1'b1;
+      powered_up = 1'b1;
       foreach (outstanding[w, d]) outstanding[w][d] = 0;
       store_open = 1'b0;
     end
