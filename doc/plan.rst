@@ -205,3 +205,11 @@ clock      functional   scan shift   note
 clk        1066.7 ps    10 ns
 hclk       4 ns         10 ns        asynchronous to clk in functional mode
 ========== ============ ============ =========================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``25ec70c`` (lanepair_id registered inside the
+lane pair), the last change that the first full pass called for. A later RTL
+change needs a reason from a report, a review or a failing test, and is
+listed here with that reason. None has been made since the freeze.

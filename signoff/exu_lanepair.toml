@@ -46,3 +46,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the chains after global placement"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["rot_valid", "rot_slot"]
+reason = "the rotated operands arrive in the cycle that the frame fixes, so only the lane pair's assertion reads their valid flag and slot"

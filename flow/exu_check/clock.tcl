@@ -10,5 +10,5 @@ set hold_margin 20
 # Leaf clusters further than this below the latest are delayed (ps).
 set cts_leaf_band 40
 
-# Registers clocked late for their port budget.
-set cts_late_registers {}
+# Hold margin at global route.
+set groute_hold_margin 20

@@ -19,7 +19,6 @@ set hold_margin 10
 # Leaf clusters further than this below the latest are delayed (ps).
 set cts_leaf_band 40
 
-# The release decision arrives 933 ps after the mean clock edge, which
-# leaves its registers only the port buffer and one gate: they are clocked
-# about 40 ps late.
-set cts_late_registers {rel_*_q*_reg}
+# Hold margin at global route. At 10 ps the lane pair's hold buffers landed
+# on FMA paths and cost 127 ps of setup, so it only brings hold to zero.
+set groute_hold_margin 0

@@ -100,9 +100,6 @@ foreach clock [all_clocks] {
   set name [get_full_name $clock]
   puts "leaf balance $name: [balance_leaves $name $cts_leaf_band 4] buffers"
 }
-if {[llength $cts_late_registers]} {
-  delay_registers $cts_late_registers 2
-}
 
 # The SDC is read again with the tree built: its port budgets are measured
 # from the registers' mean clock arrival, which was zero before the tree.

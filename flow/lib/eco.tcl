@@ -8,12 +8,8 @@ set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 file mkdir $build/reports
 
 # EXTRACTED TIMING
-# A global route is made first, since a repair move crashes in addDirtyNet
-# without one. The incremental mode is not used: it makes the repair
-# estimate from the router's own trees, which stop at some nets (RSZ-0074).
 # Nets that the repair changes are estimated from placement; every other net
 # keeps its extracted parasitics.
-global_route
 estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $build/8_route.spef
@@ -29,17 +25,25 @@ proc worst {side} {
 }
 
 # REPAIR
-# Only when the routed layout misses: the cells that the repair adds or moves
-# lose their wires, and the router connects them again. Setup is repaired by
-# sizing and threshold swaps alone, since rebuffering asks the router for
-# trees that the routed database doesn't hold (RSZ-0074).
-if {[worst max] < 0 || [worst min] < 0} {
+# Only when the routed layout misses. Setup is mended by sizing and
+# threshold swaps, which change no connection: rebuffering asks the router
+# for trees that the routed database doesn't hold (RSZ-0074), and a moved
+# pin crashes the router's callback (addDirtyNet) outside an incremental
+# route. The cells that the repair resizes or legalization moves lose their
+# wires, and the router connects them again.
+# The margin covers the difference between this extraction and sign-off's,
+# which left the check partition 0.5 ps short after a clean ECO.
+set setup_margin 10e-12
+if {[worst max] < $setup_margin || [worst min] < 0} {
   set places {}
   foreach inst [[ord::get_db_block] getInsts] {
     dict set places [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
   }
-  repair_timing -setup -setup_margin 0 -max_passes 20 -repair_tns 100 -skip_buffering -skip_gate_cloning
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 10 -max_passes 20 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+  if {[worst min] < 0} {
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+  }
   detailed_placement
   set touched {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -55,7 +59,7 @@ if {[worst max] < 0 || [worst min] < 0} {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  global_route
+  global_route -end_incremental
   detailed_route -output_drc $build/reports/9_eco_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1
 }
 save_stage 9_eco

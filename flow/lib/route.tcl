@@ -21,7 +21,7 @@ report_stage 7_groute_before_repair
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 20 -max_passes 20 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+repair_timing -hold -hold_margin $groute_hold_margin -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/7_congestion_incremental.rpt
 check_placement -verbose

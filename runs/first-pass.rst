@@ -1,0 +1,98 @@
+First pass: clock tree to ECO
+=============================
+
+These are the runs that took the partitions from placement through the
+clock tree, routing and the ECO stage, with what each one changed. Slack is
+at the slow corner unless stated; "flow" slack times ``scan_en`` free.
+
+Port budgets against the ideal clock
+------------------------------------
+
+Run ``check-cts-1`` stopped in hold repair with RSZ-0060 (maximum buffer
+count) after 3,521 hold buffers::
+
+    0 |       0 |       0 |            0 |    +0.0% | -193.868 | -238423.547 | op_bundle[191]_reg/D
+    final |   1 |    3521 |            0 |   +10.3% | -136.816 | -118631.914 | moved_bundle[106]_reg/D
+
+The SDC had been read before the tree, when ``at_mean_arrival`` gives the
+ideal clock, so every input arrived about 200 ps before the registers that
+it feeds. The tree stage now reads the SDC again once the clocks are
+propagated, so the port budgets count from the registers' mean arrival.
+The lane pair showed the same fault in ``lp-cts-1`` (6,933 hold buffers, 5,270
+endpoints) and was stopped.
+
+Lane pair strap and release registers
+-------------------------------------
+
+With the budgets fixed, ``lp-cts-2`` missed by 72.9 ps from ``lanepair_id`` to
+the guest-mask registers, through the lane arithmetic in front of them. The
+strap is static, so it is now registered inside the lane pair (an RTL
+change). The next run, ``lp-cts-3``, missed by 63.6 ps at ``rel_valid_q``:
+the release decision arrives 933 ps after the mean edge and its register sat
+on a leaf 70 ps early. Two steps followed in the tree stage:
+
+- Leaf clusters more than 40 ps below the latest get a buffer in front, up to
+  four rounds. In the lane pair this took 41 buffers and left the leaves
+  between 227.5 and 267.4 ps (mean 243.6 ps), against 220.8 to 267.4 ps.
+- The five release registers sit behind two buffers, about 40 ps late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup WNS after the tree stage
+     - hold buffers
+   * - ``lp-cts-1``
+     - none (ideal budgets)
+     - -72.9 ps
+     - 6,933 (stopped)
+   * - ``lp-cts-2``
+     - SDC read after the tree, hold margin 10 ps
+     - -63.6 ps
+     - 3,106
+   * - ``lp-cts-3``
+     - lanepair_id registered, leaf balancing
+     - -45.7 ps
+     - 126
+   * - ``lp-cts-4``
+     - release registers clocked late
+     - -11.3 ps
+     - see the stage log
+
+SRAM pins between tracks
+------------------------
+
+The detailed route of ``lp-cts-3`` (run in a scratch folder) stopped after
+five minutes::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net
+    u_banks.g_bank\[2\].g_macro\[1\].addr\[2\] in worker of routeBox ...
+
+The SRAM pins are 0.024 um squares on M4, and the macro row stood 0.036 um
+off the M4 track grid, so each pin lay between two tracks. ``place_macro`` now
+places the row without ``-exact``, which moves it onto the grid (every macro at
+y = 37.344 um). The top's partitions were moved by up to 0.048 um for the same
+reason (see the floorplan document).
+
+Check partition route and the ECO stage
+---------------------------------------
+
+``check-route-1`` routed with no violation and missed by 26.3 ps with
+extracted parasitics (``rel_outcome`` through a select net of 101 loads). The
+global-route repair now keeps 20 ps of setup, and ``check-route-2`` ended at
+-12.8 ps at the slow corner, on the port paths into ``op_bundle``, with hold
+met by 15.9 ps at the fast corner.
+
+The ECO stage repairs the routed database with the extracted parasitics.
+Three attempts failed in the tool before one worked:
+
+- With the incremental global route open, the repair's rebuffering asked the
+  router for a net's tree and stopped (RSZ-0074, "found route to 1 pins,
+  expected 20"), with the guides from the database and with a fresh global
+  route alike.
+- Without the incremental route, every connection change, and even
+  ``swapMaster``, crashed in the router's callback (``addDirtyNet``).
+- Sizing and threshold swaps alone, inside the incremental route, worked on
+  ``check-route-1``: -26.3 ps became -8.1 ps with 137 cells resized, and
+  945 nets were routed again.
