@@ -75,7 +75,8 @@
       "+case=reset_core",
       "+case=reset_ahb",
       "+case=reset_both",
-      "+case=workload"
+      "+case=workload",
+      "+case=masks"
     ],
     "timescale": "1ns/1ps"
   },

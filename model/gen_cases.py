@@ -721,7 +721,90 @@ def csr():
     return case
 
 
-CASES = [directed, random_stream, loads, errors, workload, csr]
+# MASKS
+
+def masks():
+    case = Case("masks", 707, "injections and parity errors against partial thread masks")
+    rng = case.rng
+    operations = [FFMA, IADD, FMUL, XOR, SEL, FADD, ISUB, OR]
+
+    def lane_bits(lane):
+        return 0x01010101 << lane
+
+    case.comment("seed values")
+    for warp in range(8):
+        for reg in range(3):
+            case.issue(TID, warp, reg, imm=random_float(rng, 126, 127))
+
+    # The compare holds the first pass's active bits of every slot, and the
+    # injected thread is active in slot 0 alone or everywhere but slot 0.
+    case.comment("two mismatches on a thread active only in slot 0, and on an inactive one")
+    for lane in sorted(range(8), key=lambda lane: lane % 3):
+        rotation = [2, 4, 6][lane % 3]
+        if rotation != case.model.rotation:
+            case.wait_idle()
+            case.ahb_write(ROTATION, rotation)
+        case.inject(2 | lane << 2)
+        case.issue(operations[lane], lane, 8, 0, 1, 2, mask=FULL & ~lane_bits(lane) | 1 << lane)
+        case.inject(2 | lane << 2)
+        case.issue(operations[lane], lane, 12, 0, 1, 2, mask=FULL & ~(1 << lane))
+    case.wait_idle()
+    case.read_counters()
+
+    case.comment("one mismatch, counted only where the thread is active")
+    case.ahb_write(ROTATION, 2)
+    for address in COUNTERS:
+        case.ahb_write(address, 0)
+    for lane in (1, 3, 6):
+        case.inject(1 | lane << 2)
+        case.issue(IADD, lane, 16, 0, 1, mask=FULL & ~(1 << lane))
+        case.inject(1 | lane << 2)
+        case.issue(IADD, lane, 17, 0, 1, mask=1 << lane)
+    case.wait_idle()
+    case.read_counters()
+
+    case.comment("lane 1 inactive in slot 0, with no thread or only slots 1 to 3 active")
+    case.inject(2 | 1 << 2)
+    case.issue(MOVI, 1, 18, mask=0, imm=0x13572468)
+    case.inject(2 | 1 << 2)
+    case.issue(FADD, 1, 19, 0, 1, mask=lane_bits(1) & ~0x2)
+
+    case.comment("stores with the injected thread inactive, then active only in slot 0")
+    case.inject(2 | 5 << 2)
+    case.store(5, 1, mask=FULL & ~(1 << 5))
+    case.inject(2 | 5 << 2)
+    case.store(5, 1, mask=1 << 5)
+    case.wait_idle()
+
+    case.comment("parity error on lanes 3 and 7, read by threads that are active elsewhere")
+    bad = 20
+    for lane in (3, 7):
+        warp = lane - 2
+        case.inject(3 | lane << 2)
+        case.issue(MOVI, warp, bad, imm=0x3FC00000 + lane)
+        case.wait_idle()
+        case.issue(IADD, warp, 21, bad, 0, mask=FULL & ~(1 << lane))
+        case.issue(IADD, warp, 22, bad, 0, mask=lane_bits(lane) & ~(1 << lane))
+        case.issue(IADD, warp, 23, 0, bad, mask=1 << lane)
+        case.store(warp, bad, mask=FULL & ~(1 << lane))
+        case.store(warp, bad, mask=1 << lane)
+        case.comment("a release that leaves the lane's slot 0 thread unwritten takes the injection")
+        case.inject(3 | lane << 2)
+        case.issue(MOVI, warp, 24, imm=0x40000000, mask=FULL & ~(1 << lane))
+        case.wait_idle()
+        case.issue(FADD, warp, 25, 24, 0)
+        case.dump([(warp, 21), (warp, 22), (warp, 23), (warp, 25)])
+        case.wait_idle()
+    case.read_counters()
+
+    case.comment("dump")
+    case.dump((lane, reg) for lane in range(8) for reg in (8, 12))
+    case.dump((lane, reg) for lane in (1, 3, 6) for reg in (16, 17))
+    case.dump([(1, 18), (1, 19)])
+    return case
+
+
+CASES = [directed, random_stream, loads, errors, workload, csr, masks]
 
 
 def main(directory=CASE_DIR, quiet=False):

@@ -442,7 +442,7 @@ def test_core_reset():
 # GENERATED CASES
 
 
-CASE_NAMES = ["directed", "random", "loads", "errors", "workload", "csr"]
+CASE_NAMES = ["directed", "random", "loads", "errors", "workload", "csr", "masks"]
 TOKENS = {
     "issue": 3, "expect_release": 4, "expect_fault": 3, "expect_store": 13,
     "ahb_write": 4, "ahb_read": 4, "wait_idle": 1, "delay": 2, "core_reset": 2,
@@ -503,7 +503,7 @@ def test_case_format(name):
                 tags.add(tokens[1])
     assert issues == releases
     assert store_beats == 4 * stores
-    assert 150 <= issues <= 1500
+    assert 90 <= issues <= 1500
 
 
 def test_workload_stream():

@@ -77,7 +77,7 @@ module exu_tb;
   initial begin
     $assertoff(0, dut);
     @(posedge rst_n);
-    repeat (RST_EFFECT) @(posedge clk);
+    repeat (int'(RST_EFFECT)) @(posedge clk);
     $asserton(0, dut);
   end
 
