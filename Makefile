@@ -128,15 +128,18 @@ check: build/$(LEVEL)/5_place.json
 
 # ABSTRACTS
 # One corner a session: with several loaded, a view takes the slow corner's
-# clock to output and hides hold at the top.
+# clock to output and hides hold at the top. VIEW_SOURCE_<level> can name an
+# earlier stage (7_groute), so that the top starts before the partition is
+# routed; its views are then estimates.
 define VIEW_RULES
-build/$(1)/abstract/$(1).lef: build/$(1)/final.odb flow/lib/abstract.tcl
+VIEW_SOURCE_$(1) ?= final
+build/$(1)/abstract/$(1).lef: build/$(1)/$$(VIEW_SOURCE_$(1)).odb flow/lib/abstract.tcl
 	mkdir -p build/$(1)/abstract
-	LEVEL=$(1) BUILD=build/$(1) SOURCE=final VIEW=lef CORNERS=slow $$(OPENROAD) -log build/$(1)/abstract/lef.log flow/lib/abstract.tcl
+	LEVEL=$(1) BUILD=build/$(1) SOURCE=$$(VIEW_SOURCE_$(1)) VIEW=lef CORNERS=slow $$(OPENROAD) -log build/$(1)/abstract/lef.log flow/lib/abstract.tcl
 
-build/$(1)/abstract/$(1)_%.lib: build/$(1)/final.odb flow/lib/abstract.tcl
+build/$(1)/abstract/$(1)_%.lib: build/$(1)/$$(VIEW_SOURCE_$(1)).odb flow/lib/abstract.tcl
 	mkdir -p build/$(1)/abstract
-	LEVEL=$(1) BUILD=build/$(1) SOURCE=final VIEW=lib CORNERS=$$* $$(OPENROAD) -log build/$(1)/abstract/$$*.log flow/lib/abstract.tcl
+	LEVEL=$(1) BUILD=build/$(1) SOURCE=$$(VIEW_SOURCE_$(1)) VIEW=lib CORNERS=$$* $$(OPENROAD) -log build/$(1)/abstract/$$*.log flow/lib/abstract.tcl
 endef
 $(foreach block,$(PARTITIONS) $(TOP),$(eval $(call VIEW_RULES,$(block))))
 

@@ -45,6 +45,10 @@ run                                              purpose
                                                  transfer (DR-08, DR-11, R2-5)
 ``case=workload``                                256 FFMA back to back; prints
                                                  ``FIGURE cycles_per_instruction``
+``case=masks``                                   injected errors and parity faults on
+                                                 threads active in slot 0 only, or in
+                                                 slots 1 to 3 only, on every lane and
+                                                 rotation
 ================================================ =====================================
 
 The case format is one command a line (``issue``, ``load``,

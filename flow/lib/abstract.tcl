@@ -23,6 +23,10 @@ if {$::env(VIEW) eq "lef"} {
   set corner [lindex $corners 0]
   if {$source eq "final"} {
     read_spef $build/final.spef
+  } elseif {$source eq "7_groute"} {
+    set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+    global_route
+    estimate_parasitics -global_routing
   } else {
     estimate_parasitics -placement
   }
