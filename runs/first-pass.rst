@@ -28,13 +28,25 @@ With the budgets fixed, ``lp-cts-2`` missed by 72.9 ps from ``lanepair_id`` to
 the guest-mask registers, through the lane arithmetic in front of them. The
 strap is static, so it is now registered inside the lane pair (an RTL
 change). The next run, ``lp-cts-3``, missed by 63.6 ps at ``rel_valid_q``:
-the release decision arrives 933 ps after the mean edge and its register sat
-on a leaf 70 ps early. Two steps followed in the tree stage:
+the release decision arrives 933 ps after the mean edge, and its register
+sat on a leaf 70 ps early. Leaf clusters more than 40 ps below the latest
+now get a buffer in front, up to four rounds. In the lane pair this took 41
+buffers and left the leaves between 227.5 and 267.4 ps (mean 243.6 ps),
+against 220.8 to 267.4 ps.
 
-- Leaf clusters more than 40 ps below the latest get a buffer in front, up to
-  four rounds. In the lane pair this took 41 buffers and left the leaves
-  between 227.5 and 267.4 ps (mean 243.6 ps), against 220.8 to 267.4 ps.
-- The five release registers sit behind two buffers, about 40 ps late.
+Run ``lp-cts-4`` also put the five release registers behind two clock
+buffers. After the tree the input ``rel_outcome[1]`` kept 23.8 ps of setup
+at the slow corner but missed hold by 33.5 ps at the fast one, and at
+global route by 95.2 ps. The window is too narrow for any clock offset: the
+scan flop takes 47 ps of setup, and the 5% derates on about 300 ps of clock
+latency take 15 ps on each side. The late clock was dropped again, and the
+release paths stay a listed miss. A plain flop (setup about 20 ps) in place
+of the scan flop would open the window; it is not taken in this pass.
+
+In the same run the global-route hold repair, at a 10 ps margin, put buffers
+on FMA paths and took the worst setup from -43.3 to -170.2 ps
+(``s1_subtract_reg`` to ``s2_sum_plus_one``). Hold is now only brought to
+zero at global route in the lane pair and at the top.
 
 .. list-table::
    :header-rows: 1
@@ -42,28 +54,23 @@ on a leaf 70 ps early. Two steps followed in the tree stage:
    * - run
      - change
      - setup WNS after the tree stage
-     - hold buffers
    * - ``lp-cts-1``
      - none (ideal budgets)
-     - -72.9 ps
-     - 6,933 (stopped)
+     - -72.9 ps, 6,933 hold buffers (stopped)
    * - ``lp-cts-2``
      - SDC read after the tree, hold margin 10 ps
      - -63.6 ps
-     - 3,106
    * - ``lp-cts-3``
      - lanepair_id registered, leaf balancing
      - -45.7 ps
-     - 126
    * - ``lp-cts-4``
      - release registers clocked late
-     - -11.3 ps
-     - see the stage log
+     - -11.3 ps; hold -33.5 ps (fast)
 
 SRAM pins between tracks
 ------------------------
 
-The detailed route of ``lp-cts-3`` (run in a scratch folder) stopped after
+A detailed route of ``lp-cts-1``, in a scratch folder, stopped after
 five minutes::
 
     [ERROR DRT-0255] Maze Route cannot find path of net

@@ -71,5 +71,6 @@ if heatmap:
 
 view.zoom_fit()
 box = top.dbbox()
-width = 2400
-view.save_image(png_file, width, int(width * box.height() / box.width()) + 40)
+side = 2400
+scale = side / max(box.width(), box.height())
+view.save_image(png_file, int(box.width() * scale) + 40, int(box.height() * scale) + 40)
