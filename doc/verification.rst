@@ -62,14 +62,19 @@ are matched in any order; store beats by tag and slot.
 Results of the sign-off command
 -------------------------------
 
-``signoff run --only lock,design,bench,coverage,mutants`` passes at every
-level (run of commit ``bb00450``):
+The routed check partition passes every check of the full ``signoff run``
+except the mutants (run ``check-route-2``, before the masks case): setup
++2.4 ps and hold +15.9 ps over both modes and corners, IR drop 0.29%, no DRC
+marker beyond the stock ones, LVS, equivalence with the RTL and the
+synthesized netlist, the crossings, and the bench on the final netlist
+(22 runs). Coverage is 100% of lines and 99.7% of branches at the top; the
+branch left is a new AHB request decoded while the previous acknowledge is
+still high, which the bench's master, with its idle cycle between transfers,
+cannot reach.
 
-- bench: 11 runs in 19 s, 8.00 cycles per instruction;
-- coverage: 100% of lines and 99.7% of branches. The branch left is a new AHB
-  request decoded while the previous acknowledge is still high, which the
-  bench's master, with its idle cycle between transfers, cannot reach;
-- mutants at the top: 27 of 30 and 17 of 20 caught.
+With the masks case the mutants caught are 28 of 30 at the top, 29 of 30 in
+the lane pair and 28 of 30 in the check partition (``--only mutants`` runs
+with a copy of each configuration).
 
 The mutants that survive, and why no test catches them yet:
 
@@ -85,17 +90,25 @@ top 16, clock gate test input at 0      shows only with ``scan_en`` high; the be
                                         holds it low
 top 99, check 21, redundant resets      the registers clear through their own
                                         pipeline within the minimum reset length
+                                        (judged equivalent at the specified reset
+                                        length, not proved)
 top 103, scheduler ``READ_END`` enable  at two lanes a set becomes ready to write only
                                         at cycle 0, so the value a cycle earlier is
                                         the same
 top 106, release-queue head reset       the queue reads relative to its head
 lane pair 23, shuffle field bit         the shuffle field is zero in the base
 lane pair 97, bank enable               an extra enable of an idle macro
-check 12, 16, 20, 90, 91, 101, 105,     the poison and activity of inactive threads
-107, 109                                in the held first pass, the first-slot flag
-                                        and the rotation of slot 0: **no test yet**;
-                                        the check partition passes the bars exactly
-                                        (26 of 30, 14 of 20)
+check 12                                the lane pair sends poison only with the
+                                        active bit, so an inactive poison never
+                                        arrives (judged equivalent, not proved)
+check 90, 105, 109 (first slot, second  the second pass carries the same words and
+pass poison of slots 0 to 2)            parity, so every first-pass poison is seen
+                                        again (judged equivalent, not proved)
+check 91, 107 (second-pass condition    only idle cycles differ, and the next first
+stuck at 1)                             slot clears them (judged equivalent, not
+                                        proved)
+check 101 (rotation loaded on any       slots 1 to 3 bring the same rotation
+slot)                                   (judged equivalent, not proved)
 ======================================= =============================================
 
 Own scripts
@@ -115,5 +128,21 @@ Own scripts
 - Unit benches of the FMA (200,000 vectors against the model), the check
   partition, the CSR crossing and the lane pair, under ``tests/unit/``.
 
-Not run yet: gate-level simulation, the scan shift through every chain, the
-four-state reset simulation, equivalence and the clock-domain crossing check.
+- ``scripts/scan_shift.py``: traces every chain of a level's final netlist
+  from ``scan_out`` back to ``scan_in`` and shifts a random pattern through
+  all of them in Icarus. It passes on the check partition (four chains of
+  770 flops). ``--break cut`` and ``--break swap`` make it fail.
+- ``scripts/reset_xcheck.sh --yosys``: holds both resets for their minimum
+  lengths with every register unknown, then watches the control outputs for
+  320 cycles; none is unknown. Icarus 13 refuses variable-index part selects
+  of packed arrays in the lane pair's RTL, so the bench runs on the design
+  as Yosys elaborates it, whose multiplexers carry an unknown select further
+  than the RTL does. ``--short-reset`` makes it fail.
+- ``scripts/flat_timing.sh``: every level's final netlist and parasitics in
+  one sta session per mode and corner, with the clock arrival of each path
+  that crosses a level boundary (DR-14). In shift mode it holds the enable at
+  the flops' SE pins, since OpenSTA stops the clock gates' clocks when their
+  SE pins are held at 1. It fails on a missing SPEF, a cut clock and a link
+  error.
+- ``scripts/check_layout.py``: SLVT share, starting utilization, channel
+  widths and the clock slew limit, which no SDC sets.

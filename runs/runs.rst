@@ -5,8 +5,9 @@ Every run that decided something, in the order they were made. Slack is at
 the slow corner (SS, 0.63 V, 100 C) with placement or global-route
 parasitics, as the stage gives them. "Flow" slack times ``scan_en`` free at
 the functional period; "func" and "shift" are the sign-off modes, reported by
-``flow/lib/modes.tcl`` on the same database. No run has reached the clock
-tree, so hold, detailed routing and DRC have no figures yet.
+``flow/lib/modes.tcl`` on the same database. From the clock tree on, slack
+comes from the flow's own reports; "sign-off" marks figures of ``signoff
+run`` on the routed layout. Records of this pass are in first-pass.
 
 .. list-table::
    :header-rows: 1
@@ -68,3 +69,35 @@ tree, so hold, detailed routing and DRC have no figures yet.
      - 0
      - not run
      - 68,092 with blocks, 23,067 own cells
+   * - ``check-route-1`` (record: first-pass)
+     - exu_check
+     - detailed route
+     - extracted -26.3 / -463.0 (``rel_outcome``)
+     - met
+     - 0
+     - 0
+     - 19,969 cells
+   * - ``check-route-2`` (record: first-pass)
+     - exu_check
+     - final, ECO
+     - groute -3.5; extracted -9.1 before the ECO; sign-off +2.4 (hold +15.9)
+     - +15.9 (sign-off)
+     - 0
+     - 0
+     - 2,652.3 (sign-off), 20,113 cells
+   * - ``lp-cts-4`` (record: first-pass)
+     - exu_lanepair
+     - global route
+     - tree -11.3; hold -33.5 at the fast corner on the late release registers
+     - -95.2 at groute
+     - 0
+     - not run
+     - 47,235 cells
+   * - ``lp-route-1`` (record: first-pass)
+     - exu_lanepair
+     - detailed route
+     - tree -26.3; groute -83.5 (``rw_set_q`` to the SRAM write data)
+     - 0 target at groute
+     - 0
+     - 15,570 after the first pass, 2,152 after the first iteration
+     - 47,235 cells
