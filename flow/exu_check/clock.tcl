@@ -12,3 +12,6 @@ set cts_leaf_band 40
 
 # Hold margin at global route.
 set groute_hold_margin 20
+
+# Lowest clock routing layer.
+set clock_min_layer M4

@@ -22,3 +22,6 @@ set cts_leaf_band 40
 # Hold margin at global route. At 10 ps the lane pair's hold buffers landed
 # on FMA paths and cost 127 ps of setup, so it only brings hold to zero.
 set groute_hold_margin 0
+
+# Lowest clock routing layer.
+set clock_min_layer M4

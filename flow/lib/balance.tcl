@@ -2,9 +2,8 @@
 # Sign-off wants every register on a port path within 5% of the period of
 # the clock's mean arrival. The tree builder leaves whole leaf clusters
 # 60 ps early or late, so each leaf buffer is judged by the mean arrival of
-# its registers at the slow corner: a late leaf is hung one level higher in
-# the tree, and every leaf more than band ps below the latest is delayed by
-# buffers in front of it.
+# its registers at the slow corner, and every leaf more than band ps below
+# the latest is delayed by buffers in front of it.
 proc leaf_groups {clock} {
   set groups {}
   set all [::clock_arrival::latencies [::clock_arrival::macros]]
@@ -40,21 +39,6 @@ proc buffer_input {name} {
   return ""
 }
 
-proc lift_leaf {name} {
-  set input [buffer_input $name]
-  if {$input eq ""} { return 0 }
-  set parent ""
-  foreach iterm [[$input getNet] getITerms] {
-    if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
-  }
-  if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} { return 0 }
-  set above [buffer_input [$parent getName]]
-  if {$above eq "" || [$above getNet] eq "NULL"} { return 0 }
-  $input disconnect
-  $input connect [$above getNet]
-  return 1
-}
-
 # A buffer in front of the leaf, placed on it; legalization moves it aside.
 proc delay_leaf {input} {
   set block [ord::get_db_block]
@@ -85,15 +69,6 @@ proc balance_leaves {clock band rounds} {
     set earliest [tcl::mathfunc::min {*}$times]
     puts [format "leaf balance %s round %d: %d leaves, %.1f to %.1f ps, mean %.1f" $clock $round [dict size $groups] $earliest $latest $mean]
     set changed 0
-    if {$round == 0} {
-      dict for {driver time} $groups {
-        if {$time > $mean + $band} { incr changed [lift_leaf $driver] }
-      }
-      if {$changed} {
-        puts "leaf balance $clock: $changed late leaves lifted"
-        continue
-      }
-    }
     dict for {driver time} $groups {
       if {$time >= $latest - $band} continue
       set input [buffer_input $driver]

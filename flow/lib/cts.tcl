@@ -4,7 +4,7 @@ source $flow/$level/clock.tcl
 source $::env(FLOW_DIR)/lib/balance.tcl
 
 load_stage 5_place
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 
 # CLOCK WIRES

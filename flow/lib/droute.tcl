@@ -1,7 +1,8 @@
 source $::env(FLOW_DIR)/lib/common.tcl
+source $flow/$level/clock.tcl
 
 load_stage 7_groute 0
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 file mkdir $build/reports
 
 # DETAILED ROUTE

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/lib/report.tcl
 source $flow/$level/clock.tcl
 
 load_stage 8_route
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 file mkdir $build/reports
 
