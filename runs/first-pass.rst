@@ -103,3 +103,32 @@ Three attempts failed in the tool before one worked:
 - Sizing and threshold swaps alone, inside the incremental route, worked on
   ``check-route-1``: -26.3 ps became -8.1 ps with 137 cells resized, and
   945 nets were routed again.
+
+Lane pair detailed route
+------------------------
+
+``lp-route-1`` started detailed routing from a global route with no overflow
+at 64.4% utilization. The router's first pass left 15,570 violations, and
+the iterations took them to 2,152, 1,550 and then 8; each of the first three
+took about 25 minutes on 8 threads. Setup at global route was -83.5 ps, on
+``rw_set_q`` through a chain of four placement buffers of 45 to 72 loads each
+to the SRAM write data, and on the release inputs.
+
+Top level on the lane pair's global-route views
+-----------------------------------------------
+
+Because the lane pair's route converged slowly, the top was started on its
+views from global route (``VIEW_SOURCE_exu_lanepair=7_groute``), and so on
+estimates. Its first tree (``top-cts-1``) spread the leaves from 526 to
+682 ps. The leaf balancing then made it worse: hanging the late leaves one
+level higher made them later (829 ps), and raising the early ones took 581
+buffers. At global route the clock, partly on M4, reached ``check_reg[15]``
+at 1,239.7 ps against 790 ps estimated, and the worst path missed by 537 ps.
+
+In ``top-cts-2`` the top keeps its tree as built and routes the clock from
+M5. The tree stage ended at -30.8 ps. Before the global-route repair the
+worst path missed by 239.9 ps, from a register clocked at 740.5 ps to
+``lw_data[4]_reg`` at 528.9 ps over a 44 fF wire with a 411 ps slew. The
+tree builder places the top's registers about 500 ps after the check
+partition's clock pin (153 ps), which DR-14 does not allow; the flat timing
+run is needed to measure the cross-level skew.

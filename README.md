@@ -15,7 +15,11 @@ a check partition and a top.
 The picture is the routed check partition of run `check-route-2` (see runs/).
 
 **Status: not signed off.** The RTL is frozen (commit `25ec70c`, see
-doc/plan.rst). This is the first full pass; what is still open stands in
+doc/plan.rst). In this first full pass the check partition is routed and
+signed off: `signoff run signoff/exu_check.toml` ends in SIGNOFF PASS. The lane
+pair's detailed route had 8 violations left when the pass stopped, and the
+top reached global route on the lane pair's global-route views; neither has
+a GDS or a full sign-off run yet. Everything open stands in
 `signoff/pending` with its figure and cause.
 
 ## Targets and results
@@ -27,7 +31,7 @@ Sign-off figures come from `signoff run` with `--record` (`runs/signoff.csv`).
 |---|---|---|
 | 937.5 MHz at SS, 0.63 V, 100 C | check partition: setup +2.4 ps, hold +15.9 ps (sign-off, every mode and corner); lane pair and top: see `signoff/pending` | `check-route-2` |
 | uncertainty 32 ps setup, 8 ps hold | in every SDC | `flow/sdc` |
-| SLVT at most 35% of cells | check partition 4.6% | `scripts/check_layout.py` |
+| SLVT at most 35% of cells | check partition 5.9% of 20,113 standard cells | `scripts/check_layout.py` |
 | one three-operand instruction per 8 cycles | 8.00 cycles per instruction (bench `case=workload`) | sign-off bench |
 | starting utilization: lane pair 54% | 55.4% at the floorplan | `lp-cts-4` |
 | starting utilization: check 46% (52% after the drop) | 34.7%: **open** (width set by the wire cut, see `signoff/pending`) | `check-route-2` |
