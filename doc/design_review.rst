@@ -87,7 +87,9 @@ First review
      - serious
      - The top's link registers are clocked about 85 ps before the partitions' registers.
      - The top's registers are balanced to the partitions' mean clock arrival.
-     - flat timing across the hierarchy (not run yet)
+     - ``scripts/flat_timing.sh`` (written, not yet run on final files). Open:
+       the top's tree clocks its registers about 500 ps after the check
+       partition's clock pin (run ``top-cts-2``)
 
 Second review
 -------------
