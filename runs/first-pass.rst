@@ -109,8 +109,12 @@ Lane pair detailed route
 
 ``lp-route-1`` started detailed routing from a global route with no overflow
 at 64.4% utilization. The router's first pass left 15,570 violations, and
-the iterations took them to 2,152, 1,550 and then 8; each of the first three
-took about 25 minutes on 8 threads. Setup at global route was -83.5 ps, on
+the iterations took them to 2,152, 1,550, 8 and 0, in 1 h 58 min on 8
+threads (14 h 29 min of processor time). The stage then stopped before saving
+the database (``invalid command name "e_end_iter"``): ``flow/lib/droute.tcl``
+had been edited while the run was reading it, and OpenROAD reads a script as
+it goes. The routed database was lost and the route has to be run again; a
+running stage's script must not be edited. Setup at global route was -83.5 ps, on
 ``rw_set_q`` through a chain of four placement buffers of 45 to 72 loads each
 to the SRAM write data, and on the release inputs.
 

@@ -99,5 +99,5 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - tree -26.3; groute -83.5 (``rw_set_q`` to the SRAM write data)
      - 0 target at groute
      - 0
-     - 15,570 after the first pass, 2,152 after the first iteration
+     - 15,570 after the first pass, 0 at the end; database lost before the save
      - 47,235 cells

@@ -17,9 +17,10 @@ The picture is the routed check partition of run `check-route-2` (see runs/).
 **Status: not signed off.** The RTL is frozen (commit `25ec70c`, see
 doc/plan.rst). In this first full pass the check partition is routed and
 signed off: `signoff run signoff/exu_check.toml` ends in SIGNOFF PASS. The lane
-pair's detailed route had 8 violations left when the pass stopped, and the
-top reached global route on the lane pair's global-route views; neither has
-a GDS or a full sign-off run yet. Everything open stands in
+pair's detailed route reached zero violations, but the database was lost
+before it was saved (see runs/first-pass.rst), and the top reached global
+route on the lane pair's global-route views; neither has a GDS or a full
+sign-off run yet. Everything open stands in
 `signoff/pending` with its figure and cause.
 
 ## Targets and results
