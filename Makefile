@@ -18,6 +18,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 $(foreach level,$(PARTITIONS) $(TOP),$(eval RTL_FILES_$(level) := $(shell python3 flow/synth/rtl_files.py $(level))))
 LIB_TOOLS := flow/lib/common.tcl flow/lib/plan.tcl flow/lib/pins.tcl flow/lib/scan.tcl
 LEVEL_FILES = flow/$*/setup.tcl flow/sdc/$*.sdc $(LIB_TOOLS)
+CLOCK_ARRIVALS = $(foreach block,$(BLOCKS_$*),build/$(block)/abstract/$(block)_slow.clock)
 VIEWS = $(foreach block,$(BLOCKS_$*),$(foreach view,$(block).lef $(block)_slow.lib $(block)_fast.lib,build/$(block)/abstract/$(view)))
 BLOCKS_bomarea_exu := $(PARTITIONS)
 BLACKBOXES_bomarea_exu := $(PARTITIONS)
@@ -85,10 +86,10 @@ build/%/4_gplace.odb: build/%/3_pdn.odb flow/lib/gplace.tcl $$(LEVEL_FILES)
 build/%/5_place.odb: build/%/4_gplace.odb flow/lib/place.tcl flow/lib/report.tcl $$(LEVEL_FILES)
 	LEVEL=$* BUILD=build/$* $(OPENROAD) -log build/$*/5_place.log flow/lib/place.tcl
 
-build/%/6_cts.odb: build/%/5_place.odb flow/lib/cts.tcl flow/lib/report.tcl $$(LEVEL_FILES) flow/$$*/clock.tcl flow/lib/balance.tcl
+build/%/6_cts.odb: build/%/5_place.odb flow/lib/cts.tcl flow/lib/report.tcl $$(LEVEL_FILES) flow/$$*/clock.tcl flow/lib/balance.tcl $$(CLOCK_ARRIVALS)
 	LEVEL=$* BUILD=build/$* $(OPENROAD) -log build/$*/6_cts.log flow/lib/cts.tcl
 
-build/%/7_groute.odb: build/%/6_cts.odb flow/lib/route.tcl flow/lib/report.tcl $$(LEVEL_FILES)
+build/%/7_groute.odb: build/%/6_cts.odb flow/lib/route.tcl flow/lib/report.tcl $$(LEVEL_FILES) flow/$$*/clock.tcl flow/lib/balance.tcl
 	LEVEL=$* BUILD=build/$* $(OPENROAD) -log build/$*/7_groute.log flow/lib/route.tcl
 
 build/%/8_route.odb: build/%/7_groute.odb flow/lib/droute.tcl $$(LEVEL_FILES)
@@ -128,16 +129,17 @@ check: build/$(LEVEL)/5_place.json
 
 # ABSTRACTS
 # One corner a session: with several loaded, a view takes the slow corner's
-# clock to output and hides hold at the top. VIEW_SOURCE_<level> can name an
-# earlier stage (7_groute), so that the top starts before the partition is
-# routed; its views are then estimates.
+# clock to output and hides hold at the top. Each timing view comes with the
+# partition's mean register clock arrival, which the top's tree needs.
+# VIEW_SOURCE_<level> can name an earlier stage (7_groute), so that the top
+# starts before the partition is routed; its views are then estimates.
 define VIEW_RULES
 VIEW_SOURCE_$(1) ?= final
 build/$(1)/abstract/$(1).lef: build/$(1)/$$(VIEW_SOURCE_$(1)).odb flow/lib/abstract.tcl
 	mkdir -p build/$(1)/abstract
 	LEVEL=$(1) BUILD=build/$(1) SOURCE=$$(VIEW_SOURCE_$(1)) VIEW=lef CORNERS=slow $$(OPENROAD) -log build/$(1)/abstract/lef.log flow/lib/abstract.tcl
 
-build/$(1)/abstract/$(1)_%.lib: build/$(1)/$$(VIEW_SOURCE_$(1)).odb flow/lib/abstract.tcl
+build/$(1)/abstract/$(1)_%.lib build/$(1)/abstract/$(1)_%.clock: build/$(1)/$$(VIEW_SOURCE_$(1)).odb flow/lib/abstract.tcl
 	mkdir -p build/$(1)/abstract
 	LEVEL=$(1) BUILD=build/$(1) SOURCE=$$(VIEW_SOURCE_$(1)) VIEW=lib CORNERS=$$* $$(OPENROAD) -log build/$(1)/abstract/$$*.log flow/lib/abstract.tcl
 endef

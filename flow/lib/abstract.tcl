@@ -32,5 +32,20 @@ if {$::env(VIEW) eq "lef"} {
   }
   set view $build/abstract/${level}_$corner.lib
   write_timing_model -library_name ${level}_$corner -cell_name $level $view
+
+  # MEAN CLOCK ARRIVAL
+  # The top balances its registers to each partition's mean register clock
+  # arrival (DR-14). The view's clock tree path arcs give only the earliest
+  # and the latest sink, SRAMs included, so the mean is written beside it.
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {![llength $arrivals]} { error "no register clock pins in $level" }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set handle [open $build/abstract/${level}_$corner.clock w]
+  puts $handle [format "mean %.1f min %.1f max %.1f registers %d" $mean \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+  close $handle
 }
 unescape_buses $view

@@ -80,16 +80,16 @@ proc attach_macro_clocks {detached} {
 
 set detached {}
 if {$cts_detach_macros} { set detached [detach_macro_clocks] }
+set detached_blocks {}
+if {[llength $::blocks]} { set detached_blocks [detach_block_clocks] }
 
 # TREE
-# The hardened partitions' clock pins are sinks whose insertion delay comes
-# from their timing views (max_clock_tree_path), so the tree clocks the top's
-# own registers at the partitions' arrival (DR-14).
-set tree_options {}
-if {[info exists cts_balance_blocks] && !$cts_balance_blocks} { lappend tree_options -no_insertion_delay }
+if {![info exists cts_options]} { set cts_options {} }
+if {![info exists cts_leaf_rounds]} { set cts_leaf_rounds 4 }
+if {![info exists cts_leaf_quantile]} { set cts_leaf_quantile 1.0 }
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_sink_cluster_size \
-  -sink_clustering_max_diameter $cts_sink_cluster_diameter -repair_clock_nets {*}$tree_options
+  -sink_clustering_max_diameter $cts_sink_cluster_diameter -repair_clock_nets {*}$cts_options
 
 if {[llength $detached]} { attach_macro_clocks $detached }
 
@@ -98,7 +98,11 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $cts_wire_layer
 foreach clock [all_clocks] {
   set name [get_full_name $clock]
-  puts "leaf balance $name: [balance_leaves $name $cts_leaf_band 4] buffers"
+  puts "leaf balance $name: [balance_leaves $name $cts_leaf_band $cts_leaf_rounds $cts_leaf_quantile] buffers"
+}
+if {[llength $detached_blocks]} {
+  attach_block_clocks $detached_blocks $cts_block_repeater_spacing
+  puts "block balance: [balance_blocks clk $cts_block_tolerance] buffers"
 }
 
 # The SDC is read again with the tree built: its port budgets are measured

@@ -14,6 +14,24 @@ global_route -congestion_report_file $build/reports/7_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 7_groute_before_repair
 
+# CLOCK BALANCE ON THE ROUTES
+# The tree's placement estimate misses routes that bend round the
+# partitions, so the leaves and the partitions' clock pins are balanced again
+# with routed parasitics. The SDC is read again for the new mean arrival.
+if {[info exists groute_clock_balance] && $groute_clock_balance} {
+  source $::env(FLOW_DIR)/lib/balance.tcl
+  set ::balance_stage groute
+  set ::balance_index [llength [[ord::get_db_block] getInsts]]
+  global_route -start_incremental
+  puts "leaf balance clk: [balance_leaves clk $cts_leaf_band $cts_leaf_rounds $cts_leaf_quantile] buffers"
+  puts "block balance: [balance_blocks clk $cts_block_tolerance] buffers"
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  read_constraints
+  report_stage 7_groute_balanced
+}
+
 # REPAIR WITH ROUTED PARASITICS
 # Incremental: only the nets that the repair touches are routed again. Setup
 # keeps 20 ps for detailed routing, which took the check partition from
