@@ -38,11 +38,25 @@ proc detach_macro_clocks {} {
   return $detached
 }
 
+# The net at the top of a leaf's buffer chain: the clock port's net or a
+# clock gate's output.
+proc tree_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return [$net getName] }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return [$net getName] }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 proc leaf_nets {root_name} {
-  # Nets driven by a clock buffer that load at least one flop.
+  # Nets driven by a clock buffer that load at least one flop, in the tree
+  # below root_name only, so that an SRAM never lands behind a clock gate.
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
+    if {$root_name ne "" && [tree_root $net] ne $root_name} continue
     set driver ""
     set flops 0
     foreach iterm [$net getITerms] {
@@ -58,9 +72,9 @@ proc leaf_nets {root_name} {
 }
 
 proc attach_macro_clocks {detached} {
-  set leaves [leaf_nets ""]
-  if {![llength $leaves]} { error "no leaf clock nets found" }
   foreach {iterm root} $detached {
+    set leaves [leaf_nets $root]
+    if {![llength $leaves]} { error "no leaf clock nets below $root" }
     lassign [$iterm getAvgXY] ok x y
     set best ""
     set best_d 1e30
