@@ -192,6 +192,27 @@ Power grid
 
 Routing layers are M2 to M6 in the partitions and M2 to M7 at the top.
 
+Clock trees
+-----------
+
+Every level builds its tree with RVT buffers (BUFx4 to BUFx12f) in clusters
+of up to 20 flops, with the wires estimated on M5.
+
+- Partitions: the SRAM clock pins are taken off the clock before the tree
+  is built and hung on the nearest leaf net afterwards, because the tree
+  builder would give them an early branch of their own. Leaves more than
+  40 ps below the latest get a buffer in front, up to four rounds.
+- Top: clusters are at most 20 um across, so that no leaf net has flops on
+  both sides of a partition, which the top could only cross on M7. The five
+  partition clock pins are not sinks of the tree. Each gets its own route
+  from the clock port, repeated every 60 um along the south strip and, for
+  a north lane pair, up the channel beside the check partition and under
+  the lane pair's south edge. Buffers in front of each pin then bring pin
+  arrival plus the partition's mean register arrival to the mean arrival of
+  the top's registers (DR-14). The partition's mean is written beside each
+  of its timing views. Leaves and pins are balanced once more on the global
+  route, where the routes round the partitions are known.
+
 Scan
 ----
 

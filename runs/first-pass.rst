@@ -118,6 +118,31 @@ running stage's script must not be edited. Setup at global route was -83.5 ps, o
 ``rw_set_q`` through a chain of four placement buffers of 45 to 72 loads each
 to the SRAM write data, and on the release inputs.
 
+``lp-route-2`` ran the same detailed route again from the saved global route
+and repeated it exactly: 15,570, 2,152, 1,550, 50, 8 and 0 violations in
+1 h 57 min on 8 threads. With the extracted parasitics the slow corner
+missed by 95.2 ps, on the SRAM write data. The ECO stage's sizing and
+threshold swaps (437 cells) brought that to -11.1 ps, which is left on the
+release input ``rel_valid`` alone::
+
+    0* |  0 |   0 | 0 | 0 | 0 | +0.0% | -95.178 | -5797.4 | -5368.8 | 275 | u_banks.g_bank\[3\].g_macro\[1\].u_ram.u_ram/wd_in[11]
+    final | 0 | 437 | 0 | 0 | 0 | +0.0% | -11.073 | -3240.0 |   -11.1 |   6 | rel_valid_q_reg/D
+
+Hold at the fast corner missed by 51.8 ps on ``rel_outcome_q[1]`` and could
+not be mended without breaking setup there, which is the release window
+described above. The ECO's detailed route of the 3,530 changed nets then
+stopped in its third iteration, 65 minutes in (765 violations left)::
+
+    [ERROR DRT-1231] Pin u_collector.g_set\[2\].g_slot\[0\].g_src\[0\].word\[2\]_reg/SI does not have access point
+    Error: eco.tcl, 64 DRT-1231
+
+That pin's net was not among the changed ones. The router can lose a pin's
+access points next to rerouted wires, and the fix is to take the wires off
+such nets as well and route again; ``eco.tcl`` does not do that yet. To
+finish the pass, the lane pair's final stage was made from the routed
+database without the ECO (``make -o build/exu_lanepair/9_eco.odb`` with a
+copy of ``8_route.odb``), so its timing is that of the routed layout.
+
 Top level on the lane pair's global-route views
 -----------------------------------------------
 

@@ -101,3 +101,28 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - 0
      - 15,570 after the first pass, 0 at the end; database lost before the save
      - 47,235 cells
+   * - ``lp-route-2`` (record: first-pass)
+     - exu_lanepair
+     - final, GDS (ECO stopped in the router)
+     - extracted -95.2 / -5,368.8 (SRAM write data); sign-off: see runs/signoff.csv
+     - -59.1 at SS, -29.3 at FF (release inputs, sign-off)
+     - 0
+     - 0 after detailed route
+     - 47,235 cells before fill
+   * - ``top-cts-5`` (record: top-clock)
+     - bomarea_exu, lane pair views from global route
+     - global route (stopped)
+     - tree 0.0; groute before repair -301.6
+     - 3,482 hold buffers
+     - not read
+     - not run
+     - not recorded
+   * - ``top-route-1`` (record: top-clock)
+     - bomarea_exu; tree, routes and ECO on the lane pair's views from global route
+     - final, GDS
+     - groute -219.2 before repair, 0.0 after; extracted +18.2 on those views
+     - ECO: 152 hold buffers for -12.5 ps
+     - 0
+     - 0 after detailed route and ECO
+     - 28,104 cells before fill
+

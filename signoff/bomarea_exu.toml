@@ -113,3 +113,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the chains after global placement"
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+reason = "both resets assert asynchronously and are released through two-stage synchronizers, rst_n into clk and into hclk, hresetn into hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.request_h_reg", "u_csr.acknowledge_c_reg"]
+reason = "four-phase request and acknowledge of the register bridge, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.request_write_reg", "u_csr.request_index[*]_reg", "u_csr.request_data[*]_reg"]
+reason = "held stable by the AHB side while the request is high, and taken in clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.response_data[*]_reg"]
+reason = "held stable by the core side while the acknowledge is high, and taken in hclk only after the synchronized acknowledge"
+
+# UNUSED PORT BITS
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[16]", "ahb_hrdata[17]", "ahb_hrdata[18]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[22]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
+reason = "the widest register, an event counter, has 16 bits, so read data bits 31:16 are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "issue_data[29]", "issue_data[30]", "issue_data[31]"]
+reason = "an AHB-Lite slave tells a transfer from IDLE and BUSY by htrans[1] alone, and bits 31:29 of the instruction word are ignored"
