@@ -21,8 +21,8 @@ if {$::env(VIEW) eq "lef"} {
 } else {
   load_stage $source
   set corner [lindex $corners 0]
-  if {$source eq "final"} {
-    read_spef $build/final.spef
+  if {$source in {final 8_route}} {
+    read_spef $build/$source.spef
   } elseif {$source eq "7_groute"} {
     set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
     global_route

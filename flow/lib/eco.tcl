@@ -60,6 +60,31 @@ if {[worst max] < $setup_margin || [worst min] < 0} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   global_route -end_incremental
-  detailed_route -output_drc $build/reports/9_eco_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1
+
+  # ROUTE
+  # The router can lose the access points of a pin beside rerouted wires
+  # and stop with DRT-1231, although that pin's net was not changed. The
+  # wires of every net on such a pin's cell are then taken off as well, so
+  # that its access is computed again, and the route is run once more.
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    set log $build/reports/9_eco_route_$attempt.log
+    if {![catch {tee -file $log [list detailed_route -output_drc $build/reports/9_eco_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1]} message]} break
+    set handle [open $log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    if {$attempt == 3 || ![llength $pins]} { error $message }
+    foreach {- pin} $pins {
+      set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
+      if {$inst eq "NULL"} { error "ECO: no cell for pin $pin" }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        puts "ECO: wires of [$net getName] taken off for $pin"
+      }
+    }
+  }
 }
 save_stage 9_eco

@@ -15,13 +15,16 @@ a check partition and a top.
 The picture is the routed check partition of run `check-route-2` (see runs/).
 
 **Status: not signed off.** The RTL is frozen (commit `25ec70c`, see
-doc/plan.rst). In this first full pass the check partition is routed and
-signed off: `signoff run signoff/exu_check.toml` ends in SIGNOFF PASS. The lane
-pair's detailed route reached zero violations, but the database was lost
-before it was saved (see runs/first-pass.rst), and the top reached global
-route on the lane pair's global-route views; neither has a GDS or a full
-sign-off run yet. Everything open stands in
-`signoff/pending` with its figure and cause.
+doc/plan.rst). In this first full pass every level was routed to GDS. The
+check partition is signed off: `signoff run signoff/exu_check.toml` ends in
+SIGNOFF PASS. The lane pair's full sign-off run fails. Its tree stage hung
+three bank SRAMs on gated clock leaves (found by the equivalence check and
+fixed in `flow/lib/cts.tcl`, so the lane pair must be built again from its
+clock tree), and it misses setup by 95.2 ps and the release inputs' hold.
+The top was placed, routed and repaired on the lane pair's global-route
+views; the sign-off checks that do not need the partitions' DRC and LVS
+runs were run on it with the final views (see runs/top-clock.rst). Every
+open item stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -30,15 +33,16 @@ Sign-off figures come from `signoff run` with `--record` (`runs/signoff.csv`).
 
 | target (specification) | measured | run |
 |---|---|---|
-| 937.5 MHz at SS, 0.63 V, 100 C | check partition: setup +2.4 ps, hold +15.9 ps (sign-off, every mode and corner); lane pair and top: see `signoff/pending` | `check-route-2` |
+| 937.5 MHz at SS, 0.63 V, 100 C | check partition: setup +2.4 ps, hold +15.9 ps (sign-off, every mode and corner); lane pair: setup -95.2 ps (SRAM write data), hold -59.1 ps at SS on the release inputs (sign-off); top: setup and hold met in both modes at every corner on the final partition views (sign-off, without DRC and LVS); flat: -95.2 ps, inside the lane pairs | `check-route-2`, `lp-route-2`, `top-route-1`, `scripts/flat_timing.sh` |
 | uncertainty 32 ps setup, 8 ps hold | in every SDC | `flow/sdc` |
-| SLVT at most 35% of cells | check partition 5.9% of 20,113 standard cells | `scripts/check_layout.py` |
+| SLVT at most 35% of cells | lane pair 2.0%, check partition 5.9%, top 0.7%, whole design 2.2% of 237,309 cells | `scripts/check_layout.py` |
 | one three-operand instruction per 8 cycles | 8.00 cycles per instruction (bench `case=workload`) | sign-off bench |
 | starting utilization: lane pair 54% | 55.4% at the floorplan | `lp-cts-4` |
 | starting utilization: check 46% (52% after the drop) | 34.7%: **open** (width set by the wire cut, see `signoff/pending`) | `check-route-2` |
 | channels at most 12 um | 9.97 to 10.02 um | `scripts/check_layout.py` |
-| static IR drop: 2.0% per partition, 1.0% top | check partition 0.29% | sign-off `ir` |
+| static IR drop: 2.0% per partition, 1.0% top | check partition 0.29%; lane pair not measured (its workload fails on the final netlist, see `signoff/pending`); top: see `signoff/pending` | sign-off `ir` |
 | DR-12: check partition routable in both revisions | base routed with no violation; shuffle revision global route with no overflow | `check-route-2`, `check-groute-shuffle` |
+| DR-14: top registers at the partitions' mean clock arrival, levels within 30 ps | mean arrival at the slow corner: top 532.0 ps, check 533.2 ps, lane pairs 556.1 to 567.9 ps; between levels up to 46.3 ps on average and 108.6 ps at worst: **open** | `scripts/flat_timing.sh` on `top-route-1` |
 
 ## Layout of the repository
 
