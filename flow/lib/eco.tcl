@@ -24,6 +24,62 @@ proc worst {side} {
   return $slack
 }
 
+# SLEW REPAIR
+# Timing repair does not look at slew. A driver whose routed net is over
+# the limit is sized up within its family and threshold, which changes no
+# connection.
+proc slew_violators {} {
+  set file [file tempfile path]
+  close $file
+  report_check_types -max_slew -violators > $path
+  set handle [open $path]
+  set pins {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*(\S+)\s+.*\(VIOLATED\)} $line -> name]} { lappend pins $name }
+  }
+  close $handle
+  file delete $path
+  return [lsort -unique $pins]
+}
+
+proc size_up_drivers {pins} {
+  set sized {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet $name]
+    } else {
+      error "slew repair: no pin $name"
+    }
+    if {![llength $net]} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set inst [get_cells -of_objects $driver]
+      set inst_name [get_full_name $inst]
+      if {$inst_name in $sized} continue
+      set cell [get_property $inst ref_name]
+      if {![regexp {^(\w+?)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $cell -> base drive suffix vt]} continue
+      set best {}
+      set best_drive 1000
+      foreach lib_cell [get_lib_cells -quiet "*/${base}x*_ASAP7_75t_$vt"] {
+        set other [get_name $lib_cell]
+        if {![regexp "^${base}x(\\d+)(f?)_ASAP7_75t_$vt\$" $other -> other_drive]} continue
+        if {[get_property $lib_cell dont_use]} continue
+        if {$other_drive > $drive && $other_drive < $best_drive} {
+          set best $other
+          set best_drive $other_drive
+        }
+      }
+      if {$best eq ""} continue
+      replace_cell $inst_name $best
+      lappend sized $inst_name
+      puts "slew repair: $inst_name $cell -> $best"
+    }
+  }
+  return [llength $sized]
+}
+
 # REPAIR
 # Only when the routed layout misses. Setup is mended by sizing and
 # threshold swaps, which change no connection: rebuffering asks the router
@@ -34,7 +90,10 @@ proc worst {side} {
 # The margin covers the difference between this extraction and sign-off's,
 # which left the check partition 0.5 ps short after a clean ECO.
 set setup_margin 10e-12
-if {[worst max] < $setup_margin || [worst min] < 0} {
+# The sign-off extraction differs from this one, so slew is repaired to
+# 300 ps against the kit's 320 ps.
+set_max_transition 300 [current_design]
+if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]]} {
   set places {}
   foreach inst [[ord::get_db_block] getInsts] {
     dict set places [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
@@ -43,6 +102,11 @@ if {[worst max] < $setup_margin || [worst min] < 0} {
   repair_timing -setup -setup_margin 10 -max_passes 20 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
   if {[worst min] < 0} {
     repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+  }
+  for {set round 1} {$round <= 3} {incr round} {
+    set pins [slew_violators]
+    puts "ECO: [llength $pins] pins over the slew limit"
+    if {![llength $pins] || ![size_up_drivers $pins]} break
   }
   detailed_placement
   set touched {}
