@@ -95,9 +95,11 @@ build/%/7_groute.odb: build/%/6_cts.odb flow/lib/route.tcl flow/lib/report.tcl $
 build/%/8_route.odb: build/%/7_groute.odb flow/lib/droute.tcl $$(LEVEL_FILES)
 	LEVEL=$* BUILD=build/$* openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log build/$*/8_route.log flow/lib/droute.tcl
 
-# Repair of the last misses on the routed layout, with extracted parasitics.
-build/%/9_eco.odb: build/%/8_route.odb flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/report.tcl $$(LEVEL_FILES)
+build/%/8_route.spef: build/%/8_route.odb flow/lib/extract.tcl
 	LEVEL=$* BUILD=build/$* STAGE=8_route $(OPENROAD) -log build/$*/8_route_extract.log flow/lib/extract.tcl
+
+# Repair of the last misses on the routed layout, with extracted parasitics.
+build/%/9_eco.odb: build/%/8_route.odb build/%/8_route.spef flow/lib/eco.tcl flow/lib/report.tcl $$(LEVEL_FILES)
 	LEVEL=$* BUILD=build/$* openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log build/$*/9_eco.log flow/lib/eco.tcl
 
 # The database, DEF, netlists and parasitics of the routed level.
@@ -131,15 +133,16 @@ check: build/$(LEVEL)/5_place.json
 # One corner a session: with several loaded, a view takes the slow corner's
 # clock to output and hides hold at the top. Each timing view comes with the
 # partition's mean register clock arrival, which the top's tree needs.
-# VIEW_SOURCE_<level> can name an earlier stage (7_groute), so that the top
-# starts before the partition is routed; its views are then estimates.
+# VIEW_SOURCE_<level> can name an earlier stage, so that the top starts
+# before the partition is finished: 8_route (routed and extracted, before
+# the ECO, with the final LEF) or 7_groute (estimates).
 define VIEW_RULES
 VIEW_SOURCE_$(1) ?= final
 build/$(1)/abstract/$(1).lef: build/$(1)/$$(VIEW_SOURCE_$(1)).odb flow/lib/abstract.tcl
 	mkdir -p build/$(1)/abstract
 	LEVEL=$(1) BUILD=build/$(1) SOURCE=$$(VIEW_SOURCE_$(1)) VIEW=lef CORNERS=slow $$(OPENROAD) -log build/$(1)/abstract/lef.log flow/lib/abstract.tcl
 
-build/$(1)/abstract/$(1)_%.lib build/$(1)/abstract/$(1)_%.clock: build/$(1)/$$(VIEW_SOURCE_$(1)).odb flow/lib/abstract.tcl
+build/$(1)/abstract/$(1)_%.lib build/$(1)/abstract/$(1)_%.clock: build/$(1)/$$(VIEW_SOURCE_$(1)).odb $$(if $$(filter 8_route,$$(VIEW_SOURCE_$(1))),build/$(1)/8_route.spef) flow/lib/abstract.tcl
 	mkdir -p build/$(1)/abstract
 	LEVEL=$(1) BUILD=build/$(1) SOURCE=$$(VIEW_SOURCE_$(1)) VIEW=lib CORNERS=$$* $$(OPENROAD) -log build/$(1)/abstract/$$*.log flow/lib/abstract.tcl
 endef
