@@ -153,8 +153,16 @@ The release decision is the exception. ``exu_check`` drives ``rel_``
 combinationally from its input registers (inverse move, compare, decision),
 and the value is captured in the same cycle by the ``rel_`` registers of the
 four lane pairs and the top. The first placed check partition needed 736 ps
-for it, so the split is 767 ps in the check, 167 ps of top wiring and 133 ps
-in the receiver.
+for it, so the split was 767 ps in the check, 167 ps of top wiring and 133 ps
+in the receiver. In the lane pair that left no window for its scan flops:
+the input buffer and the flop's 24 ps setup came after 933 ps, and the 5%
+derates on about 290 ps of clock latency take some 15 ps on each side of
+the window. The top's wiring needs about 1 ps of its share (161 ps of
+slack on these paths at global route), so the receiver now gets 187 ps and
+the top 113 ps. The check partition also holds the decision for 60 ps after
+its clock, which its registered ``rel_set`` outputs and the compare logic
+give with room to spare (99 ps at the fast corner), so that the lane pair's
+hold check does not need buffers that would eat its setup.
 
 =================================== =========== ========= ======= ==========
 ports                               level       direction max, ps min, ps
@@ -164,10 +172,10 @@ ports                               level       direction max, ps min, ps
 ``st_out_``                         lane pair   out       800     0
 ``op_ res_``                        lane pair   out       800     0
 ``rot_``                            lane pair   in        800     0
-``rel_``                            lane pair   in        933     0
+``rel_``                            lane pair   in        880     60
 ``op_ res_ rst_n``                  check       in        800     0
 ``rot_``                            check       out       800     0
-``rel_``                            check       out       300     0
+``rel_``                            check       out       300     -60
 ``scan_en``                         both        in        200     0
 ``scan_in``, ``scan_out``           both        in, out   800     0
 =================================== =========== ========= ======= ==========

@@ -26,7 +26,7 @@ sdc = ["flow/sdc/exu_check.sdc"]
 [[timing.port]]
 name = ["rel_*"]
 modes = ["func", "shift"]
-output_ns = [0.0, 0.3]
+output_ns = [-0.06, 0.3]
 
 [[timing.port]]
 name = ["scan_en"]

@@ -25,7 +25,7 @@ sdc = ["flow/sdc/exu_lanepair.sdc"]
 [[timing.port]]
 name = ["rel_*"]
 modes = ["func", "shift"]
-input_ns = [0.0, 0.933]
+input_ns = [0.06, 0.88]
 
 [[timing.port]]
 name = ["scan_en"]

@@ -11,6 +11,34 @@ proc unescape_buses {file} {
   close $handle
 }
 
+# The obstructions cover the whole outline on every layer that the partition
+# uses. Drawn to the extent of its shapes, they changed with the detailed
+# route and the ECO, so that a top placed on an earlier view no longer
+# matched the final one.
+proc cover_outline {file} {
+  set block [ord::get_db_block]
+  set unit [expr {double([$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  set box [format "%g %g %g %g" [expr {[$die xMin] / $unit}] [expr {[$die yMin] / $unit}] \
+    [expr {[$die xMax] / $unit}] [expr {[$die yMax] / $unit}]]
+  set handle [open $file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set inside 0
+  set out {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} { set inside 1 }
+    if {$inside && [regexp {^\s*END\s*$} $line]} { set inside 0 }
+    if {$inside && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      set line "${indent}RECT  $box ;"
+    }
+    lappend out $line
+  }
+  set handle [open $file w]
+  puts -nonewline $handle [join $out \n]
+  close $handle
+}
+
 # One view a session. The SDC has no driving cell on the clock, so its
 # delay is not folded into every arc of the view.
 set source $::env(SOURCE)
@@ -18,6 +46,7 @@ if {$::env(VIEW) eq "lef"} {
   read_db $build/$source.odb
   set view $build/abstract/$level.lef
   write_abstract_lef -bloat_occupied_layers $view
+  cover_outline $view
 } else {
   load_stage $source
   set corner [lindex $corners 0]

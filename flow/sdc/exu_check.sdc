@@ -53,9 +53,10 @@ set_output_delay {*}$outside -min 0 [get_ports rot_*]
 
 # The release decision leaves without a register and reaches the rel_
 # registers of the lane pairs and the top in the same cycle: 767 ps here,
-# 167 ps of top wiring and 133 ps in the receiver.
+# 113 ps of top wiring and 187 ps in the receiver. It must not change
+# within 60 ps of the clock, which the lane pairs' hold window counts on.
 set_output_delay {*}$outside -max 300 [get_ports rel_*]
-set_output_delay {*}$outside -min 0 [get_ports rel_*]
+set_output_delay {*}$outside -min -60 [get_ports rel_*]
 
 # SCAN
 # The enable changes only between shift bursts and arrives early, which

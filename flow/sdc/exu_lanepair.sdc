@@ -59,9 +59,12 @@ set_output_delay {*}$outside -min 0 [get_ports {op_* res_*}]
 
 # The release decision leaves the check partition without a register and
 # reaches the rel_ registers here in the same cycle: 767 ps in the check,
-# 167 ps of top wiring, 133 ps here.
-set_input_delay {*}$outside -max 933 [get_ports rel_*]
-set_input_delay {*}$outside -min 0 [get_ports rel_*]
+# 113 ps of top wiring, 187 ps here. The check partition holds the
+# decision for 60 ps after its clock, because 133 ps here left no window
+# between a scan flop's setup and hold once the 5% derates on the clock
+# were counted.
+set_input_delay {*}$outside -max 880 [get_ports rel_*]
+set_input_delay {*}$outside -min 60 [get_ports rel_*]
 
 # SCAN
 # The enable changes only between shift bursts and arrives early, which
