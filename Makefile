@@ -95,6 +95,7 @@ build/%/7_groute.odb: build/%/6_cts.odb flow/lib/route.tcl flow/lib/report.tcl $
 build/%/8_route.odb: build/%/7_groute.odb flow/lib/droute.tcl $$(LEVEL_FILES)
 	LEVEL=$* BUILD=build/$* openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log build/$*/8_route.log flow/lib/droute.tcl
 
+.PRECIOUS: build/%/8_route.spef
 build/%/8_route.spef: build/%/8_route.odb flow/lib/extract.tcl
 	LEVEL=$* BUILD=build/$* STAGE=8_route $(OPENROAD) -log build/$*/8_route_extract.log flow/lib/extract.tcl
 
