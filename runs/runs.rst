@@ -125,4 +125,19 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - 0
      - 0 after detailed route and ECO
      - 28,104 cells before fill
-
+   * - ``check-route-3`` (record: release-window)
+     - exu_check, built again from synthesis
+     - final, GDS, sign-off
+     - extracted -9.1 before the ECO, +10.0 after; sign-off +2.4
+     - +15.9 (sign-off, fast)
+     - 0
+     - 0
+     - 20,113 cells before fill
+   * - ``lp-route-3`` (record: release-window)
+     - exu_lanepair, built again from synthesis
+     - ECO (stopped for ``lp-route-4``)
+     - tree -35.0; groute -446.6 before repair, -34.3 after; extracted -39.8, ECO -26.3 (``rel_valid``)
+     - -44.6 at fast (``rel_outcome``), not repairable
+     - 0
+     - 0 after detailed route
+     - 47,470 cells

@@ -1,0 +1,87 @@
+Release window and the second lane-pair build
+=============================================
+
+The build folder of the first pass was lost with its machine, so every
+level was built again from synthesis with the fixes that the first pass
+had called for: the SRAM clock pins on ungated leaves (``flow/lib/cts.tcl``),
+the ECO route that takes the wires off a cell's nets when the router loses
+a pin's access points, and the ECO's slew repair. The check partition came
+out as before (``check-route-3``: setup +2.4 ps, hold +15.9 ps, SIGNOFF
+PASS).
+
+Lane pair with the first budget
+-------------------------------
+
+``lp-route-3`` reached zero violations in 52 minutes of detailed routing on
+8 threads (2,240 after the first iteration). All eight SRAM clock pins hang
+on ungated leaves. With the extracted parasitics the slow corner missed by
+39.8 ps, and the ECO's sizing brought every path but the release inputs
+within its margin::
+
+    0* | 0 |   0 | ... |  -39.756 | -4273.1 | -1234.1 | 241 | g_lane\[1\].u_lane.u_fma.s2_sum_plus_one\[67\]_reg/D
+    final | 0 | 293 | ... | -26.316 | -3306.7 |   -48.9 |   6 | rel_valid_q_reg/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The release inputs missed on both sides at once, which no clock offset or
+buffer can mend. On the routed layout, before the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - setup, slow (ps)
+     - hold, fast (ps)
+   * - ``rel_valid_q``
+     - -26.3
+     - -3.3
+   * - ``rel_set_q[1]``
+     - -10.7
+     - -12.9
+   * - ``rel_outcome_q[1]``
+     - -2.7
+     - -17.8
+
+The input arrives 933 ps after the reference register's clock and passes an
+input buffer and, for ``rel_valid``, the reset gate (65 ps at the slow
+corner). The flop takes 24 ps of setup. The reference register's late
+clock and the capture register's early clock are 5% apart on about 290 ps
+of latency, which costs 27 ps at the slow corner and 15 ps at the fast one,
+on each side of the window. With a minimum input delay of 0 the hold side
+needs about 23 ps of path at the fast corner, which is about 40 ps at the
+slow one, and the setup side allows about 50 ps.
+
+The top's wiring uses almost nothing of its 167 ps share. In the top's
+global route on the lane pair's earlier views, the decision reaches the
+lane pairs about 1 ps after it leaves the check partition, with 161 ps of
+setup slack and 89 ps of hold slack. The split is now 767 ps in the check
+partition, 113 ps for the top and 187 ps in the lane pair. The check
+partition's ``rel_`` outputs also keep a 60 ps minimum delay; its shortest
+one, ``rel_set`` from a register through its output buffer, leaves 99 ps
+after the clock at the fast corner, so its build is unchanged by this.
+
+``lp-route-4`` is the same lane pair with the new budget. Its tree stage
+ended at -5.3 ps against -35.0 ps.
+
+Lane pair clock leaves after the route
+--------------------------------------
+
+In ``lp-route-4`` the release inputs no longer set the worst slack, but the
+clock tree did. The tree stage left the leaves between 245 and 284 ps, and
+on the global route some of them came out more than 100 ps later::
+
+    clkbuf_3_7_0_clk_regs/Y   fanout 15   66.0 fF   214.1 ps
+    clkbuf_leaf_12_clk_regs/Y fanout 21   39.8 fF   384.6 ps
+    op_data[197]_reg/CLK                            390.3 ps (mean 286 ps)
+
+A third-level buffer drives 15 leaf buffers over about 250 um of wire, and
+the wire alone takes about 110 ps; the placement estimate of the tree stage
+did not show it. The registers behind such leaves send ``op_data`` late and
+take ``rot_data`` late, so the port paths miss on both sides.
+
+``lp-route-5`` tried the global-route leaf balance of the top on the lane
+pair (95th percentile, six rounds) up to global route, in a scratch copy.
+It found 654 leaves from 246.7 to 377.7 ps with 287.1 ps at the quantile,
+so it only raised the few early leaves (17 buffers) and left the late ones
+as they were. Raising every leaf to the latest would take about 90 ps on
+600 leaves. The late branches need their upper nets shortened in the tree
+stage instead, which was not tried in this pass. The change was not kept.
