@@ -85,3 +85,28 @@ so it only raised the few early leaves (17 buffers) and left the late ones
 as they were. Raising every leaf to the latest would take about 90 ps on
 600 leaves. The late branches need their upper nets shortened in the tree
 stage instead, which was not tried in this pass. The change was not kept.
+
+ECO route on the second lane pair
+---------------------------------
+
+The ECO's sizing took ``lp-route-4`` from -44.4 to -41.6 ps (``op_data``
+behind the late leaves) and its hold repair could not mend ``rot_word_q``
+(-62.6 ps at the fast corner), since both come from the clock leaves above.
+Its route of the 3,408 changed nets lost a pin's access points again, and
+the new recovery did what it was written to do, but each try met another
+pin of the collector's flop array::
+
+    [ERROR DRT-1231] Pin u_collector.g_set\[0\].g_slot\[0\].g_src\[1\].word\[26\]_reg/SE does not have access point
+    ECO: wires of clknet_3_0_0_u_collector.g_set\[0\].g_slot\[0\].g_src\[1\].gclk taken off for ...
+    [ERROR DRT-1231] Pin u_collector.g_set\[3\].g_slot\[0\].g_src\[1\].word\[61\]_reg/SI does not have access point
+
+The third try stood at 7,316 violations after its first iteration when it
+was stopped, 65 minutes into the route, because the ECO could no longer
+change the sign-off result. The final stage was made from the routed
+layout (``make -o build/exu_lanepair/9_eco.odb`` with a copy of
+``8_route.odb``), so the lane pair's timing is that of its detailed route.
+Taking the wires off single cells does not help, since the failing pins
+change from one try to the next. A separate ``pin_access`` before the route
+would add nothing, because the ECO route already runs pin access at its
+start (DRT-0165). An ECO that moves no cell (no legalization after the
+sizing) is the next thing to try.

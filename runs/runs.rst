@@ -141,3 +141,27 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - 0
      - 0 after detailed route
      - 47,470 cells
+   * - ``lp-route-4`` (record: release-window)
+     - exu_lanepair, release budget 187 ps
+     - final (ECO stopped in the router), GDS, sign-off OPEN
+     - tree -5.3; groute -45.1 (``op_data`` behind late leaves); extracted -44.4; sign-off -38.6, outputs -29.8
+     - -56.7 at FF (``rot_data``, sign-off)
+     - 0
+     - 16,835 after the first pass, 0 after 62 min on 8 threads
+     - 46,996 cells before fill
+   * - ``lp-route-5`` (record: release-window)
+     - exu_lanepair, leaves balanced on the global route (scratch copy)
+     - global route (stopped)
+     - not read
+     - not read
+     - not read
+     - not run
+     - leaves 246.7 to 377.7 ps, 17 buffers
+   * - ``top-route-2`` (record: release-window)
+     - bomarea_exu on the lane pair's routed views
+     - final, GDS
+     - groute -468.0 before repair, 0.0 after; ECO -6.8 before, +18.3 after
+     - ECO: -28.6 before, +5.0 after (165 hold buffers)
+     - 0
+     - 8,567 after the first pass, 0 after 32 min on 8 threads
+     - 27,494 cells before fill

@@ -10,21 +10,21 @@ mismatch or a parity error raises a fault. The block is built in ASAP7 for
 937.5 MHz at SS, 0.63 V, 100 C: four lane-pair partitions with 32 SRAM macros,
 a check partition and a top.
 
-![routed check partition](runs/check-final.png)
+![routed lane pair](runs/lanepair-final.png)
 
-The picture is the routed check partition of run `check-route-2` (see runs/).
+The picture is the routed lane pair of run `lp-route-4`, its eight SRAM
+macros along the north edge (see runs/).
 
 **Status: not signed off.** The RTL is frozen (commit `25ec70c`, see
-doc/plan.rst). In this first full pass every level was routed to GDS. The
+doc/plan.rst). Every level was built again from synthesis in this pass. The
 check partition is signed off: `signoff run signoff/exu_check.toml` ends in
-SIGNOFF PASS. The lane pair's full sign-off run fails. Its tree stage hung
-three bank SRAMs on gated clock leaves (found by the equivalence check and
-fixed in `flow/lib/cts.tcl`, so the lane pair must be built again from its
-clock tree), and it misses setup by 95.2 ps and the release inputs' hold.
-The top was placed, routed and repaired on the lane pair's global-route
-views; the sign-off checks that do not need the partitions' DRC and LVS
-runs were run on it with the final views (see runs/top-clock.rst). Every
-open item stands in `signoff/pending` with its figure and cause.
+SIGNOFF PASS (`check-route-3`). The lane pair's full sign-off run ends in
+SIGNOFF OPEN (`lp-route-4`): every check passes but slack and clocks, which
+miss because some of its clock leaves came out about 110 ps late on the
+route (see runs/release-window.rst). The top was placed, routed and repaired
+on the lane pair's routed views; its sign-off run is recorded in
+`signoff/pending` as far as it went. Every open item stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
