@@ -87,9 +87,11 @@ First review
      - serious
      - The top's link registers are clocked about 85 ps before the partitions' registers.
      - The top's registers are balanced to the partitions' mean clock arrival.
-     - ``scripts/flat_timing.sh`` (written, not yet run on final files). Open:
-       the top's tree clocks its registers about 500 ps after the check
-       partition's clock pin (run ``top-cts-2``)
+     - ``scripts/flat_timing.sh`` on the final files of ``top-route-2``.
+       Open: the levels' mean arrivals are within 37 ps (top 534.7 ps, lane
+       pairs up to 571.9 ps at the slow corner), but arrivals across a level
+       boundary differ by up to 124.2 ps, from the lane pairs' late clock
+       leaves (runs/release-window)
 
 Second review
 -------------

@@ -33,16 +33,16 @@ Sign-off figures come from `signoff run` with `--record` (`runs/signoff.csv`).
 
 | target (specification) | measured | run |
 |---|---|---|
-| 937.5 MHz at SS, 0.63 V, 100 C | check partition: setup +2.4 ps, hold +15.9 ps (sign-off, every mode and corner); lane pair: setup -95.2 ps (SRAM write data), hold -59.1 ps at SS on the release inputs (sign-off); top: setup and hold met in both modes at every corner on the final partition views (sign-off, without DRC and LVS); flat: -95.2 ps, inside the lane pairs | `check-route-2`, `lp-route-2`, `top-route-1`, `scripts/flat_timing.sh` |
+| 937.5 MHz at SS, 0.63 V, 100 C | check partition: setup +2.4 ps, hold +15.9 ps (sign-off, every mode and corner); lane pair: setup -38.6 ps, outputs -29.8 ps, hold -56.7 ps at FF, behind late clock leaves (sign-off); top: setup -4.6 ps on 5 endpoints (sign-off, with the partitions' views); flat: setup -38.6 ps, hold -29.4 ps, inside the lane pairs | `check-route-3`, `lp-route-4`, `top-route-2`, `scripts/flat_timing.sh` |
 | uncertainty 32 ps setup, 8 ps hold | in every SDC | `flow/sdc` |
-| SLVT at most 35% of cells | lane pair 2.0%, check partition 5.9%, top 0.7%, whole design 2.2% of 237,309 cells | `scripts/check_layout.py` |
+| SLVT at most 35% of cells | lane pair 2.5%, check partition 5.9%, top 0.9%, whole design 2.6% of 235,937 cells | `scripts/check_layout.py` |
 | one three-operand instruction per 8 cycles | 8.00 cycles per instruction (bench `case=workload`) | sign-off bench |
-| starting utilization: lane pair 54% | 55.4% at the floorplan | `lp-cts-4` |
-| starting utilization: check 46% (52% after the drop) | 34.7%: **open** (width set by the wire cut, see `signoff/pending`) | `check-route-2` |
+| starting utilization: lane pair 54% | 55.4% at the floorplan | `lp-route-4` |
+| starting utilization: check 46% (52% after the drop) | 34.7%: **open** (width set by the wire cut, see `signoff/pending`) | `check-route-3` |
 | channels at most 12 um | 9.97 to 10.02 um | `scripts/check_layout.py` |
-| static IR drop: 2.0% per partition, 1.0% top | check partition 0.29%; lane pair not measured (its workload fails on the final netlist, see `signoff/pending`); top: see `signoff/pending` | sign-off `ir` |
-| DR-12: check partition routable in both revisions | base routed with no violation; shuffle revision global route with no overflow | `check-route-2`, `check-groute-shuffle` |
-| DR-14: top registers at the partitions' mean clock arrival, levels within 30 ps | mean arrival at the slow corner: top 532.0 ps, check 533.2 ps, lane pairs 556.1 to 567.9 ps; between levels up to 46.3 ps on average and 108.6 ps at worst: **open** | `scripts/flat_timing.sh` on `top-route-1` |
+| static IR drop: 2.0% per partition, 1.0% top | check partition 0.29%, lane pair 0.61%; top: see `signoff/pending` | sign-off `ir` |
+| DR-12: check partition routable in both revisions | base routed with no violation; shuffle revision global route with no overflow | `check-route-3`, `check-groute-shuffle` |
+| DR-14: top registers at the partitions' mean clock arrival, levels within 30 ps | mean arrival at the slow corner: top 534.7 ps, check 553.1 ps, lane pairs 557.9 to 571.9 ps; across a level boundary 48.8 ps on average and 124.2 ps at worst, from the lane pairs' late leaves: **open** | `scripts/flat_timing.sh` on `top-route-2` |
 
 ## Layout of the repository
 
