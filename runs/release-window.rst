@@ -110,3 +110,40 @@ change from one try to the next. A separate ``pin_access`` before the route
 would add nothing, because the ECO route already runs pin access at its
 start (DRT-0165). An ECO that moves no cell (no legalization after the
 sizing) is the next thing to try.
+
+Top on the lane pair's routed views
+-----------------------------------
+
+``top-route-2`` was placed on the lane pair's views from its detailed route
+(``VIEW_SOURCE_exu_lanepair=8_route``), which now carry the final LEF: the
+obstructions cover the whole outline, and the LEF written from the final
+database was byte for byte the one the top had used, so the macro check
+passes. The tree stage put the partitions' registers at 551.2 to 559.2 ps
+against the top's 560.8 ps. The global route missed by 468.0 ps before
+repair and met after it; the detailed route took 32 minutes on 8 threads
+(8,567 violations after the first pass, 0 at the end). The ECO's route had
+no access-point failure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO step
+     - before
+     - after
+   * - setup, slow (ps)
+     - -6.8
+     - +18.3 (3 cells sized)
+   * - hold, fast (ps)
+     - -28.6
+     - +5.0 (165 buffers)
+   * - pins over 300 ps of slew
+     - 495
+     - 315 after three rounds of sizing
+
+With extracted parasitics at sign-off the top missed setup by 4.6 ps on
+``ldret_valid`` (5 endpoints), slew on 5 pins (341.4 ps at worst, all
+load pins at the end of long nets), and the clock checks on three
+store-buffer clock pins (212.0 ps of slew at the typical corner) and on 8
+port registers (62.8 ps from the mean at the fast corner). The flat timing
+of all levels found the lane pairs' misses alone: -38.6 ps setup at the
+slow corner and -29.4 ps hold at the fast one.
