@@ -22,9 +22,12 @@ SIGNOFF PASS (`check-route-3`). The lane pair's full sign-off run ends in
 SIGNOFF OPEN (`lp-route-4`): every check passes but slack and clocks, which
 miss because some of its clock leaves came out about 110 ps late on the
 route (see runs/release-window.rst). The top was placed, routed and repaired
-on the lane pair's routed views; its sign-off run is recorded in
-`signoff/pending` as far as it went. Every open item stands in
-`signoff/pending` with its figure and cause.
+on the lane pair's routed views (`top-route-2`). Its sign-off run misses
+setup by 4.6 ps, slew on 5 pins, the clock checks, the top's IR drop
+(15.9% in a channel against 1.0%) and the pairing of its netlist with the
+RTL. The flat timing of all levels misses only inside the lane pairs, and
+DR-14 is open. Every open item stands in `signoff/pending` with its figure
+and cause.
 
 ## Targets and results
 
@@ -40,7 +43,7 @@ Sign-off figures come from `signoff run` with `--record` (`runs/signoff.csv`).
 | starting utilization: lane pair 54% | 55.4% at the floorplan | `lp-route-4` |
 | starting utilization: check 46% (52% after the drop) | 34.7%: **open** (width set by the wire cut, see `signoff/pending`) | `check-route-3` |
 | channels at most 12 um | 9.97 to 10.02 um | `scripts/check_layout.py` |
-| static IR drop: 2.0% per partition, 1.0% top | check partition 0.29%, lane pair 0.61%; top: see `signoff/pending` | sign-off `ir` |
+| static IR drop: 2.0% per partition, 1.0% top | check partition 0.29%, lane pair 0.61%; top 15.9% on VDD in the channel between `g_lp[0]` and `g_lp[1]`: **open** | sign-off `ir` |
 | DR-12: check partition routable in both revisions | base routed with no violation; shuffle revision global route with no overflow | `check-route-3`, `check-groute-shuffle` |
 | DR-14: top registers at the partitions' mean clock arrival, levels within 30 ps | mean arrival at the slow corner: top 534.7 ps, check 553.1 ps, lane pairs 557.9 to 571.9 ps; across a level boundary 48.8 ps on average and 124.2 ps at worst, from the lane pairs' late leaves: **open** | `scripts/flat_timing.sh` on `top-route-2` |
 
