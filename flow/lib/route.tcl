@@ -23,8 +23,11 @@ if {[info exists groute_clock_balance] && $groute_clock_balance} {
   set ::balance_stage groute
   set ::balance_index [llength [[ord::get_db_block] getInsts]]
   global_route -start_incremental
-  puts "leaf balance clk: [balance_leaves clk $cts_leaf_band $cts_leaf_rounds $cts_leaf_quantile] buffers"
-  puts "block balance: [balance_blocks clk $cts_block_tolerance] buffers"
+  set quantile [expr {[info exists groute_leaf_quantile] ? $groute_leaf_quantile : $cts_leaf_quantile}]
+  puts "leaf balance clk: [balance_leaves clk $cts_leaf_band $cts_leaf_rounds $quantile] buffers"
+  if {[llength $::blocks]} {
+    puts "block balance: [balance_blocks clk $cts_block_tolerance] buffers"
+  }
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
