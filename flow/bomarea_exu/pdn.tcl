@@ -14,6 +14,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # BLOCKS
 # The partitions' M6 supply pins are taken by the M7 straps above them.
+# The core straps reach one row closer to a partition than the rows do.
+# With the rows' halo the first VDD rail above a partition lay 21 nm
+# outside it, pdngen dropped its M2 to M5 vias, and that rail was fed from
+# the channel's ends only (111 mV of drop in top-route-2).
+set strap_halo [expr {$macro_halo - 0.27}]
 define_pdn_grid -name blocks -voltage_domains CORE -macro -cells $blocks \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $strap_halo $strap_halo $strap_halo $strap_halo]
 add_pdn_connect -grid blocks -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -32,6 +32,21 @@ read_slang -D EXU_LANES=2 --top $level {*}$files
 chformal -remove
 hierarchy -check -top $level
 
+# REGISTER ARRAYS
+# The top's register arrays are mapped to flops before the memory passes.
+# opt_mem_widen packed four load-table entries into one word, and the flops
+# then carried the wide word's index in their names, so that they were
+# paired with the wrong RTL registers when the netlist was compared with
+# the RTL. The partitions' netlists are left as they were.
+if {$level eq "bomarea_exu"} {
+  yosys proc
+  flatten
+  opt_clean
+  memory_collect
+  memory_map
+  opt_clean
+}
+
 # GENERIC SYNTHESIS
 # Carry chains become Kogge-Stone trees before mapping, and the kit's adder
 # cells are not used: the stock ripple structure left the FMA's 78-bit sums
