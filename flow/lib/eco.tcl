@@ -14,6 +14,12 @@ estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $build/8_route.spef
 }
+
+# The port budgets count from a reference register at the mean clock
+# arrival, which the SDC picks when it is read. It is read again on the
+# extracted parasitics. Read before them, it took a register about 70 ps
+# later than the leaves' mean on lp-route-6's global route.
+read_constraints
 report_stage 9_eco_before
 
 proc worst {side} {
@@ -108,7 +114,19 @@ if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]]
     puts "ECO: [llength $pins] pins over the slew limit"
     if {![llength $pins] || ![size_up_drivers $pins]} break
   }
+  # Cells that kept their master are locked during legalization, so that
+  # only new and resized cells move and the routed neighbours keep their
+  # pin access.
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [lindex [dict get $places $name] 0] ne [$inst getMaster]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
   detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
   set touched {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -130,6 +148,8 @@ if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]]
   # and stop with DRT-1231, although that pin's net was not changed. The
   # wires of every net on such a pin's cell are then taken off as well, so
   # that its access is computed again, and the route is run once more.
+  # After three such tries every signal wire is taken off and the whole
+  # block is routed again on the kept global routes.
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     set log $build/reports/9_eco_route_$attempt.log
@@ -137,7 +157,16 @@ if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]]
     set handle [open $log]
     set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
     close $handle
-    if {$attempt == 3 || ![llength $pins]} { error $message }
+    if {$attempt == 4 || ![llength $pins]} { error $message }
+    if {$attempt == 3} {
+      foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      }
+      puts "ECO: every signal wire taken off after $attempt tries"
+      continue
+    }
     foreach {- pin} $pins {
       set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
       if {$inst eq "NULL"} { error "ECO: no cell for pin $pin" }

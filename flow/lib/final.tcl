@@ -32,6 +32,7 @@ write_spef $build/final.spef
 foreach corner $corners {
   read_spef -corner $corner $build/final.spef
 }
+read_constraints
 report_stage final
 report_clock_skew > $build/reports/final_skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_electrical.rpt
