@@ -196,26 +196,36 @@ Power grid
 - Top: the same rails and straps in the strips and channels, and M7 straps
   (0.544 um, 10.8 um pitch) over the whole die, which also reach the M6 pins
   of the partitions. The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um,
-  which keeps them at the deck's V6 spacing.
+  which keeps them at the deck's V6 spacing. The M5 straps in the channels
+  end 0.81 um from a partition, one row closer than the rows, so that the
+  first rail beside a partition gets its vias.
 
 Routing layers are M2 to M6 in the partitions and M2 to M7 at the top.
 
 Clock trees
 -----------
 
-Every level builds its tree with RVT buffers (BUFx4 to BUFx12f) in clusters
-of up to 20 flops, with the wires estimated on M5.
+Every level builds its tree with RVT buffers (BUFx4 to BUFx12f), with the
+wires estimated on M5. The tree builder stops splitting the H-tree once a
+region holds 15 clusters or fewer, so the cluster size sets the depth and
+the length of the last branch nets.
 
 - Partitions: the SRAM clock pins are taken off the clock before the tree
   is built and hung on the nearest leaf net afterwards, because the tree
   builder would give them an early branch of their own. Leaves more than
   40 ps below the latest get a buffer in front, up to four rounds.
-- Top: clusters are at most 20 um across, so that no leaf net has flops on
-  both sides of a partition, which the top could only cross on M7. The five
-  partition clock pins are not sinks of the tree. Each gets its own route
-  from the clock port, repeated every 60 um along the south strip and, for
-  a north lane pair, up the channel beside the check partition and under
-  the lane pair's south edge. Buffers in front of each pin then bring pin
+- Lane pair: clusters of up to 8 flops, which gives five H-tree levels and
+  last branch regions of about 20 um square. With 20 flops a cluster the tree
+  had three levels, and a third-level net that drove 15 leaf buffers over
+  about 250 um of wire came out 100 ps late on the route. The leaves are
+  balanced once more on the global route, against the 95th percentile.
+- Check partition: clusters of up to 20 flops.
+- Top: clusters of up to 20 flops and at most 20 um across, so that no leaf
+  net has flops on both sides of a partition, which the top could only cross
+  on M7. The five partition clock pins are not sinks of the tree. Each gets
+  its own route from the clock port, repeated every 60 um along the south
+  strip and, for a north lane pair, up the channel beside the check
+  partition and under the lane pair's south edge. Buffers in front of each pin then bring pin
   arrival plus the partition's mean register arrival to the mean arrival of
   the top's registers (DR-14). The partition's mean is written beside each
   of its timing views. Leaves and pins are balanced once more on the global
