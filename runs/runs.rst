@@ -165,3 +165,35 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - 0
      - 8,567 after the first pass, 0 after 32 min on 8 threads
      - 27,494 cells before fill
+   * - ``lp-tree-trials`` (record: clock-depth)
+     - exu_lanepair, tree settings on ``lp-route-4``'s placement (scratch copies)
+     - clock tree, one to global route
+     - tree -8.4 with clusters of 8; groute -204.6 before repair, -36.4 after, no leaf balance
+     - not read
+     - not read
+     - not run
+     - static layers, clustering levels and branch buffers left 3 H-tree levels; clusters of 10 gave 4, clusters of 8 gave 5
+   * - ``top-tree-trial`` (record: clock-depth)
+     - bomarea_exu, clusters of 8 registers
+     - global route (stopped)
+     - groute -341.2 before repair
+     - not read
+     - not read
+     - not run
+     - leaves 549 to 746 ps, 1,325 balance buffers; not kept
+   * - ``lp-route-6`` (record: clock-depth)
+     - exu_lanepair, clusters of 8, leaves balanced on the global route
+     - ECO
+     - tree -8.4; groute -204.6 before repair, -13.8 after; extracted -27.5 (``rot_word_q``), ECO -8.1 (``rel_set_q``)
+     - extracted -4.3 at fast, ECO -3.0 (145 hold buffers)
+     - 0
+     - 16,208 after the first pass, 0 after 61 min on 8 threads
+     - 46,536 cells before fill
+   * - ``top-route-3`` (record: clock-depth)
+     - bomarea_exu, register arrays named, channel rails strapped, on ``lp-route-4``'s views
+     - ECO
+     - groute -225.7 after the balance, -16.8 after repair (a scan input to ``g_lp[2]``, 2 ns of slew); ECO -53.3 before, +11.0 after
+     - ECO: -59.9 before, +5.0 after (502 hold buffers)
+     - 0
+     - 8,504 after the first pass, 0 after 24 min on 8 threads
+     - 27,738 cells before fill; ECO: 377 buffers on 288 nets over the slew limit

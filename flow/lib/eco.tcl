@@ -105,6 +105,16 @@ if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]]
     dict set places [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
   }
   global_route -start_incremental
+  # At the top, nets that cross the channels can be too long for a bigger
+  # driver. In top-route-3 a scan input that runs along the strip to a
+  # north lane pair left the global route with one buffer and 2 ns of slew.
+  # The top's nets are buffered here, first, while every net still matches
+  # its global route (after the hold buffers it stopped with RSZ-0074). The
+  # partitions' nets are only sized. Where the repair cannot build a net's
+  # tree the ECO goes on with sizing alone, and the log says so.
+  if {$level eq "bomarea_exu" && [catch {repair_design -slew_margin 0 -cap_margin 0} message]} {
+    puts "ECO: slew buffering stopped, sizing only: $message"
+  }
   repair_timing -setup -setup_margin 10 -max_passes 20 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
   if {[worst min] < 0} {
     repair_timing -hold -hold_margin 5 -max_buffer_percent 5
@@ -144,40 +154,26 @@ if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]]
   global_route -end_incremental
 
   # ROUTE
-  # The router can lose the access points of a pin beside rerouted wires
-  # and stop with DRT-1231, although that pin's net was not changed. The
-  # wires of every net on such a pin's cell are then taken off as well, so
-  # that its access is computed again, and the route is run once more.
-  # After three such tries every signal wire is taken off and the whole
-  # block is routed again on the kept global routes.
+  # The router can lose the access points of a pin that its later
+  # iterations reach, and stop with DRT-1231, although that pin's net was
+  # not changed. Taking off the wires of that pin's cell and routing again
+  # only moved the stop to another pin, three times in lp-route-4 and
+  # lp-route-6 alike. After the first stop every signal wire is taken off,
+  # and the whole block is routed again on the kept global routes.
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     set log $build/reports/9_eco_route_$attempt.log
     if {![catch {tee -file $log [list detailed_route -output_drc $build/reports/9_eco_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1]} message]} break
     set handle [open $log]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+    set lost [regexp {DRT-1231} [read $handle]]
     close $handle
-    if {$attempt == 4 || ![llength $pins]} { error $message }
-    if {$attempt == 3} {
-      foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-      }
-      puts "ECO: every signal wire taken off after $attempt tries"
-      continue
+    if {$attempt == 2 || !$lost} { error $message }
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    foreach {- pin} $pins {
-      set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
-      if {$inst eq "NULL"} { error "ECO: no cell for pin $pin" }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        puts "ECO: wires of [$net getName] taken off for $pin"
-      }
-    }
+    puts "ECO: every signal wire taken off after DRT-1231"
   }
 }
 save_stage 9_eco

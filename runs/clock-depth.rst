@@ -1,0 +1,107 @@
+Lane pair clock depth, channel rails and register names
+=======================================================
+
+This pass took up the misses that ``lp-route-4`` and ``top-route-2`` left
+in sign-off: the lane pair's late clock leaves, the top's IR drop in a
+channel and the top's netlist-to-RTL pairing. It also changed the ECO.
+
+Lane pair clock tree
+--------------------
+
+The tree builder stops splitting the H-tree once a region holds 15 leaf
+clusters or fewer. With clusters of 20 registers the lane pair's 2,173
+registers made 110 clusters, and the tree stopped after three levels with
+12 to 18 leaf buffers on each third-level net. Those nets are long, and on
+the global route one of them alone took 99 ps. The tree stage's placement
+estimate had shown 61 ps on the same net. Global-route parasitics of the
+register tree of ``lp-route-4``, read with a script of the session at the
+slow corner before timing repair::
+
+    net                      fanout  driver   last load  wire   slew  (ps)
+    clknet_3_7_0_clk_regs        15   218.4     317.6    99.2  308.9
+    clknet_3_0_0_clk_regs        12   217.6     265.5    47.9  160.8
+    clknet_3_5_0_clk_regs        17   238.4     264.4    26.0  110.2
+
+The cluster size was set to 8 registers and 20 um, which gives 275
+clusters and five H-tree levels with about nine clusters on a last-level
+net. Other settings were tried first at the tree stage, and each left the
+H-tree at three levels: ``-num_static_layers`` 4 and 5,
+``-sink_clustering_levels 2``, and buffers along the branches
+(``-distance_between_buffers 20 -branching_point_buffers_distance 10``).
+Clusters of 10 gave four levels, and the tree stage's leaf balance then
+ran up to 354 ps, so that setting was dropped.
+
+On the same placement, before timing repair at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - worst upper-level net (wire, slew)
+     - last load of the leaf nets, median / 95% / worst
+     - setup WNS / TNS before repair
+     - after repair
+   * - 20 registers a cluster (``lp-route-4``)
+     - 99.2 ps, 308.9 ps
+     - 311.2 / 396.5 / 423.5 ps
+     - -321.5 / -81,406 ps
+     - -45.1 / -1,043 ps
+   * - 8 registers a cluster (``lp-route-6``)
+     - 43.1 ps, 134.0 ps
+     - 301.3 / 345.8 / 371.7 ps
+     - -204.6 / -90,621 ps
+     - -36.4 / -142 ps
+
+Without further balance the release inputs' registers sat on leaves
+100 ps before the reference register that the SDC had picked, which gave
+the -36.4 ps. ``lp-route-6`` therefore balances the leaves once more on the
+global route, against the 95th percentile as the top does.
+
+The SDC's reference register
+----------------------------
+
+The port budgets count from the register whose clock arrival is nearest
+the mean, and the SDC picks it when it is read. Stages that read the SDC
+before any parasitics keep that choice. On ``lp-route-6``'s global route
+without balance, the reference sat 347 ps into the tree while the leaves'
+mean was 278 ps. The ECO and the final report now read the SDC again after
+the extracted parasitics, so that they judge the ports as sign-off does.
+
+Top: the tree depth does not carry over
+---------------------------------------
+
+The same cluster size was tried at the top (8 registers, 15 um), where it
+gave 524 leaves and five levels. On the global route the leaves spread from
+549 to 746 ps and the leaf balance took 1,325 buffers to a mean of 724 ps.
+With 20 registers a cluster (as in ``top-route-2``) the same placement gave
+213 leaves from 518 to 641 ps and 124 buffers. The top's registers lie in
+narrow strips and channels, and deeper H-tree levels only add detours round
+the partitions. The top keeps clusters of 20.
+
+Top: the first rail above a partition
+-------------------------------------
+
+In ``top-route-2`` the worst drop was 111 mV at ``wire5289``, in the
+channel between ``g_lp[0]`` and ``g_lp[1]``. The voltages along that row
+(``ir/VDD.voltage.csv``) fall from 0.699 V at the west edge to 0.589 V at
+x = 131 um and rise again towards the check partition: the rail was fed
+from its ends only. The M5 straps in the channel started at y = 106.09 um,
+above the row's VDD rail at 105.57 um. The rows stop 1.08 um from a
+partition, pdngen cut the core straps at the same halo, and the vias of a
+rail 21 nm outside the halo would have reached into it, so it left that
+rail out. The top's straps now stop 0.81 um from a partition. A pdn-only
+run of the top's floorplan gave the rail 99 vias.
+
+Top: register names in the netlist
+----------------------------------
+
+The netlist-to-RTL comparison of ``top-route-2`` left 102 RTL registers
+(``u_load_table.entry_warp``, ``u_scheduler.set_state``) and 96 netlist
+registers without a partner, and then found 1,583 next states and the
+three ``sb_release_warp`` outputs different. ``opt_mem_widen`` had packed
+four load-table entries into one memory word, and the flops carried the
+wide word's index, so that ``entry_warp[1][0]`` of the netlist was bit 0 of
+entry 4. The top's register arrays are now mapped to flops before the
+memory passes. The netlist has the same flops under their RTL names, less
+nine that had no name and four (``check_en``, ``u_issue.legal``) that
+synthesis now removes.
