@@ -105,3 +105,32 @@ entry 4. The top's register arrays are now mapped to flops before the
 memory passes. The netlist has the same flops under their RTL names, less
 nine that had no name and four (``check_en``, ``u_issue.legal``) that
 synthesis now removes.
+
+ECO routes that lose a pin
+--------------------------
+
+``lp-route-6`` reached zero violations in 61 minutes of detailed routing
+on 8 threads. With the extracted parasitics its slow corner missed by
+27.5 ps (``rot_word_q[187]``) and its fast corner by 4.3 ps. The ECO sized
+109 cells (setup -8.1 ps, at ``rel_set_q[0]``), added 145 hold buffers
+(-3.0 ps left) and rerouted 487 nets. Its route then stopped three times,
+each time on another pin of a cell that the ECO had not changed, and
+each time in a later iteration of the router::
+
+    [ERROR DRT-1231] Pin u_collector.g_set\[0\].g_slot\[0\].g_src\[0\].word\[44\]_reg/D does not have access point
+    [ERROR DRT-1231] Pin u_collector.g_set\[2\].g_slot\[1\].g_src\[1\].word\[61\]_reg/SI does not have access point
+    [ERROR DRT-1231] Pin rd_mask_q\[20\]_reg/SE does not have access point
+
+Locking the unchanged cells during the ECO's legalization did not prevent
+it. The fourth try, with every signal wire taken off, had not finished
+its first iteration after 15 minutes and was stopped, so that the
+sign-off runs could finish in this session. The lane pair's final layout
+is its detailed route (``9_eco.odb`` copied from ``8_route.odb``), as in
+``lp-route-4``. The ECO now routes the whole block again at the first
+DRT-1231.
+
+``top-route-3``'s ECO buffered 288 nets over the slew limit (377 buffers),
+sized 14 cells (setup from -53.3 to +11.0 ps) and added 502 hold buffers
+(from -59.9 to +5.0 ps at the fast corner). Its first route stopped in
+the second iteration on ``u_store_buffer.skid[0][2]_reg/SE``, and the ECO
+was started again with the new rule.

@@ -183,9 +183,9 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - leaves 549 to 746 ps, 1,325 balance buffers; not kept
    * - ``lp-route-6`` (record: clock-depth)
      - exu_lanepair, clusters of 8, leaves balanced on the global route
-     - ECO
-     - tree -8.4; groute -204.6 before repair, -13.8 after; extracted -27.5 (``rot_word_q``), ECO -8.1 (``rel_set_q``)
-     - extracted -4.3 at fast, ECO -3.0 (145 hold buffers)
+     - final from the routed layout (the ECO's route stopped three times with DRT-1231, its full reroute was stopped)
+     - tree -8.4; groute -204.6 before repair, -13.8 after; extracted -27.5 (``rot_word_q``); the stopped ECO had sized it to -8.1 (``rel_set_q``)
+     - extracted -4.3 at fast; the stopped ECO had -3.0 (145 hold buffers)
      - 0
      - 16,208 after the first pass, 0 after 61 min on 8 threads
      - 46,536 cells before fill

@@ -27,15 +27,15 @@ exu_check,synth_cells,12674
 exu_check,timed_endpoints,14034
 exu_check,wire_length_um,180390
 exu_lanepair,bench_cycles_per_instruction,8
-exu_lanepair,cell_area_um2,6494.19
+exu_lanepair,cell_area_um2,6481.8
 exu_lanepair,core_area_um2,14079.9
 exu_lanepair,die_area_um2,14642.1
 exu_lanepair,excepted_endpoints,0
 exu_lanepair,exceptions,2
-exu_lanepair,hold_slack_ns,-0.056679
+exu_lanepair,hold_slack_ns,-0.006668
 exu_lanepair,period_ns,1.0667
-exu_lanepair,power_mw,42.0018
-exu_lanepair,setup_slack_ns,-0.038575
+exu_lanepair,power_mw,43.3682
+exu_lanepair,setup_slack_ns,-0.031442
 exu_lanepair,synth_cells,39455
 exu_lanepair,timed_endpoints,28758
-exu_lanepair,wire_length_um,336563
+exu_lanepair,wire_length_um,333688
