@@ -87,11 +87,12 @@ First review
      - serious
      - The top's link registers are clocked about 85 ps before the partitions' registers.
      - The top's registers are balanced to the partitions' mean clock arrival.
-     - ``scripts/flat_timing.sh`` on the final files of ``top-route-2``.
-       Open: the levels' mean arrivals are within 37 ps (top 534.7 ps, lane
-       pairs up to 571.9 ps at the slow corner), but arrivals across a level
-       boundary differ by up to 124.2 ps, from the lane pairs' late clock
-       leaves (runs/release-window)
+     - ``scripts/flat_timing.sh`` on the final files of ``top-route-3``
+       and ``lp-route-6``. Open: the levels' mean arrivals are within 29 ps
+       (top 582.4 ps, lane pairs 584.1 to 611.4 ps at the slow corner), but
+       the skew across a level boundary averages up to 42.4 ps and reaches
+       125.3 ps on one path, top to lane pair at the fast corner
+       (runs/clock-depth)
 
 Second review
 -------------

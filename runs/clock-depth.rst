@@ -133,4 +133,82 @@ DRT-1231.
 sized 14 cells (setup from -53.3 to +11.0 ps) and added 502 hold buffers
 (from -59.9 to +5.0 ps at the fast corner). Its first route stopped in
 the second iteration on ``u_store_buffer.skid[0][2]_reg/SE``, and the ECO
-was started again with the new rule.
+was started again with the new rule. The whole top was routed again in
+25 minutes, but it kept 561 shorts from the third iteration to the 64th,
+on M2 and M3 between old nets and the ECO's new buffer nets, most of them
+in the pin rows along the south edge::
+
+    violation type: Short
+        srcs: net:net796 net:net10382
+        bbox = (39.4510, 9.7560) - (39.5870, 9.7740) on Layer M2
+
+The same count (560) stood after the second iteration of the first try,
+so the ECO's cells, not the full reroute, leave it unroutable. The 377
+slew buffers are the new part against ``top-route-2``, whose ECO added
+165 hold buffers and routed clean; which of the two sets blocks the pin
+rows was not traced. The top's final is therefore its detailed route as
+well, without the ECO's repairs.
+
+Sign-off and flat timing
+------------------------
+
+The lane pair's sign-off run on ``lp-route-6`` ends in SIGNOFF OPEN
+(slack, clocks, electrical). The top's run on ``top-route-3`` has the
+netlist-to-RTL comparison passing (the pending row for it was stale
+during the run) and the channel rail mended. Both finals are detailed
+routes without their ECO, so their slack and slew stand where the route
+left them. Figures at the slow corner unless marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``lp-route-4`` / ``top-route-2``
+     - ``lp-route-6`` / ``top-route-3``
+   * - lane pair setup, output setup (sign-off)
+     - -38.6 ps, -29.8 ps
+     - -31.4 ps, -3.9 ps
+   * - lane pair hold at FF (sign-off)
+     - -56.7 ps
+     - -6.7 ps
+   * - lane pair port registers over 53.3 ps from the mean
+     - 121 of 795, up to 105.0 ps
+     - none, up to 36.7 ps
+   * - lane pair clock-pin slew at TT
+     - 166.0 ps on 16 pins
+     - 64.1 ps on 2 pins
+   * - lane pair slew over 320 ps
+     - none (after the ECO's sizing)
+     - 22 pins at FF, up to 338.4 ps (no ECO)
+   * - lane pair IR drop
+     - 0.61%
+     - 0.85%
+   * - top netlist-to-RTL comparison
+     - 1,583 next states, 3 outputs, 52 macro inputs differ
+     - passes
+   * - top IR drop
+     - 15.9% (channel rail)
+     - 2.65% at the lane pairs' supply pins, 1.03% at the top's cells
+   * - top setup / hold at FF (sign-off)
+     - -4.6 ps / met (after the ECO)
+     - -53.3 ps / -59.9 ps (no ECO)
+   * - flat setup / hold at FF
+     - -38.6 ps / -29.4 ps
+     - -72.1 ps / -61.2 ps
+   * - mean register arrival (SS): top, lane pairs
+     - 534.7 ps, 557.9 to 571.9 ps
+     - 582.4 ps, 584.1 to 611.4 ps
+   * - worst skew across a level boundary
+     - 124.2 ps
+     - 125.3 ps
+
+The top's IR check draws each partition's whole current at the middle of
+each of its M6 supply pins (the M6 segments from the pin's middle to the
+nearest M7 strap carry 1.6 to 5.5 mA each), so the drop that it shows at
+the lane pairs is a property of that model as much as of the top's grid.
+No own check of the top's grid with the partitions' current spread over
+their pins was written in this pass.
+
+Not done in this pass: the lane pair's ECO route to completion (a whole
+reroute takes about an hour), the top's ECO without the slew buffers, and
+the flat timing on layouts with their ECOs.

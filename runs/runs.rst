@@ -191,9 +191,9 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - 46,536 cells before fill
    * - ``top-route-3`` (record: clock-depth)
      - bomarea_exu, register arrays named, channel rails strapped, on ``lp-route-4``'s views
-     - ECO
-     - groute -225.7 after the balance, -16.8 after repair (a scan input to ``g_lp[2]``, 2 ns of slew); ECO -53.3 before, +11.0 after
-     - ECO: -59.9 before, +5.0 after (502 hold buffers)
+     - final from the detailed route (the ECO's route kept 561 shorts), GDS
+     - groute -225.7 after the balance, -16.8 after repair (a scan input to ``g_lp[2]``, 2 ns of slew); extracted -53.3; the ECO that was not kept had +11.0
+     - extracted -59.9 at fast; the ECO that was not kept had +5.0 (502 hold buffers)
      - 0
-     - 8,504 after the first pass, 0 after 24 min on 8 threads
-     - 27,738 cells before fill; ECO: 377 buffers on 288 nets over the slew limit
+     - 8,504 after the first pass, 0 after 24 min on 8 threads; ECO 561 after 64 iterations
+     - 27,738 cells before fill; the ECO's 377 buffers on 288 nets over the slew limit were not kept

@@ -12,23 +12,27 @@ a check partition and a top.
 
 ![routed lane pair](runs/lanepair-final.png)
 
-The picture is the routed lane pair of run `lp-route-4`, its eight SRAM
+The picture is the routed lane pair of run `lp-route-6`, its eight SRAM
 macros along the north edge (see runs/).
 
 **Status: not signed off.** The RTL is frozen (commit `25ec70c`, see
-doc/plan.rst). Every level was built again from synthesis in this pass. The
-check partition is signed off: `signoff run signoff/exu_check.toml` ends in
-SIGNOFF PASS (`check-route-3`). The lane pair's full sign-off run ends in
-SIGNOFF OPEN (`lp-route-4`): every check passes but slack and clocks, which
-miss because some of its clock leaves came out about 110 ps late on the
-route (see runs/release-window.rst). The top was placed, routed and repaired
-on the lane pair's routed views (`top-route-2`). Its sign-off run passes
-DRC, LVS, equivalence, power and the bench on the netlist, and misses
-setup by 4.6 ps, slew on 5 pins, the clock checks, the top's IR drop
-(15.9% in a channel against 1.0%) and the pairing of its netlist with the
-RTL. The flat timing of all levels misses only inside the lane pairs, and
-DR-14 is open. Every open item stands in `signoff/pending` with its figure
-and cause.
+doc/plan.rst). The check partition is signed off: `signoff run
+signoff/exu_check.toml` ends in SIGNOFF PASS (`check-route-3`). The lane
+pair was rebuilt from its clock tree with a deeper tree (`lp-route-6`, see
+runs/clock-depth.rst). Its sign-off run ends in SIGNOFF OPEN: its port
+registers now meet the skew limit, and slack (setup -31.4 ps, hold -6.7 ps
+at FF), clock-pin slew (64.1 ps at TT on 2 pins) and slew (338 ps on 22
+pins) stay open, because its final is the detailed route: the ECO's route
+stopped with DRT-1231 and was not finished. The top was rebuilt from
+synthesis on the lane pair's earlier views (`top-route-3`). The
+netlist-to-RTL comparison and the channel's IR drop are mended there. Its
+ECO's route kept 561 shorts, so its final is also the detailed route, and
+its sign-off run misses slack (setup -53.3 ps, hold -59.9 ps at FF), slew,
+the clock checks and the IR drop at the lane pairs' supply pins (2.65%
+against 1.0%). Its verdict is FAIL only because the pending row of the
+netlist-to-RTL check, which now passes, was still listed during the run.
+The flat timing of all levels and DR-14 are open. Every open item stands
+in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -37,16 +41,16 @@ Sign-off figures come from `signoff run` with `--record` (`runs/signoff.csv`).
 
 | target (specification) | measured | run |
 |---|---|---|
-| 937.5 MHz at SS, 0.63 V, 100 C | check partition: setup +2.4 ps, hold +15.9 ps (sign-off, every mode and corner); lane pair: setup -38.6 ps, outputs -29.8 ps, hold -56.7 ps at FF, behind late clock leaves (sign-off); top: setup -4.6 ps on 5 endpoints (sign-off, with the partitions' views); flat: setup -38.6 ps, hold -29.4 ps, inside the lane pairs | `check-route-3`, `lp-route-4`, `top-route-2`, `scripts/flat_timing.sh` |
+| 937.5 MHz at SS, 0.63 V, 100 C | check partition: setup +2.4 ps, hold +15.9 ps (sign-off, every mode and corner); lane pair: setup -31.4 ps, outputs -3.9 ps, hold -6.7 ps at FF, without its ECO (sign-off); top: setup -53.3 ps, hold -59.9 ps at FF, without its ECO (sign-off, with the partitions' views); flat: setup -72.1 ps, hold -61.2 ps | `check-route-3`, `lp-route-6`, `top-route-3`, `scripts/flat_timing.sh` |
 | uncertainty 32 ps setup, 8 ps hold | in every SDC | `flow/sdc` |
-| SLVT at most 35% of cells | lane pair 2.5%, check partition 5.9%, top 0.9%, whole design 2.6% of 235,937 cells | `scripts/check_layout.py` |
+| SLVT at most 35% of cells | lane pair 2.4%, check partition 5.9%, top 0.9%, whole design 2.5% of 233,995 cells | `scripts/check_layout.py` |
 | one three-operand instruction per 8 cycles | 8.00 cycles per instruction (bench `case=workload`) | sign-off bench |
-| starting utilization: lane pair 54% | 55.4% at the floorplan | `lp-route-4` |
+| starting utilization: lane pair 54% | 55.4% at the floorplan | `lp-route-6` |
 | starting utilization: check 46% (52% after the drop) | 34.7%: **open** (width set by the wire cut, see `signoff/pending`) | `check-route-3` |
 | channels at most 12 um | 9.97 to 10.02 um | `scripts/check_layout.py` |
-| static IR drop: 2.0% per partition, 1.0% top | check partition 0.29%, lane pair 0.61%; top 15.9% on VDD in the channel between `g_lp[0]` and `g_lp[1]`: **open** | sign-off `ir` |
+| static IR drop: 2.0% per partition, 1.0% top | check partition 0.29%, lane pair 0.85%; top 2.65% on VSS and 2.30% on VDD at the lane pairs' supply pins, where the check draws each partition's current, and at most 1.03% at the top's own cells: **open** | sign-off `ir` |
 | DR-12: check partition routable in both revisions | base routed with no violation; shuffle revision global route with no overflow | `check-route-3`, `check-groute-shuffle` |
-| DR-14: top registers at the partitions' mean clock arrival, levels within 30 ps | mean arrival at the slow corner: top 534.7 ps, check 553.1 ps, lane pairs 557.9 to 571.9 ps; across a level boundary 48.8 ps on average and 124.2 ps at worst, from the lane pairs' late leaves: **open** | `scripts/flat_timing.sh` on `top-route-2` |
+| DR-14: top registers at the partitions' mean clock arrival, levels within 30 ps | mean arrival at the slow corner: top 582.4 ps, check 595.6 ps, lane pairs 584.1 to 611.4 ps; skew across a level boundary up to 42.4 ps on average and 125.3 ps at worst: **open** | `scripts/flat_timing.sh` on `top-route-3` |
 
 ## Layout of the repository
 
