@@ -209,6 +209,9 @@ the lane pairs is a property of that model as much as of the top's grid.
 No own check of the top's grid with the partitions' current spread over
 their pins was written in this pass.
 
+The top's routed layout of ``top-route-3`` is drawn in top-final.png: the
+partitions' outlines under the M7 straps, the south strip and the channels.
+
 Not done in this pass: the lane pair's ECO route to completion (a whole
 reroute takes about an hour), the top's ECO without the slew buffers, and
 the flat timing on layouts with their ECOs.
