@@ -153,9 +153,18 @@ Sign-off and flat timing
 ------------------------
 
 The lane pair's sign-off run on ``lp-route-6`` ends in SIGNOFF OPEN
-(slack, clocks, electrical). The top's run on ``top-route-3`` has the
-netlist-to-RTL comparison passing (the pending row for it was stale
-during the run) and the channel rail mended. Both finals are detailed
+(slack, clocks, electrical). The top's run on ``top-route-3`` ends in
+SIGNOFF FAIL only on the stale pending row of the netlist-to-RTL check,
+every item of which passed::
+
+    FAIL  rtl          6 of 7 items passed, 339 s
+            fail pending/*: nothing fails under the pending row bomarea_exu:rtl: remove the row
+    PASS  lvs          7 of 7 items passed, 838 s
+    PASS  drc          3 of 3 items passed, 1472 s
+    SIGNOFF FAIL bomarea_exu (not signed off): 23 passed; failed: rtl; open: ir, slack, clocks, electrical, levels
+
+With the row removed, ``signoff run --only rtl`` passes (SIGNOFF PARTIAL,
+1 passed). The channel rail is mended. Both finals are detailed
 routes without their ECO, so their slack and slew stand where the route
 left them. Figures at the slow corner unless marked.
 
