@@ -14,8 +14,8 @@ registers made 110 clusters, and the tree stopped after three levels with
 12 to 18 leaf buffers on each third-level net. Those nets are long, and on
 the global route one of them alone took 99 ps. The tree stage's placement
 estimate had shown 61 ps on the same net. Global-route parasitics of the
-register tree of ``lp-route-4``, read with a script of the session at the
-slow corner before timing repair::
+register tree of ``lp-route-4``, queried in an OpenROAD session at the
+slow corner before timing repair (the query is not part of the flow)::
 
     net                      fanout  driver   last load  wire   slew  (ps)
     clknet_3_7_0_clk_regs        15   218.4     317.6    99.2  308.9
@@ -124,7 +124,7 @@ each time in a later iteration of the router::
 Locking the unchanged cells during the ECO's legalization did not prevent
 it. The fourth try, with every signal wire taken off, had not finished
 its first iteration after 15 minutes and was stopped, so that the
-sign-off runs could finish in this session. The lane pair's final layout
+sign-off runs could finish in this pass. The lane pair's final layout
 is its detailed route (``9_eco.odb`` copied from ``8_route.odb``), as in
 ``lp-route-4``. The ECO now routes the whole block again at the first
 DRT-1231.
