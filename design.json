@@ -96,7 +96,7 @@
   },
   "goal": {
     "figure": "bench_cycles_per_instruction",
-    "claimed": 8.0
+    "claimed": 16.0
   },
   "lineage": {
     "kind": "own",

@@ -1,7 +1,7 @@
 // Shared sizes and operation codes of the execution unit.
 
 `ifndef EXU_LANES
-`define EXU_LANES 2
+`define EXU_LANES 1
 `endif
 
 package exu_pkg;

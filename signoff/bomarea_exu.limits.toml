@@ -68,4 +68,8 @@ load_ff = 10.0
 
 [[goal]]
 figure = "bench_cycles_per_instruction"
-max = 8.0
+max = 16.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 76000

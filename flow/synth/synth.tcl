@@ -23,12 +23,16 @@ read_liberty -lib $platform/lib/NLDM/fakeram7_256x34.lib
 # Partitions below the top are read first, each as its own top, and kept as
 # port-only black boxes.
 set files $::env(RTL_FILES)
+set lanes 1
+if {[info exists ::env(EXU_LANES)]} {
+  set lanes $::env(EXU_LANES)
+}
 foreach module $::env(BLACKBOXES) {
-  read_slang -D EXU_LANES=2 --top $module {*}$files
+  read_slang -D EXU_LANES=$lanes --top $module {*}$files
   blackbox $module
   set files [lsearch -all -inline -not $files */$module.sv]
 }
-read_slang -D EXU_LANES=2 --top $level {*}$files
+read_slang -D EXU_LANES=$lanes --top $level {*}$files
 chformal -remove
 hierarchy -check -top $level
 
