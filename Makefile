@@ -80,7 +80,7 @@ build/%/2_floorplan.odb: build/%/1_synth.v flow/lib/floorplan.tcl flow/$$*/floor
 build/%/3_pdn.odb: build/%/2_floorplan.odb flow/lib/pdn.tcl flow/$$*/pdn.tcl flow/$$*/setup.tcl $(LIB_TOOLS)
 	LEVEL=$* BUILD=build/$* $(OPENROAD) -log build/$*/3_pdn.log flow/lib/pdn.tcl
 
-build/%/4_gplace.odb: build/%/3_pdn.odb flow/lib/gplace.tcl $$(LEVEL_FILES)
+build/%/4_gplace.odb: build/%/3_pdn.odb flow/lib/gplace.tcl flow/lib/port_registers.tcl $$(LEVEL_FILES)
 	LEVEL=$* BUILD=build/$* $(OPENROAD) -log build/$*/4_gplace.log flow/lib/gplace.tcl
 
 build/%/5_place.odb: build/%/4_gplace.odb flow/lib/place.tcl flow/lib/report.tcl $$(LEVEL_FILES)

@@ -25,8 +25,9 @@ set cts_leaf_band 40
 set cts_leaf_rounds 4
 
 # Hold margin at global route. At 10 ps the lane pair's hold buffers landed
-# on FMA paths and cost 127 ps of setup, so it only brings hold to zero.
-set groute_hold_margin 0
+# on FMA paths and cost 127 ps of setup. 5 ps covers most of the 6.7 ps that
+# sign-off's extraction found below the flow's figure on lp-route-6.
+set groute_hold_margin 5
 
 # Lowest clock routing layer.
 set clock_min_layer M4

@@ -101,9 +101,15 @@ if {[llength $::blocks]} { set detached_blocks [detach_block_clocks] }
 if {![info exists cts_options]} { set cts_options {} }
 if {![info exists cts_leaf_rounds]} { set cts_leaf_rounds 4 }
 if {![info exists cts_leaf_quantile]} { set cts_leaf_quantile 1.0 }
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_enable -sink_clustering_size $cts_sink_cluster_size \
-  -sink_clustering_max_diameter $cts_sink_cluster_diameter -repair_clock_nets {*}$cts_options
+# A level's clock.tcl may define build_clock_tree to draw its own tree
+# structure instead of the tree builder's H-tree.
+if {[info commands build_clock_tree] ne ""} {
+  build_clock_tree
+} else {
+  clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -sink_clustering_enable -sink_clustering_size $cts_sink_cluster_size \
+    -sink_clustering_max_diameter $cts_sink_cluster_diameter -repair_clock_nets {*}$cts_options
+}
 
 if {[llength $detached]} { attach_macro_clocks $detached }
 

@@ -8,10 +8,10 @@ proc snap {value pitch} {
 }
 
 # PARTITION OUTLINES
-set lp_w [snap 181.98 $site_w]
-set lp_h [snap 80.46 $row_h]
+set lp_w [snap 172.584 $site_w]
+set lp_h [snap 74.52 $row_h]
 set channel [snap 10.0 $site_w]
-set check_w [snap 36.0 $site_w]
+set check_w [snap 24.0 $site_w]
 set check_h [expr {2 * $lp_h + [snap 10.0 $row_h]}]
 
 # TOP STRIPS
