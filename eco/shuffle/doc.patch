@@ -94,7 +94,7 @@
  
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -85,6 +85,23 @@
+@@ -94,6 +94,23 @@
  the lane pairs and the top                 command of slot 0
  ========================================== ===========================================
  
@@ -118,7 +118,7 @@
  The FMA has five stages and the ALU result is delayed to the same latency, so
  results leave the lane in slot order. A ``rw_``, ``lw_`` or ``clr_`` command at
  the pins in cycle c writes its macro at the end of c+1, the same cycle offset as
-@@ -123,12 +140,34 @@
+@@ -132,12 +149,41 @@
  frame, too late for that frame's write half, so the release writes and a replay
  take the frame after that.
  
@@ -141,6 +141,13 @@
 +7       first pass, slot 0     second pass, slot 3
 +======= ====================== ======================
 +
++At ``LANES`` = 1, where T is 10, the sends take cycles 4 to 11 of the lead
++frame and the first passes take cycles 14 and 15 of the lead frame and 0 to 5
++of the run frame. The second passes keep cycles 8 to 15 of the run frame, and
++the result path is that of any other operation, so the decision still reaches
++the ``rel_`` pins in the cycle after the last second-pass result leaves the
++lane pairs.
++
  Replay
  ~~~~~~
  
@@ -153,7 +160,7 @@
  
  Stores
  ~~~~~~
-@@ -180,6 +219,36 @@
+@@ -189,6 +235,41 @@
  active threads agree in all 34 bits, else 1 on a first attempt and 2 on the
  replay.
  
@@ -182,6 +189,11 @@
 +slot and then the odd one, so the stage keeps three beats. The even slot leaves
 +when its odd partner is in the first stage, and the odd slot one cycle later
 +with its even partner in the last, two cycles after the base round trip.
++Each lane selects its word from all twelve words of the three stages. The
++stage follows from the half of the beat that leaves and the half of the
++sending thread, and it is part of every lane's own select. A stage choice
++shared by all lanes would carry both passes of every thread, so a stuck select
++there would give both passes the same wrong word.
 +
 +The parity bits travel with the word. The receiving lane pair checks them in its
 +lane operand register, so the word that an active thread receives is checked

@@ -89,7 +89,7 @@
    for (genvar p = 0; p < PAIRS; p++) begin : g_op_bundle
      assign op_bundle[p*BUNDLE +: BUNDLE] = {op_valid_q[p], op_slot_q[p*SB +: SB], op_data_q[p*OPW +: OPW]};
    end
-@@ -88,10 +92,130 @@
+@@ -88,10 +92,145 @@
      .out_data(rot_bundle)
    );
  
@@ -132,29 +132,39 @@
 +    end
 +  end
 +
-+  // The eight words of the thread slot, even beat first at LANES 1
-+  logic                      leave_half;
-+  logic [8*WORD-1:0]         window;
++  // Every word of every stage is a candidate of every lane. At LANES 1 the
++  // beat that leaves, even or odd, is known from its slot, and the other half
++  // of the thread slot sits in the stage before or after it. Each lane makes
++  // its own choice of stage, because a choice shared by all lanes would give
++  // both passes of a thread the same wrong word if it stuck.
++  localparam int CANDIDATES = DEPTH * ALL_LANES;
++  localparam int CW = $clog2(CANDIDATES);
 +
-+  if (LANES == 1) begin : g_window_pair
++  logic                       leave_half;
++  logic [CANDIDATES*WORD-1:0] candidate;
++
++  if (LANES == 1) begin : g_half_pair
 +    assign leave_half = stage_slot[LEAVE][0];
-+    assign window = leave_half ? {stage_word[1], stage_word[2]} : {stage_word[0], stage_word[1]};
-+  end else begin : g_window_slot
++  end else begin : g_half_slot
 +    assign leave_half = 1'b0;
-+    assign window = stage_word[0];
++  end
++
++  for (genvar d = 0; d < DEPTH; d++) begin : g_candidate
++    assign candidate[d*ALL_LANES*WORD +: ALL_LANES*WORD] = stage_word[d];
 +  end
 +
 +  // Lane l of the beat holds the thread of lane l - r, which receives source
 +  // a of another thread of the slot. The select is made from the thread's
 +  // own lane number, so a thread goes through different multiplexers in its
 +  // two passes.
-+  function automatic logic [2:0] window_index(input logic [LW-1:0] lane, input logic half, input logic [2:0] shuffle,
-+                                              input logic [1:0] rotation);
++  function automatic logic [CW-1:0] candidate_index(input logic [LW-1:0] lane, input logic half,
++                                                    input logic [2:0] shuffle, input logic [1:0] rotation);
 +    logic [LW-1:0] shift;
 +    logic [LW-1:0] home;
 +    logic [2:0]    thread_lane;
 +    logic [2:0]    from_lane;
 +    logic [LW-1:0] placed;
++    logic [1:0]    stage;
 +
 +    shift = LW'(rotation * LANES);
 +    home = lane - shift;
@@ -168,16 +178,21 @@
 +      default: from_lane = thread_lane + 3'd4;
 +    endcase
 +    placed = LW'(from_lane) + shift;
-+    window_index = (from_lane & ~3'(ALL_LANES - 1)) | 3'(placed);
++    if (LANES == 1) begin
++      stage = 2'd1 + 2'(half) - 2'(from_lane[2]);
++    end else begin
++      stage = 2'd0;
++    end
++    candidate_index = CW'(stage * ALL_LANES) + CW'(placed);
 +  endfunction
 +
 +  logic [ALL_LANES*WORD-1:0] shuffled_word;
 +
 +  for (genvar l = 0; l < ALL_LANES; l++) begin : g_shuffle
-+    logic [2:0] index;
++    logic [CW-1:0] index;
 +
-+    assign index = window_index(LW'(l), leave_half, stage_shuffle[LEAVE], stage_rotation[LEAVE]);
-+    assign shuffled_word[l*WORD +: WORD] = window[index*WORD +: WORD];
++    assign index = candidate_index(LW'(l), leave_half, stage_shuffle[LEAVE], stage_rotation[LEAVE]);
++    assign shuffled_word[l*WORD +: WORD] = candidate[index*WORD +: WORD];
 +  end
 +
 +  // A shuffle returns its result in the a field, b and c are zero
@@ -223,7 +238,7 @@
  
 --- a/rtl/exu_lanepair.sv
 +++ b/rtl/exu_lanepair.sv
-@@ -291,6 +291,33 @@
+@@ -292,6 +292,33 @@
      end
    end
  
@@ -257,7 +272,7 @@
    // RELEASE WRITE WORDS
    logic [LANES-1:0][WORD-1:0] hold_word;
    logic [LANES-1:0][WORD-1:0] rw_word;
-@@ -407,15 +434,16 @@
+@@ -408,15 +435,16 @@
      .cap_word    (read_word),
      .sel_set     (ex_set_q),
      .sel_slot    (ex_slot_q),
@@ -277,7 +292,7 @@
        assert (rotated_valid && rotated_slot == ex_slot_q);
      end
    end
-@@ -451,13 +479,13 @@
+@@ -452,13 +480,13 @@
        lane_valid <= 1'b0;
        op_valid_q <= 1'b0;
      end else begin
@@ -293,7 +308,7 @@
      lane_imm    <= set_imm[ex_set_q];
      lane_thread <= thread;
      lane_flip   <= flip;
-@@ -466,7 +494,7 @@
+@@ -467,7 +495,7 @@
      lane_set    <= ex_set_q;
      lane_retry  <= ex_retry_q;
      lane_active <= active;
