@@ -4,8 +4,8 @@ source $::env(FLOW_DIR)/lib/plan.tcl
 set blocks {}
 set die_area [list 0 0 $check_w $check_h]
 set core_area [list $block_inset $block_inset [expr {$check_w - $block_inset}] [expr {$check_h - $block_inset}]]
-set target_util 34.5
-set place_density 0.50
+set target_util 46.0
+set place_density 0.65
 
 # MACROS
 set macro_halo 2.0

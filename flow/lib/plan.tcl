@@ -11,7 +11,7 @@ proc snap {value pitch} {
 set lp_w [snap 172.584 $site_w]
 set lp_h [snap 74.52 $row_h]
 set channel [snap 10.0 $site_w]
-set check_w [snap 24.0 $site_w]
+set check_w [snap 20.52 $site_w]
 set check_h [expr {2 * $lp_h + [snap 10.0 $row_h]}]
 
 # TOP STRIPS
