@@ -1,12 +1,14 @@
 Bomarea-EXU interface
 =====================
 
-Bomarea-EXU executes decoded warp instructions of 32 threads on eight FP32
-lanes and runs every instruction twice, the second time on another lane, before
-it writes the result or releases the scoreboard entry. This note gives what is
-seen at the ports and in the control and status registers. The pipeline behind
-them is described in the plan (doc/plan.rst). All ports of the top level
-``bomarea_exu`` are listed here, followed by the ports between the levels.
+Bomarea-EXU executes decoded warp instructions of 32 threads and runs every
+instruction twice, the second time on a lane in another partition, before it
+writes the result or releases the scoreboard entry. This note gives what is
+seen at the ports and in the control and status registers at the design value
+of one lane per partition (``LANES`` = 1). The ``LANES`` = 2 variant is named
+where it differs. The pipeline behind the ports is described in the plan
+(*Bomarea-EXU plan*). All ports of the top level ``bomarea_exu`` are listed
+here, followed by the ports between the levels.
 
 Clocks and resets
 -----------------
@@ -30,19 +32,20 @@ is in reset.
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` must stay low for at least 24 ``clk`` cycles and at least 5 ``hclk``
-cycles, whichever is longer (25.6 ns at the nominal clocks, since 5 ``hclk``
-cycles are 20 ns). The count is made up as follows:
+``rst_n`` must stay low for at least 9 ``clk`` cycles and at least 5 ``hclk``
+cycles, whichever is longer (20 ns at the nominal clocks, set by the ``hclk``
+count). The ``clk`` count is made up as follows:
 
-- 3 ``clk`` cycles for the reset synchronizer (two stages and the edge on which
-  the pin may be missed),
-- 1 cycle for the top's distribution register and 1 for each partition's input
-  register,
-- 16 cycles, the longest chain of registers that reset only clears through their
-  own pipeline (the FMA's five stages and the round trip through the check
-  partition do not need it, but the scheduler's frame counter and the release
-  queue take up to two frames of eight cycles to settle),
+- 1 cycle in which the synchronizer may miss the falling pin,
+- 5 cycles with the core reset low, which empty the five result stages of every
+  lane. Their valid bits have no reset, and a stale one that reached the check
+  partition after its input register left reset could become a decision.
 - 3 cycles of margin.
+
+The synchronizer stages and the reset registers of the top and the check
+partition delay the fall and the rise alike, so they add no length. The frame
+counter, the queues and every other valid bit are cleared at the first edge with
+the core reset low, so the length is the same at both values of ``LANES``.
 
 The ``hclk`` side must see the core reset to answer with ERROR: 2 ``hclk``
 cycles of synchronizer, 1 edge that may be missed, 1 cycle in which the request
@@ -125,9 +128,11 @@ bits     field    meaning
 95:64    imm      immediate
 ======== ======== ===============================================================
 
-Thread t runs in lane t mod 8 and thread slot t / 8. Only the threads whose mask
-bit is set are written, compared and counted. A mask of zero is legal: the
-instruction runs and releases, and writes nothing.
+At the ports thread t is lane t mod 8 of thread slot t / 8, and every load and
+store beat carries one thread slot. Inside the unit thread t runs in lane pair t
+mod 4 (see the plan, Levels). Only the threads whose mask bit is set are
+written, compared and counted. A mask of zero is legal: the instruction runs and
+releases, and writes nothing.
 
 Operations
 ~~~~~~~~~~
@@ -189,8 +194,10 @@ Issue rules
 - The rotation setting is sampled when the instruction is taken.
 - Sources that lie in the same bank (equal ``reg[1:0]``), equal registers
   included, are read in separate bank frames, so such an instruction takes
-  eight more cycles for each extra frame. Without such conflicts the unit
-  sustains one instruction every 8 cycles.
+  16 more cycles for each extra frame. Without such conflicts the unit
+  sustains one instruction every 16 cycles. The ``LANES`` = 2 variant has an
+  eight-cycle frame, so it sustains one instruction every 8 cycles and takes
+  8 more for each extra frame.
 
 Load-return link
 ----------------
@@ -257,14 +264,20 @@ sb_release_fault   out   1     the instruction faulted and wrote nothing
 ================== ===== ===== ================================================
 
 Every instruction taken on the issue link is released exactly once. An
-arithmetic instruction is released when its check passes (its slot writes follow
-within the next 16 cycles, and the unit's own scoreboard keeps the register
-reserved until they are done) or when it faults. A store is released when its
-check passes or faults, ahead of its beats. A load is released after its last
-beat is written. An illegal instruction is released after it is taken. The
-order of releases is free between instructions; between instructions that write
-the same warp and register it is the issue order. A store's release may pass or
-be passed by that of an instruction that writes its ``srca``.
+arithmetic instruction is released when its check passes (its last slot write
+follows 22 cycles later, 6 in the ``LANES`` = 2 variant, and the unit's own
+scoreboard keeps the register reserved until it is done) or when it faults. A
+store is released when its check passes or faults, ahead of its beats. A load is
+released after its last beat is written. An illegal instruction is released
+after it is taken. The order of releases is free between instructions; between
+instructions that write the same warp and register it is the issue order. A
+store's release may pass or be passed by that of an instruction that writes its
+``srca``.
+
+The releases that follow a check (arithmetic instructions and stores, with or
+without a fault) come at most one a bank frame and all in the same cycle of the
+frame, which runs from the core reset release. Releases of loads and
+illegal instructions can come in any cycle.
 
 Faults
 ------
@@ -285,8 +298,8 @@ goes first, and each is reported.
 Release and faults
 ~~~~~~~~~~~~~~~~~~
 
-After the second pass, all eight lanes' results of every active thread (32 data
-bits and two parity bits) are compared with the first pass:
+After the second pass, the result of every active thread (32 data bits and two
+parity bits) is compared with its first pass:
 
 ======================================== ===================================
 outcome                                  action
@@ -334,7 +347,7 @@ not yet reached the ``hclk`` side. Reads have no side effects.
 ========= =========== ====== ======= ==========================================
 address   name        access reset   meaning
 ========= =========== ====== ======= ==========================================
-0x000     ROTATION    rw     2       second-pass rotation in lanes: 2, 4 or 6
+0x000     ROTATION    rw     2       second-pass rotation (2, 4 or 6)
 0x004     STATUS      ro     --      bit 0 CLEARING, bit 1 BUSY, bit 2 INJECT
                                      pending; other bits 0
 0x008     INJECT      rw     0       error injection, below
@@ -361,21 +374,22 @@ INJECT
 bits   field    meaning
 ====== ======== ===============================================================
 1:0    MODE     0 none, 1 one mismatch, 2 two mismatches, 3 parity
-4:2    LANE     lane 0 to 7
+4:2    LANE     thread 0 to 7
 ====== ======== ===============================================================
 
-MODE 1 flips bit 0 of the second-pass result of thread LANE (slot 0, lane
-LANE), which runs on lane (LANE + r) mod 8, in the next instruction that starts its first pass after the write has reached the
-core; its replay is clean. MODE 2 does the same on the attempt and on the
-replay, which gives fault code 1. MODE 3 flips the first parity bit (bit 32) of
-the lane LANE word in the next bank write, either the first slot write of a
-release or the first load beat, whichever comes first; the fault shows when that
-word is read. MODE returns to 0 once the injection is applied, and
-``STATUS.INJECT`` is high until then. The injection only changes a result if
-the chosen thread is active: thread LANE for modes 1 and 2, and lane LANE of
-the written slot for mode 3. Only a passing release or a load beat takes a mode 3
-injection; a store or a faulted instruction writes nothing and leaves it
-pending.
+MODE 1 flips bit 0 of the second-pass result of thread LANE (lane LANE of thread
+slot 0) in the next instruction that starts its first pass after the write has
+reached the core; its replay is clean. That second pass runs in lane pair
+(LANE + r / 2) mod 4, or in lane (LANE + r) mod 8 in the ``LANES`` = 2 variant.
+MODE 2 does the same on the attempt and on the replay, which gives fault code 1. MODE 3
+flips the first parity bit (bit 32) of the lane LANE word in the next bank
+write, either the first slot write of a release or the first load beat,
+whichever comes first; the fault shows when that word is read. MODE returns to 0
+once the injection is applied, and ``STATUS.INJECT`` is high until then. The
+injection only changes a result if the chosen thread is active: thread LANE for
+modes 1 and 2, and lane LANE of the written slot for mode 3. Only a passing
+release or a load beat takes a mode 3 injection; a store or a faulted
+instruction writes nothing and leaves it pending.
 
 Order where requests meet
 -------------------------
@@ -383,12 +397,12 @@ Order where requests meet
 ================================================ ================================
 case                                             outcome
 ================================================ ================================
-load beat, release write and operand read on     reads use cycles 0 to 3 of each
-one bank                                         bank frame and writes 4 to 7; a
-                                                 release takes all four write
+load beat, release write and operand read on     reads use cycles 0 to 7 of each
+one bank                                         bank frame and writes 8 to 15; a
+                                                 release takes all eight write
                                                  cycles of its bank, and a beat
-                                                 waits for a write cycle of its
-                                                 bank that no release uses
+                                                 waits for two write cycles of
+                                                 its bank that no release uses
 instruction against a reserved source or         held at issue until the last
 destination                                      slot write of the older one, or
                                                  its fault release
@@ -422,13 +436,14 @@ scan outputs are low in the RTL, where the chains are not yet stitched.
 Ports between the levels
 ------------------------
 
-The parameter ``LANES`` (lanes per partition, 2 or 1) sets the widths below.
-``SLOTS`` is 8 / ``LANES`` thread slots per lane and ``SB`` is 2 for
-``LANES`` = 2 and 3 for ``LANES`` = 1. A word ``W`` is 34 bits: 32 data bits,
-then bit 32 the even parity of bits 15:0 and bit 33 that of bits 31:16. Every
-output of a partition comes from a register, except the release decision of the
-check partition. Every input of a partition goes to a register first, except
-``scan_en``.
+The parameter ``LANES`` (lanes per partition, 1 in the design and 2 in the
+variant) sets the widths below. ``SLOTS`` is 8 / ``LANES`` thread slots per lane
+and ``SB``, the width of a slot number, is 3 (2 in the variant). A word ``W`` is
+34 bits: 32 data bits, then bit 32 the even parity of bits 15:0 and bit 33 that
+of bits 31:16. Every output of a partition comes from a register, except the
+release decision of the check partition. Every input of a partition goes to a
+register first, except ``scan_en`` and the lane pairs' ``rst_n``, which is the
+synchronous reset of their registers.
 
 Lane pair ``exu_lanepair`` (``u_lp0`` to ``u_lp3``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
