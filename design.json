@@ -72,9 +72,9 @@
       "+case=errors",
       "+case=random +st_stall=40 +ld_gap=40 +seed=3",
       "+case=csr",
-      "+case=reset_core",
-      "+case=reset_ahb",
-      "+case=reset_both",
+      "+case=reset_core +rst_clk=19",
+      "+case=reset_ahb +hrst_hclk=4",
+      "+case=reset_both +rst_clk=19 +hrst_hclk=4",
       "+case=workload",
       "+case=masks"
     ],

@@ -10,8 +10,8 @@ MASK32 = 0xFFFFFFFF
 WARPS = 8
 REGS = 32
 THREADS = 32
-LANES = 8
-SLOTS = 4
+BEAT_WORDS = 8    # threads in a load or store beat, at either LANES
+BEATS = 4
 
 # OPCODES
 FFMA = 0x01
@@ -305,11 +305,11 @@ class ExuModel:
 
         if inst.opcode == ST:
             outcome = Outcome(inst.warp, inst.srca, fault)
-            for slot in range(SLOTS):
-                lanes = [operands[8 * slot + lane]["a"] & MASK32 for lane in range(LANES)]
+            for slot in range(BEATS):
+                lanes = [operands[BEAT_WORDS * slot + word]["a"] & MASK32 for word in range(BEAT_WORDS)]
                 outcome.stores.append(StoreBeat(tag=inst.imm & 0xFF,
                                                 slot=slot,
-                                                mask=(inst.mask >> (8 * slot)) & 0xFF,
+                                                mask=(inst.mask >> (BEAT_WORDS * slot)) & 0xFF,
                                                 error=1 if fault else 0,
                                                 lanes=lanes))
             return outcome
@@ -335,10 +335,10 @@ class ExuModel:
         return Outcome(inst.warp, inst.dst)
 
     def write(self, inst, results, first_slot):
-        """Write the active threads; a pending parity injection hits the first slot written."""
+        """Write the active threads; a pending parity injection hits thread LANE of the first beat written."""
         flip_thread = None
         if self.inject_mode == 3:
-            flip_thread = 8 * first_slot + self.inject_lane
+            flip_thread = BEAT_WORDS * first_slot + self.inject_lane
             self.inject_mode = 0
         for thread in range(THREADS):
             if not inst.active(thread):

@@ -25,6 +25,22 @@ ILLEGAL_OPS = [0x00, 0x04, 0x07, 0x18, 0x1F, 0x22, 0x2A, 0x2F, 0x38, 0x3F]
 # Waiting this long after wait_idle lets the last release writes finish, so BUSY reads 0.
 SETTLE = 40
 
+
+def design_lanes():
+    """LANES of the design: EXU_LANES from the environment, as synthesis takes it, else the package default."""
+    if os.environ.get("EXU_LANES"):
+        return int(os.environ["EXU_LANES"])
+    with open(os.path.join(ROOT, "rtl", "exu_pkg.sv")) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:2] == ["`define", "EXU_LANES"]:
+                return int(words[2])
+    raise RuntimeError("rtl/exu_pkg.sv gives no EXU_LANES")
+
+
+LANES = design_lanes()
+ALL_LANES = 4 * LANES        # thread t runs in lane t mod ALL_LANES, slot t / ALL_LANES
+
 FLOAT_EDGES = [
     0x00000000, 0x80000000,                                      # zeros
     0x00000001, 0x80000001, 0x00400000, 0x007FFFFF, 0x807FFFFF,  # subnormals
@@ -232,7 +248,7 @@ def directed():
         triples.append((a, b, c))
     while len(triples) % 32:
         triples.append((random_float(rng, 1, 254), random_float(rng, 1, 254), random_float(rng, 1, 254)))
-    # The four ties once more, each in all eight lanes
+    # The four ties once more, each in eight consecutive threads, so on every lane
     triples += [FLOAT_TRIPLES[thread // 8] for thread in range(32)]
 
     for group in range(len(triples) // 32):
@@ -728,8 +744,9 @@ def masks():
     rng = case.rng
     operations = [FFMA, IADD, FMUL, XOR, SEL, FADD, ISUB, OR]
 
+    # every thread of the lane that runs thread LANE
     def lane_bits(lane):
-        return 0x01010101 << lane
+        return sum(1 << thread for thread in range(lane % ALL_LANES, 32, ALL_LANES))
 
     case.comment("seed values")
     for warp in range(8):
@@ -737,8 +754,8 @@ def masks():
             case.issue(TID, warp, reg, imm=random_float(rng, 126, 127))
 
     # The compare holds the first pass's active bits of every slot, and the
-    # injected thread is active in slot 0 alone or everywhere but slot 0.
-    case.comment("two mismatches on a thread active only in slot 0, and on an inactive one")
+    # injected thread is the only active one of its lane, or the only inactive one.
+    case.comment("two mismatches on the only active thread of its lane, and on an inactive one")
     for lane in sorted(range(8), key=lambda lane: lane % 3):
         rotation = [2, 4, 6][lane % 3]
         if rotation != case.model.rotation:
@@ -763,13 +780,13 @@ def masks():
     case.wait_idle()
     case.read_counters()
 
-    case.comment("lane 1 inactive in slot 0, with no thread or only slots 1 to 3 active")
+    case.comment("thread 1 inactive, with no thread or only the rest of its lane active")
     case.inject(2 | 1 << 2)
     case.issue(MOVI, 1, 18, mask=0, imm=0x13572468)
     case.inject(2 | 1 << 2)
     case.issue(FADD, 1, 19, 0, 1, mask=lane_bits(1) & ~0x2)
 
-    case.comment("stores with the injected thread inactive, then active only in slot 0")
+    case.comment("stores with the injected thread inactive, then the only active one")
     case.inject(2 | 5 << 2)
     case.store(5, 1, mask=FULL & ~(1 << 5))
     case.inject(2 | 5 << 2)
@@ -788,7 +805,7 @@ def masks():
         case.issue(IADD, warp, 23, 0, bad, mask=1 << lane)
         case.store(warp, bad, mask=FULL & ~(1 << lane))
         case.store(warp, bad, mask=1 << lane)
-        case.comment("a release that leaves the lane's slot 0 thread unwritten takes the injection")
+        case.comment("a release that leaves the injected thread unwritten takes the injection")
         case.inject(3 | lane << 2)
         case.issue(MOVI, warp, 24, imm=0x40000000, mask=FULL & ~(1 << lane))
         case.wait_idle()

@@ -7,6 +7,7 @@ FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 CELLS=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BUILD=build/bench
 PERIOD_NS=${PERIOD_NS:-1.0667}
+JOBS=${JOBS:-4}
 
 # RUNS
 declare -A RUNS=(
@@ -17,12 +18,19 @@ declare -A RUNS=(
   [errors]="+case=errors"
   [random_stall]="+case=random +st_stall=40 +ld_gap=40 +seed=3"
   [csr]="+case=csr"
-  [reset_core]="+case=reset_core"
-  [reset_ahb]="+case=reset_ahb"
-  [reset_both]="+case=reset_both"
+  [reset_core]="+case=reset_core +rst_clk=19"
+  [reset_ahb]="+case=reset_ahb +hrst_hclk=4"
+  [reset_both]="+case=reset_both +rst_clk=19 +hrst_hclk=4"
   [workload]="+case=workload"
+  [masks]="+case=masks"
+  # The random runs start every register and memory from random bits, so the
+  # first reset, at its minimum length, is taken from a random state.
+  [reset_core_random]="+case=reset_core +rst_clk=19 +verilator+rand+reset+2 +verilator+seed+11"
+  [reset_ahb_random]="+case=reset_ahb +hrst_hclk=4 +verilator+rand+reset+2 +verilator+seed+12"
+  [reset_both_random]="+case=reset_both +rst_clk=19 +hrst_hclk=4 +verilator+rand+reset+2 +verilator+seed+13"
 )
-ORDER="directed loads_lat0 loads_mixed loads_full errors random_stall csr reset_core reset_ahb reset_both workload"
+ORDER="directed loads_lat0 loads_mixed loads_full errors random_stall csr reset_core reset_ahb reset_both workload masks"
+ORDER+=" reset_core_random reset_ahb_random reset_both_random"
 
 build=1
 selected=()
@@ -58,7 +66,7 @@ if [[ $build -eq 1 ]]; then
     [[ $file == rtl/exu_pkg.sv ]] || rtl+=("$file")
   done
   verilator --binary --timing --timescale 1ns/1ps -Wno-SPECIFYIGN \
-    --top-module exu_tb -Mdir "$BUILD/obj" --build-jobs 4 -j 4 \
+    --top-module exu_tb -Mdir "$BUILD/obj" --build-jobs "$JOBS" -j "$JOBS" \
     "${rtl[@]}" tb/models/*.sv "$CELLS" tb/exu_tb.sv \
     > "$BUILD/logs/build.log" 2>&1 || {
       grep -E '%(Error|Warning)' "$BUILD/logs/build.log" | head -20

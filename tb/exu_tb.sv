@@ -173,6 +173,8 @@ module exu_tb;
   int st_stall;
   longint max_cycles;
   int verbose;
+  int first_rst;
+  int first_hrst;
 
   function automatic void read_options();
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0667;
@@ -184,6 +186,8 @@ module exu_tb;
     if (!$value$plusargs("st_stall=%d", st_stall)) st_stall = 0;
     if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 50000;
     if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
+    if (!$value$plusargs("rst_clk=%d", first_rst)) first_rst = 38;
+    if (!$value$plusargs("hrst_hclk=%d", first_hrst)) first_hrst = 8;
   endfunction
 
   // RANDOM NUMBERS
@@ -959,6 +963,7 @@ module exu_tb;
     if (rst_n) return;
     rst_n = 1'b1;
     rst_rise_cycle = cycle;
+    trace($sformatf("rst_n released after %0d clk cycles", cycle - rst_fall_cycle));
     clearing = 1'b1;
     dropping = 1'b0;
     since_take = 1000000;
@@ -988,6 +993,7 @@ module exu_tb;
     if (hresetn) return;
     hresetn = 1'b1;
     hrst_rise_cycle = hcycle;
+    trace($sformatf("hresetn released after %0d hclk cycles", hcycle - hrst_fall_cycle));
     last_reset_change = $realtime;
   endtask
 
@@ -1210,10 +1216,16 @@ module exu_tb;
     end
 
     // both resets held from time zero
-    repeat (8) hclk_step();
-    ahb_reset_release();
-    repeat (10) clk_step();
-    core_reset_release();
+    fork
+      begin
+        repeat (first_hrst) hclk_step();
+        ahb_reset_release();
+      end
+      begin
+        repeat (first_rst) clk_step();
+        core_reset_release();
+      end
+    join
     wait_ready();
 
     previous = "";
