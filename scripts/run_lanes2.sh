@@ -65,6 +65,7 @@ for run in "${RUNS[@]}"; do
   problems=$(grep -E '^ERROR|BENCH FAIL|%Error|Assertion' "$log" | head -5 || true)
   if [[ $last != "BENCH PASS" ]] || grep -qE 'BENCH FAIL|%Error|%Fatal|Assertion failed' "$log"; then
     result=FAIL
+    [[ -n $problems ]] || problems="the log ends with: ${last:-nothing}"
   fi
 
   # The workload must show the eight-cycle frame of eight lanes.
@@ -85,7 +86,7 @@ for run in "${RUNS[@]}"; do
         cycle = $2 + 0
         if (count == 1) first = cycle
         else if ((cycle - first) % frame != 0)
-          printf "release warp %d reg %d in cycle %d, late by %d\n", $5, $7, cycle, (cycle - first) % frame
+          printf "release warp %d reg %d late, in frame cycle %d instead of %d\n", $5, $7, cycle % frame, first % frame
       }
       END { if (count < 2) print "fewer than two check releases in the trace" }' "$log")
     if [[ -n $late ]]; then
@@ -94,11 +95,14 @@ for run in "${RUNS[@]}"; do
     fi
   fi
 
+  # A listed run is its known miss only when late releases are all that is
+  # wrong with it. Any other problem fails it as usual.
   reason=${KNOWN_MISSES[$name]:-}
-  if [[ -n $reason && $result == FAIL ]]; then
+  other=$(echo "$problems" | grep -vE ' late|^BENCH FAIL|^$' || true)
+  if [[ -n $reason && $result == FAIL && $problems == *" late"* && -z $other ]]; then
     result="KNOWN MISS"
     missed=$((missed + 1))
-  elif [[ -n $reason ]]; then
+  elif [[ -n $reason && $result == PASS ]]; then
     result=FAIL
     problems+=$'\n'"passes, but is listed as a known miss ($reason)"
   fi
