@@ -10,21 +10,13 @@ PERIOD_NS=1.0667
 EXPECTED_CPI=8.00
 
 # RUNS
-RUNS=(
-  "+case=directed"
-  "+case=loads +ld_lat=0"
-  "+case=loads +ld_lat=20 +ld_mix=1 +ld_gap=30 +seed=2"
-  "+case=loads +ld_lat=5 +ld_mix=1 +seed=5"
-  "+case=errors"
-  "+case=random +st_stall=40 +ld_gap=40 +seed=3"
-  "+case=csr"
-  "+case=reset_core"
-  "+case=reset_ahb"
-  "+case=reset_both"
-  "+case=workload"
-  "+case=masks"
-  "+case=release_meet +verbose=1"
-)
+# The sign-off runs of design.json, and the release-queue case of LR-5.
+mapfile -t RUNS < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+if [[ ${#RUNS[@]} -eq 0 ]]; then
+  echo "LANES=2 FAIL: no bench runs in design.json"
+  exit 1
+fi
+RUNS+=("+case=release_meet +verbose=1")
 
 # KNOWN MISSES
 # A listed run must fail, and is then reported with its reason instead of
