@@ -29,50 +29,50 @@ Sizes
 All sizes are snapped to the placement site (0.054 um by 0.270 um), so that
 the rows of a partition line up with those of the top. Every partition keeps
 a 1.08 um ring between its outline and its core, which keeps the power
-straps clear of the edge pins.
+straps clear of the edge pins. The sizes below are those of LANES = 1, the
+design value.
 
 ================== ============ ============= ============================
 outline            width (um)   height (um)   placed at (um)
 ================== ============ ============= ============================
-die                432.11       197.10        origin
-``u_lp0``          181.98       80.46         (9.984, 114.432), R0
-``u_lp1``          181.98       80.46         (9.984, 24.0), R0
-``u_lp2``          181.98       80.46         (247.98, 114.432), MY
-``u_lp3``          181.98       80.46         (247.98, 24.0), MY
-``u_check``        36.02        170.91        (201.984, 24.0), R0
+die                397.82       185.22        origin
+``u_lp0``          172.58       74.52         west column, north, R0
+``u_lp1``          172.58       74.52         west column, south, R0
+``u_lp2``          172.58       74.52         east column, north, MY
+``u_lp3``          172.58       74.52         east column, south, MY
+``u_check``        20.52        159.03        between the columns, R0
 ================== ============ ============= ============================
 
-The plan derives the channels as 9.99 um. Each block is then moved by at
-most 0.048 um, so that its pins lie on the top's routing tracks (x on the
-M5 grid, y on a common step of the M4 and M6 grids), which leaves the
-channels 9.97 to 10.02 um wide. The south strip is 24.03 um
+The plan puts the channels at 9.99 um. Each block is then moved by at most
+0.048 um, so that its pins lie on the top's routing tracks (x on the M5
+grid, y on a common step of the M4 and M6 grids). The south strip is 24.03 um
 tall, the west strip 9.99 um wide, and a 2.16 um margin is kept on the north
-and east edges, where no pins sit. The die is 2.19 times as wide as it is
+and east edges, where no pins sit. The die is 73,684 um\ :sup:`2`, under the
+76,000 um\ :sup:`2` of the die-area goal, and 2.15 times as wide as it is
 tall.
 
 Lane pair
 ~~~~~~~~~
 
-The outline follows the first synthesis with the final settings (Yosys with
-the delay script of ``flow/synth``): 38,811 cells, of which 6,798 flops and
-68 clock gates, and 5,028.7 um\ :sup:`2` of standard cells. Scan flops add
-0.0729 um\ :sup:`2` each (SDFHx1 over DFFHQNx1), 495.6 um\ :sup:`2` in all,
-so placement starts from 5,524.3 um\ :sup:`2`. The stock mapping had given
-33,288 cells, but it turned the FMA's prefix adders into long AND chains,
-which missed the cycle by 300 ps before placement.
+The outline follows the first synthesis at LANES = 1 with the final
+settings (Yosys with the delay script of ``flow/synth``): 31,329 cells, of
+which 6,267 flops and 132 clock gates, and 4,124.4 um\ :sup:`2` of standard
+cells. Scan flops add 0.0729 um\ :sup:`2` each (SDFHx1 over DFFHQNx1),
+456.9 um\ :sup:`2` in all, so placement starts from 4,581.3 um\ :sup:`2`.
 
-- At 54% this needs 10,230 um\ :sup:`2` of free rows.
+- At 54% this needs 8,484 um\ :sup:`2` of free rows.
 - The eight macros (8.93 by 42.0 um) stand in four back-to-back pairs of
   17.86 um along the north edge. With a 2 um keep-out on the three sides that
   face the logic, each pair blocks 21.86 by 44.0 um, 3,847 um\ :sup:`2` for
   the four.
-- The core must then cover 14,078 um\ :sup:`2`. We keep the core 78.30 um
-  tall (the macros plus a 36 um band of logic under them), which makes it
-  179.8 um wide. With the 1.08 um ring the outline is 181.98 by 80.46 um.
+- The core must then cover 12,331 um\ :sup:`2`. We keep the core 72.36 um
+  tall (the macros plus a band of logic about 28 um tall under them), which
+  makes it 170.4 um wide. With the 1.08 um ring the outline is 172.58 by
+  74.52 um, and the flow reports 54.8% at the floorplan.
 
 The left macro of each pair is placed R0 and the right one MY, so both have
 their pins (all on the M4 west edge of the view) facing the gaps between the
-pairs. The three gaps and the two ends are 21.7 um wide. The macros are sorted
+pairs. The three gaps and the two ends are 20.4 um wide. The macros are sorted
 by name, so each pair holds one bank, lane 0 on the west. The row of macros
 sits 0.036 um below the core's north edge, where their M4 pins fall on the
 M4 tracks (a step of 0.048 um). With the pins between tracks, the detailed
@@ -82,32 +82,31 @@ Check partition
 ~~~~~~~~~~~~~~~
 
 Its height is fixed by the two rows of lane pairs and the channel between
-them, 170.91 um. Its width is set by the wires along it, not by its area.
+them, 159.03 um. Its outline has to hold the shuffle revision too, since
+outline and pins freeze with the base (LR-1).
 
-- Area: 12,673 cells, 1,712.0 um\ :sup:`2`, and 3,080 flops, which gives
-  1,936.5 um\ :sup:`2` with scan. At 46% this would need a core 25.0 um wide,
-  an outline of 27.1 um.
+- Base: 8,280 cells, 1,160.8 um\ :sup:`2` and 2,129 flops, 1,316.0
+  um\ :sup:`2` with scan. At 46% this needs a core 18.2 um wide.
+- Shuffle revision: 11,864 cells, 1,559.9 um\ :sup:`2` and 2,558 flops,
+  1,746.4 um\ :sup:`2` with scan.
 - Wires: the one-pair stage of the rotation moves every lane pair's operands
-  into the other row (``u_lp0`` to ``u_lp1``, ``u_lp1`` to ``u_lp2`` and so
-  on), 4 x 207 wires, and the inverse move brings 4 x 70 result and poison
-  wires back. These 1,108 wires cross the partition's middle on M3 and M5.
-  A core of 33.86 um has 940 M3 and 705 M5 tracks there, about 1,230 after
-  the router's 25% reserve and the M5 straps, so the cut runs at 90%.
-- At 27.1 um the cut would hold only 960 tracks. We keep the planned 36.02 um
-  outline, and the partition starts at 35% utilization.
+  into the other row, and the inverse move brings the results back. We
+  routed both revisions globally at widths from 19.98 to 25.02 um
+  (``runs/lr1-check-width.rst``). Neither overflows at any of them, so the cut
+  does not set the width at LANES = 1.
 
-The global route of the placed partition is the check of this cut (see
-Congestion below).
+The outline is 20.52 um wide, where the base starts at 46.9% and the
+shuffle revision at 61.8% (against the specified 52%, which assumed about 8%
+more logic where the shuffle's three-beat window adds 429 flops here).
 
 Top
 ~~~
 
-The top's synthesis gives 22,040 cells, 2,812.8 um\ :sup:`2` and 4,188 flops,
-against 9,000 planned. With scan that is 3,118.1 um\ :sup:`2`. The south
-strip alone holds 9,870 um\ :sup:`2` of rows, and the channels and the west
-strip add 8,570 um\ :sup:`2`, so the top starts at about 17%. The south strip
-is 24 um tall because its east-west link nets need the tracks, not because of
-area.
+The top's synthesis gives 22,540 cells, 2,887.5 um\ :sup:`2` and 4,182
+flops, against 9,000 planned. Its cells sit in the south strip, the west
+strip and the channels, which the partitions' outlines leave over, so its
+utilization follows from the outline. The south strip is 24 um tall because
+its east-west link nets need the tracks, not because of area.
 
 Pins
 ----
@@ -211,9 +210,15 @@ region holds 15 clusters or fewer, so the cluster size sets the depth and
 the length of the last branch nets.
 
 - Partitions: the SRAM clock pins are taken off the clock before the tree
-  is built and hung on the nearest leaf net afterwards, because the tree
-  builder would give them an early branch of their own. Leaves more than
-  40 ps below the latest get a buffer in front, up to four rounds.
+  is built, because the tree builder would give them an early branch of
+  their own. Afterwards each gets a buffer of its own at the pin, fed from
+  the net that feeds the nearest leaf buffer, so that it sits at the leaf
+  level. An SRAM clock pin loads 25 fF, and two of them hung straight on one
+  leaf net gave it 172 ps of slew on the global route. Leaves more than
+  40 ps below the latest get a buffer in front, up to four rounds. Registers
+  that the tree builder hangs straight on a branch net, beside the next
+  level's buffers, are moved behind a buffer of their own instead, because
+  a buffer in front of the branch delays the latest leaves below it too.
 - Lane pair: clusters of up to 8 flops, which gives five H-tree levels and
   last branch regions of about 20 um square. With 20 flops a cluster the tree
   had three levels, and a third-level net that drove 15 leaf buffers over

@@ -75,6 +75,59 @@ proc balance_estimate {} {
   }
 }
 
+# Registers hung straight on a branch net of the tree, beside the buffers of
+# the next level, arrive early. A buffer in front of that branch would delay
+# its whole subtree, the latest leaves with it, and the balance then chased
+# its own tail (lane pair, CTS: the latest leaf went from 282 to 366 ps in
+# four rounds). Such registers are moved behind a buffer of their own.
+proc split_registers {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { return 0 }
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set output $iterm }
+  }
+  if {$output eq "" || [$output getNet] eq "NULL"} { return 0 }
+  set net [$output getNet]
+  set registers {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $output} continue
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+    } else {
+      incr others
+    }
+  }
+  if {!$others || ![llength $registers]} { return 0 }
+  set x 0
+  set y 0
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] ok px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set x [expr {round($x / [llength $registers])}]
+  set y [expr {round($y / [llength $registers])}]
+  set tag [incr ::balance_index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] clkbalance_$tag]
+  set leaf [odb::dbNet_create $block clkbalance_net_$tag]
+  $leaf setSigType CLOCK
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  set site [[lindex [$block getRows] 0] getSite]
+  $buffer setLocation [expr {$x - $x % [$site getWidth]}] [expr {$y - $y % [$site getHeight]}]
+  $buffer setPlacementStatus PLACED
+  return 1
+}
+
 # The latest leaf is taken at a quantile of the leaves' arrivals, so that a
 # single late leaf does not raise the whole tree.
 proc balance_leaves {clock band rounds {quantile 1.0}} {
@@ -93,6 +146,10 @@ proc balance_leaves {clock band rounds {quantile 1.0}} {
     set changed 0
     dict for {driver time} $groups {
       if {$time >= $latest - $band} continue
+      if {[split_registers $driver]} {
+        incr changed
+        continue
+      }
       set input [buffer_input $driver]
       if {$input eq ""} continue
       delay_leaf $input

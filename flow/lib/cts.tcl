@@ -71,7 +71,13 @@ proc leaf_nets {root_name} {
   return $leaves
 }
 
+# Each SRAM clock pin (25 fF) gets a buffer of its own at the pin, fed from
+# the net that feeds the nearest leaf buffer, so that it sits at the leaf
+# level of the tree. Two SRAMs hung on one leaf net gave that net 172 ps of
+# slew on the global route.
 proc attach_macro_clocks {detached} {
+  set block [ord::get_db_block]
+  set index 0
   foreach {iterm root} $detached {
     set leaves [leaf_nets $root]
     if {![llength $leaves]} { error "no leaf clock nets below $root" }
@@ -83,12 +89,24 @@ proc attach_macro_clocks {detached} {
       set d [expr {abs($dx - $x) + abs($dy - $y)}]
       if {$d < $best_d} {
         set best_d $d
-        set best $net
+        set best $driver
       }
     }
-    $iterm connect $best
-    puts [format "macro clock %s/%s on leaf net %s, %.1f um from its driver" \
-      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [um $best_d]]
+    set leaf [$best getInst]
+    set parent [[$leaf findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] ramclk_[incr index]]
+    set net [odb::dbNet_create $block ramclk_net_$index]
+    $net setSigType CLOCK
+    $iterm connect $net
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    set site [[lindex [$block getRows] 0] getSite]
+    $buffer setLocation [expr {$x - $x % [$site getWidth]}] [expr {$y - $y % [$site getHeight]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "macro clock %s/%s on %s beside leaf %s, %.1f um from it" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$buffer getName] [$leaf getName] [um $best_d]]
   }
 }
 
