@@ -87,12 +87,12 @@ proc size_up_drivers {pins} {
 }
 
 # REPAIR
-# Only when the routed layout misses. Setup is mended by sizing and
-# threshold swaps, which change no connection: rebuffering asks the router
-# for trees that the routed database doesn't hold (RSZ-0074), and a moved
-# pin crashes the router's callback (addDirtyNet) outside an incremental
-# route. The cells that the repair resizes or legalization moves lose their
-# wires, and the router connects them again.
+# Only when the routed layout misses, and only by sizing, threshold swaps
+# and hold buffers: repair that rebuilds nets belongs to the global route
+# stage. Setup is mended without new connections, since rebuffering asks
+# the router for trees that the routed database doesn't hold (RSZ-0074),
+# and a moved pin crashes the router's callback (addDirtyNet) outside an
+# incremental route.
 # The margin covers the difference between this extraction and sign-off's,
 # which left the check partition 0.5 ps short after a clean ECO.
 set setup_margin 10e-12
@@ -105,28 +105,19 @@ if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]]
     dict set places [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
   }
   global_route -start_incremental
-  # At the top, nets that cross the channels can be too long for a bigger
-  # driver. In top-route-3 a scan input that runs along the strip to a
-  # north lane pair left the global route with one buffer and 2 ns of slew.
-  # The top's nets are buffered here, first, while every net still matches
-  # its global route (after the hold buffers it stopped with RSZ-0074). The
-  # partitions' nets are only sized. Where the repair cannot build a net's
-  # tree the ECO goes on with sizing alone, and the log says so.
-  if {$level eq "bomarea_exu" && [catch {repair_design -slew_margin 0 -cap_margin 0} message]} {
-    puts "ECO: slew buffering stopped, sizing only: $message"
-  }
   repair_timing -setup -setup_margin 10 -max_passes 20 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
   if {[worst min] < 0} {
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 1
   }
   for {set round 1} {$round <= 3} {incr round} {
     set pins [slew_violators]
     puts "ECO: [llength $pins] pins over the slew limit"
     if {![llength $pins] || ![size_up_drivers $pins]} break
   }
-  # Cells that kept their master are locked during legalization, so that
-  # only new and resized cells move and the routed neighbours keep their
-  # pin access.
+
+  # LEGALIZATION
+  # Cells that kept their master are locked, so that only new and resized
+  # cells move.
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -137,43 +128,56 @@ if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]]
   }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
-  set touched {}
-  foreach inst [[ord::get_db_block] getInsts] {
+
+  # NETS TO ROUTE AGAIN
+  # The kit's threshold flavours share their pin and obstruction shapes, so
+  # a cell swapped in place keeps its wires.
+  set block [ord::get_db_block]
+  set reroute {}
+  foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} continue
+    if {[dict exists $places $name]} {
+      lassign [dict get $places $name] master x y
+      set before [regsub {_(R|L|SL)$} [$master getName] {}]
+      set after [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}]
+      if {$before eq $after && [list $x $y] eq [$inst getLocation]} continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set reroute [$net getName] $net }
     }
   }
-  puts "ECO: [dict size $touched] nets rerouted"
-  dict for {name net} $touched {
+  puts "ECO: [dict size $reroute] nets of new, resized or moved cells"
+
+  # A new router session reads the routed clock nets that carry a
+  # non-default rule without their taper, and holds the rule's double
+  # spacing between their pin vias and the rails. On lp-route-6 that gave
+  # hundreds of M1 and M2 violations that no iteration removed, and the
+  # rip-up around them stopped the route with DRT-1231 on pins that the
+  # ECO had not touched. Those nets are therefore routed again on their
+  # own guides.
+  set rule_nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} continue
+    if {![dict exists $reroute [$net getName]]} { incr rule_nets }
+    dict set reroute [$net getName] $net
+  }
+  puts "ECO: $rule_nets more nets with a non-default rule"
+  dict for {name net} $reroute {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   global_route -end_incremental
 
   # ROUTE
-  # The router can lose the access points of a pin that its later
-  # iterations reach, and stop with DRT-1231, although that pin's net was
-  # not changed. Taking off the wires of that pin's cell and routing again
-  # only moved the stop to another pin, three times in lp-route-4 and
-  # lp-route-6 alike. After the first stop every signal wire is taken off,
-  # and the whole block is routed again on the kept global routes.
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    set log $build/reports/9_eco_route_$attempt.log
-    if {![catch {tee -file $log [list detailed_route -output_drc $build/reports/9_eco_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1]} message]} break
-    set handle [open $log]
-    set lost [regexp {DRT-1231} [read $handle]]
-    close $handle
-    if {$attempt == 2 || !$lost} { error $message }
-    foreach net [$block getNets] {
-      if {[$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "ECO: every signal wire taken off after DRT-1231"
+  # One detailed route only. The router keeps its own copy of the design
+  # after a first call, so wires taken off in the database between two
+  # calls are still there for the second one.
+  set report $build/reports/9_eco_drc.rpt
+  tee -file $build/reports/9_eco_route.log [list detailed_route -output_drc $report -or_seed 42 -droute_end_iter 64 -verbose 1]
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations} {
+    error "ECO: the route left $violations violations ($report)"
   }
 }
 save_stage 9_eco
