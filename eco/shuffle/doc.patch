@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -161,8 +161,8 @@
+@@ -166,8 +166,8 @@
  0x21   ST      a               sends a on the store link
  ====== ======= =============== =================================================
  
@@ -11,7 +11,7 @@
  
  Floating point follows IEEE 754 binary32 with round to nearest, ties to even.
  FFMA, FMUL and FADD are all computed as one fused multiply-add with a single
-@@ -173,6 +173,31 @@
+@@ -178,6 +178,31 @@
  negative zeros or the exact product and addend are zeros of the same sign, in
  which case it takes that sign. No exception flags are kept.
  
@@ -43,19 +43,21 @@
  Issue rules
  ~~~~~~~~~~~
  
-@@ -189,8 +214,9 @@
+@@ -194,10 +219,11 @@
  - The rotation setting is sampled when the instruction is taken.
  - Sources that lie in the same bank (equal ``reg[1:0]``), equal registers
    included, are read in separate bank frames, so such an instruction takes
--  eight more cycles for each extra frame. Without such conflicts the unit
--  sustains one instruction every 8 cycles.
-+  eight more cycles for each extra frame. A shuffle also takes eight more
-+  cycles. Without such conflicts, and without shuffles, the unit sustains one
-+  instruction every 8 cycles.
+-  16 more cycles for each extra frame. Without such conflicts the unit
++  16 more cycles for each extra frame. A shuffle also takes 16 more cycles,
++  for its lead frame. Without such conflicts, and without shuffles, the unit
+   sustains one instruction every 16 cycles. The ``LANES`` = 2 variant has an
+   eight-cycle frame, so it sustains one instruction every 8 cycles and takes
+-  8 more for each extra frame.
++  8 more for each extra frame and for a shuffle.
  
  Load-return link
  ----------------
-@@ -295,7 +321,8 @@
+@@ -308,7 +334,8 @@
  differ, first attempt                    replay once, at the next free frame
  differ on the replay                     fault code 1, no write
  parity error on an active thread's       fault code 2, no write, no replay
@@ -65,7 +67,7 @@
  ======================================== ===================================
  
  A parity error takes precedence over a mismatch. A replay reruns both passes
-@@ -503,6 +530,26 @@
+@@ -518,6 +545,26 @@
  rel_outcome         in    2           0 pass, 1 replay, 2 mismatch fault, 3 parity fault
  =================== ===== =========== =============================================
  
@@ -94,59 +96,53 @@
  
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -94,6 +94,23 @@
+@@ -115,6 +115,23 @@
  the lane pairs and the top                 command of slot 0
  ========================================== ===========================================
  
 +A shuffle's operands go through the check partition before the first pass as
-+well as before the second, and the check partition holds them one cycle longer
-+(two at ``LANES`` = 1, see Check partition). For a shuffle, e below is the
-+command that sends slot s.
++well as before the second, and the check partition holds them two cycles longer
++(one in the variant, see Shuffle stage). For a shuffle, e below is the command
++that sends slot s.
 +
 +========================================== ===========================================
 +step                                       cycle
 +========================================== ===========================================
 +send (first-pass command, lanes idle)      e
 +check input register (operands)            e+3
-+shuffle stage register                     e+4 (e+4 and e+5 at ``LANES`` = 1)
-+check output register, ``rot_`` pins       e+5 (e+6)
-+first pass on the returned word, second    e+T, where T = SLOTS + 1 (SLOTS + 2
-+send                                       at ``LANES`` = 1)
++shuffle stage registers                    e+4 and e+5 (e+4 in the variant)
++check output register, ``rot_`` pins       e+6 (e+5 in the variant)
++first pass on the returned word, second    e+T, where T = SLOTS + 2 (SLOTS + 1
++send                                       in the variant)
 +second pass on the returned word           e+2T
 +========================================== ===========================================
 +
  The FMA has five stages and the ALU result is delayed to the same latency, so
  results leave the lane in slot order. A ``rw_``, ``lw_`` or ``clr_`` command at
  the pins in cycle c writes its macro at the end of c+1, the same cycle offset as
-@@ -132,12 +149,41 @@
- frame, too late for that frame's write half, so the release writes and a replay
- take the frame after that.
+@@ -163,12 +180,35 @@
+ reaches its macro 6 cycles later. The unit's own scoreboard keeps the register
+ reserved over this window.
  
-+A shuffle runs in two frames, a lead frame in which no other instruction runs,
++A shuffle runs in two frames, a lead frame in which no other instruction runs
 +and a run frame in which its second passes take cycles SLOTS to FRAME - 1 as
-+usual. Its decision and writes therefore keep their cycles. The sends start at
-+cycle FRAME + SLOTS - 2T of the lead frame and the first passes at cycle
-+FRAME + SLOTS - T, which at ``LANES`` = 2 gives:
++usual, so its decision and writes keep their cycles. The sends start at cycle
++FRAME + SLOTS - 2T of the lead frame and the first passes at cycle
++FRAME + SLOTS - T. With T = 10 this gives:
 +
-+======= ====================== ======================
-+cycle   lead frame             run frame
-+======= ====================== ======================
-+0                              first pass, slot 1
-+1                              first pass, slot 2
-+2       send, slot 0           first pass, slot 3
-+3       send, slot 1
-+4       send, slot 2           second pass, slot 0
-+5       send, slot 3           second pass, slot 1
-+6                              second pass, slot 2
-+7       first pass, slot 0     second pass, slot 3
-+======= ====================== ======================
++=========================== ===================================================
++step, slots 0 to 7          cycles
++=========================== ===================================================
++send                        4 to 11 of the lead frame
++first pass                  14 and 15 of the lead frame, 0 to 5 of the run frame
++second pass                 8 to 15 of the run frame
++=========================== ===================================================
 +
-+At ``LANES`` = 1, where T is 10, the sends take cycles 4 to 11 of the lead
-+frame and the first passes take cycles 14 and 15 of the lead frame and 0 to 5
-+of the run frame. The second passes keep cycles 8 to 15 of the run frame, and
-+the result path is that of any other operation, so the decision still reaches
-+the ``rel_`` pins in the cycle after the last second-pass result leaves the
-+lane pairs.
++In the variant (T = 5) the sends take cycles 2 to 5 of the lead frame, the
++first passes cycle 7 of the lead frame and 0 to 2 of the run frame, and the
++second passes 4 to 7 of the run frame. The result path is that of any other
++operation, so the decision reaches the ``rel_`` pins in the cycle after the
++last second-pass result leaves the lane pairs.
 +
  Replay
  ~~~~~~
@@ -160,40 +156,40 @@
  
  Stores
  ~~~~~~
-@@ -189,6 +235,41 @@
+@@ -245,6 +285,41 @@
  active threads agree in all 34 bits, else 1 on a first attempt and 2 on the
  replay.
  
 +Shuffle stage
 +~~~~~~~~~~~~~
 +
-+A shuffle beat (shuffle field of lane pair 0's ``op_net`` not zero) takes one
-+more register stage after the forward network. The stage holds the b field of
-+every lane, where the lane pairs send source a, with the shuffle and rotation
-+fields. From the stage register each lane m selects the word of one of the
-+eight lanes and the output register returns it in the a field. Lane m runs the
-+thread of lane m - r, so the select is derived from m - r, the thread's own
-+lane, and from the shuffle. In the first pass r is 0. In the second pass the
-+rotation comes first and the shuffle after it, so every thread goes through a
-+different multiplexer in its two passes, and a stuck multiplexer shows as a
-+mismatch.
++A shuffle beat (shuffle field of lane pair 0's ``op_net`` not zero) takes more
++register stages after the forward network. They hold the b field of every
++lane, where the lane pairs send source a, with the slot, shuffle and rotation
++fields. The eight lanes of a thread slot arrive in two beats, the even slot and
++then the odd one, so the stage keeps three beats. The even slot leaves when its
++odd partner is in the first stage, and the odd slot one cycle later with its
++even partner in the last, two cycles after the base round trip. In the variant
++a thread slot is one beat and the stage keeps one.
 +
-+Only shuffle beats take the stage. At ``LANES`` = 2 the base round trip already
++Each lane selects one of the twelve words of the three stages (one of eight in
++the variant), and the output register returns it in the a field. In the second
++pass lane pair p runs the threads of lane pair p - r, where r is ``ROTATION`` /
++2, so the select is derived from the thread's own lane and from the shuffle. In
++the first pass r is 0. In the second pass the rotation comes first and the
++shuffle after it, so every thread goes through a different multiplexer in its
++two passes, and a stuck multiplexer shows as a mismatch. The stage that a lane
++reads follows from the half of the beat that leaves and the half of the
++sending thread, and it is part of each lane's own select. A stage choice shared
++by all lanes would carry both passes of every thread, so a stuck select there
++would give both passes the same wrong word.
++
++Only shuffle beats take the stage. In the variant the base round trip already
 +uses all SLOTS cycles between the two passes of a slot, so one more cycle for
 +every operation would break the eight-cycle frame. A shuffle pays for the stage
 +with its lead frame. The output register takes the stage's beat in place of a
-+beat from the forward network, and the scheduler keeps the two apart (an
-+assertion checks it).
-+
-+At ``LANES`` = 1 the eight lanes of a thread slot arrive in two beats, an even
-+slot and then the odd one, so the stage keeps three beats. The even slot leaves
-+when its odd partner is in the first stage, and the odd slot one cycle later
-+with its even partner in the last, two cycles after the base round trip.
-+Each lane selects its word from all twelve words of the three stages. The
-+stage follows from the half of the beat that leaves and the half of the
-+sending thread, and it is part of every lane's own select. A stage choice
-+shared by all lanes would carry both passes of every thread, so a stuck select
-+there would give both passes the same wrong word.
++beat from the forward network. The scheduler keeps the two apart and sends a
++shuffle's slots back to back (assertions check both).
 +
 +The parity bits travel with the word. The receiving lane pair checks them in its
 +lane operand register, so the word that an active thread receives is checked

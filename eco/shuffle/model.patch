@@ -45,9 +45,9 @@
 +    if opcode not in SHUFFLES:
 +        return thread
 +    kind, distance = SHUFFLES[opcode]
-+    slot, lane = divmod(thread, LANES)
-+    lane = lane ^ distance if kind == "xor" else (lane + distance) % LANES
-+    return slot * LANES + lane
++    slot, lane = divmod(thread, BEAT_WORDS)
++    lane = lane ^ distance if kind == "xor" else (lane + distance) % BEAT_WORDS
++    return slot * BEAT_WORDS + lane
 +
 +
  def signed(value):
@@ -103,7 +103,7 @@
  
  # Waiting this long after wait_idle lets the last release writes finish, so BUSY reads 0.
  SETTLE = 40
-@@ -287,6 +288,26 @@
+@@ -303,6 +304,26 @@
      case.issue(MOVI, 1, 26, imm=0x55AA55AA, mask=0)
      case.store(1, 26)
  
@@ -130,7 +130,7 @@
      case.comment("masked loads and stores")
      masks = [0x000000FF, 0xFF000000, 0x0000FF00, 0x80000001, 0, 0xAAAAAAAA]
      for position, mask in enumerate(masks):
-@@ -323,7 +344,7 @@
+@@ -339,7 +360,7 @@
      case.comment("random stream")
      weights = [(FFMA, 10), (FMUL, 6), (FADD, 6), (IADD, 4), (ISUB, 3), (AND, 2), (OR, 2), (XOR, 2),
                 (SHL, 2), (SHR, 2), (SRA, 2), (IMIN, 2), (IMAX, 2), (SLT, 2), (SLTU, 2), (SEL, 3),
@@ -139,7 +139,7 @@
      opcodes = [opcode for opcode, weight in weights for _ in range(weight)]
      last_dst = {warp: None for warp in range(8)}
      warp = 0
-@@ -582,6 +603,49 @@
+@@ -598,6 +619,49 @@
          case.store(warp, 29)
          case.wait_idle()
  
