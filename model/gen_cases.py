@@ -25,6 +25,11 @@ ILLEGAL_OPS = [0x00, 0x04, 0x07, 0x18, 0x1F, 0x22, 0x2A, 0x2F, 0x38, 0x3F]
 # Waiting this long after wait_idle lets the last release writes finish, so BUSY reads 0.
 SETTLE = 40
 
+# Return delays of single loads, in cycles: well past the read frames of the
+# instructions behind it, and about until the next instruction leaves issue.
+LOAD_HOLD = 300
+LOAD_NEAR = 12
+
 
 def design_lanes():
     """LANES of the design: EXU_LANES from the environment, as synthesis takes it, else the package default."""
@@ -152,7 +157,7 @@ class Case:
     # INSTRUCTIONS
 
     def issue(self, opcode, warp=0, dst=0, srca=0, srcb=0, srcc=0, mask=FULL, imm=0,
-              gap=0, data=None, spare=0):
+              gap=0, data=None, spare=0, hold=0):
         if opcode == ST:
             if self.next_tag > 0xFF:
                 raise RuntimeError("case %s runs out of store tags" % self.name)
@@ -172,6 +177,8 @@ class Case:
         for beat in outcome.stores:
             lanes = " ".join("%08x" % value for value in beat.lanes)
             self.emit("expect_store %02x %x %02x %x %s" % (beat.tag, beat.slot, beat.mask, beat.error, lanes))
+        if hold:
+            self.emit("load_hold %d" % hold)
         self.emit("issue %d %024x" % (gap, word))
         self.instructions += 1
         return outcome
@@ -179,8 +186,8 @@ class Case:
     def store(self, warp, reg, mask=FULL, gap=0, dst=0):
         return self.issue(ST, warp=warp, dst=dst, srca=reg, mask=mask, gap=gap)
 
-    def load(self, warp, reg, data, mask=FULL, gap=0):
-        return self.issue(LD, warp=warp, dst=reg, mask=mask, data=list(data), gap=gap)
+    def load(self, warp, reg, data, mask=FULL, gap=0, hold=0):
+        return self.issue(LD, warp=warp, dst=reg, mask=mask, data=list(data), gap=gap, hold=hold)
 
     def dump(self, registers, mask=FULL):
         for warp, reg in registers:
@@ -460,17 +467,23 @@ def loads():
             touched.add((warp, reg))
         arithmetic(burst, 31, [16, 17, 18])
 
-    # The load after the reader takes one of the last entries, and with beats in
-    # random order some of its beats come before the reader's later frames.
+    # The older loads' beats are held back, so that the load after the reader
+    # takes one of the last entries and its beats are the first to return.
+    # The seventh load is to the first entry's warp and returns soon, so with
+    # interleaved beats some of its beats meet the waiting ones.
     case.comment("load behind six or seven others, right after a reader of its register in three frames")
     readers = []
     for step in range(4):
         case.wait_idle()
-        for other in range(6 + step % 2):
+        for other in range(6):
             warp = (step + other) % 8
             reg = 4 * other + 2
-            case.load(warp, reg, [rng.getrandbits(32) for _ in range(32)])
+            case.load(warp, reg, [rng.getrandbits(32) for _ in range(32)], hold=LOAD_HOLD)
             touched.add((warp, reg))
+        if step % 2:
+            case.load(step, 30, [rng.getrandbits(32) for _ in range(32)], hold=LOAD_NEAR)
+            touched.add((step, 30))
+            readers.append((step, 30))
         warp = step + 4
         reg = [0, 5, 10, 15][step]
         case.issue(FFMA, warp, 31, reg, reg, reg)

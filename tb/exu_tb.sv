@@ -242,6 +242,7 @@ module exu_tb;
   typedef struct packed {
     bit [31:0] gap;
     bit [95:0] word;
+    bit [31:0] hold;         // cycles until a load's beats may return, 0 for the ld_lat draw
     bit has_load;
     bit [31:0][31:0] load_data;
   } issue_t;
@@ -535,6 +536,7 @@ module exu_tb;
       entry.dst = s_issue_data[13:9];
       entry.data = issue_queue[0].load_data;
       entry.ready_cycle = 64'(cycle + rnd(ld_lat + 1));
+      if (issue_queue[0].hold != 0) entry.ready_cycle = 64'(cycle + issue_queue[0].hold);
       entry.sent = 4'h0;
       loads.push_back(entry);
     end
@@ -597,10 +599,13 @@ module exu_tb;
       beat_slot = free_slots[rnd(free_slots.size())];
     end
     else begin
-      if (loads[0].ready_cycle > 64'(cycle)) return;
-      beat_load = 0;
+      beat_load = -1;
+      foreach (loads[i]) begin
+        if (beat_load < 0 && loads[i].ready_cycle <= 64'(cycle) && !older_to_same(i)) beat_load = i;
+      end
+      if (beat_load < 0) return;
       beat_slot = 0;
-      while (loads[0].sent[beat_slot]) beat_slot++;
+      while (loads[beat_load].sent[beat_slot]) beat_slot++;
     end
     beat_valid = 1'b1;
   endtask
@@ -1017,6 +1022,7 @@ module exu_tb;
 
   int line_number = 0;
   bit parse_error = 1'b0;
+  int next_hold = 0;
 
   function automatic bit [255:0] hex(string text);
     bit [255:0] value;
@@ -1059,6 +1065,8 @@ module exu_tb;
         entry.gap = 32'(dec(tokens[1]));
         entry.word = 96'(hex(tokens[2]));
         if (entry.word[5:0] == OP_LD) begin
+          entry.hold = 32'(next_hold);
+          next_hold = 0;
           found = 1'b0;
           foreach (load_lines[i]) begin
             if (!found && load_lines[i].warp == entry.word[8:6] && load_lines[i].dst == entry.word[13:9]) begin
@@ -1079,6 +1087,10 @@ module exu_tb;
         line.dst = 5'(hex(tokens[2]));
         for (int t = 0; t < 32; t++) line.data[t] = 32'(hex(tokens[3 + t]));
         load_lines.push_back(line);
+      end
+      "load_hold": begin
+        need_tokens(2);
+        next_hold = dec(tokens[1]);
       end
       "expect_release": begin
         need_tokens(4);
