@@ -446,7 +446,7 @@ CASE_NAMES = ["directed", "random", "loads", "errors", "workload", "csr", "masks
 TOKENS = {
     "issue": 3, "expect_release": 4, "expect_fault": 3, "expect_store": 13,
     "ahb_write": 4, "ahb_read": 4, "wait_idle": 1, "delay": 2, "core_reset": 2,
-    "ahb_reset": 2, "drop": 1, "end": 1, "load": 35,
+    "ahb_reset": 2, "drop": 1, "end": 1, "load": 35, "load_hold": 2,
 }
 
 
@@ -493,6 +493,8 @@ def test_case_format(name):
                 pending_loads[key] -= 1
             if word & 0x3F == ST:
                 stores += 1
+        elif tokens[0] == "load_hold":
+            assert int(tokens[1], 10) > 0, line
         elif tokens[0] == "expect_release":
             releases += 1
         elif tokens[0] == "expect_store":
