@@ -189,6 +189,37 @@
      case.comment("illegal opcodes, on an idle unit and between traffic")
      for position, opcode in enumerate(ILLEGAL_OPS):
          case.issue(opcode, rng.randrange(8), rng.randrange(32), rng.randrange(32), rng.randrange(32),
+@@ -821,7 +885,29 @@
+     return case
+ 
+ 
+-CASES = [directed, random_stream, loads, errors, workload, csr, masks]
++def shuffles():
++    case = Case("shuffles", 808, "every shuffle at every rotation, one at a time, on all threads and on half of them")
++    rng = case.rng
++    masks = [FULL, 0x0000FFFF, 0xFFFF0000]
++
++    # Each shuffle waits for its release, so that a fault shows on the
++    # instruction that raised it.
++    for warp, rotation in enumerate([2, 4, 6]):
++        case.wait_idle()
++        case.ahb_write(ROTATION, rotation)
++        case.load(warp, 3, [rng.getrandbits(32) for _ in range(32)])
++        for index, opcode in enumerate(SHUFFLE_OPS):
++            for position, mask in enumerate(masks):
++                case.wait_idle()
++                case.issue(opcode, warp, 8 + len(masks) * index + position, 3, mask=mask)
++        case.wait_idle()
++        case.dump((warp, 8 + register) for register in range(len(masks) * len(SHUFFLE_OPS)))
++    case.wait_idle()
++    case.ahb_write(ROTATION, 2)
++    return case
++
++
++CASES = [directed, random_stream, loads, errors, workload, csr, masks, shuffles]
+ 
+ 
+ def main(directory=CASE_DIR, quiet=False):
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -12,8 +12,9 @@
@@ -268,3 +299,12 @@
  def test_single_mismatch_replays_clean():
      model = ExuModel()
      assert model.csr_write(INJECT, 1 | 5 << 2) == OKAY
+@@ -442,7 +493,7 @@
+ # GENERATED CASES
+ 
+ 
+-CASE_NAMES = ["directed", "random", "loads", "errors", "workload", "csr", "masks"]
++CASE_NAMES = ["directed", "random", "loads", "errors", "workload", "csr", "masks", "shuffles"]
+ TOKENS = {
+     "issue": 3, "expect_release": 4, "expect_fault": 3, "expect_store": 13,
+     "ahb_write": 4, "ahb_read": 4, "wait_idle": 1, "delay": 2, "core_reset": 2,
