@@ -86,6 +86,70 @@ proc size_up_drivers {pins} {
   return [llength $sized]
 }
 
+# Nets whose routed wire runs on M2 into a pin that has M2 shapes of its
+# own (the scan flops' D, SI and SE).
+proc m2_pin_nets {} {
+  set rects {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getName] ne "M2"} continue
+            dict lappend rects $mterm [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {![dict exists $rects [$iterm getMTerm]]} continue
+      set inst [$iterm getInst]
+      set x [[$inst getBBox] xMin]
+      set y [[$inst getBBox] yMin]
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      foreach rect [dict get $rects [$iterm getMTerm]] {
+        lassign $rect x1 y1 x2 y2
+        switch [$inst getOrient] {
+          R0 { lappend pins [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]] }
+          MX { lappend pins [list [expr {$x + $x1}] [expr {$y + $height - $y2}] [expr {$x + $x2}] [expr {$y + $height - $y1}]] }
+          MY { lappend pins [list [expr {$x + $width - $x2}] [expr {$y + $y1}] [expr {$x + $width - $x1}] [expr {$y + $y2}]] }
+          R180 { lappend pins [list [expr {$x + $width - $x2}] [expr {$y + $height - $y2}] [expr {$x + $width - $x1}] [expr {$y + $height - $y1}]] }
+          default { error "ECO: [$inst getName] has orientation [$inst getOrient]" }
+        }
+      }
+    }
+    if {![llength $pins]} continue
+    $paths begin $wire
+    set hit 0
+    while {!$hit && [$paths getNextPath $path]} {
+      while {!$hit && [$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M2"} continue
+        foreach pin $pins {
+          lassign $pin x1 y1 x2 y2
+          if {[$shape xMax] > $x1 && [$shape xMin] < $x2 && [$shape yMax] > $y1 && [$shape yMin] < $y2} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} { lappend found $net }
+  }
+  return $found
+}
+
 # REPAIR
 # Only when the routed layout misses, and only by sizing, threshold swaps
 # and hold buffers: repair that rebuilds nets belongs to the global route
@@ -152,10 +216,8 @@ if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]]
   # A new router session reads the routed clock nets that carry a
   # non-default rule without their taper, and holds the rule's double
   # spacing between their pin vias and the rails. On lp-route-6 that gave
-  # hundreds of M1 and M2 violations that no iteration removed, and the
-  # rip-up around them stopped the route with DRT-1231 on pins that the
-  # ECO had not touched. Those nets are therefore routed again on their
-  # own guides.
+  # hundreds of M1 and M2 violations that no iteration removed. Those nets
+  # are therefore routed again on their own guides.
   set rule_nets 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} continue
@@ -163,6 +225,18 @@ if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]]
     dict set reroute [$net getName] $net
   }
   puts "ECO: $rule_nets more nets with a non-default rule"
+
+  # A kept wire that enters an M2 pin on M2 stopped the route with
+  # DRT-1231 on that pin, on lp-route-6 even without any change from the
+  # ECO (u_collector word[44] D, word[61] SI, rd_mask_q[20] SE). Such nets
+  # are routed again as well, which is about one net in eight in the lane
+  # pair.
+  set pin_nets 0
+  foreach net [m2_pin_nets] {
+    if {![dict exists $reroute [$net getName]]} { incr pin_nets }
+    dict set reroute [$net getName] $net
+  }
+  puts "ECO: $pin_nets more nets that enter an M2 pin on M2"
   dict for {name net} $reroute {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -170,9 +244,9 @@ if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]]
   global_route -end_incremental
 
   # ROUTE
-  # One detailed route only. The router keeps its own copy of the design
-  # after a first call, so wires taken off in the database between two
-  # calls are still there for the second one.
+  # One detailed route only. The router keeps the design that it read in
+  # its first call, and a second call in the same session does not see
+  # wires taken off in the database in between.
   set report $build/reports/9_eco_drc.rpt
   tee -file $build/reports/9_eco_route.log [list detailed_route -output_drc $report -or_seed 42 -droute_end_iter 64 -verbose 1]
   set violations [drt::detailed_route_num_drvs]
