@@ -258,13 +258,33 @@ module exu_check_tb;
       end
     end
 
+    // RESET WITH RESULTS ARRIVING
+    // The lane pairs' result valid clears only through their lane pipeline,
+    // so last-slot second-pass results may still arrive while rst_n is low.
+    // Apart from the edge that loads the partition's reset register, no
+    // decision may leave until the reset is over.
+    res_valid = '1;
+    res_pass = '1;
+    res_slot = {PAIRS{SB'(SLOTS - 1)}};
+    rst_n = 1'b0;
+    @(negedge clk);
+    for (int c = 0; c < 6; c++) begin
+      @(negedge clk);
+      if (rel_valid !== '0) begin
+        $display("ERROR reset cycle %0d: rel_valid %b while rst_n is low", c + 1, rel_valid);
+        errors++;
+      end
+    end
+    res_valid = '0;
+    rst_n = 1'b1;
+
     $display("%0d decisions (pass %0d, replay %0d, mismatch %0d, parity %0d), %0d rotated operand slots checked",
              decisions, outcome_count[0], outcome_count[1], outcome_count[2], outcome_count[3], rotations);
     if (errors != 0 || decisions < INSTRUCTIONS / 2 || outcome_count[1] == 0 || outcome_count[2] == 0 || outcome_count[3] == 0) begin
-      $display("FAIL: %0d errors", errors);
+      $display("BENCH FAIL: %0d errors", errors);
       $fatal(1);
     end
-    $display("PASS");
+    $display("BENCH PASS");
     $finish;
   end
 
