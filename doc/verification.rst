@@ -15,107 +15,208 @@ Bench runs
 
 The runs are listed in ``design.json``; each ends with ``BENCH PASS``.
 
-================================================ =====================================
-run                                              purpose
-================================================ =====================================
-``case=directed``                                every operation class with FP and
-                                                 integer edge values, masked loads and
-                                                 stores
-``case=loads +ld_lat=0``                         zero-latency loads onto sources still
-                                                 to be read (DR-04)
-``case=loads +ld_lat=20 +ld_mix=1 +ld_gap=30``   interleaved beats with gaps, loads in
-                                                 every bank among arithmetic (DR-02)
-``case=loads +ld_lat=5 +ld_mix=1 +seed=5``       a full load table with interleaved
-                                                 beats (R2-4)
-``case=errors``                                  injected mismatch, replay, second
-                                                 mismatch, parity on a source, a store
-                                                 and a load write, illegal opcodes,
-                                                 counters (DR-06)
-``case=random +st_stall=40 +ld_gap=40``          random streams over eight warps,
-                                                 partial masks, never-written
-                                                 registers, dependent chains, bank
-                                                 conflicts, store back-pressure (DR-01,
-                                                 DR-03, DR-07)
-``case=csr``                                     register map, ERROR responses,
-                                                 rotation writes in flight
-``case=reset_core``, ``reset_ahb``,              each reset alone in mid-traffic and
-``reset_both``                                   both together at their minimum
-                                                 lengths, an access right after each
-                                                 reset, resets in each cycle of a CSR
-                                                 transfer (DR-08, DR-11, R2-5)
-``case=workload``                                256 FFMA back to back; prints
-                                                 ``FIGURE cycles_per_instruction``
-``case=masks``                                   injected errors and parity faults on
-                                                 threads active in slot 0 only, or in
-                                                 slots 1 to 3 only, on every lane and
-                                                 rotation
-================================================ =====================================
+=================================================== ==================================
+run                                                 purpose
+=================================================== ==================================
+``case=directed``                                   every operation class with FP and
+                                                    integer edge values, masked loads
+                                                    and stores
+``case=loads +ld_lat=0``                            zero-latency loads onto sources
+                                                    still to be read (DR-04), also from
+                                                    the last entries of a nearly full
+                                                    load table
+``case=loads +ld_lat=20 +ld_mix=1 +ld_gap=30``      interleaved beats with gaps, loads
+                                                    in every bank among arithmetic
+                                                    (DR-02)
+``case=loads +ld_lat=5 +ld_mix=1 +seed=5``          a full load table with interleaved
+                                                    beats (R2-4)
+``case=errors``                                     injected mismatch, replay, second
+                                                    mismatch, parity on a source, a
+                                                    store and a load write, illegal
+                                                    opcodes, counters (DR-06)
+``case=random +st_stall=40 +ld_gap=40``             random streams over eight warps,
+                                                    partial masks, never-written
+                                                    registers, dependent chains, bank
+                                                    conflicts, store back-pressure
+                                                    (DR-01, DR-03, DR-07)
+``case=csr``                                        register map, ERROR responses,
+                                                    rotation writes in flight
+``case=reset_core +rst_clk=19``,                    each reset alone in mid-traffic and
+``case=reset_ahb +hrst_hclk=4``,                    both together, at their minimum
+``case=reset_both +rst_clk=19 +hrst_hclk=4``        lengths from the first reset on, an
+                                                    access right after each reset, each
+                                                    reset and both together in each
+                                                    hclk cycle of a CSR write (DR-08,
+                                                    DR-11, R2-5)
+``case=workload``                                   256 FFMA back to back; prints
+                                                    ``FIGURE cycles_per_instruction``
+``case=masks``                                      injected errors and parity faults
+                                                    on a thread that is the only active
+                                                    or the only inactive one of its
+                                                    lane, on every lane and rotation
+=================================================== ==================================
 
-The case format is one command a line (``issue``, ``load``,
+The bench holds both resets from time zero, ``rst_n`` for ``+rst_clk`` clk
+cycles (38 unless given) and ``hresetn`` for ``+hrst_hclk`` hclk cycles (8).
+The case format is one command a line (``issue``, ``load``, ``load_hold``,
 ``expect_release``, ``expect_store``, ``expect_fault``, ``ahb_write``,
 ``ahb_read``, ``wait_idle``, ``delay``, ``core_reset``, ``ahb_reset``,
 ``drop``, ``end``, and for the reset cases ``rst_n``, ``hresetn``, their
 ``_pulse`` forms, ``wait_ready``, ``hdelay``, ``ahb_start_write``,
-``ahb_start_read``, ``ahb_wait`` and ``ahb_read_either``). Releases and faults
-are matched in any order; store beats by tag and slot.
+``ahb_start_read``, ``ahb_wait`` and ``ahb_read_either``). ``load_hold N``
+makes the beats of the next load return N cycles after it is taken. Releases
+and faults are matched in any order; store beats by tag and slot.
+
+Reset lengths
+-------------
+
+The reset cases hold ``rst_n`` for 19 clk cycles, the shortest length that
+the RTL needs at ``LANES`` = 1 and the nominal clocks. We counted it the way
+the interface specification counts the minimum reset (section Minimum reset
+lengths), from the registers in the RTL:
+
+- 3 clk cycles for the synchronizer in ``exu_reset`` (two stages and the edge
+  on which the pin may be missed),
+- 1 for the top's distribution register ``core_rst_n``, and 1 for the check
+  partition's input register ``reset_q`` (the lane pairs use ``core_rst_n``
+  as it arrives),
+- 5 for the longest chain that the reset clears only through its own
+  pipeline, the lane's valid line (``valid_delay`` and ``out_valid`` in
+  ``exu_lane``), which must be empty before the check partition's
+  ``res_valid_q`` leaves its reset,
+- 3 cycles of margin.
+
+That makes 13 clk cycles. The ``hclk`` side still needs 5 ``hclk`` cycles to
+see the core reset, which is 20 ns, so at the nominal clocks ``rst_n`` must
+stay low for 19 clk cycles (20.3 ns).
+
+Nothing in this count depends on the frame. The frame counter, the set
+states, the run and store queues, the head and count of the release queue
+and every valid bit of the scheduler, the issue register, the load table and
+the store buffer have their own reset, so they are cleared one edge after
+``core_rst_n`` falls. The one delay line that grows at ``LANES`` = 1, the lane
+pair's four registers of rotated operands, also clears through itself, but
+it is shorter than the lane's valid line and only an assertion reads its
+valid bit. No register needs two 16-cycle frames, so we see no basis in the
+RTL for a 40-cycle minimum. The 16 cycles of the 24-cycle figure at
+``LANES`` = 2 are an allowance in the same sense, not a chain.
+
+================================================================ ==========================================
+run                                                              result
+================================================================ ==========================================
+``bash scripts/reset_xcheck.sh --yosys`` (13 clk and 5 hclk      PASS, no control output unknown over 320
+cycles, ``rst_n`` released at 20.0 ns after 19 clk edges)        cycles, ``issue_ready`` up in cycle 260
+``... --yosys --rst-clk 5 --rst-hclk 0``                         PASS
+``... --yosys --rst-clk 4 --rst-hclk 0``                         FAIL: ``sb_release_valid``,
+                                                                 ``fault_valid``, ``st_valid`` unknown
+``... --yosys --short-reset``                                    FAIL, as it must
+sign-off bench, reset cases at 19 clk and 4 hclk cycles          PASS (all three levels, below)
+``scripts/run_bench.sh``, the three reset cases with every       PASS
+register and memory random at the start (``*_random``)
+================================================================ ==========================================
+
+The four-state check alone would allow 5 clk cycles, because it starts with
+every register unknown and idle inputs, so no stale valid bit can sit in the
+lane's valid line. The count above keeps the line and the margin.
 
 Results of the sign-off command
 -------------------------------
 
-The routed check partition passes every check of the full ``signoff run``
-except the mutants (run ``check-route-2``, before the masks case): setup
-+2.4 ps and hold +15.9 ps over both modes and corners, IR drop 0.29%, no DRC
-marker beyond the stock ones, LVS, equivalence with the RTL and the
-synthesized netlist, the crossings, and the bench on the final netlist
-(22 runs). Coverage is 100% of lines and 99.7% of branches at the top; the
-branch left is a new AHB request decoded while the previous acknowledge is
-still high, which the bench's master, with its idle cycle between transfers,
-cannot reach.
+At ``LANES`` = 1 we ran the function checks of every level, one level at a
+time, with ``signoff run signoff/LEVEL.toml --only
+lock,design,bench,coverage,mutants -j 3`` (``LEVEL`` is ``bomarea_exu``,
+``exu_lanepair`` and ``exu_check``). All three end in SIGNOFF PARTIAL with
+every check that ran passed:
 
-With the masks case the mutants caught are 28 of 30 at the top, 29 of 30 in
-the lane pair and 28 of 30 in the check partition (``--only mutants`` runs
-with a copy of each configuration).
+=============== ======= ======== ============ ================ ==================
+level           bench   lines    branches     mutants          control mutants
+=============== ======= ======== ============ ================ ==================
+top             12 runs 100%     99.7%        30 of 30         18 of 20
+                                 (353 of 354) (one more proved
+                                              equivalent)
+lane pair       12 runs 100%     100%         28 of 30         20 of 20
+check partition 12 runs 100%     100%         28 of 30         14 of 20
+=============== ======= ======== ============ ================ ==================
 
-The mutants that survive, and why no test catches them yet:
+The workload gives 16.00 cycles per instruction, the locked goal and the
+claimed figure. The branch left at the top is a new AHB request decoded while
+the previous acknowledge is still high, which the bench's master, with its
+idle cycle between transfers, cannot reach. The load table's half-beat choice
+(``assign second = half ? half_second``), no longer excluded, is covered in
+both arms, since every beat is written in two halves at ``LANES`` = 1, so no
+test was added for it.
 
-======================================= =============================================
-survivor                                reading
-======================================= =============================================
-top 1, ``exu_fma_lzc`` node stuck at 1  probably equivalent: the count always stops
-                                        at a fixed one below that node (not proved)
-top 5, lane pair 101, collector         a capture also loads another slot of the
-``cap_slot`` and ``cap_set`` compares   set, which is always captured again before
-                                        use
-top 16, clock gate test input at 0      shows only with ``scan_en`` high; the bench
-                                        holds it low
-top 99, check 21, redundant resets      the registers clear through their own
-                                        pipeline within the minimum reset length
-                                        (judged equivalent at the specified reset
-                                        length, not proved)
-top 103, scheduler ``READ_END`` enable  at two lanes a set becomes ready to write only
-                                        at cycle 0, so the value a cycle earlier is
-                                        the same
-top 106, release-queue head reset       the queue reads relative to its head
-lane pair 23, shuffle field bit         the shuffle field is zero in the base
-lane pair 97, bank enable               an extra enable of an idle macro
-check 12                                the lane pair sends poison only with the
-                                        active bit, so an inactive poison never
-                                        arrives (judged equivalent, not proved)
-check 90, 105, 109 (first slot, second  the second pass carries the same words and
-pass poison of slots 0 to 2)            parity, so every first-pass poison is seen
-                                        again (judged equivalent, not proved)
-check 91, 107 (second-pass condition    only idle cycles differ, and the next first
-stuck at 1)                             slot clears them (judged equivalent, not
-                                        proved)
-check 101 (rotation loaded on any       slots 1 to 3 bring the same rotation
-slot)                                   (judged equivalent, not proved)
-======================================= =============================================
+Two control mutants of the top in the load table were drawn at ``LANES`` = 1
+that the bench missed at first (the register compare of entry 0 for the beat
+behind the head, and the wait bit of entry 6). The six loads ahead of the
+load behind a reader finished before it was allocated, so it took entry 0.
+With their beats held back (``load_hold``) both are caught by
+``case=loads +ld_lat=20 +ld_mix=1 +ld_gap=30``, and the wait bit also by the
+other two loads runs.
+
+Not run at ``LANES`` = 1: gatesim, which needs the synthesized and final
+netlists at ``LANES`` = 1, every layout and timing check, and
+``tests/unit/run_stuck.sh``. The four-state reset check ran on the Yosys
+elaboration only.
+
+At ``LANES`` = 2 the routed check partition passed every check of the full
+``signoff run`` except the mutants (run ``check-route-2``).
+
+Survivors
+~~~~~~~~~
+
+The mutants that survive the runs above, and how each is answered:
+
+=========================================== ===============================================
+survivor                                    reading
+=========================================== ===============================================
+top 101, check's ``op_valid_q[0]`` held at  ``pending_rotation`` is also loaded in idle
+1 outside reset                             slot-0 cycles, but the next slot-0 cycle after
+                                            an instruction's own comes after its first-pass
+                                            slot 0 has set ``held_rotation``, and the
+                                            second pass brings the same set's rotation;
+                                            ``rot_valid`` is read only by an assertion
+                                            that needs it high (judged equivalent, not
+                                            proved)
+top 107, release-queue head reset           the queue reads relative to its head (judged
+                                            equivalent, not proved)
+lane pair 20, set 1's guest mask of thread  the second pass's active bits reach only the
+4                                           second-pass poison, which the check masks
+                                            with the first pass's active bits, and the
+                                            check's held active bits, which the next first
+                                            pass shifts out before a compare uses them
+lane pair 29, shuffle field bit             the shuffle field is zero in the base
+check 13, inactive poison of lane 3         caught by the check partition's unit bench;
+                                            the lane pair sends poison only with the
+                                            active bit, so the top's bench cannot
+check 21, ``reset_q`` held at 1             caught by the unit bench, which holds the
+                                            reset while last-slot results arrive; in the
+                                            unit a reset shorter than about 7 cycles would
+                                            be needed, below the minimum
+check 90, 109 (first slot stuck at 1,       caught by the unit bench, which poisons one
+inverted), 105 (second-pass poison not      pass only; in the unit the second pass carries
+collected)                                  the same words and parity as the first, so
+                                            every poison is seen in both
+check 91, 107 (second-pass condition        only idle result cycles differ, and there are
+stuck at 1)                                 none between an instruction's first slot and
+                                            its last second-pass slot (judged equivalent,
+                                            not proved)
+check 101 (rotation loaded on any slot)     every slot of an instruction brings the same
+                                            rotation (judged equivalent, not proved)
+=========================================== ===============================================
+
+``tests/unit/run_check_survivors.sh`` writes check mutants 13, 21, 90, 105
+and 109 into copies of ``exu_check.sv``; the unit bench passes unmutated and
+fails on each of the five, at both lane counts. The sign-off figures above do
+not count it, because ``signoff/exu_check.toml`` does not list the unit bench
+as an extra bench.
 
 Own scripts
 -----------
 
 - ``scripts/run_lanes1.sh``: the bench at one lane per partition (DR-09), with
-  an injected mismatch and its replay; 16.00 cycles per instruction.
+  an injected mismatch and its replay; 16.00 cycles per instruction. At
+  ``LANES`` = 1 the sign-off bench covers the same runs.
 - ``tests/unit/run_stuck.sh``: stuck bits forced into the lane pair's held
   copies (R2-1). Single bits in the result copy, a held operand or a store
   word are caught at both lane counts; a data bit stuck together with the
@@ -133,11 +234,23 @@ Own scripts
   all of them in Icarus. It passes on the check partition (four chains of
   770 flops). ``--break cut`` and ``--break swap`` make it fail.
 - ``scripts/reset_xcheck.sh --yosys``: holds both resets for their minimum
-  lengths with every register unknown, then watches the control outputs for
-  320 cycles; none is unknown. Icarus 13 refuses variable-index part selects
+  lengths (``rst_n`` 13 clk and 5 hclk cycles, ``hresetn`` 4 hclk cycles)
+  with every register unknown, then watches the control outputs for 320
+  cycles; none is unknown at ``LANES`` = 1. ``--rst-clk`` and ``--rst-hclk``
+  set other ``rst_n`` lengths. Icarus 13 refuses variable-index part selects
   of packed arrays in the lane pair's RTL, so the bench runs on the design
   as Yosys elaborates it, whose multiplexers carry an unknown select further
   than the RTL does. ``--short-reset`` makes it fail.
+- ``scripts/run_bench.sh``: the twelve runs of ``design.json`` and the three
+  reset cases from a random start (``+verilator+rand+reset+2``); all 15
+  pass at ``LANES`` = 1.
+- ``tests/unit/run_release_write.sh``: wraps the top-level bench and times
+  every passed arithmetic release on ``sb_`` to its last slot write, the
+  cycle in which the lane pair's ``rw_`` input register holds the word. It
+  is 22 clk cycles at ``LANES`` = 1 in every release of the workload,
+  directed, random and errors cases (561 releases).
+- ``tests/unit/run_check_survivors.sh``: the check partition's mutant
+  survivors against its unit bench (see Survivors).
 - ``scripts/flat_timing.sh``: every level's final netlist and parasitics in
   one sta session per mode and corner, with the clock arrival of each path
   that crosses a level boundary (DR-14). In shift mode it holds the enable at
