@@ -146,11 +146,11 @@ idle cycle between transfers, cannot reach. The load table's half-beat choice
 both arms, since every beat is written in two halves at ``LANES`` = 1, so no
 test was added for it.
 
-Two control mutants of the top in the load table were drawn at ``LANES`` = 1
-that the bench missed at first (the register compare of entry 0 for the beat
-behind the head, and the wait bit of entry 6). The six loads ahead of the
-load behind a reader finished before it was allocated, so it took entry 0.
-With their beats held back (``load_hold``) both are caught by
+Two control mutants of the top in the load table (96, the register compare
+of entry 0 for the beat behind the head, and 109, the wait bit of entry 6)
+survived an earlier run of the same command in this pass. The six loads
+ahead of the load behind a reader finished before it was allocated, so it
+took entry 0. With their beats held back (``load_hold``) both are caught by
 ``case=loads +ld_lat=20 +ld_mix=1 +ld_gap=30``, and the wait bit also by the
 other two loads runs.
 
@@ -190,11 +190,11 @@ check 13, inactive poison of lane 3         caught by the check partition's unit
                                             the lane pair sends poison only with the
                                             active bit, so the top's bench cannot
 check 21, ``reset_q`` held at 1             caught by the unit bench, which holds the
-                                            reset while last-slot results arrive; in the
-                                            unit a reset shorter than about 7 cycles would
-                                            be needed, below the minimum
+                                            reset while last-slot results arrive; at the
+                                            top it takes a reset shorter than about 7 clk
+                                            cycles, below the minimum
 check 90, 109 (first slot stuck at 1,       caught by the unit bench, which poisons one
-inverted), 105 (second-pass poison not      pass only; in the unit the second pass carries
+inverted), 105 (second-pass poison not      pass only; at the top the second pass carries
 collected)                                  the same words and parity as the first, so
                                             every poison is seen in both
 check 91, 107 (second-pass condition        only idle result cycles differ, and there are
