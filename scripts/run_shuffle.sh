@@ -25,17 +25,26 @@ mkdir -p build/shuffle_bench
 
 # CASES
 # The revision's cases come from its own patch, so they must still be what
-# its generator writes.
-python3 model/gen_cases.py build/shuffle_bench/cases > /dev/null
+# its generator writes at the design's LANES. The LANES = 2 variant runs on
+# cases generated for it, as the masks case follows the lane count.
 stale=0
-for file in build/shuffle_bench/cases/*.txt; do
-  cmp -s "$file" "tests/cases/$(basename "$file")" || stale=$((stale + 1))
-done
-if [[ $stale -eq 0 ]]; then
-  echo "cases          PASS  tests/cases equal the revision's generator"
-else
-  echo "cases          FAIL  $stale case files differ from model/gen_cases.py, regenerate eco/shuffle/cases.patch"
+if ! env -u EXU_LANES python3 model/gen_cases.py build/shuffle_bench/cases > /dev/null; then
+  echo "cases          FAIL  model/gen_cases.py stopped with an error"
   failed=$((failed + 1))
+else
+  for file in build/shuffle_bench/cases/*.txt; do
+    cmp -s "$file" "tests/cases/$(basename "$file")" || stale=$((stale + 1))
+  done
+  if [[ $stale -eq 0 ]]; then
+    echo "cases          PASS  tests/cases equal the revision's generator"
+  else
+    echo "cases          FAIL  $stale case files differ from model/gen_cases.py, regenerate eco/shuffle/cases.patch"
+    failed=$((failed + 1))
+  fi
+fi
+if [[ $lanes -ne 1 ]] && ! EXU_LANES=$lanes python3 model/gen_cases.py > /dev/null; then
+  echo "SHUFFLE FAIL: no cases for LANES $lanes"
+  exit 1
 fi
 
 # BUILD
