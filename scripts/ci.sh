@@ -34,6 +34,17 @@ flow_step() {
     && signoff run signoff/exu_lanepair.toml --early build/exu_lanepair/5_place.odb --out "$out/early_exu_lanepair" -j 2
 }
 
+# The four-state check, then once with rst_n held too short, where it must
+# fail. Both builds share one folder, so they run in turn.
+reset_checks() {
+  bash scripts/reset_xcheck.sh --yosys || return 1
+  if bash scripts/reset_xcheck.sh --yosys --short-reset; then
+    echo "the four-state check passed with a short reset"
+    return 1
+  fi
+  echo "the four-state check fails with a short reset, as it must"
+}
+
 # The Liberty files for synthesis are unpacked once, ahead of the three
 # synthesis runs that read them.
 make build/lib/.unpacked > "$out/libraries.log" 2>&1 || { echo "FAIL libraries"; cat "$out/libraries.log"; exit 1; }
@@ -45,6 +56,13 @@ step signoff_check signoff_step exu_check 3 lock,design,bench,coverage,mutants
 step flow_lanepair flow_step
 step early_check early_step exu_check synth build/exu_check/1_synth.v
 step early_top early_step bomarea_exu synth build/bomarea_exu/1_synth.v
+wait
+
+# The second group runs once the sign-off steps are done with the cores.
+step lanes2 env JOBS=2 BUILD=build/ci/lanes2 bash scripts/run_lanes2.sh
+step shuffle env JOBS=2 bash scripts/run_shuffle.sh build/ci/shuffle
+step reset_xcheck reset_checks
+step check_survivors env OUT=build/ci/check_survivors bash tests/unit/run_check_survivors.sh
 wait
 
 # SUMMARY
