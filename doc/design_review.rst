@@ -42,7 +42,7 @@ First review
      - serious
      - A shuffle's first pass needs another lane's operand, which arrives only in the second-pass half.
      - In the shuffle revision a shuffle runs a lead frame that sends its operands through the check partition, and its first pass runs on the returned word.
-     - shuffle revision's bench runs (``eco/shuffle``)
+     - ``scripts/run_shuffle.sh`` (the shuffle revision's bench at ``LANES`` = 1)
    * - DR-06
      - serious
      - A parity error on a source gives the same wrong operand to both passes, which then agree.
@@ -62,7 +62,7 @@ First review
      - serious
      - At ``LANES`` = 1 a four-lane rotation returns each thread to its own lane.
      - Rotation is counted in partitions, and slot[2] selects one of a bank's two macros.
-     - ``scripts/run_lanes1.sh``
+     - The sign-off bench, which runs at ``LANES`` = 1, the design value (``case=errors`` injects mismatches)
    * - DR-10
      - serious
      - The shuffle needs an operation select that the base pins lack.
@@ -114,13 +114,13 @@ Second review
    * - R2-2
      - serious
      - Shuffling before the rotation makes both passes use the same shuffle multiplexer.
-     - The second pass rotates first, then shuffles with selects from the original lane number.
-     - shuffle revision's bench, which fails with a stuck shuffle select
+     - The second pass rotates first, then shuffles with selects from the original lane number. At ``LANES`` = 1 each lane also chooses the even or odd half of its thread slot with its own select.
+     - ``scripts/run_shuffle.sh``, where ``case=shuffles`` must fail with a mismatch fault when one lane's select or half choice is stuck
    * - R2-3
      - serious
      - A shuffle reads an inactive thread's corrupt word without a parity check.
      - The receiving lane checks the parity of the word it receives, whoever sent it.
-     - shuffle revision's ``case=errors``
+     - shuffle revision's ``case=errors`` (``scripts/run_shuffle.sh``)
    * - R2-4
      - serious
      - A masked load has no agreed beat count, and the masks of 256 outstanding loads would not fit.
@@ -131,6 +131,82 @@ Second review
      - The asynchronous assertion of a synchronized reset reaches data inputs at any time and can corrupt a CSR write.
      - Both resets pass two plain flip-flops for assertion and release; the crossing's address and data registers have no reset.
      - ``case=reset_ahb`` (reset in each cycle of a transfer); sign-off crossings check (not run yet)
+
+Review of the change to one lane per partition
+----------------------------------------------
+
+After the first full pass the design moved to ``LANES`` = 1, because the first
+synthesis came nearer the estimated size there. The plan, the specification,
+the shuffle revision's patches and the RTL were read again for faults that
+this change brings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 9 30 30 23
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - LR-1
+     - serious
+     - The shuffle revision adds about 430 flops to the check partition's 2,129, so an outline sized for the base at 46% could not hold the shuffle's wires across its middle, and the pins freeze with the base.
+     - Both revisions were placed and routed globally at widths from 19.98 to 25.02 um before the pins froze. Neither overflows at any width, so the outline is set by the base's 46%: 20.52 um, where the shuffle revision starts at 61.8% against the specified 52%.
+     - ``runs/lr1-check-width.rst`` (global routes of both revisions, congestion maps)
+   * - LR-2
+     - serious
+     - The specification's figures at the ports were those of ``LANES`` = 2: throughput, the cost of a bank frame and a shuffle, the time from the release to the last slot write (22 cycles at ``LANES`` = 1, against the stated 16) and the minimum reset.
+     - The specification restates them for ``LANES`` = 1. The minimum core reset was derived again from the RTL: the review's 40 cycles counted two bank frames, but the frame counter and every queue reset on the first edge, so the binding length is the AHB side's 5 ``hclk`` cycles (19 ``clk`` cycles at the nominal clocks).
+     - ``case=workload`` (16.00 cycles per instruction), the reset cases at 19 ``clk`` cycles, ``scripts/reset_xcheck.sh`` with its short-reset failure, ``tests/unit/run_release_write.sh`` (22 cycles on 561 releases)
+   * - LR-3
+     - serious
+     - The plan mapped lane pair p to lanes 2p and 2p+1 at ``LANES`` = 1, while the RTL runs lanes p and p+4 of every thread slot in slots 2s and 2s+1. A shuffle built to the plan would pair the wrong threads identically in both passes. In the shuffle revision one even-or-odd select was also shared by every lane and both passes, so a stuck select wrote wrong data without a fault.
+     - The plan, specification and interface state the RTL's mapping and the two-cycle load beat per lane pair. In the shuffle revision each lane chooses among the stage's words with its own select.
+     - ``scripts/run_shuffle.sh`` (``case=shuffles``: every exchange and rotation, and two builds with a stuck select that must fault)
+   * - LR-4
+     - minor
+     - The project's copy of the limits, a coverage exclusion justified by ``LANES`` = 2 and a bench script that ran only one lane count kept the old assumptions, and the exclusion would have hidden the two-cycle load-beat logic.
+     - The limits were copied again, the exclusion was dropped (the line is covered in both arms), and CI runs the base at ``LANES`` = 1 and 2 and the shuffle revision at ``LANES`` = 1.
+     - CI (``scripts/ci.sh``)
+   * - LR-5
+     - minor
+     - At ``LANES`` = 2 a load completion and an illegal instruction that enter the release queue together one cycle before a decision push the release to five cycles after the second-pass result leaves its lane pair, against four.
+     - None while the RTL is frozen. ``LANES`` = 1, the design value, meets four cycles exactly, because load completions come only in the write half of the frame.
+     - ``case=release_meet`` in ``scripts/run_lanes2.sh``, a listed miss
+
+Findings of the first full pass
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 9 30 30 23
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - FP-1
+     - serious
+     - Both partitions' post-route ECOs added most of their repair after the detailed route, and their routes could not be finished (DRT-1231 in the lane pair, 561 shorts at the top).
+     - Setup, hold and slew are repaired after the tree and again on the global route, and port registers are fixed at their pins for placement. The ECO only sizes, swaps thresholds and adds a few hold buffers, and it routes again the nets that the router cannot reuse.
+     - ``runs/eco-route.rst``, the routed runs of this pass in ``runs/runs.rst``
+   * - FP-2
+     - serious
+     - The top's H-tree spanned the die while its registers lie in the strips and channels, so its leaves spread from 518 to 641 ps.
+     - A tree built for that shape (``runs/top-clock.rst``).
+     - ``scripts/flat_timing.sh``, sign-off's ``clocks`` check
+   * - FP-3
+     - serious
+     - Sign-off draws a hardened partition's whole current at the middle of each of its supply pins, and the top's drop there was 2.65% against its 1.0%.
+     - Full via arrays at every M6 to M7 crossing and M7 straps at 5.4 um. The drop left at the pins comes from the current model (``runs/ir-drop.rst``).
+     - Sign-off's ``ir`` check, ``scripts/ir_spread.tcl``
+   * - FP-4
+     - minor
+     - The check partition passed its mutant bars exactly, with nine survivors.
+     - Five survivors are caught by the partition's unit bench and three are judged equivalent (none proved), each with its reason in the verification document.
+     - ``tests/unit/run_check_survivors.sh``
 
 Weaknesses found by test
 ------------------------
@@ -157,3 +233,8 @@ are in this revision.
      - A stuck bit in the result copy is seen only when an active thread reads the word later, and the fault is charged to the reader's instruction and warp.
      - None in this revision; a parity check at the release write would move it to the writer.
      - ``stuck=result`` run
+   * - W-3
+     - minor
+     - In the shuffle revision, a stuck bit in the shuffle stage's shared slot, shuffle or rotation fields gives both passes the same wrong word, so the compare agrees.
+     - None in this revision. The fields are shared by both passes of an instruction.
+     - Found by reading the revision's RTL; no test injects it
