@@ -44,7 +44,7 @@ load_ff = 10.0
 # UNREAD INPUTS AND SCAN
 [[allow]]
 what = "unread_input"
-names = ["op_net[2]", "op_net[3]", "op_net[4]", "op_net[5]", "op_net[6]", "op_net[7]", "op_net[8]", "op_net[9]", "op_net[10]", "op_net[11]", "op_net[12]", "op_net[13]", "op_net[14]", "op_net[15]", "op_net[16]", "op_net[17]", "op_net[18]", "op_net[19]", "res_valid[1]", "res_valid[2]", "res_valid[3]", "res_pass[1]", "res_pass[2]", "res_pass[3]", "res_slot[2]", "res_slot[3]", "res_slot[4]", "res_slot[5]", "res_slot[6]", "res_slot[7]", "res_set[2]", "res_set[3]", "res_set[4]", "res_set[5]", "res_set[6]", "res_set[7]", "res_retry[1]", "res_retry[2]", "res_retry[3]"]
+names = ["op_net[2]", "op_net[3]", "op_net[4]", "op_net[5]", "op_net[6]", "op_net[7]", "op_net[8]", "op_net[9]", "op_net[10]", "op_net[11]", "op_net[12]", "op_net[13]", "op_net[14]", "op_net[15]", "op_net[16]", "op_net[17]", "op_net[18]", "op_net[19]", "res_valid[1]", "res_valid[2]", "res_valid[3]", "res_pass[1]", "res_pass[2]", "res_pass[3]", "res_slot[3]", "res_slot[4]", "res_slot[5]", "res_slot[6]", "res_slot[7]", "res_slot[8]", "res_slot[9]", "res_slot[10]", "res_slot[11]", "res_set[2]", "res_set[3]", "res_set[4]", "res_set[5]", "res_set[6]", "res_set[7]", "res_retry[1]", "res_retry[2]", "res_retry[3]"]
 reason = "the lane pairs run the same command, so pair 0 alone carries the rotation and the result fields; the shuffle bits of op_net are zero in the base revision"
 
 [[inserted]]
