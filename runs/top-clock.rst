@@ -210,9 +210,11 @@ On the global route the partitions came out 2 to 12 ps earlier against the
 top's registers than at the tree stage, the most at ``g_lp[0]``, and the
 route stage put one BUFx6f in front of four partitions.
 
-The whole route stage, repair included, was run with ``top-trunk-1``. It
-ended at -19.7 ps setup (TNS -27.1 ps) at the slow corner and met hold,
-against -16.8 ps in ``top-route-3``. The worst path runs between two
+The whole route stage, repair included, ended at -2.1 ps setup (TNS
+-2.1 ps, ``u_load_table.beat_head_reg`` to ``lw_data[2]_reg``) at the
+slow corner with ``top-trunk-2``, at -19.7 ps (TNS -27.1 ps) with
+``top-trunk-1``, and at -16.8 ps in ``top-route-3``. Hold was met in both
+trunk runs. The worst path of ``top-trunk-1`` runs between two
 registers of the south strip on different trunk leaves, whose clock paths
 share only the trunk. It gets 22.7 ps of reconvergence credit, where
 ``top-route-3`` gave its neighbour (``u_load_table.beat_head_reg`` to
@@ -220,7 +222,6 @@ share only the trunk. It gets 22.7 ps of reconvergence credit, where
 663 ps against 640 ps on the global route) and the separate pad chains of
 the taps cost more of the 5% derates on paths between trunk leaves.
 
-Not checked: the route stage's repair with ``top-trunk-2``, the detailed
-route, and the flat timing of the levels (``scripts/flat_timing.sh``),
+Not checked: the detailed route and the flat timing of the levels (``scripts/flat_timing.sh``),
 whose skew across a level boundary is counted path by path and so
 includes each level's own spread. The figures above compare means only.
