@@ -192,12 +192,18 @@ Power grid
 - Partitions: M1 and M2 rails, M5 straps (0.12 um) and M6 straps (0.288 um),
   both at a 5.4 um pitch. The M6 straps are the supply pins. The M5 straps
   run over the macros and take their M4 supply pins.
-- Top: the same rails and straps in the strips and channels, and M7 straps
-  (0.544 um, 10.8 um pitch) over the whole die, which also reach the M6 pins
-  of the partitions. The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um,
-  which keeps them at the deck's V6 spacing. The M5 straps in the channels
-  end 0.81 um from a partition, one row closer than the rows, so that the
-  first rail beside a partition gets its vias.
+- Top: the same rails in the strips and channels, M5 straps at half the
+  partitions' pitch (2.7 um), M6 straps at 5.4 um, and M7 straps (0.544 um,
+  the widest the layer allows) at a 5.4 um pitch over the whole die, which
+  also take the M6 pins of the partitions. Every M6 to M7 crossing has a full
+  array of 3 by 7 cuts at a 0.08 um cut pitch, which leaves the deck's 45 nm
+  between V6 cuts. The M5 straps in the channels end 0.81 um from a
+  partition, one row closer than the rows, so that the first rail beside a
+  partition gets its vias.
+- Drop budget: 2.0% inside a partition and 1.0% at the top, each rail.
+  Sign-off draws a partition's whole current at the middle of each of its
+  M6 supply pins, so the top's share is set by the M7 straps and vias above
+  those points (``runs/ir-drop.rst``).
 
 Routing layers are M2 to M6 in the partitions and M2 to M7 at the top.
 

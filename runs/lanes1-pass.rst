@@ -1,0 +1,86 @@
+Closure pass at LANES = 1
+=========================
+
+This pass rebuilt every level from synthesis at LANES = 1, with the
+outlines of the floorplan document (lane pair 172.584 by 74.52 um, check
+partition 20.52 by 159.03 um, die 397.8 by 185.2 um). The runs are named
+``lp-route-7``, ``check-route-4`` and ``top-route-4``.
+
+Port registers at their pins
+----------------------------
+
+The worst path of ``lp-route-6`` was a pin-to-register path,
+``rot_data[187]`` into ``rot_word_q[187]_reg`` (-31.4 ps), which has only
+one share of the cycle (267 ps). The global placement now starts with each
+register that sits right behind a pin fixed at that pin, and releases it
+afterwards, so that legalization moves it by a few sites at most. A
+register behind an input is the only load of the pin's net, or the only
+load behind a single gate. A register in front of an output is found
+through at most four buffers or inverters, and may drive other logic as
+well, which has the whole cycle. The lane pair has 298 such registers, the
+top 375. In ``lp-route-7`` the worst pin-to-register path after the global
+route is ``rd_mask[3]`` into ``rd_mask_q[3]_reg``, which its hold buffers
+set (see below), not its wire.
+
+Lane pair clock tree
+--------------------
+
+Two faults of the tree showed on the lane pair's first run of this pass.
+
+- The SRAM clock pins were hung straight on the nearest leaf net, and two
+  of them (25 fF each) shared ``clknet_leaf_0_clk_regs``. The net had
+  60 fF and 91 ps of slew with placement parasitics, and the register on it
+  172 ps on the global route. Each SRAM clock pin now gets a buffer of the
+  leaf's size at the pin, fed from the net that feeds the leaf buffer::
+
+     macro clock u_banks.g_bank\[1\].g_macro\[1\].u_ram.u_ram/clk on ramclk_4 beside leaf clkbuf_leaf_0_clk_regs, 13.2 um from it
+
+- The leaf balance did not converge. The tree builder hangs some registers
+  straight on a branch net, beside the buffers of the next level. Those
+  registers arrive early, and the balance put a buffer in front of their
+  branch, which delayed the latest leaves below it as well::
+
+     leaf balance clk round 0: 753 leaves, 207.5 to 281.8 ps (281.8 at the quantile), mean 254.1
+     leaf balance clk round 1: 753 leaves, 237.3 to 303.3 ps (303.3 at the quantile), mean 258.8
+     leaf balance clk round 2: 753 leaves, 251.9 to 334.7 ps (334.7 at the quantile), mean 277.7
+     leaf balance clk round 3: 753 leaves, 284.4 to 366.1 ps (366.1 at the quantile), mean 307.4
+     leaf balance clk: 2075 buffers
+
+  Such registers are now moved behind a buffer of their own::
+
+     leaf balance clk round 0: 753 leaves, 207.5 to 280.4 ps (280.4 at the quantile), mean 257.9
+     leaf balance clk round 1: 753 leaves, 235.6 to 280.4 ps (280.4 at the quantile), mean 260.3
+     leaf balance clk round 2: 753 leaves, 241.5 to 280.4 ps (280.4 at the quantile), mean 260.6
+     leaf balance clk: 80 buffers
+
+The first run was stopped at its clock tree and both fixes went into the
+second, which is ``lp-route-7``.
+
+Gated leaves on the global route
+--------------------------------
+
+On the global route of ``lp-route-7`` some leaf nets under the collector's
+clock gates came out with 260 to 295 ps of slew at the slow corner (46
+register clock pins over 60 ps). Their registers lie up to 40 um apart and
+the global router gave such a net 217 um of wire, against a bounding box of
+about 70 um. We did not find why the router takes that detour, and the
+detailed route was started on this global route. Sign-off's clock checks on
+the extracted layout are the figures that count.
+
+Check partition
+---------------
+
+``check-route-4`` placed the base at 46.9% (``runs/lr1-check-width.rst``),
+routed with no violation, and its ECO sized the last setup misses (-31.8 ps
+after the detailed route). Its ECO stage ran with the ECO script as of its
+first rule change (non-default-rule nets routed again); the script's later
+rule for nets that enter an M2 pin on M2 came after, and a rebuild with
+``make`` will run it.
+
+``signoff run signoff/exu_check.toml``::
+
+   figures: bench_cycles_per_instruction=16 synth_cells=8280 die_area_um2=3263.3 core_area_um2=2880.1 cell_area_um2=1653.8 wire_length_um=92724 power_mw=5.3384 period_ns=1.0667 setup_slack_ns=0.003782 hold_slack_ns=0.014773 timed_endpoints=9422 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS exu_check: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The first run of it failed its structure check only: the list of unread
+inputs still named the slot bits of LANES = 2.
