@@ -52,3 +52,8 @@ reason = "the flow swaps every flop for its scan twin and stitches the chains af
 what = "unread_input"
 names = ["rot_valid", "rot_slot"]
 reason = "the rotated operands arrive in the cycle that the frame fixes, so only the lane pair's assertion reads their valid flag and slot"
+
+[[allow]]
+what = "unread_input"
+names = ["ex_inject_lane", "rw_inject_lane", "lw_inject_lane"]
+reason = "at LANES = 1 a lane pair holds one lane, so an error injection needs no lane select and the RTL ignores it"

@@ -150,6 +150,106 @@ proc m2_pin_nets {} {
   return $found
 }
 
+# SCAN CHAIN ENDS
+# Placement walks each chain up its stripe from the south edge, so its last
+# flop lies at the stripe's north end, while scan_out leaves on the south
+# edge. In lp-route-7 that left scan_out[2] 35 ps short of its 267 ps share.
+# Where the last flop is far from its pin, the chain's flop nearest the pin
+# is moved to the end of the chain, and the buffers that carried the old end
+# to the pin are taken out, all but the port buffer.
+proc chain_driver {net} {
+  # The flop behind a net, through buffers: {flop buffers}.
+  set buffers {}
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return {} }
+    set inst [$driver getInst]
+    if {[$inst findITerm SI] ne "NULL"} { return [list $inst $buffers] }
+    if {![string match BUF* [[$inst getMaster] getName]]} { return {} }
+    lappend buffers $inst
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return {} }
+  }
+}
+
+proc reorder_chain_ends {limit} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} continue
+    lassign [chain_driver [$bterm getNet]] last buffers
+    if {$last eq "" || [llength $buffers] < 2} continue
+    set port_buffer [lindex $buffers 0]
+    set dropped [lrange $buffers 1 end]
+    lassign [$bterm getFirstPinLocation] ok px py
+    lassign [[$last findITerm QN] getAvgXY] ok x y
+    if {abs($x - $px) + abs($y - $py) < [dbu $limit]} continue
+
+    # Walk the chain back from its end.
+    set chain [list $last]
+    set flop $last
+    while {1} {
+      set net [[$flop findITerm SI] getNet]
+      if {$net eq "NULL"} break
+      lassign [chain_driver $net] previous
+      if {$previous eq ""} break
+      set chain [linsert $chain 0 $previous]
+      set flop $previous
+    }
+    set best ""
+    set best_d 1e30
+    foreach flop [lrange $chain 1 end-1] {
+      if {[string match *sync* [$flop getName]] || [string match *meta* [$flop getName]]} continue
+      lassign [[$flop findITerm QN] getAvgXY] ok x y
+      set d [expr {abs($x - $px) + abs($y - $py)}]
+      if {$d < $best_d} {
+        set best_d $d
+        set best $flop
+      }
+    }
+    lassign [[$last findITerm QN] getAvgXY] ok x y
+    if {$best eq "" || $best_d >= abs($x - $px) + abs($y - $py)} continue
+    set index [lsearch -exact $chain $best]
+    set next [lindex $chain [expr {$index + 1}]]
+
+    # The flop after the moved one takes the moved one's scan input, and any
+    # buffers between the two are taken out.
+    set feed [[$best findITerm SI] getNet]
+    set next_si [$next findITerm SI]
+    lassign [chain_driver [$next_si getNet]] check between
+    lappend touched [$next_si getNet] $feed
+    $next_si disconnect
+    $next_si connect $feed
+    set last_net [[$last findITerm QN] getNet]
+    set best_net [[$best findITerm QN] getNet]
+    [$best findITerm SI] disconnect
+    [$best findITerm SI] connect $last_net
+    set port_input [$port_buffer findITerm A]
+    lappend touched [$port_input getNet] $last_net $best_net
+    $port_input disconnect
+    $port_input connect $best_net
+    foreach inst [concat $between $dropped] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend touched $net }
+      }
+      odb::dbInst_destroy $inst
+    }
+    puts [format "ECO: %s ends at %s now, %.1f um from its pin (was %s), %d buffers taken out" \
+      [$bterm getName] [$best getName] [um $best_d] [$last getName] [llength [concat $between $dropped]]]
+  }
+  set kept {}
+  foreach net [lsort -unique $touched] {
+    if {[catch {$net getITerms} iterms]} continue
+    if {![llength $iterms] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+      continue
+    }
+    lappend kept $net
+  }
+  return $kept
+}
+
 # REPAIR
 # Only when the routed layout misses, and only by sizing, threshold swaps
 # and hold buffers: repair that rebuilds nets belongs to the global route
@@ -169,6 +269,7 @@ if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]]
     dict set places [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
   }
   global_route -start_incremental
+  set scan_nets [reorder_chain_ends 20.0]
   repair_timing -setup -setup_margin 10 -max_passes 20 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
   if {[worst min] < 0} {
     repair_timing -hold -hold_margin 5 -max_buffer_percent 1
@@ -211,7 +312,10 @@ if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]]
       if {$net ne "NULL" && ![$net isSpecial]} { dict set reroute [$net getName] $net }
     }
   }
-  puts "ECO: [dict size $reroute] nets of new, resized or moved cells"
+  foreach net $scan_nets {
+    if {![$net isSpecial]} { dict set reroute [$net getName] $net }
+  }
+  puts "ECO: [dict size $reroute] nets of new, resized or moved cells, and of reordered scan chain ends"
 
   # A new router session reads the routed clock nets that carry a
   # non-default rule without their taper, and holds the rule's double
