@@ -84,3 +84,35 @@ rule for nets that enter an M2 pin on M2 came after, and a rebuild with
 
 The first run of it failed its structure check only: the list of unread
 inputs still named the slot bits of LANES = 2.
+
+Lane pair after its first ECO
+-----------------------------
+
+The ECO of ``lp-route-7`` (sizing, 8 hold buffers, and the routing rule of
+``runs/eco-route.rst``) routed without a violation. Its sign-off run ended
+in SIGNOFF OPEN with three open checks::
+
+   fail output_setup/func/SS: -0.034522 ns (at least 0), u_collector.g_set[3].g_slot[3].g_src[1].word[24]_reg/QN to scan_out[2]; 1 of 193 endpoints miss
+   fail slew/func/FF: 19 pins over; worst g_rotated_delay.word[0][101]_reg/SE 0.325 ns (at most 0.32)
+   fail port_skew/func/SS/clk: 0.053618 ns (at most 0.053335), u_collector.g_set[3].g_slot[3].g_src[1].word[24]_reg/CLK at 0.3463, mean 0.2927
+   fail slew/func/TT: 248.63 ps (at most 60), u_collector.g_set[0].g_slot[6].g_src[1].word[24]_reg/CLK; 36 of 6267 pins over
+
+Hold, the bench, equivalence, LVS, DRC, routing, IR and power passed, and
+the structure check failed only on the injection lane selects, which one
+lane per partition does not read (now listed).
+
+- The output miss and the port-register skew are the same flop: the last
+  flop of chain 2, at the north end of its stripe, 70 um from
+  ``scan_out[2]`` and on one of the slow gated leaves. The ECO now ends
+  every chain at its flop nearest the ``scan_out`` pin where that is
+  nearer, and takes out the buffers that carried the old end. On this
+  layout the ends moved to 79.7, 40.8, 2.6 and 12.3 um from their pins.
+- The clock-pin slew is the detour of the gated leaves above, which the
+  detailed route kept. The ECO now puts the sinks of a clock net that are
+  over 90 ps at the slow corner behind a BUFx12f of their own at their
+  centre: 10 nets, 30 registers.
+- The scan-enable slew at the fast corner was under the ECO's 300 ps in the
+  flow's extraction. The ECO now sizes drivers to 270 ps.
+
+The second ECO run (same name) starts again from the detailed route with
+these three steps.

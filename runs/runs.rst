@@ -197,3 +197,27 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - 0
      - 8,504 after the first pass, 0 after 24 min on 8 threads; ECO 561 after 64 iterations
      - 27,738 cells before fill; the ECO's 377 buffers on 288 nets over the slew limit were not kept
+   * - ``check-width-*`` (record: lr1-check-width)
+     - exu_check, both revisions at LANES = 1, widths 19.98 to 25.02 um
+     - global route, reported without repair
+     - not judged (no clock tree)
+     - not run
+     - 0 at every width
+     - not run
+     - base 46.9% and shuffle 61.8% at 20.52 um, the width taken
+   * - ``lp-route-7`` (record: lanes1-pass)
+     - exu_lanepair at LANES = 1, port registers fixed at their pins, SRAM clock buffers, branch registers split off
+     - final, GDS, views; the ECO routes its changed nets and the non-default-rule and M2-pin nets again
+     - tree -8.2; groute -63.5 (``scan_out[2]``); extracted -40.9 before the ECO; sign-off after the first ECO -34.5 (``scan_out[2]`` only)
+     - sign-off after the first ECO: met
+     - 0
+     - 12,607 after the first pass, 0 after 75 min on 8 threads; ECO 0
+     - 36,406 cells at the global route
+   * - ``check-route-4`` (record: lanes1-pass)
+     - exu_check at LANES = 1, 20.52 um
+     - final, GDS, views, SIGNOFF PASS
+     - groute -0.7; extracted -31.8; sign-off +3.8
+     - sign-off +14.8
+     - 0
+     - 0 after 14 min on 6 threads; ECO 0
+     - 11,826 cells at the global route

@@ -250,6 +250,57 @@ proc reorder_chain_ends {limit} {
   return $kept
 }
 
+# CLOCK LEAVES
+# On lp-route-7 some leaf nets under the collector's clock gates were routed
+# round a detour (217 um of wire against a 70 um box), and 36 register clock
+# pins came to 249 ps of slew at the typical corner against sign-off's
+# 60 ps. The sinks of such a net that are over the limit at the slow corner
+# get a buffer of their own at their centre, fed from the same net, and
+# both nets are routed again.
+proc split_slow_clock_sinks {limit} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    dict lappend groups [$net getName] $iterm
+  }
+  set touched {}
+  set index 0
+  dict for {name iterms} $groups {
+    set net [[lindex $iterms 0] getNet]
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] ok px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set x [expr {round($x / [llength $iterms])}]
+    set y [expr {round($y / [llength $iterms])}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] clksplit_[incr index]]
+    set leaf [odb::dbNet_create $block clksplit_net_$index]
+    $leaf setSigType CLOCK
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    set site [[lindex [$block getRows] 0] getSite]
+    $buffer setLocation [expr {$x - $x % [$site getWidth]}] [expr {$y - $y % [$site getHeight]}]
+    $buffer setPlacementStatus PLACED
+    lappend touched $net $leaf
+    puts [format "ECO: %d sinks of %s over %.0f ps behind %s" [llength $iterms] $name $limit [$buffer getName]]
+  }
+  return $touched
+}
+
 # REPAIR
 # Only when the routed layout misses, and only by sizing, threshold swaps
 # and hold buffers: repair that rebuilds nets belongs to the global route
@@ -261,8 +312,9 @@ proc reorder_chain_ends {limit} {
 # which left the check partition 0.5 ps short after a clean ECO.
 set setup_margin 10e-12
 # The sign-off extraction differs from this one, so slew is repaired to
-# 300 ps against the kit's 320 ps.
-set_max_transition 300 [current_design]
+# 270 ps against the kit's 320 ps. At 300 ps lp-route-7 still had 19 scan
+# enable pins at 325 ps at the fast corner in sign-off.
+set_max_transition 270 [current_design]
 if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]]} {
   set places {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -270,6 +322,16 @@ if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]]
   }
   global_route -start_incremental
   set scan_nets [reorder_chain_ends 20.0]
+  lappend scan_nets {*}[split_slow_clock_sinks 90.0]
+  # The edits above go round the resizer, which then stops on its own record
+  # of the parasitics (EST-0104). They are estimated and read again.
+  if {[llength $scan_nets]} {
+    estimate_parasitics -placement
+    foreach corner $corners {
+      read_spef -corner $corner $build/8_route.spef
+    }
+    read_constraints
+  }
   repair_timing -setup -setup_margin 10 -max_passes 20 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
   if {[worst min] < 0} {
     repair_timing -hold -hold_margin 5 -max_buffer_percent 1
@@ -355,6 +417,8 @@ if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]]
   tee -file $build/reports/9_eco_route.log [list detailed_route -output_drc $report -or_seed 42 -droute_end_iter 64 -verbose 1]
   set violations [drt::detailed_route_num_drvs]
   if {$violations} {
+    # Kept for a look at the markers, never as the stage's result.
+    write_db $build/9_eco_unclean.odb
     error "ECO: the route left $violations violations ($report)"
   }
 }
