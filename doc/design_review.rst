@@ -86,13 +86,12 @@ First review
    * - DR-14
      - serious
      - The top's link registers are clocked about 85 ps before the partitions' registers.
-     - The top's registers are balanced to the partitions' mean clock arrival.
-     - ``scripts/flat_timing.sh`` on the final files of ``top-route-3``
-       and ``lp-route-6``. Open: the levels' mean arrivals are within 29 ps
-       (top 582.4 ps, lane pairs 584.1 to 611.4 ps at the slow corner), but
-       the skew across a level boundary averages up to 42.4 ps and reaches
-       125.3 ps on one path, top to lane pair at the fast corner
-       (runs/clock-depth)
+     - The top's registers are balanced to the partitions' mean clock arrival, on a clock trunk drawn for the strips and channels (``runs/top-clock.rst``).
+     - ``scripts/flat_timing.sh`` on the final files of ``top-route-4``,
+       ``lp-route-7`` and ``check-route-4``. Open: the top's sign-off clock
+       checks pass, but the levels' mean arrivals at the slow corner span
+       615.0 to 671.5 ps and the skew across a level boundary averages up to
+       46.7 ps and reaches 96.6 ps (lane pair to top)
 
 Second review
 -------------

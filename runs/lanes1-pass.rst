@@ -116,3 +116,46 @@ lane per partition does not read (now listed).
 
 The second ECO run (same name) starts again from the detailed route with
 these three steps.
+
+Top
+---
+
+``top-route-4`` was placed on the lane pair's global-route views and the
+check partition's detailed-route views, with the denser M7 grid
+(``runs/ir-drop.rst``), and its clock was drawn as the trunk of
+``runs/top-clock.rst``. A first clock tree with the tree builder's H-tree
+was made and not kept.
+
+- Clock. On the tree the trunk's leaves lay within 32 ps (599.7 to
+  632.2 ps). On the global route they spread from 610.7 to 711.3 ps, with
+  the 95th percentile at 702.2 ps, and the route stage's balance took 413
+  buffers and brought the top's registers to a mean of 724.4 ps. The
+  partitions' pins were then padded to it (2 to 3 buffers each).
+- Setup. The global route read -925.4 ps before its repair and -208.9 ps
+  after. The worst path runs from ``check_reg[15]_reg`` to
+  ``u_issue.blocked_reg``. One of its nets starts in the channel between
+  ``u_lp0`` and ``u_lp1`` (76, 102 um) and reaches the west strip at
+  (8, 59 um) round the check partition's channel and the north and west
+  edges: the repair buffers sit at (97, 104), (184, 127), (184, 182) and
+  (6, 183 um), about 500 um of wire where the direct way is about 110 um.
+  The global router's M7 use was 7.9%, so this is not congestion. We did
+  not find why the net leaves the channel eastward.
+- The detailed route ended without a violation. The ECO sized the setup
+  misses to -153.4 ps and added 36 hold buffers, but its route ended with
+  one M4 spacing marker, between a wire at x = 9.92 um and the outline
+  obstruction of ``g_lp[1].u_lp``, after 64 iterations. The stage stops on
+  a marker and its database was not written, so the final is the detailed
+  route. The ECO now keeps such a database for inspection.
+
+``signoff run signoff/bomarea_exu.toml`` ran on this final with the lane
+pair's views and GDS of its first ECO (the second ECO was still routing)::
+
+   fail setup/func/SS: -0.23795 ns (at least 0), check_reg[15]_reg/QN to u_issue.blocked_reg/D; 49 of 10119 endpoints miss, by 6.27 ns in all
+   fail hold/func/FF: -0.006565 ns (at least 0), ldret_data[197] to u_load_table.beat_data[1][197]_reg/D; 12 of 10114 endpoints miss, by 0.0298 ns in all
+   fail slew/func/SS: 49 pins over; worst output4520/A 0.5781 ns (at most 0.32), output4530/A 0.4857 ns (at most 0.32)
+   fail drop/VDD: 1.9913 % (at most 1), 13.9 mV at g_lp[2].u_lp (309.348, 145.557)
+   fail drop/VSS: 1.912 % (at most 1), 13.4 mV at g_lp[2].u_lp (309.348, 145.173)
+
+LVS, equivalence with the RTL and the synthesized netlist, the crossings,
+the bench, coverage, the structure check and the scan shift of all 24
+chains (``scripts/scan_shift.py bomarea_exu``) pass.

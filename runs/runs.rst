@@ -221,3 +221,11 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - 0
      - 0 after 14 min on 6 threads; ECO 0
      - 11,826 cells at the global route
+   * - ``top-route-4`` (record: lanes1-pass)
+     - bomarea_exu at LANES = 1 on the lane pair's global-route and the check partition's detailed-route views, clock trunk, M7 at 5.4 um
+     - final from the detailed route (the ECO's route kept one M4 spacing marker and was not kept), GDS
+     - groute -925.4 before repair, -208.9 after; extracted -237.9; the ECO that was not kept had -153.4; sign-off -237.9 (``check_reg[15]_reg`` to ``u_issue.blocked_reg``)
+     - sign-off -6.6 at FF on 12 endpoints; the ECO that was not kept added 36 hold buffers
+     - 0
+     - 0 after the detailed route; ECO 1 after 64 iterations
+     - 26,504 cells before fill

@@ -26,16 +26,16 @@ exu_check,setup_slack_ns,0.003782
 exu_check,synth_cells,8280
 exu_check,timed_endpoints,9422
 exu_check,wire_length_um,92724.3
-exu_lanepair,bench_cycles_per_instruction,8
-exu_lanepair,cell_area_um2,6481.8
-exu_lanepair,core_area_um2,14079.9
-exu_lanepair,die_area_um2,14642.1
+exu_lanepair,bench_cycles_per_instruction,16
+exu_lanepair,cell_area_um2,5270.25
+exu_lanepair,core_area_um2,12331.9
+exu_lanepair,die_area_um2,12861
 exu_lanepair,excepted_endpoints,0
 exu_lanepair,exceptions,2
-exu_lanepair,hold_slack_ns,-0.006668
+exu_lanepair,hold_slack_ns,0.002855
 exu_lanepair,period_ns,1.0667
-exu_lanepair,power_mw,43.3682
-exu_lanepair,setup_slack_ns,-0.031442
-exu_lanepair,synth_cells,39455
-exu_lanepair,timed_endpoints,28758
-exu_lanepair,wire_length_um,333688
+exu_lanepair,power_mw,39.0617
+exu_lanepair,setup_slack_ns,-0.034522
+exu_lanepair,synth_cells,31321
+exu_lanepair,timed_endpoints,26418
+exu_lanepair,wire_length_um,251199

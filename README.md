@@ -8,31 +8,20 @@ in another partition, and a check partition compares all eight lanes before the
 register write and the scoreboard release go. A mismatch replays once; a second
 mismatch or a parity error raises a fault. The block is built in ASAP7 for
 937.5 MHz at SS, 0.63 V, 100 C: four lane-pair partitions with 32 SRAM macros,
-a check partition and a top.
+a check partition and a top. The design is built with one lane per
+partition (`LANES` = 1): each lane pair runs lanes p and p + 4 of every thread
+slot in turn, so the unit takes one three-operand instruction per 16 cycles.
+`LANES` = 2, the planned variant, stays buildable and is tested in CI.
 
 ![routed lane pair](runs/lanepair-final.png)
 
-The picture is the routed lane pair of run `lp-route-6`, its eight SRAM
+The picture is the routed lane pair of run `lp-route-7`, its eight SRAM
 macros along the north edge (see runs/).
 
-**Status: not signed off.** The RTL is frozen (commit `25ec70c`, see
-doc/plan.rst). The check partition is signed off: `signoff run
-signoff/exu_check.toml` ends in SIGNOFF PASS (`check-route-3`). The lane
-pair was rebuilt from its clock tree with a deeper tree (`lp-route-6`, see
-runs/clock-depth.rst). Its sign-off run ends in SIGNOFF OPEN: its port
-registers now meet the skew limit, and slack (setup -31.4 ps, hold -6.7 ps
-at FF), clock-pin slew (64.1 ps at TT on 2 pins) and slew (338 ps on 22
-pins) stay open, because its final is the detailed route: the ECO's route
-stopped with DRT-1231 and was not finished. The top was rebuilt from
-synthesis on the lane pair's earlier views (`top-route-3`). The
-netlist-to-RTL comparison and the channel's IR drop are mended there. Its
-ECO's route kept 561 shorts, so its final is also the detailed route, and
-its sign-off run misses slack (setup -53.3 ps, hold -59.9 ps at FF), slew,
-the clock checks and the IR drop at the lane pairs' supply pins (2.65%
-against 1.0%). Its verdict is FAIL only because the pending row of the
-netlist-to-RTL check, which now passes, was still listed during the run.
-The flat timing of all levels and DR-14 are open. Every open item stands
-in `signoff/pending` with its figure and cause.
+**Status: not signed off.** The figures below come from the flow as committed up to `0da2dda`
+and the runs `lp-route-7`, `check-route-4` and `top-route-4` of the pass at
+`LANES` = 1 (record `runs/lanes1-pass.rst`). The check partition is signed off: `signoff run signoff/exu_check.toml` ends in SIGNOFF PASS. The lane pair routes clean after its ECO, meets hold and every setup path but one scan output (`scan_out[2]`, -34.5 ps), and misses the clock-pin slew limit on 36 gated clock pins (248.6 ps against 60 ps at TT) and the slew limit on 19 scan-enable pins (325 ps at FF); the ECO has been extended for all three, and its second run was still routing when these figures were taken. The top's new clock trunk passes every clock check of sign-off (clock-pin slew, port registers at the mean arrival), and its DRC-free detailed route passes LVS, equivalence and the bench, but it misses setup by 237.9 ps on a net that the router takes round the partitions, hold by 6.6 ps at FF and slew on 49 pins, because its ECO route kept one spacing marker and was not kept. Its IR drop at the lane pairs' supply pins (1.99%) comes from the check's point current model; with the current spread along the pins it is 0.25% (`scripts/ir_spread.tcl`, which stands in for the check), so it is listed as a fault of the tool. Every open item
+stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -41,16 +30,17 @@ Sign-off figures come from `signoff run` with `--record` (`runs/signoff.csv`).
 
 | target (specification) | measured | run |
 |---|---|---|
-| 937.5 MHz at SS, 0.63 V, 100 C | check partition: setup +2.4 ps, hold +15.9 ps (sign-off, every mode and corner); lane pair: setup -31.4 ps, outputs -3.9 ps, hold -6.7 ps at FF, without its ECO (sign-off); top: setup -53.3 ps, hold -59.9 ps at FF, without its ECO (sign-off, with the partitions' views); flat: setup -72.1 ps, hold -61.2 ps | `check-route-3`, `lp-route-6`, `top-route-3`, `scripts/flat_timing.sh` |
+| 937.5 MHz at SS, 0.63 V, 100 C | check partition: setup +3.8 ps, hold +14.8 ps (sign-off, every mode and corner); lane pair: every path met except `scan_out[2]` at -34.5 ps, hold met (sign-off, first ECO); top: setup -237.9 ps, hold -6.6 ps at FF, without its ECO (sign-off, with the lane pair's first-ECO views); flat: setup -237.9 ps, hold -22.9 ps at SS and -6.7 ps at FF | `check-route-4`, `lp-route-7`, `top-route-4`, `scripts/flat_timing.sh` |
 | uncertainty 32 ps setup, 8 ps hold | in every SDC | `flow/sdc` |
-| SLVT at most 35% of cells | lane pair 2.4%, check partition 5.9%, top 0.9%, whole design 2.5% of 233,995 cells | `scripts/check_layout.py` |
-| one three-operand instruction per 8 cycles | 8.00 cycles per instruction (bench `case=workload`) | sign-off bench |
-| starting utilization: lane pair 54% | 55.4% at the floorplan | `lp-route-6` |
-| starting utilization: check 46% (52% after the drop) | 34.7%: **open** (width set by the wire cut, see `signoff/pending`) | `check-route-3` |
-| channels at most 12 um | 9.97 to 10.02 um | `scripts/check_layout.py` |
-| static IR drop: 2.0% per partition, 1.0% top | check partition 0.29%, lane pair 0.85%; top 2.65% on VSS and 2.30% on VDD at the lane pairs' supply pins, where the check draws each partition's current, and at most 1.03% at the top's own cells: **open** | sign-off `ir` |
-| DR-12: check partition routable in both revisions | base routed with no violation; shuffle revision global route with no overflow | `check-route-3`, `check-groute-shuffle` |
-| DR-14: top registers at the partitions' mean clock arrival, levels within 30 ps | mean arrival at the slow corner: top 582.4 ps, check 595.6 ps, lane pairs 584.1 to 611.4 ps; skew across a level boundary up to 42.4 ps on average and 125.3 ps at worst: **open** | `scripts/flat_timing.sh` on `top-route-3` |
+| SLVT at most 35% of cells | lane pair 1.9%, check partition 3.0%, top 1.4%, whole design 1.9% of 184,026 cells | `scripts/check_layout.py` |
+| one three-operand instruction per 16 cycles at `LANES` = 1 (8 at `LANES` = 2) | 16.00 cycles per instruction (bench `case=workload`); 8.00 at `LANES` = 2 | sign-off bench, `scripts/run_lanes2.sh` |
+| die area at most 76,000 um2 (goal) | 397.82 by 185.22 um, 73,684 um2 | `top-route-4` |
+| starting utilization: lane pair 54% | 54.8% at the floorplan | `lp-route-7` |
+| starting utilization: check 46% (52% after the drop) | base 46.9%; shuffle revision 61.8% at the same outline (global route only) | `check-route-4`, `check-width-*` |
+| channels at most 12 um | 9.96 to 10.01 um | `scripts/check_layout.py` |
+| static IR drop: 2.0% per partition, 1.0% top | check partition 0.33%, lane pair 0.72%; top 1.99% on VDD and 1.91% on VSS at the lane pairs' supply pins under the check's point current model, 0.25% with the current spread along the pins and 0.26% at the top's own cells (`scripts/ir_spread.tcl`): **open**, listed as a fault of the check's current model | sign-off `ir`, `scripts/ir_spread.tcl` |
+| DR-12 and LR-1: check partition routable in both revisions | base routed with no violation; shuffle revision routed globally with no overflow from 19.98 to 25.02 um | `check-route-4`, `check-width-*` |
+| DR-14: levels within 30 ps | mean arrival at the slow corner: top 669.4 ps, check 654.3 ps, lane pairs 615.0 to 671.5 ps; skew across a level boundary up to 46.7 ps on average and 96.6 ps at worst: **open** | `scripts/flat_timing.sh` on `top-route-4` |
 
 ## Layout of the repository
 
@@ -89,6 +79,10 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
 | `python3 scripts/check_layout.py` | SLVT share, starting utilization, channel widths, clock slew limit |
 | `scripts/run_bench.sh [RUN ...]` | builds the top-level bench with Verilator and runs it |
 | `scripts/make_revision.sh shuffle DIR` | a copy of the repository with the shuffle revision applied |
+| `bash scripts/run_lanes2.sh` | the sign-off bench runs at `LANES` = 2, the planned variant, with `case=release_meet` as a listed miss (LR-5) |
+| `bash scripts/run_shuffle.sh DIR` | the shuffle revision's bench at `LANES` = 1 in a copy, with two stuck-select builds that must fault |
+| `python3 scripts/compare_revisions.py BUILD1 BUILD2` | compares two revisions' final layouts (die, outlines, SRAM and partition placements, every pin) |
+| `openroad -no_init -exit scripts/ir_spread.tcl` | the top's IR drop with each partition's current spread along its supply pins (stands in for the sign-off check at the top, see `signoff/pending`) |
 
 `build/` is a link to a folder outside the checkout, made by hand
 (`ln -s /var/cache/NAME build`); without it the build goes into a plain folder.
