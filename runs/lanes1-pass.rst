@@ -114,8 +114,16 @@ lane per partition does not read (now listed).
 - The scan-enable slew at the fast corner was under the ECO's 300 ps in the
   flow's extraction. The ECO now sizes drivers to 270 ps.
 
-The second ECO run (same name) starts again from the detailed route with
-these three steps.
+The second ECO run (same name) started again from the detailed route with
+these three steps. It moved the four chain ends, put 30 clock sinks of 10
+leaf nets behind their own buffers, and its route reached 0 markers after
+six stubborn iterations (about 90 minutes on 6 threads, 5,262 nets that
+enter an M2 pin rerouted). Its database was lost: the ECO script was edited
+for the top while this run was still going, and OpenROAD reads a script as
+it goes, so the edited tail broke the run before it saved. The lane pair's
+final is therefore still the first ECO, and its sign-off figures above are
+the lane pair's figures of this pass. A rebuild with ``make`` runs the
+second ECO's script.
 
 Top
 ---
