@@ -1,18 +1,18 @@
 name,figure,value
-bomarea_exu,bench_cycles_per_instruction,8
-bomarea_exu,cell_area_um2,3796.68
-bomarea_exu,core_area_um2,83814.1
-bomarea_exu,die_area_um2,85168.5
+bomarea_exu,bench_cycles_per_instruction,16
+bomarea_exu,cell_area_um2,3757.48
+bomarea_exu,core_area_um2,72429.2
+bomarea_exu,die_area_um2,73683.8
 bomarea_exu,excepted_endpoints,436
 bomarea_exu,exceptions,8
-bomarea_exu,hold_slack_ns,-0.059905
+bomarea_exu,hold_slack_ns,-0.006565
 bomarea_exu,max_delays_ns,1.0667
 bomarea_exu,period_ns,1.0667
-bomarea_exu,power_mw,192.928
-bomarea_exu,setup_slack_ns,-0.053552
-bomarea_exu,synth_cells,21923
-bomarea_exu,timed_endpoints,23040
-bomarea_exu,wire_length_um,392121
+bomarea_exu,power_mw,171.766
+bomarea_exu,setup_slack_ns,-0.237946
+bomarea_exu,synth_cells,22535
+bomarea_exu,timed_endpoints,20910
+bomarea_exu,wire_length_um,370133
 exu_check,bench_cycles_per_instruction,16
 exu_check,cell_area_um2,1653.82
 exu_check,core_area_um2,2880.13
