@@ -99,7 +99,13 @@ in SIGNOFF OPEN with three open checks::
 
 Hold, the bench, equivalence, LVS, DRC, routing, IR and power passed, and
 the structure check failed only on the injection lane selects, which one
-lane per partition does not read (now listed).
+lane per partition does not read. With them listed, the run on the same
+final ends in::
+
+   SIGNOFF OPEN exu_lanepair (not signed off): 24 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with setup -34.5 ps on ``scan_out[2]`` alone, hold +2.9 ps, IR 0.72% on
+VDD and 0.57% on VSS.
 
 - The output miss and the port-register skew are the same flop: the last
   flop of chain 2, at the north end of its stripe, 70 um from

@@ -20,7 +20,7 @@ macros along the north edge (see runs/).
 
 **Status: not signed off.** The figures below come from the flow as committed up to `0da2dda`
 and the runs `lp-route-7`, `check-route-4` and `top-route-4` of the pass at
-`LANES` = 1 (record `runs/lanes1-pass.rst`). The check partition is signed off: `signoff run signoff/exu_check.toml` ends in SIGNOFF PASS. The lane pair routes clean after its ECO, meets hold and every setup path but one scan output (`scan_out[2]`, -34.5 ps), and misses the clock-pin slew limit on 36 gated clock pins (248.6 ps against 60 ps at TT) and the slew limit on 19 scan-enable pins (325 ps at FF); the ECO has been extended for all three, and its second run routed clean but was lost before it saved, so the figures are those of the first ECO. The top's new clock trunk passes every clock check of sign-off (clock-pin slew, port registers at the mean arrival), and its DRC-free detailed route passes LVS, equivalence and the bench, but it misses setup by 237.9 ps on a net that the router takes round the partitions, hold by 6.6 ps at FF and slew on 49 pins, because its ECO route kept one spacing marker and was not kept. Its IR drop at the lane pairs' supply pins (1.99%) comes from the check's point current model; with the current spread along the pins it is 0.25% (`scripts/ir_spread.tcl`, which stands in for the check), so it is listed as a fault of the tool. Every open item
+`LANES` = 1 (record `runs/lanes1-pass.rst`). The check partition is signed off: `signoff run signoff/exu_check.toml` ends in SIGNOFF PASS. The lane pair routes clean after its ECO and its sign-off run ends in SIGNOFF OPEN: it meets hold (+2.9 ps) and every setup path but one scan output (`scan_out[2]`, -34.5 ps), and misses the clock-pin slew limit on 36 gated clock pins (248.6 ps against 60 ps at TT) and the slew limit on 19 scan-enable pins (325 ps at FF); the ECO has been extended for all three, and its second run routed clean but was lost before it saved, so the figures are those of the first ECO. The top's new clock trunk passes every clock check of sign-off (clock-pin slew, port registers at the mean arrival), and its DRC-free detailed route passes LVS, equivalence and the bench, but it misses setup by 237.9 ps on a net that the router takes round the partitions, hold by 6.6 ps at FF and slew on 49 pins, because its ECO route kept one spacing marker and was not kept. Its IR drop at the lane pairs' supply pins (1.99%) comes from the check's point current model; with the current spread along the pins it is 0.25% (`scripts/ir_spread.tcl`, which stands in for the check), so it is listed as a fault of the tool. Every open item
 stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
