@@ -118,8 +118,8 @@ bits alternating.
 ================== ===== ====== ===== ===== =========================================
 level              south west   east  north layers
 ================== ===== ====== ===== ===== =========================================
-``exu_lanepair``   294   0      503   0     south M5, east M4 and M6 in turn
-``exu_check``      11    1,011  1,006 0     south M5, west and east M4 and M6
+``exu_lanepair``   234   0      266   0     south M5, east M4 and M6 in turn
+``exu_check``      11    537    532   0     south M5, west and east M4 and M6
 ``bomarea_exu``    654   144    0     0     south M5, west M4 and M6
 ================== ===== ====== ===== ===== =========================================
 

@@ -231,8 +231,8 @@ Own scripts
 
 - ``scripts/scan_shift.py``: traces every chain of a level's final netlist
   from ``scan_out`` back to ``scan_in`` and shifts a random pattern through
-  all of them in Icarus. It passes on the check partition (four chains of
-  770 flops). ``--break cut`` and ``--break swap`` make it fail.
+  all of them in Icarus. It passes on the check partition (four chains,
+  2,129 flops in all). ``--break cut`` and ``--break swap`` make it fail.
 - ``scripts/reset_xcheck.sh --yosys``: holds both resets for their minimum
   lengths (``rst_n`` 13 clk and 5 hclk cycles, ``hresetn`` 4 hclk cycles)
   with every register unknown, then watches the control outputs for 320
