@@ -46,6 +46,13 @@ if {$level eq "bomarea_exu"} {
   yosys proc
   flatten
   opt_clean
+
+  # PORT REGISTERS
+  # Registers with equal inputs were merged, so that one flop drove a
+  # south pin and a west pin 300 um apart (sb_release_warp and fault_warp).
+  # Every flop that drives an output is kept as its own. An output reaches
+  # its register through the port's alias wire, hence three steps.
+  setattr -set keep 1 o:* %ci3 t:\$dff %i
   memory_collect
   memory_map
   opt_clean
