@@ -30,8 +30,9 @@ set cts_leaf_quantile 0.95
 # The tree is balanced again on the global route (route.tcl).
 set groute_clock_balance 1
 
-# Hold margin at global route.
-set groute_hold_margin 0
+# Hold margin at global route. Sign-off read -6.6 ps at FF on top-route-4,
+# whose global route repaired hold with none.
+set groute_hold_margin 10
 
 # Lowest clock routing layer. The trunk crosses the die, and on M4 its
 # global-route parasitics put the top's registers 450 ps later than the

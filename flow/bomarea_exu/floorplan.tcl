@@ -32,3 +32,18 @@ place_edge_pins [lrange $order 0 [expr {$centre - 1}]] south $south_layers 12.0 
 place_edge_pins clk south $south_layers [expr {$middle - 0.2}] [expr {$middle + 0.2}]
 place_edge_pins [lrange $order [expr {$centre + 1}] end] south $south_layers [expr {$middle + 1.0}] [expr {$die_w - 4.0}]
 place_edge_pins [port_names $west_pins] west $west_layers 4.0 [expr {$die_h - 4.0}]
+
+# CHANNEL BLOCKAGES
+# The placer filled the channels between the north and south lane pairs
+# with issue and scoreboard logic, whose nets to the west strip then filled
+# every horizontal track at the channel's west end (352 nets across x = 12 um
+# on top-route-4), so the global router sent others round the north margin.
+# A soft blockage keeps logic out of these channels and leaves them to
+# wires and repair buffers.
+set block [ord::get_db_block]
+foreach {north south} {0 1 2 3} {
+  set upper [[$block findInst [dict get $placed $north]] getBBox]
+  set lower [[$block findInst [dict get $placed $south]] getBBox]
+  set blockage [odb::dbBlockage_create $block [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
+  $blockage setSoft
+}

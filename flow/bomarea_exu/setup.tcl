@@ -46,3 +46,30 @@ set west_pins {ahb_* hclk hresetn rst_n fault_* scan_*}
 # SCAN
 set scan_chains {clk {20 21 22} hclk {23}}
 set async_inputs {rst_n hresetn}
+
+# ROUTING KEEP-OUTS
+# The margins between the partitions and the north and east die edges hold
+# no rows. The global router sent nets along the north margin on M2 (177 um
+# and 460 ps of slew on top-route-4), so these margins get no global-route
+# capacity below M7. The strips and channels keep theirs, since their rows
+# reach the core's edge.
+proc set_route_keepouts {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set margin [dbu 3.0]
+  set boxes {}
+  foreach inst [block_instances] {
+    set box [$inst getBBox]
+    if {[$die yMax] - [$box yMax] < $margin} {
+      lappend boxes [list [um [$box xMin]] [um [$box yMax]] [um [$box xMax]] [um [$die yMax]]]
+    }
+    if {[$die xMax] - [$box xMax] < $margin} {
+      lappend boxes [list [um [$box xMax]] [um [$box yMin]] [um [$die xMax]] [um [$box yMax]]]
+    }
+  }
+  foreach box $boxes {
+    foreach layer {M2 M3 M4 M5 M6} {
+      set_global_routing_region_adjustment $box -layer $layer -adjustment 1.0
+    }
+  }
+}

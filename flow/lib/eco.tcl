@@ -5,6 +5,7 @@ source $flow/$level/clock.tcl
 load_stage 8_route
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+if {[llength [info procs set_route_keepouts]]} { set_route_keepouts }
 file mkdir $build/reports
 
 # EXTRACTED TIMING
