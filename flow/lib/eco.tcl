@@ -176,15 +176,18 @@ proc chain_driver {net} {
 proc reorder_chain_ends {limit} {
   set block [ord::get_db_block]
   set touched {}
+  set far_ends {}
   foreach bterm [$block getBTerms] {
     if {![string match scan_out* [$bterm getName]]} continue
     lassign [chain_driver [$bterm getNet]] last buffers
-    if {$last eq "" || [llength $buffers] < 2} continue
-    set port_buffer [lindex $buffers 0]
-    set dropped [lrange $buffers 1 end]
+    if {$last eq ""} continue
     lassign [$bterm getFirstPinLocation] ok px py
     lassign [[$last findITerm QN] getAvgXY] ok x y
     if {abs($x - $px) + abs($y - $py) < [dbu $limit]} continue
+    lappend far_ends $bterm
+    if {[llength $buffers] < 2} continue
+    set port_buffer [lindex $buffers 0]
+    set dropped [lrange $buffers 1 end]
 
     # Walk the chain back from its end.
     set chain [list $last]
@@ -239,6 +242,25 @@ proc reorder_chain_ends {limit} {
     puts [format "ECO: %s ends at %s now, %.1f um from its pin (was %s), %d buffers taken out" \
       [$bterm getName] [$best getName] [um $best_d] [$last getName] [llength [concat $between $dropped]]]
   }
+
+  # A chain whose stripe lies away from its pin still ends far from it
+  # (scan_out[0] of lp-route-7, 80 um, 17 fF on the flop's QN and -16.5 ps
+  # in sign-off, where this stage's estimate of the new net read a pass).
+  # Such an end flop is given the strongest scan flop.
+  set strong [[ord::get_db] findMaster SDFHx4_ASAP7_75t_R]
+  foreach bterm $far_ends {
+    lassign [chain_driver [$bterm getNet]] flop
+    lassign [$bterm getFirstPinLocation] ok px py
+    lassign [[$flop findITerm QN] getAvgXY] ok x y
+    if {abs($x - $px) + abs($y - $py) < [dbu $limit] || [$flop getMaster] eq $strong} continue
+    $flop swapMaster $strong
+    foreach iterm [$flop getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { lappend touched $net }
+    }
+    puts "ECO: [$bterm getName] ends at [$flop getName], now [$strong getName]"
+  }
+
   set kept {}
   foreach net [lsort -unique $touched] {
     if {[catch {$net getITerms} iterms]} continue
@@ -257,7 +279,8 @@ proc reorder_chain_ends {limit} {
 # pins came to 249 ps of slew at the typical corner against sign-off's
 # 60 ps. The sinks of such a net that are over the limit at the slow corner
 # get a buffer of their own at their centre, fed from the same net, and
-# both nets are routed again.
+# both nets are routed again. The limit is sign-off's typical-corner one:
+# split at 90 ps, four pins still read 74 ps at TT in sign-off.
 proc split_slow_clock_sinks {limit} {
   set block [ord::get_db_block]
   set groups {}
@@ -323,7 +346,7 @@ if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]]
   }
   global_route -start_incremental
   set scan_nets [reorder_chain_ends 20.0]
-  lappend scan_nets {*}[split_slow_clock_sinks 90.0]
+  lappend scan_nets {*}[split_slow_clock_sinks 60.0]
   # The edits above go round the resizer, which then stops on its own record
   # of the parasitics (EST-0104). They are estimated and read again.
   if {[llength $scan_nets]} {
@@ -335,7 +358,7 @@ if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]]
   }
   repair_timing -setup -setup_margin 10 -max_passes 20 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
   if {[worst min] < 0} {
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 1
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 1
   }
   for {set round 1} {$round <= 3} {incr round} {
     set pins [slew_violators]
