@@ -71,24 +71,22 @@ Reset lengths
 -------------
 
 The reset cases hold ``rst_n`` for 19 clk cycles, the shortest length that
-the RTL needs at ``LANES`` = 1 and the nominal clocks. We counted it the way
-the interface specification counts the minimum reset (section Minimum reset
-lengths), from the registers in the RTL:
+the interface specification allows at the nominal clocks (section Minimum
+reset lengths). We checked its count against the registers in the RTL:
 
-- 3 clk cycles for the synchronizer in ``exu_reset`` (two stages and the edge
-  on which the pin may be missed),
-- 1 for the top's distribution register ``core_rst_n``, and 1 for the check
-  partition's input register ``reset_q`` (the lane pairs use ``core_rst_n``
-  as it arrives),
+- 1 clk cycle in which the synchronizer in ``exu_reset`` may miss the pin,
 - 5 for the longest chain that the reset clears only through its own
   pipeline, the lane's valid line (``valid_delay`` and ``out_valid`` in
   ``exu_lane``), which must be empty before the check partition's
   ``res_valid_q`` leaves its reset,
 - 3 cycles of margin.
 
-That makes 13 clk cycles. The ``hclk`` side still needs 5 ``hclk`` cycles to
-see the core reset, which is 20 ns, so at the nominal clocks ``rst_n`` must
-stay low for 19 clk cycles (20.3 ns).
+That makes 9 clk cycles. The synchronizer's two stages, the top's
+distribution register ``core_rst_n`` and the check partition's input
+register ``reset_q`` delay the fall and the rise of the reset alike, so they
+add no length. The ``hclk`` side needs 5 ``hclk`` cycles to see the core
+reset, which is 20 ns, so at the nominal clocks ``rst_n`` must stay low for
+19 clk cycles (20.3 ns).
 
 Nothing in this count depends on the frame. The frame counter, the set
 states, the run and store queues, the head and count of the release queue
@@ -104,7 +102,7 @@ RTL for a 40-cycle minimum. The 16 cycles of the 24-cycle figure at
 ================================================================ ==========================================
 run                                                              result
 ================================================================ ==========================================
-``bash scripts/reset_xcheck.sh --yosys`` (13 clk and 5 hclk      PASS, no control output unknown over 320
+``bash scripts/reset_xcheck.sh --yosys`` (9 clk and 5 hclk       PASS, no control output unknown over 320
 cycles, ``rst_n`` released at 20.0 ns after 19 clk edges)        cycles, ``issue_ready`` up in cycle 260
 ``... --yosys --rst-clk 5 --rst-hclk 0``                         PASS
 ``... --yosys --rst-clk 4 --rst-hclk 0``                         FAIL: ``sb_release_valid``,
@@ -234,7 +232,7 @@ Own scripts
   all of them in Icarus. It passes on the check partition (four chains,
   2,129 flops in all). ``--break cut`` and ``--break swap`` make it fail.
 - ``scripts/reset_xcheck.sh --yosys``: holds both resets for their minimum
-  lengths (``rst_n`` 13 clk and 5 hclk cycles, ``hresetn`` 4 hclk cycles)
+  lengths (``rst_n`` 9 clk and 5 hclk cycles, ``hresetn`` 4 hclk cycles)
   with every register unknown, then watches the control outputs for 320
   cycles; none is unknown at ``LANES`` = 1. ``--rst-clk`` and ``--rst-hclk``
   set other ``rst_n`` lengths. Icarus 13 refuses variable-index part selects

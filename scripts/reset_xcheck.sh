@@ -12,7 +12,7 @@ BUILD=build/simcheck/reset
 usage() {
   echo "usage: $0 [--short-reset] [--rst-clk N] [--rst-hclk N] [--yosys] [--rtl-dir DIR]" >&2
   echo "  --short-reset  negative test, rst_n held for 3 clk cycles only (the check must fail)" >&2
-  echo "  --rst-clk N    rst_n held for N clk cycles (default 13), or --rst-hclk hclk cycles if that is longer" >&2
+  echo "  --rst-clk N    rst_n held for N clk cycles (default 9), or --rst-hclk hclk cycles if that is longer" >&2
   echo "  --rst-hclk N   the hclk part of the rst_n length (default 5)" >&2
   echo "  --yosys        simulate the design as elaborated by Yosys (read_slang, proc) instead of the RTL text" >&2
   echo "  --rtl-dir DIR  RTL directory (default rtl)" >&2

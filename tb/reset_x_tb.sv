@@ -112,7 +112,7 @@ module reset_x_tb;
   // RESET SEQUENCE
   // Each reset is held for exactly its minimum length from time zero, with
   // the clocks running. The rising edges that it spans are counted.
-  int rst_clk_cycles = 13;
+  int rst_clk_cycles = 9;
   int rst_hclk_cycles = 5;
   int hrst_hclk_cycles = 4;
   int check_cycles = 320;
