@@ -213,14 +213,35 @@ proc reorder_chain_ends {limit} {
     }
     lassign [[$last findITerm QN] getAvgXY] ok x y
     if {$best eq "" || $best_d >= abs($x - $px) + abs($y - $py)} continue
+
+    # The buffers on the old end's way to the pin are taken out, so a new
+    # end must lie within 100 um of the pin. In the top a chain spread along
+    # the south strip would have ended 397 um from its pin without a buffer.
+    if {$best_d > [dbu 100.0]} {
+      puts [format "ECO: %s keeps its end, since its nearest flop lies %.1f um from the pin" [$bterm getName] [um $best_d]]
+      continue
+    }
     set index [lsearch -exact $chain $best]
     set next [lindex $chain [expr {$index + 1}]]
+    lassign [chain_driver [[$next findITerm SI] getNet]] check between
+
+    # A buffer that goes is one whose output feeds only the chain. In the
+    # check partition a chain's end buffers also drove rot_data[99], and
+    # taking them out left that output undriven.
+    set shared {}
+    foreach inst [concat $between $dropped] {
+      set loads [llength [[[$inst findITerm Y] getNet] getITerms]]
+      if {$loads != 2 || [llength [[[$inst findITerm Y] getNet] getBTerms]]} { lappend shared [$inst getName] }
+    }
+    if {[llength $shared]} {
+      puts "ECO: [$bterm getName] keeps its end, since [join $shared {, }] also drive other logic"
+      continue
+    }
 
     # The flop after the moved one takes the moved one's scan input, and any
     # buffers between the two are taken out.
     set feed [[$best findITerm SI] getNet]
     set next_si [$next findITerm SI]
-    lassign [chain_driver [$next_si getNet]] check between
     lappend touched [$next_si getNet] $feed
     $next_si disconnect
     $next_si connect $feed
