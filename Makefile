@@ -100,8 +100,13 @@ build/%/8_route.spef: build/%/8_route.odb flow/lib/extract.tcl
 	LEVEL=$* BUILD=build/$* STAGE=8_route $(OPENROAD) -log build/$*/8_route_extract.log flow/lib/extract.tcl
 
 # Repair of the last misses on the routed layout, with extracted parasitics.
-build/%/9_eco.odb: build/%/8_route.odb build/%/8_route.spef flow/lib/eco.tcl flow/lib/report.tcl $$(LEVEL_FILES)
-	LEVEL=$* BUILD=build/$* openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log build/$*/9_eco.log flow/lib/eco.tcl
+# A route that ends with markers leaves 9_eco_unclean.odb, whose marked nets
+# a second session routes again.
+build/%/9_eco.odb: build/%/8_route.odb build/%/8_route.spef flow/lib/eco.tcl flow/lib/eco_retry.tcl flow/lib/report.tcl $$(LEVEL_FILES)
+	rm -f build/$*/9_eco_unclean.odb
+	LEVEL=$* BUILD=build/$* openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log build/$*/9_eco.log flow/lib/eco.tcl || \
+	  { test -f build/$*/9_eco_unclean.odb && \
+	    LEVEL=$* BUILD=build/$* openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log build/$*/9_eco_retry.log flow/lib/eco_retry.tcl; }
 
 # The database, DEF, netlists and parasitics of the routed level.
 build/%/final.odb: build/%/9_eco.odb flow/lib/final.tcl flow/lib/report.tcl $$(LEVEL_FILES)
@@ -172,30 +177,54 @@ build/bomarea_exu/south_pins.txt: scripts/pin_order.py
 	mkdir -p build/bomarea_exu
 	python3 scripts/pin_order.py > $@
 
+# SHUFFLE REVISION
+# The final RTL drop, built in a copy of its own on the frozen floorplan of
+# this build, for example make shuffle LEVEL=exu_check TARGET=gds.
+SHUFFLE_COPY := build/rev/shuffle
+TARGET ?= gds
+.PHONY: shuffle
+shuffle:
+	test -d $(SHUFFLE_COPY) || scripts/make_revision.sh shuffle $(SHUFFLE_COPY)
+	$(MAKE) -C $(SHUFFLE_COPY) LEVEL=$(LEVEL) FROZEN_BUILD=$(abspath $(BUILD_ROOT)) $(TARGET)
+
+ifdef FROZEN_BUILD
+$(foreach level,$(PARTITIONS) $(TOP),build/$(level)/2_floorplan.odb): flow/lib/frozen.tcl
+endif
+
 clean_level:
 	rm -f build/$(LEVEL)/*.odb build/$(LEVEL)/*.json
 
 # HAND-OFF VIEWS
-# The top as chip integration takes it: layout, abstract, timing views per
-# corner, netlists and parasitics of every level, and the SDC.
+# Each revision as chip integration takes it, from the files that sign-off
+# judged, so the target builds nothing: it stops on a missing file and on one
+# that changed since its sign-off run, every revision's sources being checked
+# before anything is written. A revision other than the base is the copy of
+# scripts/make_revision.sh at build/rev/NAME, with its own build folder.
 HANDOFF := build/handoff
+HANDOFF_REVISIONS ?= base shuffle
+HANDOFF_ROOT_base := .
+HANDOFF_ROOT = $(or $(HANDOFF_ROOT_$(1)),build/rev/$(1))
+# Every revision keeps the base's floorplan and pins.
+HANDOFF_ARGS = --revision $(1) --root $(call HANDOFF_ROOT,$(1)) $(if $(filter base,$(1)),,--floorplan-of $(BUILD_ROOT))
 LEVELS := $(PARTITIONS) $(TOP)
-handoff: $(foreach level,$(LEVELS),build/$(level)/final.gds build/$(level)/abstract/$(level).lef \
-    $(foreach corner,slow fast typical,build/$(level)/abstract/$(level)_$(corner).lib))
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/lib $(HANDOFF)/sdc
-	cp build/$(TOP)/final.gds build/$(TOP)/abstract/$(TOP).lef $(HANDOFF)/
-	cp build/$(TOP)/abstract/$(TOP)_*.lib $(HANDOFF)/lib/
-	for level in $(LEVELS); do \
-	  cp build/$$level/final.v $(HANDOFF)/netlist/$$level.v; \
-	  cp build/$$level/final.spef $(HANDOFF)/spef/$$level.spef; \
-	  cp flow/sdc/$$level.sdc $(HANDOFF)/sdc/$$level.sdc; \
-	done
-	cd $(HANDOFF) && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS
+handoff:
+	$(foreach revision,$(HANDOFF_REVISIONS),python3 scripts/handoff.py $(call HANDOFF_ARGS,$(revision)) &&) true
+	rm -rf $(HANDOFF) $(HANDOFF).logs
+	$(foreach revision,$(HANDOFF_REVISIONS),python3 scripts/handoff.py $(call HANDOFF_ARGS,$(revision)) --out $(HANDOFF) &&) true
+	python3 scripts/handoff_manifest.py $(HANDOFF) --output handoff/MANIFEST.txt
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, the sign-off command on each
-# (partitions first, since the top takes their DRC and LVS runs), and the
-# project's own checks.
-signoff: handoff
-	bash scripts/signoff_all.sh
+# Every level of both revisions from a clean checkout to GDS and views, the
+# sign-off command on each (partitions first, since the top takes their DRC
+# and LVS runs), the project's own checks, and the hand-off. A failed check
+# still leaves the hand-off of what was judged, and fails the target at the
+# end.
+SIGNOFF_VIEWS := $(foreach level,$(LEVELS),build/$(level)/final.gds build/$(level)/abstract/$(level).lef \
+    $(foreach corner,slow fast typical,build/$(level)/abstract/$(level)_$(corner).lib))
+signoff: $(SIGNOFF_VIEWS)
+	$(foreach level,$(LEVELS),$(MAKE) shuffle LEVEL=$(level) TARGET="gds abstract" &&) true
+	status=0; \
+	bash scripts/signoff_all.sh || status=1; \
+	(cd $(SHUFFLE_COPY) && bash scripts/signoff_all.sh) || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
