@@ -206,6 +206,16 @@ Findings of the first full pass
      - The check partition passed its mutant bars exactly, with nine survivors.
      - Five survivors are caught by the partition's unit bench and three are judged equivalent (none proved), each with its reason in the verification document.
      - ``tests/unit/run_check_survivors.sh``
+   * - FP-5
+     - serious
+     - The placer put the top's issue and scoreboard logic into the channels between the north and south lane pairs, their nets filled the channel's west end, and the global router took others round the north margin on M2 (about 500 um against 110 um, -237.9 ps in sign-off).
+     - Soft placement blockages over those channels, and no global-route capacity in the margins beside the partitions at the north and east edges.
+     - ``runs/top-channels.rst``, the top's sign-off
+   * - FP-6
+     - serious
+     - The ECO's chain-end step took out buffers that also drove a functional output, which was then undriven (``rot_data[99]`` in the shuffle revision's check partition), and in the top it would have left a 397 um unbuffered scan net.
+     - Only buffers whose output feeds the chain alone are taken out, and a new chain end must lie within 100 um of its pin.
+     - Sign-off's ``equiv``, ``structure`` and ``constrained`` checks at every level, ``runs/eco-rounds.rst``
 
 Weaknesses found by test
 ------------------------

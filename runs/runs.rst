@@ -229,3 +229,35 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - 0
      - 0 after the detailed route; ECO 1 after 64 iterations
      - 26,504 cells before fill
+   * - ``check-shuffle-1`` (record: shuffle-layout)
+     - exu_check, shuffle revision on the base's floorplan (61.9% at the floorplan)
+     - final, GDS, views, SIGNOFF FAIL (the ECO's chain-end step left two pins undriven; registers named by wide words)
+     - groute -79.8 before repair, 0.0 after; extracted -24.9; sign-off +6.9
+     - sign-off +15.8
+     - 0
+     - 0 after 22.6 min on 4 threads; ECO 0
+     - 15,008 cells at the global route
+   * - ``check-shuffle-2`` (record: shuffle-layout)
+     - exu_check, shuffle revision on the base's floorplan, arrays mapped before synthesis, ECO keeps buffers with other loads (62.9% at the floorplan)
+     - final, GDS, views, SIGNOFF PASS
+     - groute -93.9 before repair, 0.0 after; extracted -26.9; sign-off +6.2
+     - sign-off +14.3
+     - 0
+     - 0 after 24.0 min on 4 threads; ECO 0
+     - 15,669 cells at the global route
+   * - ``lp-route-7``, second and third ECO (record: eco-rounds)
+     - exu_lanepair at LANES = 1, on the same detailed route
+     - final, GDS, views; SIGNOFF OPEN after the third ECO
+     - sign-off -16.5 after the second ECO (``scan_out[0]``), -2.9 after the third (``rot_data[7]``, 4 endpoints)
+     - sign-off -4.0 at FF after the second, -7.7 at FF after the third (4 scan inputs behind split clock buffers)
+     - 0
+     - ECO 0 after 65 and 90 min on 8 threads
+     - 36,825 cells, 5,302.1 um\ :sup:`2` (sign-off)
+   * - ``top-route-5`` (record: top-channels, eco-rounds)
+     - bomarea_exu, soft blockages in the channels between lane pairs, no route capacity in the north and east margins, port flops kept apart in synthesis, on ``lp-route-7``'s first-ECO views
+     - final, GDS, views after one ECO; sign-off with the third-ECO views of ``lp-route-7``
+     - groute -77.6 before repair, 0.0 after; final 0.0 (flow); sign-off: see runs/signoff.csv
+     - groute repaired with 10 ps; final 0.0 (flow)
+     - 0
+     - 0 after the detailed route; ECO 0
+     - 25,421 cells at the global route

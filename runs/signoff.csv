@@ -1,18 +1,18 @@
 name,figure,value
 bomarea_exu,bench_cycles_per_instruction,16
-bomarea_exu,cell_area_um2,3757.48
+bomarea_exu,cell_area_um2,3640.19
 bomarea_exu,core_area_um2,72429.2
 bomarea_exu,die_area_um2,73683.8
 bomarea_exu,excepted_endpoints,436
 bomarea_exu,exceptions,8
-bomarea_exu,hold_slack_ns,-0.006565
+bomarea_exu,hold_slack_ns,0.00382
 bomarea_exu,max_delays_ns,1.0667
 bomarea_exu,period_ns,1.0667
-bomarea_exu,power_mw,171.766
-bomarea_exu,setup_slack_ns,-0.237946
-bomarea_exu,synth_cells,22535
-bomarea_exu,timed_endpoints,20910
-bomarea_exu,wire_length_um,370133
+bomarea_exu,power_mw,170.78
+bomarea_exu,setup_slack_ns,0.019347
+bomarea_exu,synth_cells,22325
+bomarea_exu,timed_endpoints,20922
+bomarea_exu,wire_length_um,342040
 exu_check,bench_cycles_per_instruction,16
 exu_check,cell_area_um2,1653.82
 exu_check,core_area_um2,2880.13
@@ -27,15 +27,15 @@ exu_check,synth_cells,8280
 exu_check,timed_endpoints,9422
 exu_check,wire_length_um,92724.3
 exu_lanepair,bench_cycles_per_instruction,16
-exu_lanepair,cell_area_um2,5270.25
+exu_lanepair,cell_area_um2,5302.08
 exu_lanepair,core_area_um2,12331.9
 exu_lanepair,die_area_um2,12861
 exu_lanepair,excepted_endpoints,0
 exu_lanepair,exceptions,2
-exu_lanepair,hold_slack_ns,0.002855
+exu_lanepair,hold_slack_ns,-0.0077
 exu_lanepair,period_ns,1.0667
-exu_lanepair,power_mw,39.0617
-exu_lanepair,setup_slack_ns,-0.034522
+exu_lanepair,power_mw,39.0675
+exu_lanepair,setup_slack_ns,-0.002859
 exu_lanepair,synth_cells,31321
 exu_lanepair,timed_endpoints,26418
-exu_lanepair,wire_length_um,251199
+exu_lanepair,wire_length_um,250856

@@ -1,0 +1,74 @@
+Lane pair and top: ECO rounds on the routed layouts
+===================================================
+
+The lane pair ``lp-route-7`` was repaired three times on its detailed route
+(``8_route.odb`` of the same run), each time by ``flow/lib/eco.tcl`` with the
+previous round's sign-off misses as the cause of the next change. Each
+round starts from the detailed route, so a rebuild with ``make`` runs only
+the last version. The top ``top-route-5`` had one ECO, with the script of
+the third round and the chain-end fixes below.
+
+Lane pair
+---------
+
+=================================== ================= ================= =================
+sign-off figure                     first ECO         second ECO        third ECO
+=================================== ================= ================= =================
+setup, worst (SS)                   -34.5 ps          -16.5 ps          -2.9 ps
+                                    ``scan_out[2]``   ``scan_out[0]``   ``rot_data[7]``, 4 endpoints
+hold, worst                         +2.9 ps           -4.0 ps (FF)      -7.7 ps (FF), 4 endpoints
+clock-pin slew at TT (60 ps)        36 pins, 248.6 ps 4 pins, 74.0 ps   pass
+port register skew                  53.6 ps (53.3)    pass              pass
+slew (320 ps)                       19 pins, 325 ps   pass              pass
+IR drop, worst rail                 0.72%             0.72%             pass (below 2.0%)
+ECO route                           clean             clean, 65 min     clean, 90 min
+=================================== ================= ================= =================
+
+- Second round: chain ends moved to the flop nearest the pin
+  (``reorder_chain_ends``), register clock pins over 90 ps at SS split off
+  behind a buffer of their own (10 buffers, ``split_slow_clock_sinks``),
+  drivers sized to 270 ps of slew. ``scan_out[0]`` then ended on a flop
+  80 um from its pin, an SDFHx1 driving 17 fF, where the ECO's own estimate
+  of the new net had read a pass.
+- Third round: a chain end that stays far from its pin gets an SDFHx4,
+  leaves are split at 60 ps (16 buffers), and hold is repaired with 10 ps.
+  Sign-off then left 4 input paths of the check bus up to 2.9 ps short
+  (``rot_data[7]`` to ``rot_word_q[7]_reg``) and 4 scan inputs up to 7.7 ps
+  short of hold at FF. The capture flops of those scan paths are clocked by
+  the new split buffers (``clksplit_2``, ``clksplit_7``).
+
+Every round's repair is timed with the routed parasitics of the unchanged
+nets and placement estimates of the nets that it changes, and the new clock
+buffers and scan ends are exactly such nets. Each round fixed the previous
+misses and left new ones of a few picoseconds. The lane pair's slack stays
+open in ``signoff/pending`` with the third round's figures.
+
+The ECO reroutes, besides its own nets, the 280 nets with a non-default rule
+and about 5,100 nets that enter an M2 pin on M2 (``runs/eco-route.rst``),
+so a round costs 65 to 90 minutes on 8 threads whatever its size.
+
+Chain ends in the other levels
+------------------------------
+
+- In the shuffle revision's check partition, the second-round script took
+  out the buffers between ``rot_data[99]_reg`` and its chain's port buffer,
+  and one of them also drove the output ``rot_data[99]``, which sign-off
+  then found undriven. A buffer is now taken out only when its output feeds
+  the chain alone.
+- In the top, the nearest flop of the chain behind ``scan_out[22]`` lay
+  397 um from the pin, and the reorder would have taken out the six buffers
+  on the way. A new end must now lie within 100 um of its pin.
+
+The base check partition's final (``check-route-4``) was made with the ECO
+script of an earlier commit, before the chain-end steps, and was not
+repaired again.
+
+Top
+---
+
+``top-route-5``'s ECO sized 661 pins that its own extraction read over
+270 ps (420 still over after three rounds of sizing), reordered no chain
+(``scan_out[22]`` kept its end) and gave the ends of the chains behind
+``scan_out[20]``, ``[21]`` and ``[23]`` SDFHx4 flops. Its route ended without a marker, so the new second routing session
+(``flow/lib/eco_retry.tcl``) was not needed. The flow's own report of the
+final read no setup or hold miss at SS or FF.
