@@ -10,9 +10,9 @@ strips and channels between them. The block is built for 937.5 MHz at SS,
 revision (the final RTL drop), with the same outline and pins.
 
 The block is not signed off. The figures in this note are from the runs
-``lp-route-7`` (lane pair, after its first ECO), ``check-route-4`` (check
-partition) and ``top-route-4`` (top, its detailed route without its ECO),
-and from the sign-off runs on their final databases. Figures that rest on
+``lp-route-7`` (lane pair, after its third ECO), ``check-route-4`` (check
+partition) and ``top-route-5`` (top, after its ECO), and from the sign-off
+runs on their final databases. Figures that rest on
 the partitions' Liberty abstracts or on the SRAM macro's typical-only model
 are marked as estimates.
 
@@ -181,7 +181,7 @@ level              south west  east  north source of the order
 ================== ===== ===== ===== ===== ====================================
 
 The counts are those of the final DEFs of ``top-route-4``, ``lp-route-7`` and
-``check-route-4``.
+``check-route-4``. ``top-route-5`` has the same pins.
 
 - South edge of the top, on M5: ``issue_``, ``ldret_``, ``clk``, ``st_`` and
   ``sb_``, west to east, in the order that ``scripts/pin_order.py`` writes to
@@ -217,8 +217,8 @@ cycle). ``SDFH`` has only a QN output, so the data is inverted at each
 stage and at each inverter on the chain. ``scripts/scan_shift.py bomarea_exu``
 traces each chain of the final netlists from ``scan_out`` back to
 ``scan_in``, prints its length and whether it inverts, and shifts a random
-pattern through all of them in Icarus. All 24 chains passed on the final netlists of ``top-route-4``,
-``lp-route-7`` and ``check-route-4``.
+pattern through all of them in Icarus. All 24 chains passed on the final netlists of ``top-route-5``,
+``lp-route-7`` (third ECO) and ``check-route-4``.
 
 Supplies and IR drop
 --------------------
@@ -249,9 +249,9 @@ item                                            drop                          ru
 =============================================== ============================= =================
 lane pair, worst cell                           0.72% VDD, 0.57% VSS          ``lp-route-7``
 check partition, worse rail                     0.33%                         ``check-route-4``
-top at the lane pairs' pins, sign-off model     1.99% VDD, 1.91% VSS          ``top-route-4``
-top at the lane pairs' pins, current spread     0.25%                         ``top-route-4``
-top, its own cells, current spread              0.26%                         ``top-route-4``
+top at the lane pairs' pins, sign-off model     1.99% VDD, 1.91% VSS          ``top-route-5``
+top at the lane pairs' pins, current spread     0.25% VDD, 0.17% VSS          ``top-route-5``
+top, its own cells, current spread              0.21%                         ``top-route-5``
 =============================================== ============================= =================
 
 All of them are estimates, because the SRAM power comes from the macro's
@@ -262,9 +262,9 @@ of 15 points, which gives the 1.99%. With the current spread along the pins
 as a fault of the check's current model (*Top: static IR drop at the lane
 pairs' supply pins*). Electromigration is not judged.
 
-The sign-off power of the block is 171.8 mW, of which 161.6 mW are the
-partitions (39.06 mW for each lane pair, 30.85 mW of that in its SRAMs, and
-5.34 mW for the check partition). It is an estimate for the same reason.
+The sign-off power of the block is 170.8 mW, of which about 161.6 mW are
+the partitions (39.07 mW for each lane pair, 30.85 mW of that in its SRAMs,
+and 5.34 mW for the check partition). It is an estimate for the same reason.
 
 Timing
 ------
@@ -274,16 +274,16 @@ The worst slack of the sign-off runs in the functional mode:
 ================== ================= ================ ===================
 level              setup (ps)        hold (ps)        run
 ================== ================= ================ ===================
-lane pair          -34.5 (SS)        +2.9 (FF)        ``lp-route-7``
+lane pair          -2.9 (SS)         -7.7 (FF)        ``lp-route-7``
 check partition    +3.8 (SS)         +14.8 (FF)       ``check-route-4``
-top                -237.9 (SS)       -6.6 (FF)        ``top-route-4``
+top                +19.3 (SS)        +3.8 (FF)        ``top-route-5``
 ================== ================= ================ ===================
 
 The lane pair's paths through the SRAMs are estimates (typical-only view).
 The top is timed on the partitions' Liberty abstracts, not flat, so its
 figures are estimates too. Timed flat with all levels' netlists and SPEF
-(``scripts/flat_timing.sh``), setup is -237.9 ps at SS and hold -22.9 ps at
-SS and -6.7 ps at FF.
+(``scripts/flat_timing.sh``), setup is -25.9 ps at SS (one scan input path
+across the die) and hold -7.7 ps at FF (the lane pair's own misses).
 
 Revisions
 ---------
@@ -329,32 +329,28 @@ Open items
 ================================ ==========================================================
 item                             state
 ================================ ==========================================================
-lane pair, slack                 output setup -34.5 ps at SS on ``scan_out[2]`` alone
-                                 (``lp-route-7`` after its first ECO)
-lane pair, clocks                clock-pin slew up to 248.6 ps at TT on 36 pins under the
-                                 collector's clock gates, against 60 ps; one port register
-                                 53.6 ps from the mean arrival, against 53.3 ps
-lane pair, electrical            325 ps of slew at FF on 19 scan-enable pins, against 320 ps
-top, slack                       setup -237.9 ps at SS on 49 endpoints, on a net that the
-                                 router takes round the partitions; hold -6.6 ps at FF on
-                                 12 endpoints (``top-route-4`` without its ECO)
-top, electrical                  slew over 320 ps on 49 pins at SS, worst 578.1 ps
+lane pair, slack                 setup -2.9 ps at SS on 4 check-bus inputs and hold -7.7 ps
+                                 at FF on 4 scan inputs behind clock buffers that the ECO
+                                 added (``lp-route-7`` after its third ECO)
+top, electrical                  slew 341.5 ps at SS on the port buffer of ``scan_out[11]``
+                                 and 320.1 ps on one more pin, against 320 ps
 top, IR drop                     1.99% at the lane pairs' pins under the check's model,
                                  listed as a fault of the tool (see above)
-clock arrival across levels      mean arrivals at SS of 669.4 ps (top), 654.3 ps (check) and
-(DR-14)                          615.0 to 671.5 ps (lane pairs); skew across a level
-                                 boundary up to 46.7 ps on average and 96.6 ps at worst,
+top, levels                      open while the lane pair is open
+flat timing                      setup -25.9 ps at SS on one scan input path, hold -7.7 ps
+                                 at FF (the lane pair's own misses)
+clock arrival across levels      mean arrivals at SS of 582.2 ps (top), 571.5 ps (check) and
+(DR-14)                          577.1 to 626.4 ps (lane pairs); skew across a level
+                                 boundary up to 31.8 ps on average and 78.3 ps at worst,
                                  against 30 ps
-top, last sign-off run           SIGNOFF FAIL: the lane pair's report said FAIL then, and
-                                 ``signoff/pending`` still held a clocks row with nothing
-                                 failing under it; both have changed since, and the run has
-                                 not been repeated
-lane pair, second ECO            routed clean but lost before it saved; a rebuild runs it
-top, ECO                         its route kept one spacing marker and was not kept
-top abstract                     ``build/bomarea_exu/abstract`` is not built yet
-                                 (``make LEVEL=bomarea_exu abstract``)
-shuffle revision                 layout and sign-off not run
+check partition, ECO script      its final was made by the ECO script of an earlier
+                                 commit and was not repaired again with the current one
+shuffle revision                 the check partition is laid out and signed off on the
+                                 frozen floorplan; the lane pair and the top are in progress
+                                 (``runs/shuffle-layout.rst``)
 ================================ ==========================================================
 
-The first seven rows stand in ``signoff/pending`` with their causes. Only the
-check partition's sign-off ends in SIGNOFF PASS.
+The lane pair's slack, the top's slew and IR drop and the flat timing stand
+in ``signoff/pending`` with their causes, and the top's ``levels`` check
+stays open while the lane pair is. Only the check partition's sign-off ends
+in SIGNOFF PASS, in both revisions.

@@ -201,16 +201,31 @@ pins is expected between the 1.86% and 2.08% of the table above. The feed
 points in ``signoff/bomarea_exu.power.toml`` must be written again from
 the new top, because they follow the M7 straps.
 
+top-route-5
+-----------
+
+The check was run again on ``top-route-5`` with sign-off 1.6d. It drew the
+lane pairs' current at the same 15 points a partition and read the same
+drop (1.9916% on VDD and 1.9123% on VSS at ``g_lp[2].u_lp``). With the
+current spread along the pins, ``scripts/ir_spread.tcl`` on the same layout
+and power report gave:
+
+====== ============================== ============================
+net    partition supply pins          top's own cells
+====== ============================== ============================
+VDD    1.73 mV, 0.25% (``g_lp[1]``)   1.49 mV, 0.21%
+VSS    1.20 mV, 0.17% (``g_lp[3]``)   1.49 mV, 0.21%
+====== ============================== ============================
+
 Not checked
 -----------
 
-- The new pass. Every figure here is from ``top-route-3``'s database and
-  its partitions' power (LANES = 2).
-- Routing with the denser grid. The top's power straps now take 8.9% of M5
-  and 20.1% of M7 (4.4% and 10.1% before). M7 carried 13 mm of signal wire
-  in ``top-route-3``. No global or detailed route was run on the new grid.
-- DRC and LVS of the whole grid. The deck ran on the via test only.
 - The spread model draws equal shares along the pins. A lane pair's real
   current follows its cells and its SRAMs along the north edge, which the
   sink cells do not.
 - Electromigration, which the sign-off does not judge.
+
+The figures before the section top-route-5 are from ``top-route-3``'s database and its
+partitions' power (LANES = 2). The denser grid has since been routed in
+``top-route-4`` and ``top-route-5``, whose detailed routes, DRC and LVS pass
+in sign-off.

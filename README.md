@@ -18,10 +18,33 @@ slot in turn, so the unit takes one three-operand instruction per 16 cycles.
 The picture is the routed lane pair of run `lp-route-7`, its eight SRAM
 macros along the north edge (see runs/).
 
-**Status: not signed off.** The figures below come from the flow as committed up to `0da2dda`
-and the runs `lp-route-7`, `check-route-4` and `top-route-4` of the pass at
-`LANES` = 1 (record `runs/lanes1-pass.rst`). The check partition is signed off: `signoff run signoff/exu_check.toml` ends in SIGNOFF PASS. The lane pair routes clean after its ECO and its sign-off run ends in SIGNOFF OPEN: it meets hold (+2.9 ps) and every setup path but one scan output (`scan_out[2]`, -34.5 ps), and misses the clock-pin slew limit on 36 gated clock pins (248.6 ps against 60 ps at TT) and the slew limit on 19 scan-enable pins (325 ps at FF); the ECO has been extended for all three, and its second run routed clean but was lost before it saved, so the figures are those of the first ECO. The top's new clock trunk passes every clock check of sign-off (clock-pin slew, port registers at the mean arrival), and its DRC-free detailed route passes LVS, equivalence and the bench, but it misses setup by 237.9 ps on a net that the router takes round the partitions, hold by 6.6 ps at FF and slew on 49 pins, because its ECO route kept one spacing marker and was not kept. Its IR drop at the lane pairs' supply pins (1.99%) comes from the check's point current model; with the current spread along the pins it is 0.25% (`scripts/ir_spread.tcl`, which stands in for the check), so it is listed as a fault of the tool. Every open item
-stands in `signoff/pending` with its figure and cause.
+**Status: not signed off.** The figures below come from the flow as committed
+up to `c26f204` and the runs
+`lp-route-7` (after its third ECO), `check-route-4` and `top-route-5` at
+`LANES` = 1 (records `runs/lanes1-pass.rst`, `runs/top-channels.rst` and
+`runs/eco-rounds.rst`).
+
+- The check partition is signed off: `signoff run signoff/exu_check.toml`
+  ends in SIGNOFF PASS. Its final was made by the ECO script of an earlier
+  commit and was not repaired again with the current one.
+- The lane pair ends in SIGNOFF OPEN on slack alone: 4 check-bus inputs up
+  to 2.9 ps short of setup at SS and 4 scan inputs up to 7.7 ps short of hold
+  at FF, after three ECO rounds that each fixed the previous round's misses.
+  Its clock, slew, IR, DRC and LVS checks pass.
+- The top meets setup (+19.3 ps) and hold (+3.8 ps) in every mode and corner,
+  passes every clock check, DRC, LVS, equivalence, the bench and the die-area
+  goal, and misses slew on 2 pins (341.5 ps on the port buffer of
+  `scan_out[11]`, whose net crosses the die). Its IR drop at the lane pairs'
+  supply pins (1.99%) comes from the check's point current model; with the
+  current spread along the pins it is 0.25% (`scripts/ir_spread.tcl`, which
+  stands in for the check), so it is listed as a fault of the tool. Its
+  `levels` check is open while the lane pair is.
+- The flat timing across the hierarchy misses setup by 25.9 ps on one scan
+  input path and hold by 7.7 ps at FF (the lane pair's own misses), and the
+  skew across a level boundary (DR-14) reaches 78.3 ps against 30 ps.
+
+Every open item stands in `signoff/pending` with its figure and cause. The
+shuffle revision and the release are in progress (`runs/shuffle-layout.rst`).
 
 ## Targets and results
 
@@ -30,17 +53,17 @@ Sign-off figures come from `signoff run` with `--record` (`runs/signoff.csv`).
 
 | target (specification) | measured | run |
 |---|---|---|
-| 937.5 MHz at SS, 0.63 V, 100 C | check partition: setup +3.8 ps, hold +14.8 ps (sign-off, every mode and corner); lane pair: every path met except `scan_out[2]` at -34.5 ps, hold met (sign-off, first ECO); top: setup -237.9 ps, hold -6.6 ps at FF, without its ECO (sign-off, with the lane pair's first-ECO views); flat: setup -237.9 ps, hold -22.9 ps at SS and -6.7 ps at FF | `check-route-4`, `lp-route-7`, `top-route-4`, `scripts/flat_timing.sh` |
+| 937.5 MHz at SS, 0.63 V, 100 C | check partition: setup +3.8 ps, hold +14.8 ps (sign-off, every mode and corner); lane pair: setup -2.9 ps on 4 check-bus inputs, hold -7.7 ps at FF on 4 scan inputs (sign-off, third ECO); top: setup +19.3 ps, hold +3.8 ps (sign-off, with the lane pair's third-ECO views); flat: setup -25.9 ps at SS (one scan input path), hold -7.7 ps at FF | `check-route-4`, `lp-route-7`, `top-route-5`, `scripts/flat_timing.sh` |
 | uncertainty 32 ps setup, 8 ps hold | in every SDC | `flow/sdc` |
-| SLVT at most 35% of cells | lane pair 1.9%, check partition 3.0%, top 1.4%, whole design 1.9% of 184,026 cells | `scripts/check_layout.py` |
+| SLVT at most 35% of cells | lane pair 1.9%, check partition 3.0%, top 0.8%, whole design 1.8% of 184,547 cells | `scripts/check_layout.py` |
 | one three-operand instruction per 16 cycles at `LANES` = 1 (8 at `LANES` = 2) | 16.00 cycles per instruction (bench `case=workload`); 8.00 at `LANES` = 2 | sign-off bench, `scripts/run_lanes2.sh` |
-| die area at most 76,000 um2 (goal) | 397.82 by 185.22 um, 73,684 um2 | `top-route-4` |
+| die area at most 76,000 um2 (goal) | 397.82 by 185.22 um, 73,684 um2 | `top-route-5` |
 | starting utilization: lane pair 54% | 54.8% at the floorplan | `lp-route-7` |
 | starting utilization: check 46% (52% after the drop) | base 46.9%; shuffle revision 61.8% at the same outline (global route only) | `check-route-4`, `check-width-*` |
 | channels at most 12 um | 9.96 to 10.01 um | `scripts/check_layout.py` |
-| static IR drop: 2.0% per partition, 1.0% top | check partition 0.33%, lane pair 0.72%; top 1.99% on VDD and 1.91% on VSS at the lane pairs' supply pins under the check's point current model, 0.25% with the current spread along the pins and 0.26% at the top's own cells (`scripts/ir_spread.tcl`): **open**, listed as a fault of the check's current model | sign-off `ir`, `scripts/ir_spread.tcl` |
+| static IR drop: 2.0% per partition, 1.0% top | check partition 0.33%, lane pair 0.72%; top 1.99% on VDD and 1.91% on VSS at the lane pairs' supply pins under the check's point current model, 0.25% on VDD and 0.17% on VSS at the pins and 0.21% at the top's own cells with the current spread along the pins (`scripts/ir_spread.tcl`): **open**, listed as a fault of the check's current model | sign-off `ir`, `scripts/ir_spread.tcl` on `top-route-5` |
 | DR-12 and LR-1: check partition routable in both revisions | base routed with no violation; shuffle revision routed globally with no overflow from 19.98 to 25.02 um | `check-route-4`, `check-width-*` |
-| DR-14: levels within 30 ps | mean arrival at the slow corner: top 669.4 ps, check 654.3 ps, lane pairs 615.0 to 671.5 ps; skew across a level boundary up to 46.7 ps on average and 96.6 ps at worst: **open** | `scripts/flat_timing.sh` on `top-route-4` |
+| DR-14: levels within 30 ps | mean arrival at the slow corner: top 582.2 ps, check 571.5 ps, lane pairs 577.1 to 626.4 ps; skew across a level boundary up to 31.8 ps on average and 78.3 ps at worst: **open** | `scripts/flat_timing.sh` on `top-route-5` |
 
 ## Layout of the repository
 
@@ -70,8 +93,9 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
 | command | what it does |
 |---|---|
 | `make ci` | the CI checks (the test command): sign-off lock, design, bench, coverage and mutants of every level, early sign-off of every level, the lane pair's flow through placement, the floorplan rules and the Python tests |
-| `make signoff` | every level from synthesis to GDS, the hand-off views, `signoff run` on every level and the own checks (`scripts/signoff_all.sh`) |
-| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC in `build/handoff` |
+| `make signoff` | every level of both revisions from synthesis to GDS and views, `signoff run` and the own checks on each (`scripts/signoff_all.sh`), then the hand-off |
+| `make handoff` | each revision's GDS, netlists, LEF, Liberty and sign-off SPEF per corner, an SDC per mode and corner, pin order and sign-off summaries in `build/handoff`, and the manifest `handoff/MANIFEST.txt`; it builds nothing and stops on a missing file or one changed since its sign-off run (`doc/handoff.rst`) |
+| `make shuffle LEVEL=exu_check TARGET=gds` | a level of the shuffle revision, built in its copy (`build/rev/shuffle`) on this build's frozen floorplan |
 | `make LEVEL=exu_lanepair gds` | one level to GDS through the stages `synth floorplan pdn gplace place cts groute route eco final` |
 | `python3 scripts/scan_shift.py [LEVEL]` | shifts a pattern through every scan chain of the final netlist (Icarus) |
 | `bash scripts/reset_xcheck.sh --yosys` | four-state reset simulation of the top; no control output may be unknown |
