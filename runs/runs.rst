@@ -261,3 +261,11 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - 0
      - 0 after the detailed route; ECO 0
      - 25,421 cells at the global route
+   * - ``lp-shuffle-1`` (record: shuffle-layout)
+     - exu_lanepair, shuffle revision on the base's floorplan (54.4% at the floorplan)
+     - final, GDS, views, SIGNOFF FAIL (clock-pin slew 82.8 ps at TT on 40 pins; slack open)
+     - tree -3.7; groute -229.5 before repair, -12.7 after; extracted -6.0 before the ECO; final -25.5 (``scan_out[1]``); sign-off -29.3 (``scan_out[1]``) and -0.6 on three input paths
+     - sign-off -10.4 at FF on 9 scan-input paths
+     - 0
+     - 12,908 after the first pass, 0 after 91.2 min on 6 threads; ECO 0 after 63.9 min
+     - 37,021 cells at the global route

@@ -1,0 +1,417 @@
+Shuffle revision on the base's floorplan
+========================================
+
+The shuffle revision is laid out on the base's final floorplan. Die, core,
+rows, tracks, SRAM placements, partition placements and every signal pin of
+a level are read from the base's final layout of the same level, and only
+the cells inside the outline are placed and routed again. We built both
+partitions to GDS and their views and ran their sign-off: the check
+partition passes, and the lane pair fails on its clock-pin slew and is
+open on slack.
+
+Setup
+-----
+
+- Copy: ``scripts/make_revision.sh shuffle`` on ``1e0139b``, with the new
+  patches of the revision (``flow.patch`` and ``signoff.patch``, and after
+  the first sign-off a fix of the ECO and ``synth.patch``) and
+  ``flow/lib/frozen.tcl`` copied in, since they are not committed. The copy
+  has a plain build folder of its own.
+- ``FROZEN_BUILD`` points at copies of the base's final databases of both
+  partitions, taken before the base's lane pair ECO rewrote its build.
+- Check partition: ``make LEVEL=exu_check THREADS=4 ROUTE_THREADS=4 final gds
+  abstract``. Lane pair: ``make LEVEL=exu_lanepair THREADS=4 ROUTE_THREADS=6
+  groute``, and after a look at the global route the same with ``final gds
+  abstract``.
+- The machine was shared with the base's own runs (the lane pair's ECO on 8
+  threads and the top's detailed route on 6), so the load stood at 18 to 24
+  on 15 cores for most of the time and the run times are long.
+
+Taking the floorplan
+--------------------
+
+``flow/lib/frozen.tcl`` replaces the outline and the level's plan in the
+floorplan step when ``FROZEN_BUILD`` is set. It reads ``LEVEL/final.odb`` of
+that folder into a second database (or ``final.def`` with the design's own
+LEFs), makes the floorplan with the base's die and core, and checks that
+every row of the base lies on the sites of a row here and that every track
+grid is the same. It then places each SRAM or partition with the base's
+location, orientation and status, and copies every signal pin shape by
+shape with its layer and status. The supply pins still come from the grid
+stage. It stops when a port or macro is in one design only, when a port of
+the base has no pin, or when any copied figure reads back different.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - base
+     - taken
+     - start util.
+   * - ``exu_check``
+     - final database
+     - outline, rows, tracks, 1,080 pins
+     - 61.9%
+   * - ``exu_check``
+     - final DEF only
+     - the same
+     - 61.9%
+   * - ``exu_lanepair``
+     - final database
+     - outline, rows, tracks, 8 SRAMs, 500 pins
+     - 54.4%
+   * - ``bomarea_exu``
+     - the base's top, as built
+     - outline, rows, tracks, 5 partitions, 798 pins
+     - 21.8%
+
+The top was only taken to its floorplan, with the revision's synthesis and
+the base's partition views. After the tap step the rows and track grids of
+each ``2_floorplan.odb`` equal those of the base's final database (581, 924
+and 1,846 rows, 10 grids); a lane pair's floorplan held against the check
+partition's base gives a difference, as it must.
+
+The step was seen to stop on three bad bases, each made from the check
+partition's or the lane pair's DEF:
+
+- ``rst_n`` left out of the pins::
+
+     Error: floorplan.tcl, 23 1 ports have no pin in the base, such as rst_n
+
+- ``rst_n`` renamed ``rst_x``::
+
+     frozen: port rst_n is missing from the base
+     frozen: port rst_x of the base is missing from the design
+     Error: floorplan.tcl, 23 2 differences from the base in port
+
+- the SRAM of bank 3, macro 1 renamed macro 2::
+
+     frozen: macro u_banks.g_bank\[3\].g_macro\[1\].u_ram.u_ram is missing from the base
+     frozen: macro u_banks.g_bank\[3\].g_macro\[2\].u_ram.u_ram of the base is missing from the design
+     Error: floorplan.tcl, 23 2 differences from the base in macro
+
+The first version compared each row's extent from its first site to its
+last, which held for the partitions and failed at the top, where the base's
+rows stop at the east lane pairs. It now checks that each row of the base
+lies on the sites of a new row. ``check-shuffle-1`` and the lane pair were
+taken with the first version, ``check-shuffle-2`` with the second.
+
+Comparison with the base
+------------------------
+
+``scripts/compare_revisions.py`` reads all three levels in both folders, and
+it cannot be limited to one. The base's folder held the two partitions and
+the copy only the check partition, so we made two folders of links. Both
+take the base's lane pair and the base's top, as built; the first
+takes the base's check partition and the second the revision's. The top's
+outlines are taken from each folder's own partitions, so the check
+partition's outline at the top is compared as well::
+
+   exu_lanepair  die 172.584 x 74.520 um, 8 SRAMs, 502 pins: same
+   exu_check     die 20.520 x 159.030 um, 1082 pins: same
+   bomarea_exu   die 397.818 x 185.220 um, 5 partitions, 800 pins: same
+   LAYOUTS SAME
+
+Both check-partition runs gave this. The top line says nothing about the
+revision, since both folders hold the same file there, and neither did the
+lane pair line until the revision's lane pair was done (see below).
+Sign-off's ``frozen`` check (pins, pin order and outline against the base's
+``final.odb``) passed in every sign-off run of both partitions with 0
+changes.
+
+Check partition
+---------------
+
+The revision starts at 61.9% in the base's outline, against the specified
+52% (the floorplan document derives why). With the arrays mapped before
+synthesis (see below) it is 62.9%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - base (``check-route-4``)
+     - ``check-shuffle-1``
+     - ``check-shuffle-2``
+   * - synthesis
+     - 8,280 cells, 1,160.8
+     - 11,727 cells, 1,563.7
+     - 12,174 cells, 1,590.0
+   * - floorplan utilization
+     - 46.9%
+     - 61.9%
+     - 62.9%
+   * - placement
+     - 9,390 cells, 51.4%
+     - 12,463 cells, 66.0%
+     - 12,872 cells, 66.6%
+   * - tree, slow WNS
+     - not recorded
+     - -5.8 ps
+     - -2.7 ps
+   * - global route, before repair
+     - -52.5 ps
+     - -79.8 ps
+     - -93.9 ps
+   * - global route, after repair
+     - -0.7 ps, 58.6%
+     - 0.0 ps, 73.6%
+     - 0.0 ps, 75.0%
+   * - overflow (M3, M5, all layers used)
+     - 0 (66.0, 48.3, 39.0%)
+     - 0 (72.1, 60.6, 46.0%)
+     - 0 (76.6, 59.5, 48.2%)
+   * - detailed route
+     - 0 after 14 min on 6 threads
+     - 0 after 22.6 min on 4 threads
+     - 0 after 24.0 min on 4 threads
+   * - extracted, before the ECO
+     - -31.8 ps
+     - -24.9 ps
+     - -26.9 ps
+   * - ECO route
+     - 0
+     - 0
+     - 0 after 12.5 min
+   * - sign-off setup / hold
+     - +3.8 / +14.8 ps
+     - +6.9 / +15.8 ps
+     - +6.2 / +14.3 ps
+   * - sign-off verdict
+     - PASS
+     - FAIL
+     - PASS
+
+Areas are in um\ :sup:`2`, utilization is the flow's figure and slack is
+at the slow corner unless marked. The sign-off hold figure is its worst
+over the corners (FF).
+
+First sign-off: an ECO that cut logic
+-------------------------------------
+
+``signoff run signoff/exu_check.toml -j 4 -D
+frozen_build=BASE --record`` on ``check-shuffle-1`` ended in SIGNOFF FAIL::
+
+   FAIL  structure    fail undriven: 2 undriven nets and pins not listed under [[allow]] what = "undriven": _10917_.A, _19861_.B
+   FAIL  equiv        fail outputs: 1 of 449 outputs differ from the synthesised netlist: rot_data[99]
+                      fail registers: 2 of 2558 registers' next states differ from the synthesised netlist: rot_data[237]_reg, rot_data[33]_reg
+   FAIL  constrained  fail endpoints/func: 1 endpoints are unconstrained: rot_data[99]
+   FAIL  gatesim      15 of 24 items passed (the final netlist hangs in nine runs: no progress for 4000 cycles)
+   ERROR power, ir    the workload case=workload fails on the final netlist
+
+The ECO's chain-end step takes out the buffers that carried a chain's old
+last flop to ``scan_out``. On the route the resizer had hung logic on one of
+them: ``rebuffer4548`` drove both the ``scan_out[0]`` path and ``_10917_/A``
+(``rot_data[99]``), and ``rebuffer4549`` both the ``scan_out[1]`` path and
+``_19861_/B``. The ECO destroyed both and left their other loads undriven.
+The base's flow has the same step, so any ECO run since ``4246f5d`` can do
+this where a buffer on the old path has another load.
+
+For the second run the copy's ECO took out a buffer of the old path only
+once nothing was left on its output. On ``check-shuffle-1``'s route it
+printed::
+
+   ECO: scan_out[0] ends at held_data\[1\]\[188\]_reg now, 10.3 um from its pin (was rot_data\[99\]_reg), 1 buffers taken out, 1 kept for other loads
+   ECO: scan_out[1] ends at held_data\[2\]\[190\]_reg now, 6.1 um from its pin (was candidate\[271\]_reg), 1 buffers taken out, 1 kept for other loads
+
+That ECO was stopped after this for the second fix, so its result was not
+signed off. In ``check-shuffle-2`` no buffer of an old path had another
+load (0 kept on all four chains). Since then the base's ECO leaves a chain
+end where it is when a buffer that would go drives other logic too
+(``4cb89e8``), so the revision carries no fix of its own for it.
+
+First sign-off: registers named by the wide word
+------------------------------------------------
+
+``rtl`` failed as well, on names rather than on logic::
+
+   FAIL  rtl          fail registers: 554 of 2558 registers' next states differ from the RTL: held_active[1][0], ...
+                      note: 276 registers of the final netlist have no partner: held_active[0][4]_reg, ..., held_data[0][136]_reg and 271 more
+
+Yosys had packed the held first passes (``held_data`` and ``held_active``,
+eight slots) into wide words: the netlist held ``held_data[0]`` to
+``held_data[3]`` of 272 bits and ``held_active[0]`` and ``held_active[1]``
+of 16 bits, so half of its registers carried another slot's index. The top
+met the same fault with its load table, and synthesis maps its arrays to
+flops before the memory passes. The revision now does so for the check
+partition too (``eco/shuffle/synth.patch``), which gives ``held_data[0]`` to
+``held_data[7]`` of 136 bits and costs 447 cells and 26.3 um\ :sup:`2`.
+
+Second sign-off
+---------------
+
+``check-shuffle-2`` is the whole flow again from synthesis with both fixes.
+Its first sign-off run failed only in ``structure``::
+
+   FAIL  structure    fail listed: 3 [[allow]] names that match no finding: unread_input op_net[2], unread_input op_net[3], unread_input op_net[4]
+
+The revision reads the shuffle bits of ``op_net`` (``op_shuffle_q <=
+op_net[4:2]``), so the revision's configuration no longer lists them as
+unread. The same command on the same layout then passed::
+
+   PASS  frozen       3 of 3 items passed, 46 s
+   PASS  equiv        5 of 5 items passed
+   PASS  rtl          5 of 5 items passed
+   PASS  gatesim      24 of 24 items passed
+   SIGNOFF PASS exu_check-shuffle: 26 passed; not applicable: lock, macros, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (``check-route-4``)
+     - revision (``check-shuffle-2``)
+   * - setup slack, SS
+     - +3.8 ps (``rot_data[99]_reg`` to ``scan_out[1]``)
+     - +6.2 ps (``held_rotation[0]_reg`` to ``rel_outcome[2]``)
+   * - hold slack, FF
+     - +14.8 ps
+     - +14.3 ps
+   * - placed cells, utilization
+     - 11,826, 58.6%
+     - 15,663, 74.9%
+   * - cell area
+     - 1,653.8 um\ :sup:`2`
+     - 2,124.4 um\ :sup:`2`
+   * - wire length
+     - 92,724 um
+     - 115,427 um
+   * - power
+     - 5.34 mW
+     - 6.69 mW
+   * - IR drop, VDD and VSS
+     - 0.30% and 0.33%
+     - 0.33% and 0.44%
+   * - mutants caught, all and control
+     - 28 of 30, 14 of 20
+     - 28 of 30, 16 of 20
+
+The run with ``--record`` wrote 13 figures under the name
+``exu_check-shuffle`` to the copy's ``runs/signoff.csv``. They are not in
+this checkout's file. Lock is not applicable in the copy, which has no lock
+folder beside it.
+
+Lane pair
+---------
+
+The lane pair ran from 06:40 to 09:58 UTC with the flow of ``1e0139b`` and the
+copy's fix of the chain-end step, which kept no buffer here (0 kept on all
+four chains). Placement took 7 min, the tree 4 min, the global route 7 min,
+the detailed route 95 min and the ECO 69 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - base (``lp-route-7``)
+     - revision (``lp-shuffle-1``)
+   * - synthesis
+     - 31,329 cells, 7,048.2
+     - 30,635 cells, 7,012.9
+   * - floorplan utilization
+     - 54.8%
+     - 54.4%
+   * - placement
+     - 30,811 cells, 55.5%, 0.0 ps
+     - 30,182 cells, 55.2%, 0.0 ps
+   * - tree, slow WNS
+     - -8.2 ps
+     - -3.7 ps
+   * - global route, before repair
+     - -201.6 ps
+     - -229.5 ps (-262.9 ps after the leaf balance)
+   * - global route, after repair
+     - -63.5 ps, 36,406 cells, 62.9%
+     - -12.7 ps, 37,021 cells, 63.8%
+   * - overflow (M2, M3, all layers used)
+     - 0 (50.0, 48.8, 33.6%)
+     - 0 (49.9, 46.7, 34.1%)
+   * - detailed route
+     - 12,607 after the first pass, 0 after 75 min on 8 threads
+     - 12,908 after the first pass, 0 after 91.2 min on 6 threads
+   * - extracted, before the ECO
+     - -40.9 ps
+     - -6.0 ps
+   * - ECO route
+     - 0
+     - 0 after 63.9 min on 6 threads
+   * - final, slow WNS
+     - not recorded
+     - -25.5 ps (``rd_slot_q[0]_reg`` to ``scan_out[1]``)
+
+We looked at the global route before the detailed route. It had no
+overflow, and its worst path was ``rot_data[86]`` into
+``rot_word_q[86]_reg`` at -12.7 ps, an input path of 800 ps external delay
+that runs through four hold buffers and its input buffer::
+
+   slow corner: WNS -12.7 ps, TNS -30.0 ps
+   Total          1319222        449473           34.07%             0 /  0 /  0
+
+The ECO resized 17 cells for setup, added 30 hold buffers (73 endpoints,
+worst +5.0 ps after repair) and moved the chain ends of all four chains.
+The new end of ``scan_out[1]`` is ``rd_slot_q[0]_reg``, 44.1 um from its
+pin, whose output also drives four loads of its own (24.8 fF, 167.6 ps of
+slew). That path misses by 25.5 ps at the slow corner in the final report,
+much as ``scan_out[2]`` did in the base (-34.5 ps at sign-off).
+
+``scripts/compare_revisions.py`` with the revision's lane pair in the second
+folder also gives ``LAYOUTS SAME``, so both partitions keep the base's die,
+SRAM placements and all 502 and 1,082 pins.
+
+``signoff run signoff/exu_lanepair.toml -j 4 -D frozen_build=BASE
+--record`` in the copy took 14 min and ended in SIGNOFF FAIL::
+
+   FAIL  electrical   fail pending/*: nothing fails under the pending row exu_lanepair:electrical: remove the row
+   OPEN  slack        fail output_setup/func/SS: -0.02933 ns (at least 0), rd_slot_q[0]_reg/QN to scan_out[1]
+                      fail setup/func/SS: -0.000648 ns (at least 0), rot_data[93] to rot_word_q[93]_reg/D; 3 of 13024 endpoints miss
+                      fail hold/func/FF: -0.010428 ns (at least 0), u_hold.g_set[3].g_slot[1].word[16]_reg/QN to u_hold.g_set[3].g_slot[6].word[11]_reg/SI; 9 of 13024 endpoints miss
+   OPEN  clocks       fail slew/func/TT: 82.803 ps (at most 60), u_hold.g_set[3].g_slot[4].word[11]_reg/CLK; 40 of 6271 pins over
+   SIGNOFF FAIL exu_lanepair-shuffle (not signed off): 24 passed; failed: electrical; open: slack, clocks
+
+Every check of function and logic passed (equiv, rtl, gatesim, mutants at
+29 of 30 and 19 of 20), and so did frozen, routing, DRC, LVS and IR drop
+(0.49%). The pending rows of the base are keyed ``exu_lanepair:``, which
+covers every variant, so they also cover the revision's slack and clocks.
+Its electrical check passes, so the row for it has nothing to cover in the
+revision and fails the run. The base's list has since lost its lane-pair
+rows for clocks and electrical. Run again on the same layout with that
+list, sign-off gives::
+
+   FAIL  clocks       fail slew/func/TT: 82.803 ps (at most 60), u_hold.g_set[3].g_slot[4].word[11]_reg/CLK; 40 of 6271 pins over
+   SIGNOFF FAIL exu_lanepair-shuffle (not signed off): 26 passed; failed: clocks; open: slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base (``lp-route-7``, first ECO)
+     - revision (``lp-shuffle-1``)
+   * - setup, SS
+     - -34.5 ps on ``scan_out[2]``, every other path met
+     - -29.3 ps on ``scan_out[1]``; -0.6 ps on 3 input paths (``rot_data[93]`` to ``rot_word_q[93]_reg``)
+   * - hold
+     - +2.9 ps
+     - -10.4 ps at FF on 9 scan-input paths in ``u_hold``
+   * - clock-pin slew, TT (limit 60 ps)
+     - 248.6 ps on 36 pins
+     - 82.8 ps on 40 pins (``u_hold`` registers)
+   * - slew, FF
+     - 325 ps on 19 scan-enable pins
+     - met
+   * - verdict
+     - OPEN
+     - FAIL (``electrical`` with the list of ``1e0139b``, ``clocks`` with the current list)
+
+Not run or not checked
+----------------------
+
+- The top of the revision was taken to its floorplan only.
+- The lane pair's open items (``scan_out[1]``, three input paths at
+  -0.6 ps, nine hold paths and the clock-pin slew in ``u_hold``) were not
+  worked on, and its ECO was not run again.
+- The copy's fix of the chain-end step was exercised on ``check-shuffle-1``'s
+  route only, and that run was stopped before its sign-off.
+  ``check-shuffle-2`` did not meet a shared buffer. The base's own fix
+  (``4cb89e8``) and its later ECO changes have not been run on the revision.
+- The base's check partition keeps its wide-word register names, which
+  its sign-off ``rtl`` check passes with.
