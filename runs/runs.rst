@@ -256,8 +256,8 @@ run`` on the routed layout. Records of this pass are in first-pass.
    * - ``top-route-5`` (record: top-channels, eco-rounds)
      - bomarea_exu, soft blockages in the channels between lane pairs, no route capacity in the north and east margins, port flops kept apart in synthesis, on ``lp-route-7``'s first-ECO views
      - final, GDS, views after one ECO; sign-off with the third-ECO views of ``lp-route-7``
-     - groute -77.6 before repair, 0.0 after; final 0.0 (flow); sign-off: see runs/signoff.csv
-     - groute repaired with 10 ps; final 0.0 (flow)
+     - groute -77.6 before repair, 0.0 after; final 0.0 (flow); sign-off +19.3 (SIGNOFF OPEN: slew on 2 pins, IR as a fault of the tool, levels)
+     - groute repaired with 10 ps; sign-off +3.8 at FF
      - 0
      - 0 after the detailed route; ECO 0
      - 25,421 cells at the global route

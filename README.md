@@ -31,7 +31,7 @@ up to `c26f204` and the runs
   to 2.9 ps short of setup at SS and 4 scan inputs up to 7.7 ps short of hold
   at FF, after three ECO rounds that each fixed the previous round's misses.
   Its clock, slew, IR, DRC and LVS checks pass.
-- The top meets setup (+19.3 ps) and hold (+3.8 ps) in every mode and corner,
+- The top ends in SIGNOFF OPEN. It meets setup (+19.3 ps) and hold (+3.8 ps) in every mode and corner,
   passes every clock check, DRC, LVS, equivalence, the bench and the die-area
   goal, and misses slew on 2 pins (341.5 ps on the port buffer of
   `scan_out[11]`, whose net crosses the die). Its IR drop at the lane pairs'
@@ -43,8 +43,15 @@ up to `c26f204` and the runs
   input path and hold by 7.7 ps at FF (the lane pair's own misses), and the
   skew across a level boundary (DR-14) reaches 78.3 ps against 30 ps.
 
-Every open item stands in `signoff/pending` with its figure and cause. The
-shuffle revision and the release are in progress (`runs/shuffle-layout.rst`).
+Every open item stands in `signoff/pending` with its figure and cause.
+
+The shuffle revision is built in a copy on the base's frozen floorplan. Its
+check partition ends in SIGNOFF PASS (62.9% at the floorplan against the
+specified 52%); its lane pair reached sign-off with an earlier ECO script
+and fails on clock-pin slew; its top has not been laid out
+(`runs/shuffle-layout.rst`). The base revision's hand-off is listed in
+`handoff/MANIFEST.txt`. `make signoff` from a clean checkout and the release
+have not been run.
 
 ## Targets and results
 
@@ -59,10 +66,10 @@ Sign-off figures come from `signoff run` with `--record` (`runs/signoff.csv`).
 | one three-operand instruction per 16 cycles at `LANES` = 1 (8 at `LANES` = 2) | 16.00 cycles per instruction (bench `case=workload`); 8.00 at `LANES` = 2 | sign-off bench, `scripts/run_lanes2.sh` |
 | die area at most 76,000 um2 (goal) | 397.82 by 185.22 um, 73,684 um2 | `top-route-5` |
 | starting utilization: lane pair 54% | 54.8% at the floorplan | `lp-route-7` |
-| starting utilization: check 46% (52% after the drop) | base 46.9%; shuffle revision 61.8% at the same outline (global route only) | `check-route-4`, `check-width-*` |
+| starting utilization: check 46% (52% after the drop) | base 46.9%; shuffle revision 62.9% at the same outline, a listed miss against 52% | `check-route-4`, `check-shuffle-2` |
 | channels at most 12 um | 9.96 to 10.01 um | `scripts/check_layout.py` |
 | static IR drop: 2.0% per partition, 1.0% top | check partition 0.33%, lane pair 0.72%; top 1.99% on VDD and 1.91% on VSS at the lane pairs' supply pins under the check's point current model, 0.25% on VDD and 0.17% on VSS at the pins and 0.21% at the top's own cells with the current spread along the pins (`scripts/ir_spread.tcl`): **open**, listed as a fault of the check's current model | sign-off `ir`, `scripts/ir_spread.tcl` on `top-route-5` |
-| DR-12 and LR-1: check partition routable in both revisions | base routed with no violation; shuffle revision routed globally with no overflow from 19.98 to 25.02 um | `check-route-4`, `check-width-*` |
+| DR-12 and LR-1: check partition routable in both revisions | base routed with no violation; shuffle revision routed globally with no overflow from 19.98 to 25.02 um, and routed and signed off at 20.52 um on the frozen floorplan | `check-route-4`, `check-width-*`, `check-shuffle-2` |
 | DR-14: levels within 30 ps | mean arrival at the slow corner: top 582.2 ps, check 571.5 ps, lane pairs 577.1 to 626.4 ps; skew across a level boundary up to 31.8 ps on average and 78.3 ps at worst: **open** | `scripts/flat_timing.sh` on `top-route-5` |
 
 ## Layout of the repository
