@@ -32,7 +32,7 @@ First review
      - serious
      - Threads outside the mask read never-written, random words and fault.
      - Only active threads are checked, compared and written, and every word is cleared after the core reset.
-     - ``case=random`` (partial and zero masks, never-written registers); gate-level runs from random and all-ones starts not run yet
+     - ``case=random`` (partial and zero masks, never-written registers); sign-off's ``gatesim`` runs every case, ``case=masks`` and ``case=random`` among them, on each level's synthesized and final netlists from three random starts and from all ones, and passes at every level of the base (``lp-route-7``, ``check-route-4``, ``top-route-5``)
    * - DR-04
      - serious
      - A load written before an older instruction has read its source overwrites that source.
