@@ -72,3 +72,28 @@ Top
 ``scan_out[20]``, ``[21]`` and ``[23]`` SDFHx4 flops. Its route ended without a marker, so the new second routing session
 (``flow/lib/eco_retry.tcl``) was not needed. The flow's own report of the
 final read no setup or hold miss at SS or FF.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` on ``top-route-5`` with the lane pair's third
+ECO and ``check-route-4`` (530 s):
+
+====== ====== ================== ================== ===========================
+mode   corner setup WNS          hold WNS           cross-level skew, mean / worst
+====== ====== ================== ================== ===========================
+func   slow   -25.9 ps           0.0 ps             up to 23.4 / 77.3 ps
+func   fast   0.0 ps             -7.7 ps            up to 31.8 / 78.3 ps
+shift  slow   0.0 ps             0.0 ps             as func
+shift  fast   0.0 ps             -7.7 ps            as func
+====== ====== ================== ================== ===========================
+
+The setup miss is ``scan_in[11]`` to ``g_lp[2].u_lp/lw_valid_q_reg/SI``, a
+net from the west edge across the die, which the top's own sign-off on the
+lane pair's timing view passes. The hold misses are the lane pair's own
+(four in each copy). The mean register arrivals at SS are 582.2 ps (top),
+571.5 ps (check partition) and 577.1 to 626.4 ps (lane pairs): ``g_lp[2]``
+comes about 44 ps after the others, although the clock balance on the
+global route had put it within 2 ps of the top's registers. That change
+between the global and the detailed route was not looked into. DR-14 stays
+open. ``top-route-4`` had read -237.9 ps, -22.9 ps and up to 46.7 / 96.6 ps.
