@@ -94,6 +94,11 @@ lane pair's timing view passes. The hold misses are the lane pair's own
 (four in each copy). The mean register arrivals at SS are 582.2 ps (top),
 571.5 ps (check partition) and 577.1 to 626.4 ps (lane pairs): ``g_lp[2]``
 comes about 44 ps after the others, although the clock balance on the
-global route had put it within 2 ps of the top's registers. That change
-between the global and the detailed route was not looked into. DR-14 stays
-open. ``top-route-4`` had read -237.9 ps, -22.9 ps and up to 46.7 / 96.6 ps.
+global route had put it within 2 ps of the top's registers. On the global
+route that balance had put one BUFx6f (36 ps) in front of its clock pin;
+after extraction the top's registers came 54 ps earlier (636.7 to
+582.2 ps) and ``g_lp[2]`` only about 12 ps, because its pin's path has
+fewer and shorter wires to gain from. Its clock pin is now reached at
+385.3 ps, against 333.4 to 347.0 ps for the other lane pairs. Balancing the
+partitions' pins once more on the extracted route would take that out; it
+was not tried. DR-14 stays open. ``top-route-4`` had read -237.9 ps, -22.9 ps and up to 46.7 / 96.6 ps.
