@@ -344,7 +344,8 @@ clock arrival across levels      mean arrivals at SS of 582.2 ps (top), 571.5 ps
                                  boundary up to 31.8 ps on average and 78.3 ps at worst,
                                  against 30 ps
 check partition, ECO script      its final was made by the ECO script of an earlier
-                                 commit and was not repaired again with the current one
+                                 commit; the current script also gives SIGNOFF PASS
+                                 from the same route (``runs/eco-rounds.rst``)
 shuffle revision                 the check partition is laid out and signed off on the
                                  frozen floorplan; the lane pair and the top are in progress
                                  (``runs/shuffle-layout.rst``)

@@ -60,8 +60,13 @@ Chain ends in the other levels
   on the way. A new end must now lie within 100 um of its pin.
 
 The base check partition's final (``check-route-4``) was made with the ECO
-script of an earlier commit, before the chain-end steps, and was not
-repaired again.
+script of an earlier commit, before the chain-end steps. To see whether the
+committed flow still closes it, its ECO, final and views were run again from
+the same detailed route in a clone of ``a3fb7c7`` (``check-repro``, 4
+threads): the ECO moved all four chain ends (one buffer taken out each, none
+shared), routed clean, and ``signoff run signoff/exu_check.toml`` in the
+clone ended in SIGNOFF PASS with setup +8.4 ps and hold +14.4 ps. The
+delivered final, and the top's views of it, are still ``check-route-4``'s.
 
 Top
 ---

@@ -26,7 +26,8 @@ up to `c26f204` and the runs
 
 - The check partition is signed off: `signoff run signoff/exu_check.toml`
   ends in SIGNOFF PASS. Its final was made by the ECO script of an earlier
-  commit and was not repaired again with the current one.
+  commit; run again with the current one in a clean clone, its ECO also
+  ends in SIGNOFF PASS (setup +8.4 ps, hold +14.4 ps, `runs/eco-rounds.rst`).
 - The lane pair ends in SIGNOFF OPEN on slack alone: 4 check-bus inputs up
   to 2.9 ps short of setup at SS and 4 scan inputs up to 7.7 ps short of hold
   at FF, after three ECO rounds that each fixed the previous round's misses.
