@@ -406,9 +406,18 @@ Not run or not checked
 ----------------------
 
 - The top of the revision was taken to its floorplan only.
-- The lane pair's open items (``scan_out[1]``, three input paths at
-  -0.6 ps, nine hold paths and the clock-pin slew in ``u_hold``) were not
-  worked on, and its ECO was not run again.
+- The lane pair's ECO was run once more, from the same detailed route, with
+  the base's current ECO script (``a3fb7c7``: chain ends within 100 um and
+  unshared buffers only, far ends on SDFHx4, leaves split at 60 ps, hold
+  with 10 ps). It split 19 leaves, routed clean in 46 minutes on 8 threads,
+  and ``signoff run signoff/exu_lanepair.toml -D
+  frozen_build=/var/cache/exp/base_snapshot`` then passed ``clocks``,
+  ``electrical`` and ``frozen`` and left slack open: setup -5.1 ps at SS on 9
+  input paths (``rd_imm[17]`` to ``rd_imm_q[17]_reg``) and hold -11.7 ps at
+  FF on 10 scan inputs in ``u_hold``. Its ``record`` check failed because
+  the copy's recorded figures were not written again (no ``--record``), so
+  the verdict read FAIL. These are the same kinds of miss as the base lane
+  pair's after its third ECO (``runs/eco-rounds.rst``).
 - The copy's fix of the chain-end step was exercised on ``check-shuffle-1``'s
   route only, and that run was stopped before its sign-off.
   ``check-shuffle-2`` did not meet a shared buffer. The base's own fix

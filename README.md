@@ -48,8 +48,9 @@ Every open item stands in `signoff/pending` with its figure and cause.
 
 The shuffle revision is built in a copy on the base's frozen floorplan. Its
 check partition ends in SIGNOFF PASS (62.9% at the floorplan against the
-specified 52%); its lane pair reached sign-off with an earlier ECO script
-and fails on clock-pin slew; its top has not been laid out
+specified 52%); its lane pair, after an ECO with the current script, passes
+its clock, slew and frozen-floorplan checks and misses slack by 5.1 ps
+(setup) and 11.7 ps (hold at FF); its top has not been laid out
 (`runs/shuffle-layout.rst`). The base revision's hand-off is listed in
 `handoff/MANIFEST.txt`. `make signoff` from a clean checkout and the release
 have not been run.
