@@ -14,18 +14,18 @@ bomarea_exu,synth_cells,22325
 bomarea_exu,timed_endpoints,20922
 bomarea_exu,wire_length_um,342040
 exu_check,bench_cycles_per_instruction,16
-exu_check,cell_area_um2,1653.82
+exu_check,cell_area_um2,1653.28
 exu_check,core_area_um2,2880.13
 exu_check,die_area_um2,3263.3
 exu_check,excepted_endpoints,0
 exu_check,exceptions,2
-exu_check,hold_slack_ns,0.014773
+exu_check,hold_slack_ns,0.014627
 exu_check,period_ns,1.0667
-exu_check,power_mw,5.33835
-exu_check,setup_slack_ns,0.003782
+exu_check,power_mw,5.33705
+exu_check,setup_slack_ns,0.008803
 exu_check,synth_cells,8280
 exu_check,timed_endpoints,9422
-exu_check,wire_length_um,92724.3
+exu_check,wire_length_um,92714.7
 exu_lanepair,bench_cycles_per_instruction,16
 exu_lanepair,cell_area_um2,5302.08
 exu_lanepair,core_area_um2,12331.9

@@ -2,7 +2,16 @@ source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 source $flow/$level/clock.tcl
 
-load_stage 8_route
+# ROUNDS
+# The first round repairs the detailed route. The second repairs the first
+# round's result on its own extraction, where the nets that the first round
+# added are no longer placement estimates. It leaves the chain ends and the
+# clock leaves as the first round made them.
+set source $::env(ECO_FROM)
+set stage $::env(ECO_TO)
+set first_round [expr {$source eq "8_route"}]
+
+load_stage $source
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 if {[llength [info procs set_route_keepouts]]} { set_route_keepouts }
@@ -13,7 +22,7 @@ file mkdir $build/reports
 # keeps its extracted parasitics.
 estimate_parasitics -placement
 foreach corner $corners {
-  read_spef -corner $corner $build/8_route.spef
+  read_spef -corner $corner $build/$source.spef
 }
 
 # The port budgets count from a reference register at the mean clock
@@ -21,7 +30,7 @@ foreach corner $corners {
 # extracted parasitics. Read before them, it took a register about 70 ps
 # later than the leaves' mean on lp-route-6's global route.
 read_constraints
-report_stage 9_eco_before
+report_stage ${stage}_before
 
 proc worst {side} {
   set slack 1.0
@@ -346,6 +355,61 @@ proc split_slow_clock_sinks {limit} {
   return $touched
 }
 
+# PARTITION CLOCK PINS
+# DR-14: the route stage balances the partitions' clock pins on global-route
+# parasitics. On top-route-5's extraction the top's registers came 54 ps
+# earlier than there, and g_lp[2] only about 12 ps, so that g_lp[2] was
+# clocked 44 ps after the top's registers, behind a 36 ps balance buffer in
+# front of its pin. With extracted parasitics, a late partition loses the
+# balance buffers in front of its pin, and an early one gains one, wherever
+# that brings it nearer the top's registers.
+proc block_offsets {clock} {
+  set top [top_register_mean $clock]
+  return [dict map {inst arrival} [block_arrivals slow] { expr {$arrival - $top} }]
+}
+
+proc rebalance_blocks {clock tolerance} {
+  set block [ord::get_db_block]
+  set touched {}
+  dict for {inst offset} [block_offsets $clock] {
+    set iterm [$inst findITerm clk]
+    set name [$inst getName]
+    set before $offset
+    set removed 0
+    while {$offset > $tolerance / 2.0} {
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
+      set buffer [$driver getInst]
+      set buffer_name [$buffer getName]
+      if {![string match clkbalance_* $buffer_name]} break
+      set delay [expr {[get_property [get_pins $buffer_name/Y] arrival_max_rise] - \
+        [get_property [get_pins $buffer_name/A] arrival_max_rise]}]
+      if {abs($offset - $delay) >= abs($offset)} break
+      set parent [[$buffer findITerm A] getNet]
+      $iterm disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      $iterm connect $parent
+      lappend touched $parent
+      set offset [expr {$offset - $delay}]
+      incr removed
+    }
+    set added 0
+    if {$offset < -$tolerance / 2.0} {
+      set parent [$iterm getNet]
+      delay_sink $iterm BUFx6f_ASAP7_75t_R
+      lappend touched $parent [$iterm getNet]
+      incr added
+    }
+    if {$removed || $added} {
+      puts [format "ECO: %s clocked %.1f ps from the top's registers, %d balance buffers taken out, %d added" \
+        $name $before $removed $added]
+    }
+  }
+  return $touched
+}
+
 # REPAIR
 # Only when the routed layout misses, and only by sizing, threshold swaps
 # and hold buffers: repair that rebuilds nets belongs to the global route
@@ -360,20 +424,36 @@ set setup_margin 10e-12
 # 270 ps against the kit's 320 ps. At 300 ps lp-route-7 still had 19 scan
 # enable pins at 325 ps at the fast corner in sign-off.
 set_max_transition 270 [current_design]
-if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]]} {
+set off_balance 0
+if {$first_round && [llength $blocks]} {
+  source $flow/lib/balance.tcl
+  # New balance buffers must not take a name from the tree's own.
+  set ::balance_index [expr {2 * [llength [[ord::get_db_block] getInsts]]}]
+  dict for {inst offset} [block_offsets clk] {
+    puts [format "ECO: %s clocked %+.1f ps from the top's registers" [$inst getName] $offset]
+    if {abs($offset) > $cts_block_tolerance / 2.0} { incr off_balance }
+  }
+}
+if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]] || $off_balance} {
   set places {}
   foreach inst [[ord::get_db_block] getInsts] {
     dict set places [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
   }
   global_route -start_incremental
-  set scan_nets [reorder_chain_ends 20.0]
-  lappend scan_nets {*}[split_slow_clock_sinks 60.0]
+  set scan_nets {}
+  if {$first_round} {
+    set scan_nets [reorder_chain_ends 20.0]
+    lappend scan_nets {*}[split_slow_clock_sinks 60.0]
+    if {$off_balance} {
+      lappend scan_nets {*}[rebalance_blocks clk $cts_block_tolerance]
+    }
+  }
   # The edits above go round the resizer, which then stops on its own record
   # of the parasitics (EST-0104). They are estimated and read again.
   if {[llength $scan_nets]} {
     estimate_parasitics -placement
     foreach corner $corners {
-      read_spef -corner $corner $build/8_route.spef
+      read_spef -corner $corner $build/$source.spef
     }
     read_constraints
   }
@@ -403,7 +483,9 @@ if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]]
 
   # NETS TO ROUTE AGAIN
   # The kit's threshold flavours share their pin and obstruction shapes, so
-  # a cell swapped in place keeps its wires.
+  # a cell swapped in place keeps its wires. The route below still runs
+  # after a swap alone: the check partition's second round, saved without
+  # it after one swap, came out with two scan enable nets open.
   set block [ord::get_db_block]
   set reroute {}
   foreach inst [$block getInsts] {
@@ -458,13 +540,13 @@ if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]]
   # One detailed route only. The router keeps the design that it read in
   # its first call, and a second call in the same session does not see
   # wires taken off in the database in between.
-  set report $build/reports/9_eco_drc.rpt
-  tee -file $build/reports/9_eco_route.log [list detailed_route -output_drc $report -or_seed 42 -droute_end_iter 64 -verbose 1]
+  set report $build/reports/${stage}_drc.rpt
+  tee -file $build/reports/${stage}_route.log [list detailed_route -output_drc $report -or_seed 42 -droute_end_iter 64 -verbose 1]
   set violations [drt::detailed_route_num_drvs]
   if {$violations} {
     # Kept for a look at the markers, never as the stage's result.
-    write_db $build/9_eco_unclean.odb
+    write_db $build/${stage}_unclean.odb
     error "ECO: the route left $violations violations ($report)"
   }
 }
-save_stage 9_eco
+save_stage $stage

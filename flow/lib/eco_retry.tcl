@@ -7,13 +7,14 @@ source $flow/$level/clock.tcl
 # session cannot route them again from scratch. top-route-4's ECO ended
 # with one M4 spacing marker between a net and a lane pair's outline
 # obstruction after 64 iterations.
-load_stage 9_eco_unclean
+set stage $::env(ECO_TO)
+load_stage ${stage}_unclean
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 if {[llength [info procs set_route_keepouts]]} { set_route_keepouts }
 
 # MARKED NETS
-set report $build/reports/9_eco_drc.rpt
+set report $build/reports/${stage}_drc.rpt
 set handle [open $report]
 set text [read $handle]
 close $handle
@@ -32,10 +33,10 @@ foreach word $names {
 global_route -end_incremental
 
 # ROUTE
-set report $build/reports/9_eco_retry_drc.rpt
+set report $build/reports/${stage}_retry_drc.rpt
 detailed_route -output_drc $report -or_seed 42 -droute_end_iter 64 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 if {$violations} {
   error "ECO retry: the route left $violations violations ($report)"
 }
-save_stage 9_eco
+save_stage $stage

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 
-load_stage 9_eco
+load_stage 10_eco
 file mkdir $build/reports
 
 # FILL
