@@ -36,6 +36,13 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The partitions' views carry no slew limit on their pins, although each
+# partition was closed with driven inputs. The kit's limit is set on every
+# pin, so that repair and sign-off see the top's nets into the partitions:
+# top-route-5 brought 192 of them to the partitions above 320 ps, up to
+# 1.46 ns (scan_in[3] of g_lp[2]).
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set bus_clock [at_mean_arrival hclk]
