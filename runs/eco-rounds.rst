@@ -47,6 +47,56 @@ The ECO reroutes, besides its own nets, the 280 nets with a non-default rule
 and about 5,100 nets that enter an M2 pin on M2 (``runs/eco-route.rst``),
 so a round costs 65 to 90 minutes on 8 threads whatever its size.
 
+Second round
+------------
+
+Every round above repaired the detailed route of ``lp-route-7`` and timed
+its own new nets with placement estimates, so each left a few picoseconds
+somewhere else. The ECO now runs twice (``9_eco`` and ``10_eco`` in the
+Makefile): the second round extracts the first round's route and repairs
+it with the same script, without moving chain ends or splitting clock
+leaves again, so that only its own few hold buffers are estimates.
+
+================================== ====================== ====================== ======================
+sign-off figure                    first round (third     second round, first    second round, as
+                                   ECO above)             version                committed
+================================== ====================== ====================== ======================
+setup, worst (SS)                  -2.9 ps, 4 endpoints   -1.6 ps, 2 endpoints   +6.0 ps
+                                                          (``lw_data[25]``)
+hold, worst                        -7.7 ps (FF)           +4.1 ps                +4.7 ps (FF)
+slew (320 ps)                      pass                   34 scan enable pins,   pass
+                                                          up to 352 ps at FF
+clock-pin slew, port skew, IR,     pass                   pass                   pass
+DRC, LVS
+================================== ====================== ====================== ======================
+
+The first version's second round added 73 hold buffers and sized 21 cells.
+Its hold repair was free to spend setup slack down to zero on the
+estimate, and the input path ``lw_data[25]`` to ``lw_data_q[25]_reg``,
+which had gained two hold buffers, came out 1.6 ps short after the route.
+The route of about 5,400 nets also moved the scan enable nets of
+``g_rotated_delay``: their drivers were BUFx24 cells already, 62 pins were
+above the ECO's 270 ps target before the route, and sizing could do
+nothing for them. The committed script therefore repairs hold with the
+same 10 ps setup margin, and a net that stays above the slew target with
+its driver at the largest size gets a buffer of the driver's kind for the
+half of its loads farthest away (``split_slow_nets``; loads with less than
+40 ps of setup slack in the functional mode are left alone). The second
+round then split three scan enable nets (54, 40 and 34 loads) and added
+71 hold buffers; its route on 8 threads took 47 minutes and ended with no
+violation. ``signoff run signoff/exu_lanepair.toml`` on that final ends in
+SIGNOFF PASS (setup +6.0 ps at SS, hold +4.7 ps at FF), and the lane
+pair's row in ``signoff/pending`` is gone.
+
+The check partition's route was made with the first round of the current
+script (the clone run ``check-repro``) and its second round, which swapped
+one cell's threshold. A version of the second round that saved the
+database without a route after such a swap left two scan enable nets
+open (``net82``, ``net83``: sign-off routing and LVS): the incremental
+global route takes the wires off the nets of a changed cell. Every round
+that changes anything routes again. With the route, the check partition
+ends in SIGNOFF PASS, setup +8.8 ps and hold +14.6 ps.
+
 Chain ends in the other levels
 ------------------------------
 

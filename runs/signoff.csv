@@ -27,15 +27,15 @@ exu_check,synth_cells,8280
 exu_check,timed_endpoints,9422
 exu_check,wire_length_um,92714.7
 exu_lanepair,bench_cycles_per_instruction,16
-exu_lanepair,cell_area_um2,5302.08
+exu_lanepair,cell_area_um2,5311.98
 exu_lanepair,core_area_um2,12331.9
 exu_lanepair,die_area_um2,12861
 exu_lanepair,excepted_endpoints,0
 exu_lanepair,exceptions,2
-exu_lanepair,hold_slack_ns,-0.0077
+exu_lanepair,hold_slack_ns,0.004668
 exu_lanepair,period_ns,1.0667
-exu_lanepair,power_mw,39.0675
-exu_lanepair,setup_slack_ns,-0.002859
+exu_lanepair,power_mw,39.0694
+exu_lanepair,setup_slack_ns,0.005953
 exu_lanepair,synth_cells,31321
 exu_lanepair,timed_endpoints,26418
-exu_lanepair,wire_length_um,250856
+exu_lanepair,wire_length_um,251001

@@ -96,6 +96,96 @@ proc size_up_drivers {pins} {
   return [llength $sized]
 }
 
+# A net that is still over the limit after sizing gets a buffer of the
+# driver's kind, at least a BUFx12f. It takes the half of the loads
+# farthest from the driver, or all of them on a net of fewer than four
+# loads, and sits at their centre, or halfway to it on such a net. On
+# lp-route-7's second round, scan enable nets of 108 loads behind a BUFx24
+# came to 352 ps at FF after the route.
+proc split_slow_nets {pins} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    dict set nets [$net getName] $net
+  }
+  # Slack is read as in the functional mode: the flow's SDC times the scan
+  # enable at the functional period, which only shift mode does, at 100 MHz.
+  set scan_enable [get_ports -quiet scan_en]
+  if {[llength $scan_enable]} { set_case_analysis 0 $scan_enable }
+  set touched {}
+  set index 0
+  dict for {name net} $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    set master [$driver_inst getMaster]
+    if {[$master isBlock] || ![regexp {^BUFx(\d+)} [$master getName] -> drive] || $drive < 12} {
+      set vt [expr {[$master isBlock] ? "R" : [regsub {.*_} [$master getName] {}]}]
+      set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      lassign [$iterm getAvgXY] ok x y
+      lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+    }
+    if {![llength $loads]} continue
+    set loads [lsort -real -decreasing -index 0 $loads]
+    set few [expr {[llength $loads] < 4}]
+    if {!$few} { set loads [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]] }
+
+    # The buffer delays the loads that it takes, so they need setup slack.
+    set tight 0
+    foreach load $loads {
+      set iterm [lindex $load 1]
+      set slack [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slack_max]
+      if {$slack ne "" && $slack < 40.0} { set tight 1 }
+    }
+    if {$tight} {
+      puts "ECO: $name keeps its loads, which have less than 40 ps of setup slack"
+      continue
+    }
+    set x 0
+    set y 0
+    foreach load $loads {
+      set x [expr {$x + [lindex $load 2]}]
+      set y [expr {$y + [lindex $load 3]}]
+    }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    if {$few} {
+      set x [expr {($x + $dx) / 2}]
+      set y [expr {($y + $dy) / 2}]
+    }
+    incr index
+    set buffer [odb::dbInst_create $block $master eco_split_${::stage}_$index]
+    set split [odb::dbNet_create $block eco_split_net_${::stage}_$index]
+    foreach load $loads {
+      set iterm [lindex $load 1]
+      $iterm disconnect
+      $iterm connect $split
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $split
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    set site [[lindex [$block getRows] 0] getSite]
+    set x [expr {round($x)}]
+    set y [expr {round($y)}]
+    $buffer setLocation [expr {$x - $x % [$site getWidth]}] [expr {$y - $y % [$site getHeight]}]
+    $buffer setPlacementStatus PLACED
+    lappend touched $net $split
+    puts [format "ECO: %s split, %d loads behind %s" $name [llength $loads] [$master getName]]
+  }
+  if {[llength $scan_enable]} { unset_case_analysis $scan_enable }
+  return $touched
+}
+
 # Nets whose routed wire runs on M2 into a pin that has M2 shapes of its
 # own (the scan flops' D, SI and SE).
 proc m2_pin_nets {} {
@@ -420,6 +510,9 @@ proc rebalance_blocks {clock tolerance} {
 # The margin covers the difference between this extraction and sign-off's,
 # which left the check partition 0.5 ps short after a clean ECO.
 set setup_margin 10e-12
+# Hold buffers keep the same setup margin. Without it, lp-route-7's second
+# round ate an input path's setup slack down to the estimate's zero, and the
+# route left it 1.6 ps short (lw_data[25]).
 # The sign-off extraction differs from this one, so slew is repaired to
 # 270 ps against the kit's 320 ps. At 300 ps lp-route-7 still had 19 scan
 # enable pins at 325 ps at the fast corner in sign-off.
@@ -459,12 +552,15 @@ if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]]
   }
   repair_timing -setup -setup_margin 10 -max_passes 20 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
   if {[worst min] < 0} {
-    repair_timing -hold -hold_margin 10 -max_buffer_percent 1
+    repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 1
   }
   for {set round 1} {$round <= 3} {incr round} {
     set pins [slew_violators]
     puts "ECO: [llength $pins] pins over the slew limit"
     if {![llength $pins] || ![size_up_drivers $pins]} break
+  }
+  if {[llength $pins]} {
+    lappend scan_nets {*}[split_slow_nets $pins]
   }
 
   # LEGALIZATION
