@@ -402,10 +402,41 @@ list, sign-off gives::
      - OPEN
      - FAIL (``electrical`` with the list of ``1e0139b``, ``clocks`` with the current list)
 
+Second ECO round
+----------------
+
+Both partitions of the revision then went through the base's second ECO
+round (``runs/eco-rounds.rst``) in a copy made from ``56a6b0f`` with the
+ECO script of ``8a72bd5``, on their first rounds' routes, and sign-off ran
+in the copy with ``-D frozen_build=/var/cache/exp/base_snapshot`` and
+``--record``:
+
+==================== ======================== ========================
+sign-off figure      ``exu_check-shuffle``    ``exu_lanepair-shuffle``
+==================== ======================== ========================
+second round         3 threshold swaps, 2     36 threshold swaps, 90
+                     cells sized, route on 3  hold buffers, one scan
+                     threads                  enable net split, route
+                                              of 50 min on 8 threads
+setup, SS            +7.0 ps                  +3.3 ps
+hold, FF             +11.6 ps                 +2.6 ps
+frozen floorplan     pass                     pass
+verdict              SIGNOFF PASS             SIGNOFF PASS
+==================== ======================== ========================
+
+The lane pair's first run of this sign-off failed only on the copy's
+pending row for the base lane pair's slack, which its slack no longer
+needed; with the row gone, as in the base, it passed. The copy's
+``runs/signoff.csv`` holds these figures under the names
+``exu_check-shuffle`` and ``exu_lanepair-shuffle``, and its rows are
+copied into ``runs/signoff.csv`` under the same names. The check partition's utilization at the
+floorplan stays 62.9%, against the specified 52% (a listed miss).
+
 Not run or not checked
 ----------------------
 
-- The top of the revision was taken to its floorplan only.
+- The top of the revision was taken to its floorplan only, so the revision
+  is not signed off and its hand-off does not exist.
 - The lane pair's ECO was run once more, from the same detailed route, with
   the base's current ECO script (``a3fb7c7``: chain ends within 100 um and
   unshared buffers only, far ends on SDFHx4, leaves split at 60 ps, hold

@@ -1,18 +1,18 @@
 name,figure,value
 bomarea_exu,bench_cycles_per_instruction,16
-bomarea_exu,cell_area_um2,3640.19
+bomarea_exu,cell_area_um2,3812.92
 bomarea_exu,core_area_um2,72429.2
 bomarea_exu,die_area_um2,73683.8
 bomarea_exu,excepted_endpoints,436
 bomarea_exu,exceptions,8
-bomarea_exu,hold_slack_ns,0.00382
+bomarea_exu,hold_slack_ns,0.010316
 bomarea_exu,max_delays_ns,1.0667
 bomarea_exu,period_ns,1.0667
-bomarea_exu,power_mw,170.78
-bomarea_exu,setup_slack_ns,0.019347
+bomarea_exu,power_mw,170.817
+bomarea_exu,setup_slack_ns,0.012249
 bomarea_exu,synth_cells,22325
 bomarea_exu,timed_endpoints,20922
-bomarea_exu,wire_length_um,342040
+bomarea_exu,wire_length_um,355390
 exu_check,bench_cycles_per_instruction,16
 exu_check,cell_area_um2,1653.28
 exu_check,core_area_um2,2880.13
@@ -26,6 +26,19 @@ exu_check,setup_slack_ns,0.008803
 exu_check,synth_cells,8280
 exu_check,timed_endpoints,9422
 exu_check,wire_length_um,92714.7
+exu_check-shuffle,bench_cycles_per_instruction,16
+exu_check-shuffle,cell_area_um2,2124.41
+exu_check-shuffle,core_area_um2,2880.13
+exu_check-shuffle,die_area_um2,3263.3
+exu_check-shuffle,excepted_endpoints,0
+exu_check-shuffle,exceptions,2
+exu_check-shuffle,hold_slack_ns,0.011551
+exu_check-shuffle,period_ns,1.0667
+exu_check-shuffle,power_mw,6.68704
+exu_check-shuffle,setup_slack_ns,0.007018
+exu_check-shuffle,synth_cells,12174
+exu_check-shuffle,timed_endpoints,11138
+exu_check-shuffle,wire_length_um,115446
 exu_lanepair,bench_cycles_per_instruction,16
 exu_lanepair,cell_area_um2,5311.98
 exu_lanepair,core_area_um2,12331.9
@@ -39,3 +52,16 @@ exu_lanepair,setup_slack_ns,0.005953
 exu_lanepair,synth_cells,31321
 exu_lanepair,timed_endpoints,26418
 exu_lanepair,wire_length_um,251001
+exu_lanepair-shuffle,bench_cycles_per_instruction,16
+exu_lanepair-shuffle,cell_area_um2,5392.28
+exu_lanepair-shuffle,core_area_um2,12331.9
+exu_lanepair-shuffle,die_area_um2,12861
+exu_lanepair-shuffle,excepted_endpoints,0
+exu_lanepair-shuffle,exceptions,2
+exu_lanepair-shuffle,hold_slack_ns,0.002621
+exu_lanepair-shuffle,period_ns,1.0667
+exu_lanepair-shuffle,power_mw,39.7081
+exu_lanepair-shuffle,setup_slack_ns,0.003329
+exu_lanepair-shuffle,synth_cells,30627
+exu_lanepair-shuffle,timed_endpoints,26434
+exu_lanepair-shuffle,wire_length_um,256694
