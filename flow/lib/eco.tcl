@@ -161,19 +161,6 @@ proc split_slow_nets {pins} {
     if {$few} {
       set x [expr {($x + $dx) / 2}]
       set y [expr {($y + $dy) / 2}]
-
-      # Halfway over a partition or a macro, legalization would take the
-      # buffer to the nearest row, which can be beside the loads
-      # (st_out_data[67] on top-route-6, 354.5 ps). It starts at the
-      # driver then.
-      foreach inst [block_instances] {
-        set box [$inst getBBox]
-        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-          set x $dx
-          set y $dy
-          break
-        }
-      }
     }
     incr index
     set buffer [odb::dbInst_create $block $master eco_split_${::stage}_$index]
