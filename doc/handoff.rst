@@ -10,9 +10,10 @@ strips and channels between them. The block is built for 937.5 MHz at SS,
 revision (the final RTL drop), with the same outline and pins.
 
 The block is not signed off. The figures in this note are from the runs
-``lp-route-7`` (lane pair, after its third ECO), ``check-route-4`` (check
-partition) and ``top-route-5`` (top, after its ECO), and from the sign-off
-runs on their final databases. Figures that rest on
+``lp-route-7`` (lane pair, after its second ECO round), ``check-route-4``
+(check partition, after its second ECO round) and ``top-route-6`` (top,
+after its second ECO round), and from the sign-off runs on their final
+databases. Figures that rest on
 the partitions' Liberty abstracts or on the SRAM macro's typical-only model
 are marked as estimates.
 
@@ -181,7 +182,7 @@ level              south west  east  north source of the order
 ================== ===== ===== ===== ===== ====================================
 
 The counts are those of the final DEFs of ``top-route-4``, ``lp-route-7`` and
-``check-route-4``. ``top-route-5`` has the same pins.
+``check-route-4``. ``top-route-5`` and ``top-route-6`` have the same pins.
 
 - South edge of the top, on M5: ``issue_``, ``ldret_``, ``clk``, ``st_`` and
   ``sb_``, west to east, in the order that ``scripts/pin_order.py`` writes to
@@ -217,8 +218,9 @@ cycle). ``SDFH`` has only a QN output, so the data is inverted at each
 stage and at each inverter on the chain. ``scripts/scan_shift.py bomarea_exu``
 traces each chain of the final netlists from ``scan_out`` back to
 ``scan_in``, prints its length and whether it inverts, and shifts a random
-pattern through all of them in Icarus. All 24 chains passed on the final netlists of ``top-route-5``,
-``lp-route-7`` (third ECO) and ``check-route-4``.
+pattern through all of them in Icarus. All 24 chains passed on the final
+netlists of ``top-route-6``, ``lp-route-7`` (second ECO round) and
+``check-route-4``.
 
 Supplies and IR drop
 --------------------
@@ -249,9 +251,9 @@ item                                            drop                          ru
 =============================================== ============================= =================
 lane pair, worst cell                           0.72% VDD, 0.57% VSS          ``lp-route-7``
 check partition, worse rail                     0.33%                         ``check-route-4``
-top at the lane pairs' pins, sign-off model     1.99% VDD, 1.91% VSS          ``top-route-5``
-top at the lane pairs' pins, current spread     0.25% VDD, 0.17% VSS          ``top-route-5``
-top, its own cells, current spread              0.21%                         ``top-route-5``
+top at the lane pairs' pins, sign-off model     1.99% VDD, 1.91% VSS          ``top-route-6``
+top at the lane pairs' pins, current spread     0.25% VDD, 0.17% VSS          ``top-route-6``
+top, its own cells, current spread              0.21%                         ``top-route-6``
 =============================================== ============================= =================
 
 All of them are estimates, because the SRAM power comes from the macro's
@@ -274,16 +276,22 @@ The worst slack of the sign-off runs in the functional mode:
 ================== ================= ================ ===================
 level              setup (ps)        hold (ps)        run
 ================== ================= ================ ===================
-lane pair          -2.9 (SS)         -7.7 (FF)        ``lp-route-7``
-check partition    +3.8 (SS)         +14.8 (FF)       ``check-route-4``
-top                +19.3 (SS)        +3.8 (FF)        ``top-route-5``
+lane pair          +6.0 (SS)         +4.7 (FF)        ``lp-route-7``
+check partition    +8.8 (SS)         +14.6 (FF)       ``check-route-4``
+top                +12.2 (SS)        +10.3 (FF)       ``top-route-6``
 ================== ================= ================ ===================
 
 The lane pair's paths through the SRAMs are estimates (typical-only view).
 The top is timed on the partitions' Liberty abstracts, not flat, so its
 figures are estimates too. Timed flat with all levels' netlists and SPEF
-(``scripts/flat_timing.sh``), setup is -25.9 ps at SS (one scan input path
-across the die) and hold -7.7 ps at FF (the lane pair's own misses).
+(``scripts/flat_timing.sh``), setup is -8.9 ps at SS (two decode paths
+from the south strip into ``g_lp[2]``) and hold is met.
+
+The top's SDC limits the slew at every pin to the kit's 320 ps, the
+partitions' pins included, because the partitions were closed with their
+inputs driven by a ``BUFx4_ASAP7_75t_R`` and their timing views carry no
+limit of their own. A GPU top that drives the block's inputs must keep the
+same limit.
 
 Revisions
 ---------
@@ -302,8 +310,9 @@ base's at all three levels, and its outlines and pins are those of the base.
   At the base's outline (20.52 um wide) it starts at 61.8% utilization, and
   its global route has no overflow (``check-width-*``).
 
-Its layout has not been built or signed off, so its hand-off does not exist
-yet. ``make handoff`` fails on it and names the missing files until
+Its partitions are laid out on the base's floorplan and end in SIGNOFF
+PASS (``runs/shuffle-layout.rst``), but its top has not been laid out, so
+its hand-off does not exist yet. ``make handoff`` fails on it and names the missing files until
 ``build/rev/shuffle`` holds its results and sign-off reports.
 
 Known weaknesses
@@ -329,29 +338,20 @@ Open items
 ================================ ==========================================================
 item                             state
 ================================ ==========================================================
-lane pair, slack                 setup -2.9 ps at SS on 4 check-bus inputs and hold -7.7 ps
-                                 at FF on 4 scan inputs behind clock buffers that the ECO
-                                 added (``lp-route-7`` after its third ECO)
-top, electrical                  slew 341.5 ps at SS on the port buffer of ``scan_out[11]``
-                                 and 320.1 ps on one more pin, against 320 ps
+top, electrical                  slew 354.5 ps at SS on a buffer of ``st_out_data[67]``
+                                 and 347.1 ps on one more pin, against 320 ps
 top, IR drop                     1.99% at the lane pairs' pins under the check's model,
                                  listed as a fault of the tool (see above)
-top, levels                      open while the lane pair is open
-flat timing                      setup -25.9 ps at SS on one scan input path, hold -7.7 ps
-                                 at FF (the lane pair's own misses)
-clock arrival across levels      mean arrivals at SS of 582.2 ps (top), 571.5 ps (check) and
-(DR-14)                          577.1 to 626.4 ps (lane pairs); skew across a level
-                                 boundary up to 31.8 ps on average and 78.3 ps at worst,
-                                 against 30 ps
-check partition, ECO script      its final was made by the ECO script of an earlier
-                                 commit; the current script also gives SIGNOFF PASS
-                                 from the same route (``runs/eco-rounds.rst``)
-shuffle revision                 the check partition is laid out and signed off on the
-                                 frozen floorplan; the lane pair and the top are in progress
+flat timing                      setup -8.9 ps at SS on two decode paths into ``g_lp[2]``
+clock arrival across levels      mean arrivals at SS of 580.0 ps (top), 582.9 ps (check) and
+(DR-14)                          569.8 to 586.0 ps (lane pairs); skew across a level
+                                 boundary up to 25.4 ps on average and 50.6 ps on the
+                                 worst path, against 30 ps
+shuffle revision                 the partitions are laid out on the frozen floorplan and
+                                 repaired in two ECO rounds; the top is not laid out
                                  (``runs/shuffle-layout.rst``)
 ================================ ==========================================================
 
-The lane pair's slack, the top's slew and IR drop and the flat timing stand
-in ``signoff/pending`` with their causes, and the top's ``levels`` check
-stays open while the lane pair is. Only the check partition's sign-off ends
-in SIGNOFF PASS, in both revisions.
+The top's slew and IR drop and the flat timing stand in ``signoff/pending``
+with their causes. The lane pair and the check partition end in SIGNOFF
+PASS in the base revision, and the top in SIGNOFF OPEN.

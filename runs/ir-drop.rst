@@ -217,6 +217,11 @@ VDD    1.73 mV, 0.25% (``g_lp[1]``)   1.49 mV, 0.21%
 VSS    1.20 mV, 0.17% (``g_lp[3]``)   1.49 mV, 0.21%
 ====== ============================== ============================
 
+On ``top-route-6`` (signoff 1.6d) the check read 1.9917% on VDD and
+1.9121% on VSS at ``g_lp[2].u_lp`` again, and ``scripts/ir_spread.tcl``
+gave 1.73 mV (0.25%) on VDD and 1.20 mV (0.17%) on VSS at the partitions'
+pins, and 1.39 mV (0.20%) and 1.48 mV (0.21%) at the top's own cells.
+
 Not checked
 -----------
 

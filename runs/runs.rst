@@ -269,3 +269,51 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - 0
      - 12,908 after the first pass, 0 after 91.2 min on 6 threads; ECO 0 after 63.9 min
      - 37,021 cells at the global route
+   * - ``check-route-4``, first ECO round of the current script and second round (record: eco-rounds)
+     - exu_check at LANES = 1, 20.52 um
+     - final, GDS, views, SIGNOFF PASS
+     - sign-off +8.8
+     - sign-off +14.6
+     - 0
+     - ECO 0 (second round on 4 threads)
+     - 23,349 cells with fill, 1,653.3 um\ :sup:`2` (sign-off)
+   * - ``lp-route-7``, second ECO round, first version (record: eco-rounds)
+     - exu_lanepair at LANES = 1
+     - final, GDS, views; SIGNOFF FAIL
+     - sign-off -1.6 (``lw_data[25]``, 2 endpoints)
+     - sign-off +4.1 at FF
+     - 0
+     - ECO 0 after 45 min on 8 threads; slew 352 ps at FF on 34 scan enable pins
+     - 5,310.8 um\ :sup:`2` (sign-off)
+   * - ``lp-route-7``, second ECO round as committed (record: eco-rounds)
+     - exu_lanepair at LANES = 1
+     - final, GDS, views, SIGNOFF PASS
+     - sign-off +6.0
+     - sign-off +4.7 at FF
+     - 0
+     - ECO 0 after 47 min on 8 threads
+     - 5,312.0 um\ :sup:`2` (sign-off)
+   * - ``top-route-6``, five global routes with routing obstructions in the margins (record: top-slew)
+     - bomarea_exu, SDC slew limit on every pin, margins closed to routing (M2 to M6, or M2 and M3), resistance-aware global route
+     - global route, stopped on overflow
+     - not judged
+     - not judged
+     - 1,352; 538; 147; 171; 277
+     - not run
+     - 25,570 cells at the global route
+   * - ``top-route-6`` (record: top-slew)
+     - bomarea_exu, SDC slew limit on every pin, on ``lp-route-7``'s second-round views and ``check-route-4``
+     - final, GDS, views after two ECO rounds; SIGNOFF OPEN (slew on 2 pins, IR as a fault of the tool)
+     - groute 0.0 after repair (637 slew buffers); final 0.0 (flow); sign-off +12.2
+     - sign-off +10.3 at FF
+     - 0
+     - 0 after 24 min on 8 threads; ECO 0 and 0
+     - 26,244 cells at the global route; 3,812.9 um\ :sup:`2` (sign-off)
+   * - ``top-route-6``, second ECO round again with split buffers at the driver (record: top-slew)
+     - bomarea_exu, from the same first round
+     - final, GDS; sign-off stopped after its slew check; not kept
+     - sign-off slack met
+     - not read
+     - 0
+     - ECO 1 marker, 0 after the second routing session
+     - slew on 4 pins up to 433.0 ps

@@ -15,43 +15,40 @@ slot in turn, so the unit takes one three-operand instruction per 16 cycles.
 
 ![routed lane pair](runs/lanepair-final.png)
 
-The picture is the routed lane pair of run `lp-route-7`, its eight SRAM
-macros along the north edge (see runs/).
+The picture is the routed lane pair of run `lp-route-7` after its second
+ECO round, its eight SRAM macros along the north edge (see runs/).
 
 **Status: not signed off.** The figures below come from the flow as committed
-up to `c26f204` and the runs
-`lp-route-7` (after its third ECO), `check-route-4` and `top-route-5` at
-`LANES` = 1 (records `runs/lanes1-pass.rst`, `runs/top-channels.rst` and
-`runs/eco-rounds.rst`).
+at `8a72bd5` and the runs `lp-route-7` (after its second ECO round),
+`check-route-4` (first round of the current ECO and its second round) and
+`top-route-6` at `LANES` = 1 (records `runs/eco-rounds.rst` and
+`runs/top-slew.rst`).
 
-- The check partition is signed off: `signoff run signoff/exu_check.toml`
-  ends in SIGNOFF PASS. Its final was made by the ECO script of an earlier
-  commit; run again with the current one in a clean clone, its ECO also
-  ends in SIGNOFF PASS (setup +8.4 ps, hold +14.4 ps, `runs/eco-rounds.rst`).
-- The lane pair ends in SIGNOFF OPEN on slack alone: 4 check-bus inputs up
-  to 2.9 ps short of setup at SS and 4 scan inputs up to 7.7 ps short of hold
-  at FF, after three ECO rounds that each fixed the previous round's misses.
-  Its clock, slew, IR, DRC and LVS checks pass.
-- The top ends in SIGNOFF OPEN. It meets setup (+19.3 ps) and hold (+3.8 ps) in every mode and corner,
-  passes every clock check, DRC, LVS, equivalence, the bench and the die-area
-  goal, and misses slew on 2 pins (341.5 ps on the port buffer of
-  `scan_out[11]`, whose net crosses the die). Its IR drop at the lane pairs'
-  supply pins (1.99%) comes from the check's point current model; with the
-  current spread along the pins it is 0.25% (`scripts/ir_spread.tcl`, which
-  stands in for the check), so it is listed as a fault of the tool. Its
-  `levels` check is open while the lane pair is.
-- The flat timing across the hierarchy misses setup by 25.9 ps on one scan
-  input path and hold by 7.7 ps at FF (the lane pair's own misses), and the
-  skew across a level boundary (DR-14) reaches 78.3 ps against 30 ps.
+- The lane pair is signed off: `signoff run signoff/exu_lanepair.toml`
+  ends in SIGNOFF PASS (setup +6.0 ps, hold +4.7 ps).
+- The check partition is signed off: SIGNOFF PASS (setup +8.8 ps, hold
+  +14.6 ps).
+- The top ends in SIGNOFF OPEN. It meets setup (+12.2 ps) and hold
+  (+10.3 ps) in every mode and corner and passes every clock check, DRC,
+  LVS, equivalence, the bench, the die-area goal and `levels`. Its SDC now
+  limits the slew at the partitions' pins too, which `top-route-5` had
+  exceeded on 192 pins unseen. Two pins miss slew (354.5 ps and 347.1 ps,
+  long nets in the south strip and a channel). Its IR drop at the lane
+  pairs' supply pins (1.99%) comes from the check's point current model;
+  with the current spread along the pins it is 0.25%
+  (`scripts/ir_spread.tcl`, which stands in for the check), so it is listed
+  as a fault of the tool.
+- The flat timing across the hierarchy misses setup by 8.9 ps on two decode
+  paths into `g_lp[2]` and passes hold. The mean skew across every level
+  boundary is within DR-14's 30 ps (up to 25.4 ps); the worst path's is
+  50.6 ps.
 
 Every open item stands in `signoff/pending` with its figure and cause.
 
 The shuffle revision is built in a copy on the base's frozen floorplan. Its
-check partition ends in SIGNOFF PASS (62.9% at the floorplan against the
-specified 52%); its lane pair, after an ECO with the current script, passes
-its clock, slew and frozen-floorplan checks and misses slack by 5.1 ps
-(setup) and 11.7 ps (hold at FF); its top has not been laid out
-(`runs/shuffle-layout.rst`). The base revision's hand-off is listed in
+partitions went through the same two ECO rounds and end in SIGNOFF PASS
+(`runs/shuffle-layout.rst`); its top has not been laid out, so the revision
+is not signed off. The base revision's hand-off is listed in
 `handoff/MANIFEST.txt`. `make signoff` from a clean checkout and the release
 have not been run.
 
@@ -62,17 +59,17 @@ Sign-off figures come from `signoff run` with `--record` (`runs/signoff.csv`).
 
 | target (specification) | measured | run |
 |---|---|---|
-| 937.5 MHz at SS, 0.63 V, 100 C | check partition: setup +3.8 ps, hold +14.8 ps (sign-off, every mode and corner); lane pair: setup -2.9 ps on 4 check-bus inputs, hold -7.7 ps at FF on 4 scan inputs (sign-off, third ECO); top: setup +19.3 ps, hold +3.8 ps (sign-off, with the lane pair's third-ECO views); flat: setup -25.9 ps at SS (one scan input path), hold -7.7 ps at FF | `check-route-4`, `lp-route-7`, `top-route-5`, `scripts/flat_timing.sh` |
+| 937.5 MHz at SS, 0.63 V, 100 C | lane pair: setup +6.0 ps, hold +4.7 ps; check partition: setup +8.8 ps, hold +14.6 ps; top: setup +12.2 ps, hold +10.3 ps (sign-off, every mode and corner, the top on the partitions' timing views); flat: setup -8.9 ps at SS on two decode paths into `g_lp[2]`, hold met | `lp-route-7`, `check-route-4`, `top-route-6`, `scripts/flat_timing.sh` |
 | uncertainty 32 ps setup, 8 ps hold | in every SDC | `flow/sdc` |
-| SLVT at most 35% of cells | lane pair 1.9%, check partition 3.0%, top 0.8%, whole design 1.8% of 184,547 cells | `scripts/check_layout.py` |
+| SLVT at most 35% of cells | lane pair 1.9%, check partition 3.0%, top 0.9%, whole design 1.8% of 185,857 cells | `scripts/check_layout.py` |
 | one three-operand instruction per 16 cycles at `LANES` = 1 (8 at `LANES` = 2) | 16.00 cycles per instruction (bench `case=workload`); 8.00 at `LANES` = 2 | sign-off bench, `scripts/run_lanes2.sh` |
-| die area at most 76,000 um2 (goal) | 397.82 by 185.22 um, 73,684 um2 | `top-route-5` |
+| die area at most 76,000 um2 (goal) | 397.82 by 185.22 um, 73,684 um2 | `top-route-6` |
 | starting utilization: lane pair 54% | 54.8% at the floorplan | `lp-route-7` |
 | starting utilization: check 46% (52% after the drop) | base 46.9%; shuffle revision 62.9% at the same outline, a listed miss against 52% | `check-route-4`, `check-shuffle-2` |
 | channels at most 12 um | 9.96 to 10.01 um | `scripts/check_layout.py` |
-| static IR drop: 2.0% per partition, 1.0% top | check partition 0.33%, lane pair 0.72%; top 1.99% on VDD and 1.91% on VSS at the lane pairs' supply pins under the check's point current model, 0.25% on VDD and 0.17% on VSS at the pins and 0.21% at the top's own cells with the current spread along the pins (`scripts/ir_spread.tcl`): **open**, listed as a fault of the check's current model | sign-off `ir`, `scripts/ir_spread.tcl` on `top-route-5` |
+| static IR drop: 2.0% per partition, 1.0% top | check partition 0.33%, lane pair 0.72%; top 1.99% on VDD and 1.91% on VSS at the lane pairs' supply pins under the check's point current model (`top-route-6`), 0.25% on VDD and 0.17% on VSS at the pins and 0.21% at the top's own cells with the current spread along the pins (`scripts/ir_spread.tcl` on `top-route-6`): **open**, listed as a fault of the check's current model | sign-off `ir`, `scripts/ir_spread.tcl` |
 | DR-12 and LR-1: check partition routable in both revisions | base routed with no violation; shuffle revision routed globally with no overflow from 19.98 to 25.02 um, and routed and signed off at 20.52 um on the frozen floorplan | `check-route-4`, `check-width-*`, `check-shuffle-2` |
-| DR-14: levels within 30 ps | mean arrival at the slow corner: top 582.2 ps, check 571.5 ps, lane pairs 577.1 to 626.4 ps; skew across a level boundary up to 31.8 ps on average and 78.3 ps at worst: **open** | `scripts/flat_timing.sh` on `top-route-5` |
+| DR-14: levels within 30 ps | mean arrival at the slow corner: top 580.0 ps, check 582.9 ps, lane pairs 569.8 to 586.0 ps; skew across a level boundary up to 25.4 ps on average and 50.6 ps on the worst path: the means are within 30 ps, the worst paths are **open** | `scripts/flat_timing.sh` on `top-route-6` |
 
 ## Layout of the repository
 
