@@ -30,6 +30,37 @@ foreach corner $corners {
 # extracted parasitics. Read before them, it took a register about 70 ps
 # later than the leaves' mean on lp-route-6's global route.
 read_constraints
+
+# PARTITION CAPTURES
+# A partition's timing view gives each input's setup check as one value,
+# taken at the sharp edge of the SDC's driving cell, so the slew that the
+# top brings to the pin does not count. On top-route-6 the flat timing read
+# rd_mask[9] into g_lp[2] 8.9 ps short where the top passed it by 21.7 ps
+# on the view: at 97.5 ps of slew on the pin, the partition's input and hold
+# buffers took 30.6 ps more than the view holds. Setup repair here therefore
+# sees the partitions' clock pins with a margin on top of the clock's
+# uncertainty. Sign-off and the flat timing keep the SDC as it is.
+set block_capture_margin 35
+proc block_capture_uncertainty {} {
+  if {![llength $::blocks]} return
+  set handle [open $::env(FLOW_DIR)/sdc/$::level.sdc]
+  set text [read $handle]
+  close $handle
+  if {![regexp {set_clock_uncertainty -setup (\S+) \[get_clocks \{?clk\M} $text -> base]} {
+    error "ECO: no setup uncertainty of clk in the SDC"
+  }
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [get_pins -quiet "[$inst getName]/clk"]
+    if {![llength $pin]} { error "ECO: no clock pin on [$inst getName]" }
+    lappend pins {*}$pin
+  }
+  set_clock_uncertainty -setup [expr {$base + $::block_capture_margin}] $pins
+  puts [format "ECO: setup uncertainty %g ps at %d partition clock pins" \
+    [expr {$base + $::block_capture_margin}] [llength $pins]]
+}
+block_capture_uncertainty
 report_stage ${stage}_before
 
 proc worst {side} {
@@ -90,6 +121,7 @@ proc size_up_drivers {pins} {
       if {$best eq ""} continue
       replace_cell $inst_name $best
       lappend sized $inst_name
+      lappend ::slew_sized $inst_name
       puts "slew repair: $inst_name $cell -> $best"
     }
   }
@@ -102,6 +134,61 @@ proc size_up_drivers {pins} {
 # loads, and sits at their centre, or halfway to it on such a net. On
 # lp-route-7's second round, scan enable nets of 108 loads behind a BUFx24
 # came to 352 ps at FF after the route.
+# On a net of few loads the buffer goes halfway along the wire. On the top
+# the halfway place often lies over a partition, and the legalizer then put
+# the buffer wherever the nearest row was: on top-route-6, st_out_data[67]'s
+# buffer landed in the south strip next to its loads, 86 um from g_lp[2]'s
+# pin, and the pin's net came to 354.5 ps. The buffer therefore takes the
+# point nearest halfway, along either L-shaped path from the driver to the
+# loads, that lies clear of every partition. The partitions keep the
+# halfway place, as their layouts were made with it.
+proc split_point {dx dy lx ly} {
+  set block [ord::get_db_block]
+  set clear [dbu 2.0]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] \
+      [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
+  }
+  set core [$block getCoreArea]
+  set total [expr {abs($lx - $dx) + abs($ly - $dy)}]
+  set step [dbu 0.5]
+  set best {}
+  set best_off 1e30
+  foreach corner [list [list $lx $dy] [list $dx $ly]] {
+    lassign $corner cx cy
+    set first [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    for {set d 0} {$d <= $total} {incr d $step} {
+      if {$d <= $first} {
+        set f [expr {$first ? double($d) / $first : 0.0}]
+        set x [expr {$dx + ($cx - $dx) * $f}]
+        set y [expr {$dy + ($cy - $dy) * $f}]
+      } else {
+        set rest [expr {$total - $first}]
+        set f [expr {$rest ? double($d - $first) / $rest : 0.0}]
+        set x [expr {$cx + ($lx - $cx) * $f}]
+        set y [expr {$cy + ($ly - $cy) * $f}]
+      }
+      if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} continue
+      set inside 0
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} { set inside 1; break }
+      }
+      if {$inside} continue
+      set off [expr {abs($d - $total / 2.0)}]
+      if {$off < $best_off} {
+        set best_off $off
+        set best [list $x $y]
+      }
+    }
+  }
+  if {![llength $best]} { return [list [expr {($dx + $lx) / 2.0}] [expr {($dy + $ly) / 2.0}]] }
+  return $best
+}
+
 proc split_slow_nets {pins} {
   set block [ord::get_db_block]
   set nets {}
@@ -158,7 +245,9 @@ proc split_slow_nets {pins} {
     }
     set x [expr {$x / [llength $loads]}]
     set y [expr {$y / [llength $loads]}]
-    if {$few} {
+    if {$few && [llength $::blocks]} {
+      lassign [split_point $dx $dy $x $y] x y
+    } elseif {$few} {
       set x [expr {($x + $dx) / 2}]
       set y [expr {($y + $dy) / 2}]
     }
@@ -549,15 +638,46 @@ if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]]
       read_spef -corner $corner $build/$source.spef
     }
     read_constraints
+    block_capture_uncertainty
   }
   repair_timing -setup -setup_margin 10 -max_passes 20 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
   if {[worst min] < 0} {
     repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 1
   }
+  set ::slew_sized {}
   for {set round 1} {$round <= 3} {incr round} {
     set pins [slew_violators]
     puts "ECO: [llength $pins] pins over the slew limit"
     if {![llength $pins] || ![size_up_drivers $pins]} break
+  }
+  # A net whose driver was sized up is routed again, and until then this
+  # stage reads it from placement. On top-route-6's second round the net
+  # from wire5026, 147 um from the south strip up to the channel between
+  # g_lp[0] and g_lp[1], passed here behind a BUFx24 and came to 347.1 ps
+  # in sign-off. Such a net over 100 um long and over 200 ps at a load is
+  # split as well. Only the top has nets of that length.
+  foreach name [expr {[llength $blocks] ? [lsort -unique $::slew_sized] : {}}] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} continue
+    set driver [$inst findITerm Y]
+    if {$driver eq "NULL" || [$driver getNet] eq "NULL"} continue
+    lassign [$driver getAvgXY] ok dx dy
+    set span 0
+    set slew 0
+    set loads {}
+    foreach iterm [[$driver getNet] getITerms] {
+      if {$iterm eq $driver} continue
+      lassign [$iterm getAvgXY] ok x y
+      set span [expr {max($span, abs($x - $dx) + abs($y - $dy))}]
+      set load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set value [get_property [get_pins $load] slew_max]
+      if {$value ne ""} { set slew [expr {max($slew, $value)}] }
+      lappend loads $load
+    }
+    if {$span > [dbu 100.0] && $slew > 200.0 && ![llength [lsearch -all -inline -exact $pins [lindex $loads 0]]]} {
+      puts [format "ECO: %s's net of %.0f um reads %.0f ps after sizing and is split" $name [um $span] $slew]
+      lappend pins [lindex $loads 0]
+    }
   }
   if {[llength $pins]} {
     lappend scan_nets {*}[split_slow_nets $pins]
