@@ -46,6 +46,42 @@ repair_timing -setup -setup_margin 20 -max_passes 20 -repair_tns 100
 repair_timing -hold -hold_margin $groute_hold_margin -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/7_congestion_incremental.rpt
+
+# A SECOND PASS
+# The incremental route can send the repaired nets round the partitions:
+# on the shuffle revision's top, nets from the south strip to g_lp[2]'s
+# south edge went up the channel beside the check partition instead of over
+# g_lp[3] on M7, and came to 1.48 ns of slew. Repair then runs once more on
+# the new routes, as long as a net is over the slew limit or setup misses.
+# Only a level with partitions has such detours; the partitions keep the one
+# pass with which their recorded results were made.
+if {[llength $::blocks]} { estimate_parasitics -global_routing }
+proc groute_misses {} {
+  set file [file tempfile path]
+  close $file
+  report_check_types -max_slew -max_capacitance -violators > $path
+  set handle [open $path]
+  set count [regexp -all {\(VIOLATED\)} [read $handle]]
+  close $handle
+  file delete $path
+  set wns 0.0
+  foreach corner $::corners {
+    set wns [expr {min($wns, [sta::worst_slack_scene [sta::find_scene $corner] max])}]
+  }
+  return [list $count $wns]
+}
+for {set pass 2} {[llength $::blocks] && $pass <= 3} {incr pass} {
+  lassign [groute_misses] count wns
+  puts [format "groute repair pass %d: %d slew or capacitance misses, WNS %.1f ps" $pass $count [expr {$wns * 1e12}]]
+  if {!$count && $wns >= 0.0} break
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 20 -max_passes 20 -repair_tns 100
+  repair_timing -hold -hold_margin $groute_hold_margin -max_buffer_percent 40
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 check_placement -verbose
 
 # ANTENNAS
