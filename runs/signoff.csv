@@ -14,44 +14,44 @@ bomarea_exu,synth_cells,22325
 bomarea_exu,timed_endpoints,20922
 bomarea_exu,wire_length_um,355390
 exu_check,bench_cycles_per_instruction,16
-exu_check,cell_area_um2,1653.28
+exu_check,cell_area_um2,1653.11
 exu_check,core_area_um2,2880.13
 exu_check,die_area_um2,3263.3
 exu_check,excepted_endpoints,0
 exu_check,exceptions,2
-exu_check,hold_slack_ns,0.014627
+exu_check,hold_slack_ns,0.015247
 exu_check,period_ns,1.0667
-exu_check,power_mw,5.33705
-exu_check,setup_slack_ns,0.008803
+exu_check,power_mw,5.34257
+exu_check,setup_slack_ns,0.013154
 exu_check,synth_cells,8280
 exu_check,timed_endpoints,9422
-exu_check,wire_length_um,92714.7
+exu_check,wire_length_um,92820.2
 exu_check-shuffle,bench_cycles_per_instruction,16
-exu_check-shuffle,cell_area_um2,2124.41
+exu_check-shuffle,cell_area_um2,2130.46
 exu_check-shuffle,core_area_um2,2880.13
 exu_check-shuffle,die_area_um2,3263.3
 exu_check-shuffle,excepted_endpoints,0
 exu_check-shuffle,exceptions,2
-exu_check-shuffle,hold_slack_ns,0.011551
+exu_check-shuffle,hold_slack_ns,0.009435
 exu_check-shuffle,period_ns,1.0667
-exu_check-shuffle,power_mw,6.68704
-exu_check-shuffle,setup_slack_ns,0.007018
+exu_check-shuffle,power_mw,6.71506
+exu_check-shuffle,setup_slack_ns,0.007048
 exu_check-shuffle,synth_cells,12174
 exu_check-shuffle,timed_endpoints,11138
-exu_check-shuffle,wire_length_um,115446
+exu_check-shuffle,wire_length_um,116192
 exu_lanepair,bench_cycles_per_instruction,16
-exu_lanepair,cell_area_um2,5311.98
+exu_lanepair,cell_area_um2,5311.38
 exu_lanepair,core_area_um2,12331.9
 exu_lanepair,die_area_um2,12861
 exu_lanepair,excepted_endpoints,0
 exu_lanepair,exceptions,2
-exu_lanepair,hold_slack_ns,0.004668
+exu_lanepair,hold_slack_ns,0.003187
 exu_lanepair,period_ns,1.0667
-exu_lanepair,power_mw,39.0694
-exu_lanepair,setup_slack_ns,0.005953
+exu_lanepair,power_mw,39.0679
+exu_lanepair,setup_slack_ns,0.004759
 exu_lanepair,synth_cells,31321
 exu_lanepair,timed_endpoints,26418
-exu_lanepair,wire_length_um,251001
+exu_lanepair,wire_length_um,250976
 exu_lanepair-shuffle,bench_cycles_per_instruction,16
 exu_lanepair-shuffle,cell_area_um2,5392.28
 exu_lanepair-shuffle,core_area_um2,12331.9

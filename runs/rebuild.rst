@@ -1,0 +1,92 @@
+Rebuild from an empty build folder
+==================================
+
+The machine that held the build folder of every earlier run was replaced,
+and its build folder was lost with it. Every level was therefore built
+again from the committed files, at ``b5853f9``, with ``make`` in an empty
+build folder (a link to a new cache folder). The partitions' flow files are
+those of ``9237582``, whose partitions ``lp-route-7`` and ``check-route-4``
+were signed off: the two commits since then change the ECO and the global
+route only at a level with partitions (``flow/lib/eco.tcl``,
+``flow/lib/route.tcl``). The earlier runs had been made in steps over
+several commits, each ECO round from a saved route, so this is the first
+run of each whole chain at one commit.
+
+Runs, in the order they were started on 15 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - time
+   * - ``check-route-5``
+     - ``make LEVEL=exu_check final gds abstract``
+     - 22 min (detailed route 5.4 min on 8 threads)
+   * - ``lp-route-8``
+     - ``make LEVEL=exu_lanepair final gds abstract``
+     - 2 h 36 min (detailed route 55.5 min, ECO rounds 45 and 42 min, each
+       on 8 threads)
+   * - ``check-shuffle-3``
+     - ``make shuffle LEVEL=exu_check TARGET="gds abstract"`` on
+       ``check-route-5``
+     - 31 min
+   * - ``top-route-7``
+     - ``make LEVEL=bomarea_exu final gds abstract`` on ``lp-route-8`` and
+       ``check-route-5``
+     - see runs/top-slew
+   * - ``lp-shuffle-2``
+     - ``make shuffle LEVEL=exu_lanepair TARGET="gds abstract"`` on
+       ``lp-route-8``
+     - see below
+
+Partitions
+----------
+
+Each was judged by ``signoff run signoff/NAME.toml --record -j 3`` (in the
+revision's copy for the shuffle revision). The figures replace the earlier
+runs' in ``runs/signoff.csv``; the earlier ones stand in the table for
+comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup / hold (ps)
+     - cell area (um\ :sup:`2`)
+     - earlier run
+   * - exu_lanepair
+     - SIGNOFF PASS (27 passed)
+     - +4.8 / +3.2
+     - 5,311.4
+     - ``lp-route-7``: +6.0 / +4.7, 5,312.0
+   * - exu_check
+     - SIGNOFF PASS (26 passed)
+     - +13.2 / +15.2
+     - 1,653.1
+     - ``check-route-4``: +8.8 / +14.6, 1,653.3
+   * - exu_check, shuffle revision
+     - SIGNOFF PASS (26 passed)
+     - +7.0 / +9.4
+     - 2,130.5
+     - ``check-shuffle-2``: +7.0 / +11.6, 2,124.4
+
+Every figure lies within sign-off's record tolerance (2%, a slack within
+2% of the period) of the earlier run's, but none is equal: the layouts
+differ. Why was not looked into; the earlier layouts were made in steps
+(routes and ECO rounds from saved databases of earlier commits), and they
+are gone with their machine.
+
+Flow figures of the lane pair: the first ECO round started at -40.9 ps
+(slow corner, extracted) with 84 pins over the slew limit, the second at
+-30.1 ps with 3, and both routes ended with no violation. The check
+partition's rounds started at -1.5 ps and 0.0 ps.
+
+Mutant survivors, which pass the bars: lane pair 2 (``rd_mask_q[4]``
+inverted in ``guest_mask``, ``g_fields[1].net[3]`` stuck at 0); check
+partition ``res_active_q[3]`` stuck at 1 in ``first_poison``,
+``reset_q`` stuck at 1 and, among the control mutants, ``first_slot``
+stuck at 1; in the shuffle revision the same two of ``first_poison`` and
+``first_start``, and the shuffle bundle's value into ``rot_valid`` stuck at
+1.
