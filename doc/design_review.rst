@@ -87,11 +87,12 @@ First review
      - serious
      - The top's link registers are clocked about 85 ps before the partitions' registers.
      - The top's registers are balanced to the partitions' mean clock arrival, on a clock trunk drawn for the strips and channels (``runs/top-clock.rst``).
-     - ``scripts/flat_timing.sh`` on the final files of ``top-route-4``,
-       ``lp-route-7`` and ``check-route-4``. Open: the top's sign-off clock
-       checks pass, but the levels' mean arrivals at the slow corner span
-       615.0 to 671.5 ps and the skew across a level boundary averages up to
-       46.7 ps and reaches 96.6 ps (lane pair to top)
+     - ``scripts/flat_timing.sh`` on the final files of ``top-route-7``,
+       ``lp-route-8`` and ``check-route-5``. Open: the top's sign-off clock
+       checks pass, and the levels' mean arrivals at the slow corner span
+       577.6 to 604.1 ps (615.0 to 671.5 ps on ``top-route-4``), but the
+       skew across a level boundary averages up to 41.7 ps (one top-to-check
+       path) and reaches 69.3 ps (lane pair to top), against 30 ps
 
 Second review
 -------------
@@ -216,6 +217,16 @@ Findings of the first full pass
      - The ECO's chain-end step took out buffers that also drove a functional output, which was then undriven (``rot_data[99]`` in the shuffle revision's check partition), and in the top it would have left a 397 um unbuffered scan net.
      - Only buffers whose output feeds the chain alone are taken out, and a new chain end must lie within 100 um of its pin.
      - Sign-off's ``equiv``, ``structure`` and ``constrained`` checks at every level, ``runs/eco-rounds.rst``
+   * - FP-7
+     - serious
+     - A partition's timing view gives each input's setup check as one value, taken at the sharp edge of the SDC's driving cell, so the slew that the top brings to the pin does not count: on ``top-route-6`` the view was 30.6 ps optimistic on ``rd_mask[9]`` into ``g_lp[2]`` (97.5 ps of slew), and the flat timing missed by 8.9 ps where the top's sign-off passed.
+     - The top's ECO repairs setup with 35 ps more uncertainty at the partitions' clock pins; sign-off and the flat timing read the SDC as it is.
+     - ``scripts/flat_timing.sh`` on ``top-route-7`` (+14.1 ps at SS, ``rd_mask_q[9]`` +14.4 ps), ``runs/top-slew.rst``
+   * - FP-8
+     - serious
+     - A split buffer of a net of few loads was placed halfway along the net, which at the top often lies over a partition; the legalizer then put it beside the loads (``st_out_data[67]``, 354.5 ps), and a net whose driver the ECO had sized up was judged from placement (``wire5026``'s net, 147 um, 347.1 ps in sign-off).
+     - The buffer goes to the point nearest halfway along an L-shaped path that lies clear of every partition, and a long net of a sized driver that still reads over 200 ps is split too.
+     - Sign-off's ``electrical`` check on ``top-route-7`` (no pin over the limit)
 
 Weaknesses found by test
 ------------------------

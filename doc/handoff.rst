@@ -10,10 +10,10 @@ strips and channels between them. The block is built for 937.5 MHz at SS,
 revision (the final RTL drop), with the same outline and pins.
 
 The block is not signed off. The figures in this note are from the runs
-``lp-route-7`` (lane pair, after its second ECO round), ``check-route-4``
-(check partition, after its second ECO round) and ``top-route-6`` (top,
-after its second ECO round), and from the sign-off runs on their final
-databases. Figures that rest on
+``lp-route-8`` (lane pair), ``check-route-5`` (check partition) and
+``top-route-7`` (top), each after its second ECO round and rebuilt from an
+empty build folder at ``b5853f9``, and from the sign-off runs on their
+final databases. Figures that rest on
 the partitions' Liberty abstracts or on the SRAM macro's typical-only model
 are marked as estimates.
 
@@ -104,7 +104,7 @@ Note that OpenSTA stops the clock of a clock gate whose enable is held at 1
 by case analysis. In the ``shift`` SDC of the lane pair, read in a plain sta or
 OpenROAD session, the registers behind the collector's clock gates therefore
 have no clock, and 4,628 endpoints (4,625 scan inputs of those registers and
-3 scan outputs) are unconstrained on ``lp-route-7``, with the flow's SDC as
+3 scan outputs) were unconstrained on ``lp-route-7``, with the flow's SDC as
 with the hand-off SDC. Such a session's shift-mode slack is not
 sign-off's (setup 8,943.0 ps against 8,898.8 ps at SS). To time the shift
 paths, hold the enable at the registers' SE pins instead, as
@@ -182,7 +182,7 @@ level              south west  east  north source of the order
 ================== ===== ===== ===== ===== ====================================
 
 The counts are those of the final DEFs of ``top-route-4``, ``lp-route-7`` and
-``check-route-4``. ``top-route-5`` and ``top-route-6`` have the same pins.
+``check-route-4``. ``top-route-5`` to ``top-route-7`` and their partitions have the same pins.
 
 - South edge of the top, on M5: ``issue_``, ``ldret_``, ``clk``, ``st_`` and
   ``sb_``, west to east, in the order that ``scripts/pin_order.py`` writes to
@@ -219,8 +219,7 @@ stage and at each inverter on the chain. ``scripts/scan_shift.py bomarea_exu``
 traces each chain of the final netlists from ``scan_out`` back to
 ``scan_in``, prints its length and whether it inverts, and shifts a random
 pattern through all of them in Icarus. All 24 chains passed on the final
-netlists of ``top-route-6``, ``lp-route-7`` (second ECO round) and
-``check-route-4``.
+netlists of ``top-route-7``, ``lp-route-8`` and ``check-route-5``.
 
 Supplies and IR drop
 --------------------
@@ -249,11 +248,11 @@ The IR figures assume:
 =============================================== ============================= =================
 item                                            drop                          run
 =============================================== ============================= =================
-lane pair, worst cell                           0.72% VDD, 0.57% VSS          ``lp-route-7``
-check partition, worse rail                     0.33%                         ``check-route-4``
-top at the lane pairs' pins, sign-off model     1.99% VDD, 1.91% VSS          ``top-route-6``
-top at the lane pairs' pins, current spread     0.25% VDD, 0.17% VSS          ``top-route-6``
-top, its own cells, current spread              0.21%                         ``top-route-6``
+lane pair, worst cell                           0.72% VDD, 0.57% VSS          ``lp-route-8``
+check partition, worse rail                     0.33%                         ``check-route-5``
+top at the lane pairs' pins, sign-off model     1.99% VDD, 1.91% VSS          ``top-route-7``
+top at the lane pairs' pins, current spread     0.25% VDD, 0.17% VSS          ``top-route-7``
+top, its own cells, current spread              0.20%                         ``top-route-7``
 =============================================== ============================= =================
 
 All of them are estimates, because the SRAM power comes from the macro's
@@ -264,9 +263,9 @@ of 15 points, which gives the 1.99%. With the current spread along the pins
 as a fault of the check's current model (*Top: static IR drop at the lane
 pairs' supply pins*). Electromigration is not judged.
 
-The sign-off power of the block is 170.8 mW, of which about 161.6 mW are
-the partitions (39.07 mW for each lane pair, 30.85 mW of that in its SRAMs,
-and 5.34 mW for the check partition). It is an estimate for the same reason.
+The sign-off power of the block is 170.9 mW, of which about 161.6 mW are
+the partitions (39.07 mW for each lane pair, about 30.85 mW of that in its
+SRAMs, and 5.34 mW for the check partition). It is an estimate for the same reason.
 
 Timing
 ------
@@ -276,16 +275,16 @@ The worst slack of the sign-off runs in the functional mode:
 ================== ================= ================ ===================
 level              setup (ps)        hold (ps)        run
 ================== ================= ================ ===================
-lane pair          +6.0 (SS)         +4.7 (FF)        ``lp-route-7``
-check partition    +8.8 (SS)         +14.6 (FF)       ``check-route-4``
-top                +12.2 (SS)        +10.3 (FF)       ``top-route-6``
+lane pair          +4.8 (SS)         +3.2 (FF)        ``lp-route-8``
+check partition    +13.2 (SS)        +15.2 (FF)       ``check-route-5``
+top                +14.1 (SS)        +10.1 (FF)       ``top-route-7``
 ================== ================= ================ ===================
 
 The lane pair's paths through the SRAMs are estimates (typical-only view).
 The top is timed on the partitions' Liberty abstracts, not flat, so its
 figures are estimates too. Timed flat with all levels' netlists and SPEF
-(``scripts/flat_timing.sh``), setup is -8.9 ps at SS (two decode paths
-from the south strip into ``g_lp[2]``) and hold is met.
+(``scripts/flat_timing.sh``), setup is met by 14.1 ps at SS and hold by
+9.0 ps at FF, in both modes.
 
 The top's SDC limits the slew at every pin to the kit's 320 ps, the
 partitions' pins included, because the partitions were closed with their
@@ -338,20 +337,17 @@ Open items
 ================================ ==========================================================
 item                             state
 ================================ ==========================================================
-top, electrical                  slew 354.5 ps at SS on a buffer of ``st_out_data[67]``
-                                 and 347.1 ps on one more pin, against 320 ps
 top, IR drop                     1.99% at the lane pairs' pins under the check's model,
                                  listed as a fault of the tool (see above)
-flat timing                      setup -8.9 ps at SS on two decode paths into ``g_lp[2]``
-clock arrival across levels      mean arrivals at SS of 580.0 ps (top), 582.9 ps (check) and
-(DR-14)                          569.8 to 586.0 ps (lane pairs); skew across a level
-                                 boundary up to 25.4 ps on average and 50.6 ps on the
-                                 worst path, against 30 ps
+clock arrival across levels      mean arrivals at SS of 582.9 ps (top), 595.0 ps (check) and
+(DR-14)                          577.6 to 604.1 ps (lane pairs); skew across a level
+                                 boundary up to 41.7 ps on average (one top-to-check path)
+                                 and 69.3 ps on the worst path, against 30 ps
 shuffle revision                 the partitions are laid out on the frozen floorplan and
                                  repaired in two ECO rounds; the top is not laid out
                                  (``runs/shuffle-layout.rst``)
 ================================ ==========================================================
 
-The top's slew and IR drop and the flat timing stand in ``signoff/pending``
+The top's IR drop and the skew across levels stand in ``signoff/pending``
 with their causes. The lane pair and the check partition end in SIGNOFF
 PASS in the base revision, and the top in SIGNOFF OPEN.

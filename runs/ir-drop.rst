@@ -222,6 +222,14 @@ On ``top-route-6`` (signoff 1.6d) the check read 1.9917% on VDD and
 gave 1.73 mV (0.25%) on VDD and 1.20 mV (0.17%) on VSS at the partitions'
 pins, and 1.39 mV (0.20%) and 1.48 mV (0.21%) at the top's own cells.
 
+On ``top-route-7`` (the rebuild at ``b5853f9``, runs/rebuild) sign-off's
+``ir`` check again read 1.99% on VDD and 1.91% on VSS at ``g_lp[2]``'s
+pins, and ``scripts/ir_spread.tcl`` (both rails, with the partitions' power
+of ``lp-route-8`` and ``check-route-5``, 39.07 and 5.34 mW) gave 1.73 mV
+(0.25%, ``g_lp[1]``) on VDD and 1.20 mV (0.17%, ``g_lp[3]``) on VSS at the
+partitions' pins, and 1.41 mV (0.20%) and 1.34 mV (0.19%) at the top's own
+cells. Both runs end in IR SPREAD PASS.
+
 Not checked
 -----------
 

@@ -317,3 +317,35 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - 0
      - ECO 1 marker, 0 after the second routing session
      - slew on 4 pins up to 433.0 ps
+   * - ``check-route-5`` (record: rebuild)
+     - exu_check at LANES = 1, rebuilt from an empty build at ``b5853f9``
+     - final, GDS, views, SIGNOFF PASS
+     - ECO -1.5 before the first round; sign-off +13.2
+     - sign-off +15.2 at FF
+     - 0
+     - 0 after 5.4 min on 8 threads; ECO 0 and 0
+     - 1,653.1 um\ :sup:`2` (sign-off)
+   * - ``lp-route-8`` (record: rebuild)
+     - exu_lanepair at LANES = 1, rebuilt from an empty build at ``b5853f9``
+     - final, GDS, views, SIGNOFF PASS
+     - ECO -40.9 before the first round, -30.1 before the second; sign-off +4.8
+     - sign-off +3.2 at FF
+     - 0
+     - 0 after 55.5 min on 8 threads; ECO 0 and 0
+     - 5,311.4 um\ :sup:`2` (sign-off)
+   * - ``check-shuffle-3`` (record: rebuild)
+     - exu_check, shuffle revision on ``check-route-5``'s floorplan, at ``b5853f9``
+     - final, GDS, views, SIGNOFF PASS
+     - sign-off +7.0
+     - sign-off +9.4 at FF
+     - 0
+     - ECO 0 and 0
+     - 2,130.5 um\ :sup:`2` (sign-off)
+   * - ``top-route-7`` (record: top-slew, rebuild)
+     - bomarea_exu at ``b5853f9`` on ``lp-route-8`` and ``check-route-5``: capture margin at the partitions' clock pins in the ECO, split buffers clear of the partitions, up to three global-route repair passes
+     - final, GDS, views after two ECO rounds; SIGNOFF OPEN (IR as a fault of the tool)
+     - groute -282.8 before repair, 0.0 after the second pass; ECO -14.3 with the margin; sign-off +14.1; flat +14.1
+     - sign-off +10.1 at FF; flat +9.0
+     - 0
+     - 0 after 22 min on 8 threads; ECO 0 and 0
+     - 3,821.9 um\ :sup:`2` (sign-off)

@@ -1,18 +1,18 @@
 name,figure,value
 bomarea_exu,bench_cycles_per_instruction,16
-bomarea_exu,cell_area_um2,3812.92
+bomarea_exu,cell_area_um2,3821.91
 bomarea_exu,core_area_um2,72429.2
 bomarea_exu,die_area_um2,73683.8
 bomarea_exu,excepted_endpoints,436
 bomarea_exu,exceptions,8
-bomarea_exu,hold_slack_ns,0.010316
+bomarea_exu,hold_slack_ns,0.010076
 bomarea_exu,max_delays_ns,1.0667
 bomarea_exu,period_ns,1.0667
-bomarea_exu,power_mw,170.817
-bomarea_exu,setup_slack_ns,0.012249
+bomarea_exu,power_mw,170.881
+bomarea_exu,setup_slack_ns,0.014074
 bomarea_exu,synth_cells,22325
 bomarea_exu,timed_endpoints,20922
-bomarea_exu,wire_length_um,355390
+bomarea_exu,wire_length_um,358710
 exu_check,bench_cycles_per_instruction,16
 exu_check,cell_area_um2,1653.11
 exu_check,core_area_um2,2880.13

@@ -122,3 +122,106 @@ arrivals at SS are 580.0 ps (top), 582.9 ps (check partition) and 569.8 to
 586.0 ps (lane pairs), against 577.1 to 626.4 ps on ``top-route-5``; the
 mean skew across every level boundary is now within DR-14's 30 ps, and the
 worst path's is 50.6 ps.
+
+Rebuild: ``top-route-7``
+------------------------
+
+``top-route-7`` is the top built again at ``b5853f9`` from an empty build
+folder (runs/rebuild), on the rebuilt partitions ``lp-route-8`` and
+``check-route-5``, with two changes since ``top-route-6``:
+
+- Partition captures in the ECO (``0930203``). The lane pair's timing view
+  gives an input's setup check as one value, taken at the sharp edge of the
+  SDC's driving cell, so the slew that the top brings to the pin does not
+  count. On ``top-route-6``, ``rd_mask[9]`` into ``g_lp[2]`` passed the top
+  by 21.7 ps on the view and missed the flat timing by 8.9 ps: at 97.5 ps of
+  slew on the pin, the view's setup arc read -94.7 ps where the flat paths
+  inside the partition (data 157.8 ps, clock 243.1 ps, setup 22.9 ps) give
+  -62.4 ps, 30.6 ps of optimism. The ECO's setup repair now sees the
+  partitions' clock pins with 35 ps on top of the SDC's 32 ps of setup
+  uncertainty; sign-off and the flat timing read the SDC as it is. The same
+  commit puts a split buffer of a net of few loads at the point nearest
+  halfway along an L-shaped path that lies 2 um clear of every partition
+  (``st_out_data[67]``'s buffer had been legalized into the south strip,
+  354.5 ps), and splits a net over 100 um whose driver was sized up and
+  still reads over 200 ps (``wire5026``'s net, 147 um, 347.1 ps in
+  sign-off).
+- Up to two more repair passes on the global route while a net is over the
+  slew limit or setup misses (``b5853f9``), only at a level with
+  partitions.
+
+Stages: the tree put the partitions' registers at 594.5 to 611.4 ps against
+the top's 618.7 ps and added 6 balance buffers; the global route read
+-282.8 ps before repair; its first repair pass buffered 327 nets (658
+buffers) and left 3 slew misses, the second pass buffered 6 nets and left
+none, with no setup or hold miss at either corner. The detailed route took
+22 min on 8 threads with no violation. The first ECO round read -14.3 ps
+with the capture margin (``g_lp[2].u_lp/rd_mask[9]``), sized 7 cells to
++21.0 ps and added 24 hold buffers; it found ``g_lp[2]`` clocked 23.9 ps
+after the top's registers and ``g_lp[0]`` 14.4 ps before them, and gave
+``g_lp[0]`` one balance buffer. The second round found 30 pins over its
+270 ps target, sized 15 drivers, split 6 long nets of sized drivers (105
+to 139 um, 246 to 264 ps) and 7 nets of few loads. Both ECO routes ended
+with no violation in their first session. From the start of the floorplan
+to the views took 1 h 12 min.
+
+``signoff run signoff/bomarea_exu.toml --record -j 6``: setup +14.1 ps,
+hold +10.1 ps, every clock check, electrical (slew and capacitance, no pin
+over the limit), DRC, LVS, equivalence, the bench, mutants, the goals and
+``levels`` pass. The first run failed only its electrical item because
+``signoff/pending`` still listed the slew miss, which had gone; with that
+row taken out the run was repeated and ended in SIGNOFF OPEN (28 passed;
+open: ir) with the same figures. Open is the IR drop, 1.99% on VDD and
+1.91% on VSS at ``g_lp[2]``'s supply pins, as on every earlier top, which
+stays a fault of the check's current model.
+
+The flat timing (``scripts/flat_timing.sh``, 666 s) on ``top-route-7``
+meets setup and hold in both modes at both corners:
+
+====== ====== ============ ========= =================================
+mode   corner setup WNS    hold WNS  cross-level skew, mean / worst
+====== ====== ============ ========= =================================
+func   slow   +14.1 ps     met       up to 41.7 / 69.3 ps
+func   fast   met          +9.0 ps   up to 32.5 / 71.0 ps
+shift  slow   met          met       as func
+shift  fast   met          +9.0 ps   as func
+====== ====== ============ ========= =================================
+
+The worst setup paths are ``u_scoreboard.reserved[194]_reg`` (+14.1 ps)
+and ``g_lp[2].u_lp/rd_mask_q[9]_reg`` (+14.4 ps, -8.9 ps on
+``top-route-6``); the worst hold path is a scan input inside ``g_lp[1]``
+(+9.0 ps at FF). The levels' mean register arrivals at SS are 582.9 ps
+(top), 595.0 ps (check partition) and 577.6 to 604.1 ps (lane pairs). The
+skew across a level boundary is worse than on ``top-route-6`` (worst
+50.6 ps): 69.3 ps on the worst lane-pair-to-top path at SS and 71.0 ps on
+the worst top-to-lane-pair path at FF, and on average 41.7 ps on the single
+top-to-check path and 32.5 ps from the top to the lane pairs at FF. DR-14
+therefore stays open (``signoff/pending``); the cause is ``g_lp[2]``, whose
+registers sit 21.2 ps after the top's on average at SS, since the ECO's
+balance only delays a partition that is early.
+
+The own checks on ``top-route-7`` and the rebuilt partitions: scan shift
+passes on every chain of every level (24 chains at the top, 1,647 shift
+cycles), the four-state reset check passes (0 unknown control outputs over
+320 cycles), and the layout targets pass (SLVT 1.8% of 185,877 cells,
+starting utilizations 54.8% and 46.9%, channels 9.96 to 10.01 um).
+
+Excerpt of the flat timing's setup report at SS (``build/flat/func_slow.rpt``, group ``clk``)::
+
+   Endpoint                              Delay  Delay  Slack
+   ---------------------------------------------------------
+   u_scoreboard.reserved[194]_reg/D (SDFHx1_ASAP7_75t_R) 1531.4 1517.3   14.1 (MET)
+   g_lp[2].u_lp/rd_mask_q[9]_reg/D (SDFHx1_ASAP7_75t_R) 1582.4 1568.0   14.4 (MET)
+   u_scoreboard.reserved[200]_reg/D (SDFHx1_ASAP7_75t_R) 1531.8 1516.0   15.8 (MET)
+   u_scoreboard.reserved[136]_reg/D (SDFHx1_ASAP7_75t_R) 1526.7 1508.6   18.1 (MET)
+   u_scoreboard.reserved[202]_reg/D (SDFHx1_ASAP7_75t_R) 1532.2 1513.4   18.7 (MET)
+   g_lp[3].u_lp/u_banks.g_bank[1].g_macro[0].u_ram.u_ram/wd_in[9] (fakeram7_256x34) 1488.4 1467.1   21.3 (MET)
+
+and of its hold report at FF (``build/flat/func_fast.rpt``)::
+
+   Endpoint                              Delay  Delay  Slack
+   ---------------------------------------------------------
+   g_lp[1].u_lp/g_lane[0].u_lane.u_fma.s1_exp_base[7]_reg/SI (SDFHx1_ASAP7_75t_R)  335.1  344.1    9.0 (MET)
+   g_lp[0].u_lp/g_lane[0].u_lane.u_fma.s1_exp_base[7]_reg/SI (SDFHx1_ASAP7_75t_R)  354.7  363.7    9.0 (MET)
+   g_lp[2].u_lp/g_lane[0].u_lane.u_fma.s1_exp_base[7]_reg/SI (SDFHx1_ASAP7_75t_R)  366.7  375.7    9.0 (MET)
+   g_lp[3].u_lp/g_lane[0].u_lane.u_fma.s1_exp_base[7]_reg/SI (SDFHx1_ASAP7_75t_R)  341.9  350.9    9.0 (MET)

@@ -15,42 +15,42 @@ slot in turn, so the unit takes one three-operand instruction per 16 cycles.
 
 ![routed lane pair](runs/lanepair-final.png)
 
-The picture is the routed lane pair of run `lp-route-7` after its second
+The picture is the routed lane pair of run `lp-route-8` after its second
 ECO round, its eight SRAM macros along the north edge (see runs/).
 
-**Status: not signed off.** The figures below come from the flow as committed
-at `8a72bd5` and the runs `lp-route-7` (after its second ECO round),
-`check-route-4` (first round of the current ECO and its second round) and
-`top-route-6` at `LANES` = 1 (records `runs/eco-rounds.rst` and
-`runs/top-slew.rst`).
+**Status: not signed off.** Every level was rebuilt from an empty build
+folder with `make` at `b5853f9` (record `runs/rebuild.rst`); the figures
+below come from those runs, `lp-route-8`, `check-route-5` and `top-route-7`
+at `LANES` = 1, and the shuffle revision's `check-shuffle-3` (records
+`runs/rebuild.rst` and `runs/top-slew.rst`).
 
 - The lane pair is signed off: `signoff run signoff/exu_lanepair.toml`
-  ends in SIGNOFF PASS (setup +6.0 ps, hold +4.7 ps).
-- The check partition is signed off: SIGNOFF PASS (setup +8.8 ps, hold
-  +14.6 ps).
-- The top ends in SIGNOFF OPEN. It meets setup (+12.2 ps) and hold
-  (+10.3 ps) in every mode and corner and passes every clock check, DRC,
-  LVS, equivalence, the bench, the die-area goal and `levels`. Its SDC now
-  limits the slew at the partitions' pins too, which `top-route-5` had
-  exceeded on 192 pins unseen. Two pins miss slew (354.5 ps and 347.1 ps,
-  long nets in the south strip and a channel). Its IR drop at the lane
+  ends in SIGNOFF PASS (setup +4.8 ps, hold +3.2 ps).
+- The check partition is signed off: SIGNOFF PASS (setup +13.2 ps, hold
+  +15.2 ps).
+- The top ends in SIGNOFF OPEN. It meets setup (+14.1 ps) and hold
+  (+10.1 ps) in every mode and corner and passes every clock check, the
+  slew and capacitance limits on every pin, DRC, LVS, equivalence, the
+  bench, mutants, the die-area goal and `levels`. Its IR drop at the lane
   pairs' supply pins (1.99%) comes from the check's point current model;
   with the current spread along the pins it is 0.25%
-  (`scripts/ir_spread.tcl`, which stands in for the check), so it is listed
-  as a fault of the tool.
-- The flat timing across the hierarchy misses setup by 8.9 ps on two decode
-  paths into `g_lp[2]` and passes hold. The mean skew across every level
-  boundary is within DR-14's 30 ps (up to 25.4 ps); the worst path's is
-  50.6 ps.
+  (`scripts/ir_spread.tcl`, which stands in for the check), so it is
+  listed as a fault of the tool.
+- The flat timing across the hierarchy meets setup (+14.1 ps) and hold
+  (+9.0 ps) in both modes at both corners. DR-14 is open: the skew across
+  a level boundary reaches 69.3 ps on the worst path and 41.7 ps on
+  average on one boundary, against 30 ps.
 
 Every open item stands in `signoff/pending` with its figure and cause.
 
 The shuffle revision is built in a copy on the base's frozen floorplan. Its
-partitions went through the same two ECO rounds and end in SIGNOFF PASS
-(`runs/shuffle-layout.rst`); its top has not been laid out, so the revision
-is not signed off. The base revision's hand-off is listed in
-`handoff/MANIFEST.txt`. `make signoff` from a clean checkout and the release
-have not been run.
+check partition ends in SIGNOFF PASS on the rebuild (`check-shuffle-3`);
+its lane pair's rebuild and its top are described in
+`runs/shuffle-layout.rst`, and the revision is not signed off. The base
+revision's hand-off is listed in `handoff/MANIFEST.txt`. `make signoff`
+from a clean checkout and the release have not been run as one target; the
+rebuild of the base levels by their `make` targets took 3 h 49 min
+(`runs/rebuild.rst`).
 
 ## Targets and results
 
@@ -59,17 +59,17 @@ Sign-off figures come from `signoff run` with `--record` (`runs/signoff.csv`).
 
 | target (specification) | measured | run |
 |---|---|---|
-| 937.5 MHz at SS, 0.63 V, 100 C | lane pair: setup +6.0 ps, hold +4.7 ps; check partition: setup +8.8 ps, hold +14.6 ps; top: setup +12.2 ps, hold +10.3 ps (sign-off, every mode and corner, the top on the partitions' timing views); flat: setup -8.9 ps at SS on two decode paths into `g_lp[2]`, hold met | `lp-route-7`, `check-route-4`, `top-route-6`, `scripts/flat_timing.sh` |
+| 937.5 MHz at SS, 0.63 V, 100 C | lane pair: setup +4.8 ps, hold +3.2 ps; check partition: setup +13.2 ps, hold +15.2 ps; top: setup +14.1 ps, hold +10.1 ps (sign-off, every mode and corner, the top on the partitions' timing views); flat: setup +14.1 ps, hold +9.0 ps | `lp-route-8`, `check-route-5`, `top-route-7`, `scripts/flat_timing.sh` |
 | uncertainty 32 ps setup, 8 ps hold | in every SDC | `flow/sdc` |
-| SLVT at most 35% of cells | lane pair 1.9%, check partition 3.0%, top 0.9%, whole design 1.8% of 185,857 cells | `scripts/check_layout.py` |
+| SLVT at most 35% of cells | lane pair 1.9%, check partition 3.9%, top 0.7%, whole design 1.8% of 185,877 cells | `scripts/check_layout.py` |
 | one three-operand instruction per 16 cycles at `LANES` = 1 (8 at `LANES` = 2) | 16.00 cycles per instruction (bench `case=workload`); 8.00 at `LANES` = 2 | sign-off bench, `scripts/run_lanes2.sh` |
-| die area at most 76,000 um2 (goal) | 397.82 by 185.22 um, 73,684 um2 | `top-route-6` |
-| starting utilization: lane pair 54% | 54.8% at the floorplan | `lp-route-7` |
-| starting utilization: check 46% (52% after the drop) | base 46.9%; shuffle revision 62.9% at the same outline, a listed miss against 52% | `check-route-4`, `check-shuffle-2` |
+| die area at most 76,000 um2 (goal) | 397.82 by 185.22 um, 73,684 um2 | `top-route-7` |
+| starting utilization: lane pair 54% | 54.8% at the floorplan | `lp-route-8` |
+| starting utilization: check 46% (52% after the drop) | base 46.9%; shuffle revision 62.9% at the same outline, a listed miss against 52% | `check-route-5`, `check-shuffle-2` |
 | channels at most 12 um | 9.96 to 10.01 um | `scripts/check_layout.py` |
-| static IR drop: 2.0% per partition, 1.0% top | check partition 0.33%, lane pair 0.72%; top 1.99% on VDD and 1.91% on VSS at the lane pairs' supply pins under the check's point current model (`top-route-6`), 0.25% on VDD and 0.17% on VSS at the pins and 0.21% at the top's own cells with the current spread along the pins (`scripts/ir_spread.tcl` on `top-route-6`): **open**, listed as a fault of the check's current model | sign-off `ir`, `scripts/ir_spread.tcl` |
-| DR-12 and LR-1: check partition routable in both revisions | base routed with no violation; shuffle revision routed globally with no overflow from 19.98 to 25.02 um, and routed and signed off at 20.52 um on the frozen floorplan | `check-route-4`, `check-width-*`, `check-shuffle-2` |
-| DR-14: levels within 30 ps | mean arrival at the slow corner: top 580.0 ps, check 582.9 ps, lane pairs 569.8 to 586.0 ps; skew across a level boundary up to 25.4 ps on average and 50.6 ps on the worst path: the means are within 30 ps, the worst paths are **open** | `scripts/flat_timing.sh` on `top-route-6` |
+| static IR drop: 2.0% per partition, 1.0% top | check partition 0.33%, lane pair 0.72% (`check-route-5`, `lp-route-8`); top 1.99% on VDD and 1.91% on VSS at the lane pairs' supply pins under the check's point current model (`top-route-7`), 0.25% on VDD and 0.17% on VSS at the pins and 0.20% at the top's own cells with the current spread along the pins (`scripts/ir_spread.tcl` on `top-route-7`): **open**, listed as a fault of the check's current model | sign-off `ir`, `scripts/ir_spread.tcl` |
+| DR-12 and LR-1: check partition routable in both revisions | base routed with no violation (`check-route-5`); shuffle revision routed globally with no overflow from 19.98 to 25.02 um, and routed and signed off at 20.52 um on the frozen floorplan | `check-route-4`, `check-width-*`, `check-shuffle-2` |
+| DR-14: levels within 30 ps | mean arrival at the slow corner: top 582.9 ps, check 595.0 ps, lane pairs 577.6 to 604.1 ps; skew across a level boundary up to 41.7 ps on average (one top-to-check path) and 69.3 ps on the worst path: **open** | `scripts/flat_timing.sh` on `top-route-7` |
 
 ## Layout of the repository
 
