@@ -6,7 +6,7 @@ Bomarea-EXU (``bomarea_exu``) is a hardened block of 397.818 by 185.22 um
 partitions (``exu_lanepair``, 8 SRAM macros each) and the check partition
 (``exu_check``), each hardened on its own, and the top's own logic in the
 strips and channels between them. The block is built for 937.5 MHz at SS,
-0.63 V, 100 C. We deliver it in two revisions, the base and the shuffle
+0.63 V, 100 C. It is delivered in two revisions, the base and the shuffle
 revision (the final RTL drop), with the same outline and pins.
 
 The block is not signed off. The figures in this note are from the runs

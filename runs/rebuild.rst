@@ -90,3 +90,21 @@ partition ``res_active_q[3]`` stuck at 1 in ``first_poison``,
 stuck at 1; in the shuffle revision the same two of ``first_poison`` and
 ``first_start``, and the shuffle bundle's value into ``rot_valid`` stuck at
 1.
+
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release -j 3 --out
+build/release_runs/NAME`` on the rebuilt partitions of the base revision,
+side by side:
+
+============ ============================================================
+level        verdict
+============ ============================================================
+exu_lanepair SIGNOFF PASS (28 passed, the record check among them)
+exu_check    SIGNOFF PASS (27 passed, the record check among them)
+============ ============================================================
+
+The top was not run with ``--release``: its IR row is open, which the
+release bars fail by definition, and the cores went to the shuffle
+revision's top.
