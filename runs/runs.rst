@@ -349,3 +349,19 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - 0
      - 0 after 22 min on 8 threads; ECO 0 and 0
      - 3,821.9 um\ :sup:`2` (sign-off)
+   * - ``lp-shuffle-2`` (record: shuffle-layout)
+     - exu_lanepair, shuffle revision on ``lp-route-8``'s floorplan, at ``b5853f9``
+     - final, GDS, views; SIGNOFF FAIL (slack)
+     - sign-off +1.5
+     - sign-off -8.8 at FF on 12 input paths (``rot_data[87]``)
+     - 0
+     - ECO 0 and 0
+     - 5,391.5 um\ :sup:`2` (sign-off)
+   * - ``top-shuffle-1`` (record: shuffle-layout)
+     - bomarea_exu, shuffle revision on ``top-route-7``'s floorplan, at ``b5853f9``
+     - global route, stopped by DPL-0036 in its second repair pass
+     - tree 0.0; groute -525.3 before repair, -173.7 after the first pass (17 slew misses)
+     - not judged
+     - not written
+     - not run
+     - not recorded

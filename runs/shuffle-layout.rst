@@ -432,11 +432,38 @@ needed; with the row gone, as in the base, it passed. The copy's
 copied into ``runs/signoff.csv`` under the same names. The check partition's utilization at the
 floorplan stays 62.9%, against the specified 52% (a listed miss).
 
+Rebuild on the new base
+-----------------------
+
+After the machine was replaced (runs/rebuild), the revision was built again
+in a new copy made at ``b5853f9``, with ``make shuffle`` on the rebuilt base
+(``check-route-5``, ``lp-route-8``, ``top-route-7``), and signed off in the
+copy with ``--record``; the copy's figures replace the lost ones in
+``runs/signoff.csv``.
+
+- ``check-shuffle-3``: SIGNOFF PASS, setup +7.0 ps, hold +9.4 ps (31 min to
+  the views).
+- ``lp-shuffle-2``: 2 h 46 min to the views (both ECO routes clean). Sign-off
+  ends in SIGNOFF FAIL on slack alone: hold -8.8 ps at FF on 12 input paths
+  in both modes (``rot_data[87]`` to ``rot_word_q[87]_reg``, 55.7 ps in all),
+  setup +1.5 ps. The lost second-round run of the same revision had passed
+  with +2.6 ps of hold; this run's ECO was the current script's two rounds
+  from its own route. Not repaired in this session.
+- The top (``make shuffle LEVEL=bomarea_exu``, with the copy's
+  ``signoff/pending`` brought up to the base's): the tree met timing (0.0 ps
+  at both corners, the partitions balanced to the top's 652.1 ps), the
+  global route read -525.3 ps before repair and -173.7 ps with 17 slew
+  misses after the first repair pass. The second pass stopped the stage:
+  the detailed placer could not legalize one repair buffer (``wire8400``,
+  DPL-0036), so no global-route database was written. Its worst paths
+  were not read. Not taken further in this session.
+
 Not run or not checked
 ----------------------
 
-- The top of the revision was taken to its floorplan only, so the revision
-  is not signed off and its hand-off does not exist.
+- The top of the revision was taken to its global route only, which
+  failed (above), so the revision is not signed off and its hand-off does
+  not exist.
 - The lane pair's ECO was run once more, from the same detailed route, with
   the base's current ECO script (``a3fb7c7``: chain ends within 100 um and
   unshared buffers only, far ends on SDFHx4, leaves split at 60 ps, hold

@@ -45,8 +45,9 @@ Every open item stands in `signoff/pending` with its figure and cause.
 
 The shuffle revision is built in a copy on the base's frozen floorplan. Its
 check partition ends in SIGNOFF PASS on the rebuild (`check-shuffle-3`);
-its lane pair's rebuild and its top are described in
-`runs/shuffle-layout.rst`, and the revision is not signed off. The base
+its rebuilt lane pair misses hold by 8.8 ps at FF (`lp-shuffle-2`) and its
+top stopped in the global route's repair (`runs/shuffle-layout.rst`), so
+the revision is not signed off. The base
 revision's hand-off is listed in `handoff/MANIFEST.txt`. `make signoff`
 from a clean checkout and the release have not been run as one target; the
 rebuild of the base levels by their `make` targets took 3 h 49 min
