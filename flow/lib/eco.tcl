@@ -644,6 +644,56 @@ if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]]
   if {[worst min] < 0} {
     repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 1
   }
+  # FINE HOLD CELLS
+  # The repair above takes a BUFx2 of the regular threshold, which costs
+  # about 30 ps of setup at the slow corner for 12 ps of hold at the fast
+  # one. On the shuffle revision's lane pair the input paths from rot_data
+  # held 43 ps of setup and missed hold by 4.4 ps here (8.8 ps in sign-off,
+  # whose fast corner takes its reference register nearer the fast mean), so
+  # no such buffer fitted and the repair left them. Only while hold still
+  # misses, it runs once more with the fastest buffer alone, which gives
+  # about 10 ps of hold for 21 ps of setup, and keeps 5 ps of setup. No
+  # level of the base revision ends its repair with a hold miss, so none of
+  # them takes this step.
+  if {[worst min] < 0} {
+    set fine BUFx2_ASAP7_75t_SL
+    set others {}
+    foreach cell [get_lib_cells */BUF*] {
+      if {[get_name $cell] ne $fine && ![get_property $cell dont_use]} { lappend others $cell }
+    }
+    puts [format "ECO: hold misses by %.1f ps after the repair; once more with %s alone" \
+      [expr {-[worst min] * 1e12}] $fine]
+    set_dont_use $others
+    repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 1
+    unset_dont_use $others
+    # The fast buffer can leave an end with little hold and much setup: on
+    # that lane pair rot_word_q[87] came to +4.5 ps of hold and +25.2 ps of
+    # setup here. The hold buffer before such an end goes to a slower
+    # threshold, a swap in place, as long as the end keeps 9 ps of setup:
+    # sign-off read these ends 4.4 ps worse in hold and 8.4 ps worse in
+    # setup than this stage.
+    set swaps 0
+    # A swap frees the path ends, so only their pins are kept.
+    set pins [lmap end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 8] {$end pin}]
+    foreach pin $pins {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver] != 1} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set master [[$inst getMaster] getName]
+      if {![string match hold* [$inst getName]] || ![regexp {^(BUFx2_ASAP7_75t)_(SL|L)$} $master -> stem vt]} continue
+      foreach slower [expr {$vt eq "SL" ? {L R} : {R}}] {
+        set hold [get_property $pin slack_min]
+        $inst swapMaster [[ord::get_db] findMaster ${stem}_$slower]
+        if {[get_property $pin slack_max] < 9 || [get_property $pin slack_min] <= $hold} {
+          $inst swapMaster [[ord::get_db] findMaster $master]
+          break
+        }
+        set master ${stem}_$slower
+        incr swaps
+      }
+    }
+    puts [format "ECO: %d threshold swaps of hold buffers; hold %.1f ps" $swaps [expr {[worst min] * 1e12}]]
+  }
   set ::slew_sized {}
   for {set round 1} {$round <= 3} {incr round} {
     set pins [slew_violators]

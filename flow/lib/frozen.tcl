@@ -161,5 +161,27 @@ proc pin_shapes {block} {
   return $shapes
 }
 compare_frozen pin [pin_shapes $block] [pin_shapes $base]
-puts "frozen: outline, rows, tracks, [dict size [macro_masters $block]] macros and [dict size [signal_ports $block]] pins as in $base_dir"
+# PLACEMENT BLOCKAGES
+# The top's plan keeps logic out of the channels between the north and
+# south lane pairs with soft blockages. The shuffle revision's top first
+# came without them: the placer put the scoreboard into the west channel,
+# 80 um from the issue registers in the south strip, and the global route
+# read -525.3 ps on check_reg[13] into u_issue.blocked.
+proc blockages {block} {
+  set found {}
+  foreach blockage [$block getBlockages] {
+    lappend found [list {*}[box_list [$blockage getBBox]] [$blockage isSoft] [$blockage getMaxDensity]]
+  }
+  return [lsort $found]
+}
+foreach blockage [$base getBlockages] {
+  set copy [odb::dbBlockage_create $block {*}[box_list [$blockage getBBox]]]
+  if {[$blockage isSoft]} { $copy setSoft }
+  $copy setMaxDensity [$blockage getMaxDensity]
+}
+if {[blockages $block] ne [blockages $base]} {
+  error "placement blockages differ from the base: [blockages $block] here, [blockages $base] in the base"
+}
+
+puts "frozen: outline, rows, tracks, [dict size [macro_masters $block]] macros, [dict size [signal_ports $block]] pins and [llength [blockages $block]] placement blockages as in $base_dir"
 odb::dbDatabase_destroy $base_db

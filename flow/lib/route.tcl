@@ -78,7 +78,13 @@ for {set pass 2} {[llength $::blocks] && $pass <= 3} {incr pass} {
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 20 -max_passes 20 -repair_tns 100
   repair_timing -hold -hold_margin $groute_hold_margin -max_buffer_percent 40
-  detailed_placement
+  # On the shuffle revision's top, one buffer of this repair (wire8400)
+  # found no site within the legalizer's default reach (DPL-0036), which
+  # stopped the stage. It then searches again, farther.
+  if {[catch {detailed_placement} message]} {
+    puts "groute repair pass $pass: legalization failed ($message); again within 200 um by 60 um"
+    detailed_placement -max_displacement {200 60}
+  }
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
