@@ -198,6 +198,7 @@ shuffle:
 
 ifdef FROZEN_BUILD
 $(foreach level,$(PARTITIONS) $(TOP),build/$(level)/2_floorplan.odb): flow/lib/frozen.tcl
+$(foreach level,$(PARTITIONS) $(TOP),$(eval build/$(level)/2_floorplan.odb: $(wildcard flow/$(level)/revision.tcl)))
 endif
 
 clean_level:

@@ -184,4 +184,11 @@ if {[blockages $block] ne [blockages $base]} {
 }
 
 puts "frozen: outline, rows, tracks, [dict size [macro_masters $block]] macros, [dict size [signal_ports $block]] pins and [llength [blockages $block]] placement blockages as in $base_dir"
+
+# A revision can keep its logic out of more of the level than the base did,
+# in flow/LEVEL/revision.tcl, which only a revision's patches add. Its
+# blockages guide the placer only: outline, macros and pins stay the base's.
+if {[file exists $flow/$level/revision.tcl]} {
+  source $flow/$level/revision.tcl
+}
 odb::dbDatabase_destroy $base_db
