@@ -655,7 +655,8 @@ if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]]
   # about 10 ps of hold for 21 ps of setup, and keeps 5 ps of setup. No
   # level of the base revision ends its repair with a hold miss, so none of
   # them takes this step.
-  if {[worst min] < 0} {
+  set fine_hold_below 0.0
+  if {[worst min] < $fine_hold_below} {
     set fine BUFx2_ASAP7_75t_SL
     set others {}
     foreach cell [get_lib_cells */BUF*] {
