@@ -662,8 +662,8 @@ if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]]
     foreach cell [get_lib_cells */BUF*] {
       if {[get_name $cell] ne $fine && ![get_property $cell dont_use]} { lappend others $cell }
     }
-    puts [format "ECO: hold misses by %.1f ps after the repair; once more with %s alone" \
-      [expr {-[worst min] * 1e12}] $fine]
+    puts [format "ECO: hold at %+.1f ps after the repair, under %.1f ps; once more with %s alone" \
+      [expr {[worst min] * 1e12}] [expr {$fine_hold_below * 1e12}] $fine]
     set_dont_use $others
     repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 1
     unset_dont_use $others
