@@ -118,7 +118,7 @@ build/%/10_eco.odb: build/%/9_eco.odb build/%/9_eco.spef flow/lib/eco.tcl flow/l
 	$(call ECO,9_eco,10_eco)
 
 # The database, DEF, netlists and parasitics of the routed level.
-build/%/final.odb: build/%/10_eco.odb flow/lib/final.tcl flow/lib/report.tcl $$(LEVEL_FILES)
+build/%/final.odb: build/%/10_eco.odb flow/lib/final.tcl flow/lib/report.tcl $$(LEVEL_FILES) $$(wildcard flow/$$*/swaps.tcl)
 	LEVEL=$* BUILD=build/$* $(OPENROAD) -log build/$*/final.log flow/lib/final.tcl
 
 build/%/final.gds: build/%/final.odb flow/lib/gds.py $$(GDS_IN_$$*)

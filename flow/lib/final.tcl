@@ -4,6 +4,27 @@ source $::env(FLOW_DIR)/lib/report.tcl
 load_stage 10_eco
 file mkdir $build/reports
 
+# THRESHOLD SWAPS
+# A level's last repairs can be listed as threshold swaps in
+# flow/LEVEL/swaps.tcl, which only a revision's patches add: the kit's
+# flavours share their footprint, so no cell moves and no net is routed
+# again. Each name must exist and keep its cell, only the flavour changes.
+if {[file exists $flow/$level/swaps.tcl]} {
+  source $flow/$level/swaps.tcl
+  foreach {name master} $swaps {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { error "swaps: no instance $name" }
+    set old [[$inst getMaster] getName]
+    if {[regsub {_(R|L|SL)$} $old {}] ne [regsub {_(R|L|SL)$} $master {}] || $old eq $master} {
+      error "swaps: $name is $old, which $master is not another flavour of"
+    }
+    set new [[ord::get_db] findMaster $master]
+    if {$new eq "NULL"} { error "swaps: no cell $master" }
+    $inst swapMaster $new
+    puts "swaps: $name $old -> $master"
+  }
+}
+
 # FILL
 # Every row is filled, decaps first, so that the wells run unbroken between
 # the taps. Each threshold flavor needs its own fillers beside its cells.
