@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/flow/exu_lanepair/swaps.tcl
-@@ -0,0 +1,28 @@
+@@ -0,0 +1,29 @@
 +# SHUFFLE REVISION: LAST REPAIRS OF THE LANE PAIR
 +# Sign-off of lp-shuffle-4 (the second ECO round with the fine hold step
 +# below 5 ps) failed on slack alone, by less than the two ECO rounds could
@@ -13,13 +13,14 @@
 +# Sign-off reads the input paths up to 4.4 ps worse in hold than the ECO,
 +# whose reference register is taken at both corners at once.
 +# Hold: the first hold buffer of each input path goes from SL to R (about
-+# 2.4 ps of hold and 9 ps of setup), and the last one of the two that miss
-+# from L to R. Setup: the write data's last gates go from L to SL.
++# 2.4 ps of hold at FF and 12 ps of setup at SS). Setup: the write data's
++# last gates go from L to SL. The first list also took the last hold
++# buffers of rot_data[81] and [82] from L to R (lp-shuffle-5): hold then
++# passed at +2.1 ps, but rot_data[82] missed setup by 2.77 ps, so those two
++# stay L.
 +set swaps {
 +  hold8929        BUFx2_ASAP7_75t_R
-+  hold3915        BUFx2_ASAP7_75t_R
 +  hold8930        BUFx2_ASAP7_75t_R
-+  hold3913        BUFx2_ASAP7_75t_R
 +  hold9369        BUFx2_ASAP7_75t_R
 +  hold9372        BUFx2_ASAP7_75t_R
 +  _49391_         AO32x1_ASAP7_75t_SL
