@@ -309,10 +309,17 @@ base's at all three levels, and its outlines and pins are those of the base.
   At the base's outline (20.52 um wide) it starts at 61.8% utilization, and
   its global route has no overflow (``check-width-*``).
 
-Its partitions are laid out on the base's floorplan and end in SIGNOFF
-PASS (``runs/shuffle-layout.rst``), but its top has not been laid out, so
-its hand-off does not exist yet. ``make handoff`` fails on it and names the missing files until
-``build/rev/shuffle`` holds its results and sign-off reports.
+All three levels of the revision are laid out on the base's floorplan: the
+same die, outlines, SRAM and partition placements and pins
+(``scripts/compare_revisions.py``: LAYOUTS SAME). Inside the outlines the
+revision differs from the base in its cells and in two soft placement
+blockages of its top, in the channels beside the check partition
+(``eco/shuffle/plan.patch``), and in the lane pair's last repairs, threshold
+swaps listed in ``eco/shuffle/swaps.patch``. The revision is not signed off
+(``runs/shuffle-layout.rst``): its top fails the slew limit on two pins,
+so its hand-off does not exist yet. ``make handoff`` fails on it and names
+what is missing until ``build/rev/shuffle`` holds its results and sign-off
+reports.
 
 Known weaknesses
 ----------------
@@ -343,8 +350,9 @@ clock arrival across levels      mean arrivals at SS of 582.9 ps (top), 595.0 ps
 (DR-14)                          577.6 to 604.1 ps (lane pairs); skew across a level
                                  boundary up to 41.7 ps on average (one top-to-check path)
                                  and 69.3 ps on the worst path, against 30 ps
-shuffle revision                 the partitions are laid out on the frozen floorplan and
-                                 repaired in two ECO rounds; the top is not laid out
+shuffle revision                 laid out at every level on the frozen floorplan; the top
+                                 fails the slew limit on two pins (349.0 and 321.1 ps
+                                 against 320 ps); both partitions end in SIGNOFF PASS
                                  (``runs/shuffle-layout.rst``)
 ================================ ==========================================================
 

@@ -68,6 +68,8 @@ Three more copies were made to see the other exits:
 Not checked
 -----------
 
-The script has not been run on a shuffle revision's layout, since none has
-been built. Standard cells, rows, tracks, blockages, routing and the special
+On the shuffle revision's layouts of all three levels (``lp-shuffle-4``,
+``check-shuffle-3``, ``top-shuffle-3``) against the base's final layouts it
+gave LAYOUTS SAME with exit status 0 (``runs/shuffle-layout.rst``,
+Comparison and flat timing). Standard cells, rows, tracks, blockages, routing and the special
 nets' stripes are not compared.

@@ -365,3 +365,59 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - not written
      - not run
      - not recorded
+   * - ``lp-shuffle-3`` (record: shuffle-layout)
+     - exu_lanepair, shuffle revision: both ECO rounds again from ``lp-shuffle-2``'s route with the fine hold step (``68cfc55``)
+     - final, GDS, views; SIGNOFF FAIL (slack)
+     - sign-off +0.3
+     - flow +7.9 after the first round, +2.5 after the second; sign-off -0.22 at FF on 2 input paths (``rot_data[87]``)
+     - 0
+     - ECO 0 and 0
+     - 5,392.4 um\ :sup:`2` (sign-off)
+   * - ``lp-shuffle-4`` (record: shuffle-layout)
+     - exu_lanepair, shuffle revision: second ECO round again with the step below 5 ps (``eco/shuffle/flow.patch``)
+     - final, GDS, views; SIGNOFF FAIL (slack)
+     - sign-off -0.55 (an SRAM's ``wd_in[13]``)
+     - flow +2.5; sign-off -1.04 at FF on 2 input paths (``rot_data[81]``)
+     - 0
+     - ECO 0
+     - 5,392.7 um\ :sup:`2` (sign-off)
+   * - ``lp-shuffle-5`` (record: shuffle-layout)
+     - exu_lanepair, shuffle revision: ``lp-shuffle-4`` with 12 threshold swaps in the final stage (``eco/shuffle/swaps.patch``)
+     - final, GDS, views; SIGNOFF FAIL (slack)
+     - sign-off -2.77 on 2 input paths (``rot_data[82]``); the SRAM write data met
+     - sign-off +2.1 at FF
+     - 0
+     - no route
+     - 5,392.7 um\ :sup:`2` (sign-off)
+   * - ``lp-shuffle-6`` (record: shuffle-layout)
+     - exu_lanepair, shuffle revision: ``lp-shuffle-4`` with 10 threshold swaps (the last hold buffers of ``rot_data[81]`` and ``[82]`` left at L)
+     - final, GDS, views; SIGNOFF PASS
+     - sign-off +3.1
+     - sign-off +2.1 at FF
+     - 0
+     - no route
+     - 5,392.7 um\ :sup:`2` (sign-off)
+   * - ``top-shuffle-2`` (record: shuffle-layout)
+     - bomarea_exu, shuffle revision, with the base's soft blockages
+     - global route, stopped on overflow
+     - not read
+     - not read
+     - 256 (192 on M6)
+     - not run
+     - not recorded
+   * - ``top-shuffle-3`` (record: shuffle-layout)
+     - bomarea_exu, shuffle revision, with the channels beside the check partition blocked as well (``eco/shuffle/plan.patch``)
+     - final, GDS, views after two ECO rounds; sign-off on ``lp-shuffle-4`` stopped in DRC, ``electrical`` failed (slew 349.0 ps on 2 pins), IR open (tool row)
+     - groute -739.6 before repair, 0.0 after the third pass; ECO -25.2 with the margin; sign-off slack met; flat +4.0
+     - sign-off met; flat +7.8 at FF
+     - 0
+     - 0 after 29 min on 8 threads; ECO 0 and 0
+     - not recorded (the run was stopped)
+   * - ``top-shuffle-4`` (record: shuffle-layout)
+     - bomarea_exu, shuffle revision, the east channel beside the check partition blocked only
+     - stopped in its global route's clock balance once ``top-shuffle-3`` had met timing
+     - not judged
+     - not judged
+     - not written
+     - not run
+     - not recorded

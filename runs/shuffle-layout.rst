@@ -458,12 +458,229 @@ copy with ``--record``; the copy's figures replace the lost ones in
   DPL-0036), so no global-route database was written. Its worst paths
   were not read. Not taken further in this session.
 
+Closing the revision
+--------------------
+
+This pass started from ``5a43bc0`` and worked in the same copy
+(``build/rev/shuffle``, made at ``b5853f9``), into which the changed flow
+files of each commit below were copied; the files that a revision patch
+touches were taken from a fresh ``scripts/make_revision.sh`` output.
+
+Lane pair hold (``lp-shuffle-3``, ``lp-shuffle-4``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lp-shuffle-2`` missed hold on input paths such as ``rot_data[87]`` into
+``rot_word_q[87]_reg``: -8.8 ps at FF in sign-off with +34.7 ps of setup at
+SS. Read on its final database with the ECO's own timing, the path was at
+-4.4 ps of hold and +43.2 ps of setup, and ``repair_timing -hold
+-hold_margin 10 -setup_margin 10`` inserted nothing on it: a BUFx2 of the
+regular threshold costs about 30 ps of setup at SS for 12 ps of hold at
+FF, which the setup margin did not allow. The port register is clocked
+47 ps after the reference register at FF (``clkbuf_leaf_15_clk_regs`` sits
+38 um from its parent, 148 ps of slew at its input), which makes hold the
+tight side; the setup-plus-hold window of such a path is fixed by its input
+budget, so the repair has to fit a delay into about 26 ps of sign-off
+window.
+
+Probes on that database (``repair_timing`` only, nothing saved):
+
+====================================== ============ ============ ==============
+repair                                 worst hold   ``[87]`` setup ``[87]`` hold
+====================================== ============ ============ ==============
+as built                               -4.4 ps      +43.2 ps     -4.4 ps
+margin 10 / setup 10, regular buffer   -4.4 ps      +43.2 ps     -4.4 ps
+margin 10 / setup 0, regular buffer    +5.3 ps      +12.7 ps     +7.9 ps
+then ``rot_word_q[93]``                             +6.2 ps      +15.3 ps
+margin 10 / setup 5, BUFx2 SL only     +4.5 ps      +25.2 ps     +4.5 ps
+the same, then threshold swaps         +7.6 ps      +12.1 ps     +8.0 ps
+====================================== ============ ============ ==============
+
+Setup margin 0 left ``rot_word_q[93]`` at +6.2 ps of setup, about -2 ps in
+sign-off, which reads these paths about 8 ps worse in setup and 4.4 ps worse
+in hold (the reference register at each corner is the one nearest that
+corner's mean, where the ECO, with both corners loaded, takes the one
+nearest both). The ECO (``68cfc55``) therefore repairs once more, only while
+hold still misses, with the fastest buffer (BUFx2 SL, about 10 ps of hold
+for 21 ps of setup) and a setup margin of 5 ps, and then swaps the hold
+buffer before each end still under 8 ps of hold to a slower threshold as
+long as the end keeps 9 ps of setup. No base level ends its repair with a
+hold miss (the lane pair's second round ends at +3.8 ps, the others at
++10 ps or more), so the base's results stand.
+
+- ``lp-shuffle-3``: both ECO rounds again from ``lp-shuffle-2``'s detailed
+  route (``make`` with the older stages held). The first round took the
+  step (-4.3 ps, then 28 SL buffers and 7 swaps, +7.9 ps); the second
+  ended its repair at +2.5 ps and did not. Sign-off: SIGNOFF FAIL on slack
+  alone, hold -0.22 ps at FF on ``rot_data[87]`` (2 endpoints, both
+  modes), setup +0.3 ps (``rw_slot_q[0]_reg`` to an SRAM's ``wd_in``).
+- The revision's ECO now runs the step below 5 ps of hold
+  (``eco/shuffle/flow.patch``, ``efa9e9f``); the base's stays at 0.
+  ``lp-shuffle-4`` is the second round again on ``lp-shuffle-3``'s first:
+  4 SL buffers and 11 swaps, +2.5 ps in the flow (``rot_word_q[81]``,
+  which neither fitted). Sign-off: SIGNOFF FAIL on slack alone, hold
+  -1.04 ps on ``rot_data[81]`` and -0.74 ps on ``rot_data[82]`` at FF, and
+  setup -0.55 ps at SS into the write data of bank 0, macro 0
+  (``rw_slot_q[0]_reg`` to ``wd_in[13]``).
+- The last misses are repaired by threshold swaps, which keep every cell's
+  footprint and place, so no net is routed again: the final stage applies
+  a level's list in ``flow/LEVEL/swaps.tcl``, which only a revision's patch
+  adds (``eco/shuffle/swaps.patch``), and stops on a name that is missing or
+  a cell that is not another flavour of the same one. ``lp-shuffle-5``
+  took 12 swaps on ``lp-shuffle-4``'s second round: the first hold buffer
+  of ``rot_data[81]``, ``[82]``, ``[87]`` and ``[92]`` from SL to R, the last
+  one of ``[81]`` and ``[82]`` from L to R, and six last gates of the SRAM
+  write data from L to SL. Sign-off: hold +2.1 ps and the write data met,
+  but ``rot_data[82]`` missed setup by 2.77 ps (2 endpoints): an L-to-R
+  swap costs about 9.5 ps of setup at SS, not the 4 ps estimated.
+- ``lp-shuffle-6`` keeps the last two hold buffers at L (10 swaps).
+  Sign-off (``signoff run signoff/exu_lanepair.toml -j 8 --record`` in the
+  copy, 13 min): SIGNOFF PASS, 27 passed, setup +3.1 ps at SS, hold +2.1 ps
+  at FF. Its figures replace the revision's lane pair rows in
+  ``runs/signoff.csv``.
+
+Top (``top-shuffle-2`` to ``top-shuffle-4``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``top-shuffle-1`` was read on a global route made again from its tree
+(a probe, not saved as a stage): its worst path ran from ``check_reg[13]``
+in the south strip to the scoreboard's gates at (86, 101) um, in the channel
+between ``g_lp[0]`` and ``g_lp[1]``, and back to ``u_issue.blocked_reg``,
+-525.3 ps. The frozen floorplan had taken outline, rows, tracks, partitions
+and pins from the base but not the base's soft blockages, which keep logic
+out of the channels between the north and south lane pairs (top-route-4's
+lesson). ``flow/lib/frozen.tcl`` now copies them and compares them with the
+base's (``68cfc55``), and the extra global-route repair pass searches within
+200 by 60 um when legalization fails instead of stopping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - blockages
+     - where the logic went
+     - global route
+   * - ``top-shuffle-1``
+     - none
+     - scoreboard in the west channel between the lane pairs
+     - no overflow; -525.3 ps before repair, -173.7 ps after the first
+       pass; DPL-0036 in the second
+   * - ``top-shuffle-2``
+     - the base's two
+     - the lower halves of both channels beside the check partition
+     - 256 overflows, 192 on M6 at x = 218 to 222 um just above the south
+       strip, where the nets to the east lane pairs climb the channel;
+       the stage stopped
+   * - ``top-shuffle-3``
+     - the base's two, and both channels beside the check partition
+       (``eco/shuffle/plan.patch``)
+     - the south strip, and the scoreboard up the west strip (137 of its
+       256 cells)
+     - no overflow; -739.6 ps before repair, -603.2 ps after the clock
+       balance, -49.9 ps and 22 slew misses after the first pass, -11.8 ps
+       and 4 after the second, 0.0 ps at both corners after the third
+   * - ``top-shuffle-4``
+     - the base's two and the east channel only
+     - not looked at
+     - stopped during its global route once ``top-shuffle-3`` had closed;
+       not judged
+
+Placements (KLayout from each run's ``5_place.def``): ``top-shuffle-2``'s
+in ``runs/top-shuffle2-place.png``, with logic in the lower halves of the
+channels beside the check partition, and ``top-shuffle-3``'s in
+``runs/top-shuffle-place.png``, with both channels empty. The routed top of
+``top-shuffle-3`` (first final database) is ``runs/top-shuffle-final.png``.
+
+``top-shuffle-3`` ran its floorplan to global route on ``lp-shuffle-2``'s
+timing views, which have the same LEF (frozen pins); its ECO rounds and
+sign-off read the views of ``lp-shuffle-4``.
+
+Its sign-off (``signoff run signoff/bomarea_exu.toml -j 6 --record`` in
+the copy, on ``lp-shuffle-4`` and ``check-shuffle-3``) passed every check
+it finished but two:
+
+- ``electrical``: slew 349.0 ps at SS on ``eco_split_10_eco_10/A`` and
+  321.1 ps on ``eco_split_10_eco_4/A`` (at most 320 ps; 346.7 ps at TT and
+  348.1 ps at FF on the first). Both are nets from a split buffer of the
+  first ECO round in the channel south of ``g_lp[2]`` (``eco_split_9_eco_3``
+  and ``_1``, BUFx24 at y = 100.7 um, on ``st_out_data[67]`` and ``[80]``)
+  to one of the second round in the south strip. The route took M2 and M3
+  round ``g_lp[3]``: west along the channel to x = 222.7 um, 75 um down the
+  channel beside the check partition on M3 and 67 um east along the strip
+  on M2, about 160 um on the two thinnest layers. Not repaired.
+- ``ir``: 2.02% on VDD and 1.94% on VSS at ``g_lp[2]``'s supply pins under
+  the check's point current model, open under the ``bomarea_exu:ir`` tool
+  row, which covers every variant. ``scripts/ir_spread.tcl`` was not run on
+  the revision.
+
+Slack (30 of 30 items), clocks, frozen, equivalence, LVS, routing, bench,
+coverage, gate-level simulation and mutants passed. DRC was still running
+after 44 minutes when the run was stopped, so that the lane pair's swaps
+could be signed off first; the run's ``report.json`` was not written. The
+regeneration of the top's GDS then also ran the top's second ECO round
+again under ``make``, since the revision's ECO script had changed in its log
+text (``453ab8a``); the new database was not compared with the first, and
+the top's sign-off was not repeated in this session.
+
+``top-shuffle-3`` then went through the detailed route (0 violations after
+29 min on 8 threads) and both ECO rounds (17.6 and 16.3 min of routing, 0
+violations each). The first round read -25.2 ps at SS with the 35 ps
+capture margin at the partitions' clock pins, found ``g_lp[2]`` clocked
+21.9 ps after the top's registers (one balance buffer out, one in), split
+the nets of ``st_out_data[80]`` and ``[67]`` and one more at their far
+loads, and met setup; the second round met both corners before it started
+and split four more nets of 101 to 144 um.
+
+Comparison and flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/compare_revisions.py build build/rev/shuffle/build`` on the base's
+final layouts (``lp-route-8``, ``check-route-5``, ``top-route-7``) and the
+revision's (``lp-shuffle-4``, ``check-shuffle-3``, ``top-shuffle-3``), 13 s::
+
+   exu_lanepair  die 172.584 x 74.520 um, 8 SRAMs, 502 pins: same
+   exu_check     die 20.520 x 159.030 um, 1082 pins: same
+   bomarea_exu   die 397.818 x 185.220 um, 5 partitions, 800 pins: same
+   LAYOUTS SAME
+
+Exit status 0. The swaps of ``lp-shuffle-5`` and ``-6`` move nothing, and
+the script was not run on them.
+
+``scripts/flat_timing.sh`` in the copy on ``top-shuffle-3``'s first final
+database with ``lp-shuffle-4`` and ``check-shuffle-3``
+(10 min): FLAT TIMING PASS, setup +4.0 ps at SS (``wd_in[13]`` of bank 0,
+macro 0 in ``g_lp[0]`` and ``g_lp[1]``) and hold +7.8 ps at FF. The levels'
+mean arrivals at SS lie within 10.8 ps (top 649.9 ps, check 651.6 ps, lane
+pairs 652.4 to 660.7 ps), against 26.5 ps in the base, but the skew across a
+level boundary still reaches 47.7 ps on the worst path (lane pair to check,
+SS) and 50.9 ps (top to lane pair, FF), with class means of 22.2 ps at most,
+so DR-14 stays open in the revision as well. Not run again after the swaps.
+
+CI
+~~
+
+``.ci/run`` on ``737e2f5`` from a clean clone with an empty ``HOME``: 11
+passed, 0 failed, in 16 min 53 s, with the machine loaded by the top's ECO
+(8 threads) and the lane pair's sign-off (8 jobs).
+
 Not run or not checked
 ----------------------
 
-- The top of the revision was taken to its global route only, which
-  failed (above), so the revision is not signed off and its hand-off does
-  not exist.
+- The revision is not signed off: its top fails ``electrical`` on two pins
+  (above), and its top's sign-off was not
+  repeated on the signed-off lane pair (``lp-shuffle-6``). Its hand-off was not made, since ``make
+  handoff`` takes each level's files as its last sign-off run judged them,
+  and ``make signoff`` and the release runs were not run on it.
+- The top's sign-off was stopped in DRC and not repeated on the last lane
+  pair; ``scripts/ir_spread.tcl``, ``scripts/scan_shift.py``,
+  ``scripts/reset_xcheck.sh`` and ``scripts/check_layout.py`` were not run
+  on the revision.
+- The fine hold step's trigger differs between the revisions (0 in the
+  base, 5 ps in the revision), and the swap lists are hand-made from the
+  sign-off reports of one layout: a rebuild of the revision from an empty
+  build gives a different route, on which the listed names may be missing
+  (the final stage then stops) or other paths may miss.
+- ``top-shuffle-3``'s floorplan to global route used ``lp-shuffle-2``'s
+  timing views; a rebuild runs them on the last lane pair's.
 - The lane pair's ECO was run once more, from the same detailed route, with
   the base's current ECO script (``a3fb7c7``: chain ends within 100 um and
   unshared buffers only, far ends on SDFHx4, leaves split at 60 ps, hold
@@ -476,9 +693,6 @@ Not run or not checked
   the copy's recorded figures were not written again (no ``--record``), so
   the verdict read FAIL. These are the same kinds of miss as the base lane
   pair's after its third ECO (``runs/eco-rounds.rst``).
-- The copy's fix of the chain-end step was exercised on ``check-shuffle-1``'s
-  route only, and that run was stopped before its sign-off.
-  ``check-shuffle-2`` did not meet a shared buffer. The base's own fix
-  (``4cb89e8``) and its later ECO changes have not been run on the revision.
-- The base's check partition keeps its wide-word register names, which
-  its sign-off ``rtl`` check passes with.
+- The copy of the chain-end fix was exercised on ``check-shuffle-1``'s
+  route only (earlier sections). The base's check partition keeps its
+  wide-word register names, which its sign-off ``rtl`` check passes with.

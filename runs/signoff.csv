@@ -53,15 +53,15 @@ exu_lanepair,synth_cells,31321
 exu_lanepair,timed_endpoints,26418
 exu_lanepair,wire_length_um,250976
 exu_lanepair-shuffle,bench_cycles_per_instruction,16
-exu_lanepair-shuffle,cell_area_um2,5391.52
+exu_lanepair-shuffle,cell_area_um2,5392.69
 exu_lanepair-shuffle,core_area_um2,12331.9
 exu_lanepair-shuffle,die_area_um2,12861
 exu_lanepair-shuffle,excepted_endpoints,0
 exu_lanepair-shuffle,exceptions,2
-exu_lanepair-shuffle,hold_slack_ns,-0.008825
+exu_lanepair-shuffle,hold_slack_ns,0.002138
 exu_lanepair-shuffle,period_ns,1.0667
-exu_lanepair-shuffle,power_mw,39.7085
-exu_lanepair-shuffle,setup_slack_ns,0.001487
+exu_lanepair-shuffle,power_mw,39.7075
+exu_lanepair-shuffle,setup_slack_ns,0.003051
 exu_lanepair-shuffle,synth_cells,30627
 exu_lanepair-shuffle,timed_endpoints,26434
-exu_lanepair-shuffle,wire_length_um,256619
+exu_lanepair-shuffle,wire_length_um,256692

@@ -43,15 +43,20 @@ at `LANES` = 1, and the shuffle revision's `check-shuffle-3` (records
 
 Every open item stands in `signoff/pending` with its figure and cause.
 
-The shuffle revision is built in a copy on the base's frozen floorplan. Its
-check partition ends in SIGNOFF PASS on the rebuild (`check-shuffle-3`);
-its rebuilt lane pair misses hold by 8.8 ps at FF (`lp-shuffle-2`) and its
-top stopped in the global route's repair (`runs/shuffle-layout.rst`), so
-the revision is not signed off. The base
-revision's hand-off is listed in `handoff/MANIFEST.txt`. `make signoff`
-from a clean checkout and the release have not been run as one target; the
-rebuild of the base levels by their `make` targets took 3 h 49 min
-(`runs/rebuild.rst`).
+The shuffle revision is built in a copy on the base's frozen floorplan
+(`runs/shuffle-layout.rst`) and is not signed off. Its check partition ends
+in SIGNOFF PASS (`check-shuffle-3`). Its lane pair ends in SIGNOFF PASS after a hold
+repair with the fastest buffer and ten listed threshold swaps
+(`lp-shuffle-6`: setup +3.1 ps, hold +2.1 ps). Its top
+(`top-shuffle-3`, with soft blockages beside the check partition) meets
+timing in sign-off but fails the slew limit on two pins (349.0 and
+321.1 ps against 320 ps) and has the base's IR tool row; its sign-off was
+stopped in DRC. All three layouts keep the base's die, outlines, SRAM
+placements and pins (`scripts/compare_revisions.py`: LAYOUTS SAME). The
+base revision's hand-off is listed in `handoff/MANIFEST.txt`; the
+revision's was not made. `make signoff` from a clean checkout and the
+release have not been run as one target; the rebuild of the base levels by
+their `make` targets took 3 h 49 min (`runs/rebuild.rst`).
 
 ## Targets and results
 
