@@ -407,7 +407,7 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - not recorded
    * - ``top-shuffle-3`` (record: shuffle-layout)
      - bomarea_exu, shuffle revision, with the channels beside the check partition blocked as well (``eco/shuffle/plan.patch``)
-     - final, GDS, views after two ECO rounds; sign-off on ``lp-shuffle-4`` stopped in DRC, ``electrical`` failed (slew 349.0 ps on 2 pins), IR open (tool row)
+     - final, GDS, views after two ECO rounds; second round again on ``lp-shuffle-6``'s views; SIGNOFF FAIL, 27 passed, setup +19.1 ps, hold +10.6 ps: ``electrical`` (slew 349.0 ps on 2 pins), IR open (tool row); DRC passed on the 152 windows it draws
      - groute -739.6 before repair, 0.0 after the third pass; ECO -25.2 with the margin; sign-off slack met; flat +4.0
      - sign-off met; flat +7.8 at FF
      - 0

@@ -618,8 +618,12 @@ after 44 minutes when the run was stopped, so that the lane pair's swaps
 could be signed off first; the run's ``report.json`` was not written. The
 regeneration of the top's GDS then also ran the top's second ECO round
 again under ``make``, since the revision's ECO script had changed in its log
-text (``453ab8a``); the new database was not compared with the first, and
-the top's sign-off was not repeated in this session.
+text (``453ab8a``). That round read the views of ``lp-shuffle-6`` and came
+out slightly different (one split net read 293 ps where it had read
+294 ps). Sign-off on this database with ``lp-shuffle-6`` and
+``check-shuffle-3`` (``-j 12 --record``): SIGNOFF FAIL, 27 passed, setup +19.1 ps, hold +10.6 ps. ``electrical``
+failed on the same two pins with the same figures, IR was open under the
+tool row with 2.02% and 1.94%, and DRC passed on the 152 windows it draws. Every other check passed.
 
 ``top-shuffle-3`` then went through the detailed route (0 violations after
 29 min on 8 threads) and both ECO rounds (17.6 and 16.3 min of routing, 0
@@ -666,12 +670,10 @@ Not run or not checked
 ----------------------
 
 - The revision is not signed off: its top fails ``electrical`` on two pins
-  (above), and its top's sign-off was not
-  repeated on the signed-off lane pair (``lp-shuffle-6``). Its hand-off was not made, since ``make
+  (above). Its hand-off was not made, since ``make
   handoff`` takes each level's files as its last sign-off run judged them,
   and ``make signoff`` and the release runs were not run on it.
-- The top's sign-off was stopped in DRC and not repeated on the last lane
-  pair; ``scripts/ir_spread.tcl``, ``scripts/scan_shift.py``,
+- ``scripts/ir_spread.tcl``, ``scripts/scan_shift.py``,
   ``scripts/reset_xcheck.sh`` and ``scripts/check_layout.py`` were not run
   on the revision.
 - The fine hold step's trigger differs between the revisions (0 in the

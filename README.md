@@ -50,8 +50,7 @@ repair with the fastest buffer and ten listed threshold swaps
 (`lp-shuffle-6`: setup +3.1 ps, hold +2.1 ps). Its top
 (`top-shuffle-3`, with soft blockages beside the check partition) meets
 timing in sign-off but fails the slew limit on two pins (349.0 and
-321.1 ps against 320 ps) and has the base's IR tool row; its sign-off was
-stopped in DRC. All three layouts keep the base's die, outlines, SRAM
+321.1 ps against 320 ps) and has the base's IR tool row: SIGNOFF FAIL (DRC passed on the 152 windows it draws). All three layouts keep the base's die, outlines, SRAM
 placements and pins (`scripts/compare_revisions.py`: LAYOUTS SAME). The
 base revision's hand-off is listed in `handoff/MANIFEST.txt`; the
 revision's was not made. `make signoff` from a clean checkout and the
