@@ -142,6 +142,86 @@ proc size_up_drivers {pins} {
 # point nearest halfway, along either L-shaped path from the driver to the
 # loads, that lies clear of every partition. The partitions keep the
 # halfway place, as their layouts were made with it.
+# Where both L-shaped paths cross a partition, the wire has to go round it,
+# and the point nearest halfway along them that lies clear of every
+# partition can sit at one end of the real wire. On top-shuffle-3's second
+# round, st_out_data[67]'s first split buffer stood in the channel south of
+# g_lp[2], 80 um above its load in the south strip, with g_lp[3] between
+# them: the second split buffer went next to the load, and the net between
+# the two, routed 160 um round g_lp[3], came to 349 ps in sign-off. With
+# split_on_clear_path set, the buffer goes halfway along the shortest path,
+# on a 1 um grid, that keeps clear of every partition. The base revision's
+# top was made without it and keeps the L-shaped paths.
+set split_on_clear_path 0
+
+proc clear_path_midpoint {dx dy lx ly boxes core} {
+  set step [dbu 1.0]
+  set x0 [$core xMin]
+  set y0 [$core yMin]
+  set nx [expr {([$core xMax] - $x0) / $step}]
+  set ny [expr {([$core yMax] - $y0) / $step}]
+  set free [lrepeat [expr {$nx * $ny}] 1]
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set i1 [expr {max(0, int(ceil(double($x1 - $x0) / $step - 0.5)))}]
+    set i2 [expr {min($nx - 1, int(floor(double($x2 - $x0) / $step - 0.5)))}]
+    set j1 [expr {max(0, int(ceil(double($y1 - $y0) / $step - 0.5)))}]
+    set j2 [expr {min($ny - 1, int(floor(double($y2 - $y0) / $step - 0.5)))}]
+    for {set j $j1} {$j <= $j2} {incr j} {
+      for {set i $i1} {$i <= $i2} {incr i} { lset free [expr {$j * $nx + $i}] 0 }
+    }
+  }
+  # Each end moves to the nearest free cell: a partition's pin lies on its
+  # edge, inside the clearance.
+  set ends {}
+  foreach {px py} [list $dx $dy $lx $ly] {
+    set ci [expr {min($nx - 1, max(0, int(($px - $x0) / $step)))}]
+    set cj [expr {min($ny - 1, max(0, int(($py - $y0) / $step)))}]
+    set found -1
+    for {set r 0} {$r < 20 && $found < 0} {incr r} {
+      for {set j [expr {$cj - $r}]} {$j <= $cj + $r && $found < 0} {incr j} {
+        for {set i [expr {$ci - $r}]} {$i <= $ci + $r} {incr i} {
+          if {$i < 0 || $j < 0 || $i >= $nx || $j >= $ny} continue
+          if {[lindex $free [expr {$j * $nx + $i}]]} { set found [expr {$j * $nx + $i}]; break }
+        }
+      }
+    }
+    if {$found < 0} { return {} }
+    lappend ends $found
+  }
+  lassign $ends start goal
+  set parent [lrepeat [expr {$nx * $ny}] -1]
+  lset parent $start $start
+  set queue [list $start]
+  set head 0
+  while {$head < [llength $queue]} {
+    set cell [lindex $queue $head]
+    incr head
+    if {$cell == $goal} break
+    set i [expr {$cell % $nx}]
+    set j [expr {$cell / $nx}]
+    foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+      set ni [expr {$i + $di}]
+      set nj [expr {$j + $dj}]
+      if {$ni < 0 || $nj < 0 || $ni >= $nx || $nj >= $ny} continue
+      set next [expr {$nj * $nx + $ni}]
+      if {![lindex $free $next] || [lindex $parent $next] >= 0} continue
+      lset parent $next $cell
+      lappend queue $next
+    }
+  }
+  if {[lindex $parent $goal] < 0} { return {} }
+  set path [list $goal]
+  set cell $goal
+  while {$cell != $start} {
+    set cell [lindex $parent $cell]
+    lappend path $cell
+  }
+  set middle [lindex $path [expr {[llength $path] / 2}]]
+  return [list [expr {$x0 + ($middle % $nx + 0.5) * $step}] [expr {$y0 + ($middle / $nx + 0.5) * $step}] \
+    [expr {([llength $path] - 1) * $step}]]
+}
+
 proc split_point {dx dy lx ly} {
   set block [ord::get_db_block]
   set clear [dbu 2.0]
@@ -153,6 +233,15 @@ proc split_point {dx dy lx ly} {
       [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
   }
   set core [$block getCoreArea]
+  if {$::split_on_clear_path} {
+    set point [clear_path_midpoint $dx $dy $lx $ly $boxes $core]
+    if {[llength $point]} {
+      lassign $point x y length
+      puts [format "ECO: split point (%.1f, %.1f), halfway along a clear path of %.0f um" [um $x] [um $y] [um $length]]
+      return [list $x $y]
+    }
+    puts "ECO: no clear path; the split point stays on the L-shaped paths"
+  }
   set total [expr {abs($lx - $dx) + abs($ly - $dy)}]
   set step [dbu 0.5]
   set best {}
