@@ -10,11 +10,12 @@ BENCH=tb/reset_x_tb.sv
 BUILD=build/simcheck/reset
 
 usage() {
-  echo "usage: $0 [--short-reset] [--rst-clk N] [--rst-hclk N] [--yosys] [--rtl-dir DIR]" >&2
+  echo "usage: $0 [--short-reset] [--rst-clk N] [--rst-hclk N] [--yosys | --netlist] [--rtl-dir DIR]" >&2
   echo "  --short-reset  negative test, rst_n held for 3 clk cycles only (the check must fail)" >&2
   echo "  --rst-clk N    rst_n held for N clk cycles (default 9), or --rst-hclk hclk cycles if that is longer" >&2
   echo "  --rst-hclk N   the hclk part of the rst_n length (default 5)" >&2
   echo "  --yosys        simulate the design as elaborated by Yosys (read_slang, proc) instead of the RTL text" >&2
+  echo "  --netlist      simulate the final gate-level netlists of every level (build/LEVEL/final.v) instead" >&2
   echo "  --rtl-dir DIR  RTL directory (default rtl)" >&2
 }
 
@@ -35,6 +36,7 @@ while [[ $# -gt 0 ]]; do
       shift
       ;;
     --yosys) front=yosys ;;
+    --netlist) front=netlist ;;
     --rtl-dir)
       [[ $# -ge 2 ]] || { usage; exit 2; }
       rtl_dir=$2
@@ -56,7 +58,11 @@ done
 read -r -a rtl <<< "$(python3 flow/synth/rtl_files.py bomarea_exu --dir "$rtl_dir")"
 [[ ${#rtl[@]} -gt 1 ]] || fail "no RTL of bomarea_exu in $rtl_dir"
 mkdir -p "$BUILD"
-echo "front end: $front, RTL from $rtl_dir"
+if [[ $front == netlist ]]; then
+  echo "front end: netlist, build/{bomarea_exu,exu_lanepair,exu_check}/final.v"
+else
+  echo "front end: $front, RTL from $rtl_dir"
+fi
 
 # ELABORATION
 # Yosys turns every process into flops and multiplexers, which carry an
@@ -78,10 +84,41 @@ if [[ $front == yosys ]]; then
   sources=("$BUILD/bomarea_exu_elab.v")
 fi
 
+# FINAL NETLISTS
+# The routed netlists of the three levels with the kit's models, whose
+# flops start unknown. The kit models the regular threshold only; the
+# other thresholds get wrappers of the same function (as in
+# scripts/scan_shift.py). Proc's don't-care multiplexers, which the
+# elaboration above keeps, are gone here: synthesis resolved them.
+if [[ $front == netlist ]]; then
+  netlists=(build/bomarea_exu/final.v build/exu_lanepair/final.v build/exu_check/final.v)
+  for file in "${netlists[@]}"; do
+    [[ -f $file ]] || fail "$file is missing"
+  done
+  python3 - "$BUILD/thresholds.v" "${netlists[@]}" <<'PYTHON' || fail "no cell models for the netlists"
+import re, sys
+sys.path.insert(0, "scripts")
+import scan_shift
+cells = scan_shift.read_cell_models()
+used = set()
+for path in sys.argv[2:]:
+    with open(path) as handle:
+        used |= set(re.findall(r"^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s", handle.read(), re.M))
+scan_shift.threshold_wrappers(used, cells, sys.argv[1])
+PYTHON
+  models=()
+  for name in $(python3 -c "import sys; sys.path.insert(0, 'scripts'); import scan_shift; print(' '.join(scan_shift.CELL_FILES))"); do
+    models+=("$FLOW_HOME/platforms/asap7/verilog/stdcell/$name")
+  done
+  sources=("${netlists[@]}" "$BUILD/thresholds.v" "${models[@]}")
+fi
+
 # BUILD
 # The kit's sequential models give the clock gate cell. Their ifnone
 # notes concern only specify paths, which this bench does not use.
-if ! iverilog -g2012 -o "$BUILD/reset_x.vvp" -s reset_x_tb "$BENCH" "${sources[@]}" "$RAM" "$CELLS" \
+# The netlist front end brings the sequential models with the others.
+[[ $front == netlist ]] && sequential=() || sequential=("$CELLS")
+if ! iverilog -g2012 -o "$BUILD/reset_x.vvp" -s reset_x_tb "$BENCH" "${sources[@]}" "$RAM" "${sequential[@]}" \
     > "$BUILD/compile.log" 2>&1; then
   echo "Icarus refused the design, see $BUILD/compile.log:"
   grep -E '^[^ :]+:[0-9]+: (error|sorry|assert)' "$BUILD/compile.log" \

@@ -37,6 +37,8 @@ done
 # Icarus refuses some packed-array selects of the lane pair, so the bench
 # runs on the design as Yosys elaborates it.
 run reset_xcheck bash scripts/reset_xcheck.sh --yosys
+# The same bench on the final netlists of every level.
+run reset_xcheck_netlist bash scripts/reset_xcheck.sh --netlist
 run flat_timing bash scripts/flat_timing.sh
 run layout python3 scripts/check_layout.py
 

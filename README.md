@@ -109,7 +109,7 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
 | `make shuffle LEVEL=exu_check TARGET=gds` | a level of the shuffle revision, built in its copy (`build/rev/shuffle`) on this build's frozen floorplan |
 | `make LEVEL=exu_lanepair gds` | one level to GDS through the stages `synth floorplan pdn gplace place cts groute route eco final` |
 | `python3 scripts/scan_shift.py [LEVEL]` | shifts a pattern through every scan chain of the final netlist (Icarus) |
-| `bash scripts/reset_xcheck.sh --yosys` | four-state reset simulation of the top; no control output may be unknown |
+| `bash scripts/reset_xcheck.sh --yosys` | four-state reset simulation of the top; no control output may be unknown (`--netlist`: the same on the final netlists of every level) |
 | `bash scripts/flat_timing.sh` | every level's netlist and parasitics timed flat in sta, with the cross-level clock arrival (DR-14) |
 | `python3 scripts/check_layout.py` | SLVT share, starting utilization, channel widths, clock slew limit |
 | `scripts/run_bench.sh [RUN ...]` | builds the top-level bench with Verilator and runs it |
