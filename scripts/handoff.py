@@ -38,11 +38,26 @@ def git(*args):
     return result.stdout
 
 
+# SIGN-OFF RUN NAME
+# The configuration's name, with its [vars] filled in: a revision's runs are
+# named after it (bomarea_exu-shuffle) and kept in a folder of that name.
+def run_name(root, level):
+    path = os.path.join(root, "signoff", f"{level}.toml")
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    name = config.get("name", level)
+    for key, value in sorted(config.get("vars", {}).items(), key=lambda item: -len(item[0])):
+        name = name.replace(f"${key}", str(value))
+    if "$" in name:
+        raise HandoffError(f"{path}: name {name} has a variable that [vars] does not set")
+    return name
+
+
 # SOURCE FILES
 # What each level's hand-off is taken from, and what makes it.
 def sources(root, level):
     build = os.path.join(root, "build", level)
-    signoff = os.path.join(root, "build", "signoff", level)
+    signoff = os.path.join(root, "build", "signoff", run_name(root, level))
     files = {
         "database": (os.path.join(build, "final.odb"), f"the final stage (make LEVEL={level} final)"),
         "def": (os.path.join(build, "final.def"), f"the final stage (make LEVEL={level} final)"),
@@ -110,11 +125,14 @@ def check_run(revision, root, level, commit):
     report_path = files["report"][0]
     with open(report_path) as handle:
         report = json.load(handle)
-    if report.get("name") != level or "inputs" not in report or "verdict" not in report:
-        raise HandoffError(f"{report_path} is not a sign-off report of {level}")
+    if report.get("name") != run_name(root, level) or "inputs" not in report or "verdict" not in report:
+        raise HandoffError(f"{report_path} is not a sign-off report of {run_name(root, level)}")
     problems = []
     for path, recorded in sorted(report["inputs"].items()):
-        if path.startswith("build/"):
+        # A revision's [frozen] section reads the base's built layout from
+        # outside its own tree (../../LEVEL/final.odb from build/rev/NAME):
+        # that is a built file too.
+        if path.startswith("build/") or path.startswith("../"):
             full = os.path.join(root, path)
             if not os.path.isfile(full):
                 problems.append(f"  {path}: judged by the run, now missing")
