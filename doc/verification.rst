@@ -239,6 +239,15 @@ Own scripts
   of packed arrays in the lane pair's RTL, so the bench runs on the design
   as Yosys elaborates it, whose multiplexers carry an unknown select further
   than the RTL does. ``--short-reset`` makes it fail.
+- ``scripts/reset_xcheck.sh --netlist``: the same bench on the final
+  netlists of the three levels (``build/LEVEL/final.v``) with the kit's cell
+  models, whose flops start unknown, and wrappers of the regular-threshold
+  models for the other thresholds. On the base revision's final netlists
+  (``lp-route-8``, ``check-route-5``, ``top-route-7``) it passes in 47 s (no
+  control output unknown over 320 cycles, ``issue_ready`` up in cycle 260),
+  and with ``--short-reset`` it fails (``st_valid``, ``sb_release_valid``
+  and ``fault_valid`` unknown). In the shuffle revision the elaborated run
+  fails where the netlist run passes (``runs/shuffle-layout.rst``).
 - ``scripts/run_bench.sh``: the twelve runs of ``design.json`` and the three
   reset cases from a random start (``+verilator+rand+reset+2``); all 15
   pass at ``LANES`` = 1.
