@@ -587,8 +587,8 @@ base's (``68cfc55``), and the extra global-route repair pass searches within
 Placements (KLayout from each run's ``5_place.def``): ``top-shuffle-2``'s
 in ``runs/top-shuffle2-place.png``, with logic in the lower halves of the
 channels beside the check partition, and ``top-shuffle-3``'s in
-``runs/top-shuffle-place.png``, with both channels empty. The routed top of
-``top-shuffle-3`` (first final database) is ``runs/top-shuffle-final.png``.
+``runs/top-shuffle-place.png``, with both channels empty. The routed top
+in ``runs/top-shuffle-final.png`` is that of ``top-shuffle-5`` (below).
 
 ``top-shuffle-3`` ran its floorplan to global route on ``lp-shuffle-2``'s
 timing views, which have the same LEF (frozen pins); its ECO rounds and
@@ -633,6 +633,100 @@ capture margin at the partitions' clock pins, found ``g_lp[2]`` clocked
 the nets of ``st_out_data[80]`` and ``[67]`` and one more at their far
 loads, and met setup; the second round met both corners before it started
 and split four more nets of 101 to 144 um.
+
+Top, slew repair (``top-shuffle-5``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two slew misses of ``top-shuffle-3`` came from where the ECO put its
+split buffers. A net of the top with fewer than four loads gets its buffer
+at the point nearest halfway along either L-shaped path from the driver to
+the loads that lies clear of every partition. From ``g_lp[2]``'s pins on its
+south edge (y = 108.5 um) to their loads in the south strip, both L-shaped
+paths cross ``g_lp[3]``, so the only clear points on them are in the
+channel south of ``g_lp[2]`` and in the strip. The first round put its
+buffers in the channel, 80 um above the loads; the second round split the
+same nets again and put its buffers next to the loads, so the net between
+the two rounds' buffers still ran the whole way round ``g_lp[3]``.
+
+``flow/lib/eco.tcl`` can now place such a buffer halfway along the shortest
+path, on a 1 um grid, that keeps 2 um clear of every partition
+(``split_on_clear_path``, ``35ba844``). The base's top was made without it
+and keeps the L-shaped paths, so the base sets it to 0. The revision sets it to 1
+(``eco/shuffle/flow.patch``). The function was first tried on
+``top-shuffle-3``'s first-round database: between the first round's buffer
+of ``st_out_data[67]`` and its load it gives (220.6, 60.6) um, in the
+channel beside the check partition, halfway along a clear path of 190 um,
+in 62 ms.
+
+``top-shuffle-5`` runs both ECO rounds again from ``top-shuffle-3``'s
+detailed route, then the final stage, GDS and views
+(``make LEVEL=bomarea_exu gds abstract`` in the copy, with the stages up to
+the detailed route and the partitions' views held by ``-o``):
+
+- First round (routed in 20.7 min on 8 threads, 0 violations): it split
+  ``st_out_data[80]`` and ``[67]`` at (220.6, 46.6) and (220.6, 47.6) um,
+  halfway along clear paths of 165 and 200 um. It kept the L-shaped paths
+  for one net of three loads whose loads' centre lies inside a partition
+  (``no clear path``).
+- Second round (23.1 min, 0 violations): it no longer split the first
+  round's nets again, and it put the buffers of ``st_out_data[72]``,
+  ``[66]`` and ``[81]`` in the same channel (x = 220.6 um). After
+  legalisation the five buffers stand at x = 220.5 um, y = 46.4 to
+  51.6 um.
+
+Sign-off in the copy (``signoff run signoff/bomarea_exu.toml -j 6
+--record``, on ``lp-shuffle-6`` and ``check-shuffle-3``): **SIGNOFF OPEN**,
+28 passed, setup +12.9 ps, hold +10.5 ps; ``electrical`` passes on every
+pin in both modes at every corner, DRC and LVS pass, and only ``ir`` is
+open, under the tool row (2.02% on VDD and 1.94% on VSS at ``g_lp[2]``'s
+pins, the same as ``top-shuffle-3``). The routed top is
+``runs/top-shuffle-final.png`` (KLayout, from ``top-shuffle-5``'s final
+DEF).
+
+Own checks of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run in the copy on ``lp-shuffle-6``, ``check-shuffle-3`` and
+``top-shuffle-5``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scripts/scan_shift.py`` (each level)
+     - PASS: lane pair 4 chains (29 s), check partition 4 chains (10 s),
+       top 24 chains with the partitions' netlists (242 s)
+   * - ``scripts/reset_xcheck.sh --yosys``
+     - **FAIL**: ``ex_valid`` unknown from the first ``clk`` edge after
+       the release, then ``sb_release_valid`` and ``fault_valid`` (36.3 ns)
+       and ``st_valid`` (42.7 ns). Listed in ``signoff/pending``.
+   * - ``scripts/reset_xcheck.sh --netlist``
+     - PASS: no control output unknown over 320 cycles, ``issue_ready``
+       up in cycle 260 (46 s)
+   * - ``scripts/check_layout.py``
+     - **FAIL** on one item: the check partition starts at 62.9% against
+       about 52% (``eco/shuffle/checks.patch`` gives the check the
+       revision's figure; it read against the base's 46%). SLVT share
+       2.4% of 193,671 cells, channels 9.96 to 10.01 um. Listed in
+       ``signoff/pending``.
+   * - ``scripts/ir_spread.tcl`` (``BLOCK_MW`` from the partitions'
+       sign-off runs, 39.71 and 6.72 mW, ``POWER`` from the top's)
+     - PASS: VDD 1.76 mV (0.25%, ``g_lp[1]``) at the partitions' pins and
+       1.43 mV (0.20%) at the top's cells; VSS 1.22 mV (0.17%,
+       ``g_lp[3]``) and 1.26 mV (0.18%)
+
+The elaborated reset check fails on the scheduler's ``run_shuffle``,
+which the drop added without a reset. Yosys's ``proc`` turns the
+``always_comb`` chain that picks ``ex_next_valid`` into multiplexers, and
+the branch that no input reaches gets a don't-care input (``1'hx``). With
+``run_shuffle`` unknown, that multiplexer's output is unknown, although
+every branch of the chain gives ``run_active``, which is 0 after the
+reset. The RTL text takes the ``else`` branch there, and the final netlist,
+in which synthesis resolved the don't-care, has no unknown output. The
+drop's RTL is not changed for it. ``--netlist`` fails with the 3-cycle
+reset (``--short-reset``) on the base's netlists, as it must
+(``doc/verification.rst``).
 
 Comparison and flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -14,19 +14,19 @@ bomarea_exu,synth_cells,22325
 bomarea_exu,timed_endpoints,20922
 bomarea_exu,wire_length_um,358710
 bomarea_exu-shuffle,bench_cycles_per_instruction,16
-bomarea_exu-shuffle,cell_area_um2,3979.01
+bomarea_exu-shuffle,cell_area_um2,3977.79
 bomarea_exu-shuffle,core_area_um2,72429.2
 bomarea_exu-shuffle,die_area_um2,73683.8
 bomarea_exu-shuffle,excepted_endpoints,436
 bomarea_exu-shuffle,exceptions,8
-bomarea_exu-shuffle,hold_slack_ns,0.01055
+bomarea_exu-shuffle,hold_slack_ns,0.010517
 bomarea_exu-shuffle,max_delays_ns,1.0667
 bomarea_exu-shuffle,period_ns,1.0667
-bomarea_exu-shuffle,power_mw,175.178
-bomarea_exu-shuffle,setup_slack_ns,0.019066
+bomarea_exu-shuffle,power_mw,175.177
+bomarea_exu-shuffle,setup_slack_ns,0.012919
 bomarea_exu-shuffle,synth_cells,22343
 bomarea_exu-shuffle,timed_endpoints,20984
-bomarea_exu-shuffle,wire_length_um,414217
+bomarea_exu-shuffle,wire_length_um,414064
 exu_check,bench_cycles_per_instruction,16
 exu_check,cell_area_um2,1653.11
 exu_check,core_area_um2,2880.13
