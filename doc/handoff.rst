@@ -9,11 +9,13 @@ strips and channels between them. The block is built for 937.5 MHz at SS,
 0.63 V, 100 C. It is delivered in two revisions, the base and the shuffle
 revision (the final RTL drop), with the same outline and pins.
 
-The block is not signed off. The figures in this note are from the runs
-``lp-route-8`` (lane pair), ``check-route-5`` (check partition) and
-``top-route-7`` (top), each after its second ECO round and rebuilt from an
-empty build folder at ``b5853f9``, and from the sign-off runs on their
-final databases. Figures that rest on
+The block is not signed off (release 1.0, ``doc/release-1.0.rst``). The
+figures in this note are from the base revision's runs ``lp-route-8`` (lane
+pair), ``check-route-5`` (check partition) and ``top-route-7`` (top), each
+after its second ECO round and rebuilt from an empty build folder at
+``b5853f9``, and from the sign-off runs on their final databases. The
+shuffle revision's runs are ``lp-shuffle-6``, ``check-shuffle-3`` and
+``top-shuffle-5`` (``runs/shuffle-layout.rst``). Figures that rest on
 the partitions' Liberty abstracts or on the SRAM macro's typical-only model
 are marked as estimates.
 
@@ -315,11 +317,13 @@ same die, outlines, SRAM and partition placements and pins
 revision differs from the base in its cells and in two soft placement
 blockages of its top, in the channels beside the check partition
 (``eco/shuffle/plan.patch``), and in the lane pair's last repairs, threshold
-swaps listed in ``eco/shuffle/swaps.patch``. The revision is not signed off
-(``runs/shuffle-layout.rst``): its top fails the slew limit on two pins,
-so its hand-off does not exist yet. ``make handoff`` fails on it and names
-what is missing until ``build/rev/shuffle`` holds its results and sign-off
-reports.
+swaps listed in ``eco/shuffle/swaps.patch``; its top's ECO puts a split
+buffer halfway along the shortest path clear of the partitions
+(``eco/shuffle/flow.patch``). Its partitions end in SIGNOFF PASS and its top
+in SIGNOFF OPEN on the same IR item as the base's (2.02% and 1.94% under the
+check's model; setup +12.9 ps, hold +10.5 ps). Its hand-off is in
+``build/handoff/shuffle`` and the manifest. Its sign-off runs are named
+after the revision (``build/rev/shuffle/build/signoff/LEVEL-shuffle``).
 
 Known weaknesses
 ----------------
@@ -350,12 +354,14 @@ clock arrival across levels      mean arrivals at SS of 582.9 ps (top), 595.0 ps
 (DR-14)                          577.6 to 604.1 ps (lane pairs); skew across a level
                                  boundary up to 41.7 ps on average (one top-to-check path)
                                  and 69.3 ps on the worst path, against 30 ps
-shuffle revision                 laid out at every level on the frozen floorplan; the top
-                                 fails the slew limit on two pins (349.0 and 321.1 ps
-                                 against 320 ps); both partitions end in SIGNOFF PASS
+shuffle revision                 partitions SIGNOFF PASS; top SIGNOFF OPEN on the IR item
+                                 above (2.02%); its elaborated four-state reset check fails
+                                 on a don't-care of the elaboration (its final netlists
+                                 pass), and its check partition starts at 62.9% against
+                                 about 52% on the frozen outline
                                  (``runs/shuffle-layout.rst``)
 ================================ ==========================================================
 
-The top's IR drop and the skew across levels stand in ``signoff/pending``
-with their causes. The lane pair and the check partition end in SIGNOFF
-PASS in the base revision, and the top in SIGNOFF OPEN.
+Every open item stands in ``signoff/pending`` with its cause. The lane
+pair and the check partition end in SIGNOFF PASS in both revisions, and the
+top in SIGNOFF OPEN.

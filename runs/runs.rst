@@ -421,3 +421,11 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - not written
      - not run
      - not recorded
+   * - ``top-shuffle-5`` (record: shuffle-layout)
+     - bomarea_exu, shuffle revision, both ECO rounds again from ``top-shuffle-3``'s detailed route with split buffers on clear paths (``35ba844``)
+     - final, GDS, views; SIGNOFF OPEN, 28 passed: IR open (tool row) alone; ``--release`` fails on it
+     - sign-off +12.9; flat +10.2
+     - sign-off +10.5; flat +7.8 at FF
+     - 0
+     - ECO 0 and 0 (20.7 and 23.1 min on 8 threads)
+     - 3,977.8 (sign-off)

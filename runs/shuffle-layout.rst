@@ -751,7 +751,17 @@ mean arrivals at SS lie within 10.8 ps (top 649.9 ps, check 651.6 ps, lane
 pairs 652.4 to 660.7 ps), against 26.5 ps in the base, but the skew across a
 level boundary still reaches 47.7 ps on the worst path (lane pair to check,
 SS) and 50.9 ps (top to lane pair, FF), with class means of 22.2 ps at most,
-so DR-14 stays open in the revision as well. Not run again after the swaps.
+so DR-14 stays open in the revision as well.
+
+On the signed-off databases (``lp-shuffle-6``, ``check-shuffle-3``,
+``top-shuffle-5``), ``scripts/compare_revisions.py`` again gives LAYOUTS
+SAME (10 s), and ``scripts/flat_timing.sh`` in the copy (716 s) gives FLAT
+TIMING PASS: setup +10.2 ps at SS (``u_load_table.beat_data[0][94]``) and
+hold +7.8 ps at FF (``rd_imm_q[20]``'s scan input in ``g_lp[1]``), in both
+modes. The mean arrivals at SS lie within 10.8 ps (top 650.0 ps, check
+651.7 ps, lane pairs 652.5 to 660.8 ps); the skew across a level boundary
+reaches 47.8 ps on the worst path (lane pair to check, SS) and 50.9 ps (top
+to lane pair, FF).
 
 CI
 ~~
