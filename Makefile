@@ -228,13 +228,38 @@ handoff:
 # sign-off command on each (partitions first, since the top takes their DRC
 # and LVS runs), the project's own checks, and the hand-off. A failed check
 # still leaves the hand-off of what was judged, and fails the target at the
-# end.
-SIGNOFF_VIEWS := $(foreach level,$(LEVELS),build/$(level)/final.gds build/$(level)/abstract/$(level).lef \
-    $(foreach corner,slow fast typical,build/$(level)/abstract/$(level)_$(corner).lib))
-signoff: $(SIGNOFF_VIEWS)
-	$(foreach level,$(LEVELS),$(MAKE) shuffle LEVEL=$(level) TARGET="gds abstract" &&) true
+# end. A level of the shuffle revision starts once the base's level is
+# final, since it takes that level's floorplan, so that under make -j3 the
+# revision's partitions are built beside the base's top and the base's
+# sign-off beside the revision's layouts: one after the other, the whole
+# target is longer than a working session on 15 cores.
+SIGNOFF_VIEWS_OF = build/$(1)/final.gds build/$(1)/abstract/$(1).lef \
+    $(foreach corner,slow fast typical,build/$(1)/abstract/$(1)_$(corner).lib)
+SIGNOFF_VIEWS := $(foreach level,$(LEVELS),$(call SIGNOFF_VIEWS_OF,$(level)))
+SIGNOFF_STATUS := build/signoff_status
+.PHONY: signoff-base signoff-shuffle $(addprefix shuffle-views-,$(LEVELS))
+
+$(SHUFFLE_COPY)/Makefile:
+	scripts/make_revision.sh shuffle $(SHUFFLE_COPY)
+
+$(foreach level,$(PARTITIONS),shuffle-views-$(level)): shuffle-views-%: $$(call SIGNOFF_VIEWS_OF,$$*) | $(SHUFFLE_COPY)/Makefile
+	$(MAKE) shuffle LEVEL=$* TARGET="gds abstract"
+
+shuffle-views-$(TOP): $(call SIGNOFF_VIEWS_OF,$(TOP)) $(foreach level,$(PARTITIONS),shuffle-views-$(level)) | $(SHUFFLE_COPY)/Makefile
+	$(MAKE) shuffle LEVEL=$(TOP) TARGET="gds abstract"
+
+signoff-base: $(SIGNOFF_VIEWS)
+	mkdir -p $(SIGNOFF_STATUS)
+	bash scripts/signoff_all.sh; echo $$? > $(SIGNOFF_STATUS)/base
+
+signoff-shuffle: shuffle-views-$(TOP)
+	mkdir -p $(SIGNOFF_STATUS)
+	(cd $(SHUFFLE_COPY) && bash scripts/signoff_all.sh); echo $$? > $(SIGNOFF_STATUS)/shuffle
+
+signoff: signoff-base signoff-shuffle
 	status=0; \
-	bash scripts/signoff_all.sh || status=1; \
-	(cd $(SHUFFLE_COPY) && bash scripts/signoff_all.sh) || status=1; \
+	for revision in base shuffle; do \
+	  test "$$(cat $(SIGNOFF_STATUS)/$$revision 2>/dev/null)" = 0 || { echo "signoff: $$revision failed"; status=1; }; \
+	done; \
 	$(MAKE) handoff || status=1; \
 	exit $$status

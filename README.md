@@ -21,8 +21,10 @@ ECO round, its eight SRAM macros along the north edge (see runs/).
 **Status: not signed off.** Every level was rebuilt from an empty build
 folder with `make` at `b5853f9` (record `runs/rebuild.rst`); the figures
 below come from those runs, `lp-route-8`, `check-route-5` and `top-route-7`
-at `LANES` = 1, and the shuffle revision's `check-shuffle-3` (records
-`runs/rebuild.rst` and `runs/top-slew.rst`).
+at `LANES` = 1 (records `runs/rebuild.rst` and `runs/top-slew.rst`), and
+the shuffle revision's from `lp-shuffle-6`, `check-shuffle-3` and
+`top-shuffle-5` (`runs/shuffle-layout.rst`). The commit of the layouts and
+sign-off runs is named in `doc/release-1.0.rst`.
 
 - The lane pair is signed off: `signoff run signoff/exu_lanepair.toml`
   ends in SIGNOFF PASS (setup +4.8 ps, hold +3.2 ps).
@@ -44,18 +46,22 @@ at `LANES` = 1, and the shuffle revision's `check-shuffle-3` (records
 Every open item stands in `signoff/pending` with its figure and cause.
 
 The shuffle revision is built in a copy on the base's frozen floorplan
-(`runs/shuffle-layout.rst`) and is not signed off. Its check partition ends
-in SIGNOFF PASS (`check-shuffle-3`). Its lane pair ends in SIGNOFF PASS after a hold
-repair with the fastest buffer and ten listed threshold swaps
-(`lp-shuffle-6`: setup +3.1 ps, hold +2.1 ps). Its top
-(`top-shuffle-3`, with soft blockages beside the check partition) meets
-timing in sign-off but fails the slew limit on two pins (349.0 and
-321.1 ps against 320 ps) and has the base's IR tool row: SIGNOFF FAIL (DRC passed on the 152 windows it draws). All three layouts keep the base's die, outlines, SRAM
-placements and pins (`scripts/compare_revisions.py`: LAYOUTS SAME). The
-base revision's hand-off is listed in `handoff/MANIFEST.txt`; the
-revision's was not made. `make signoff` from a clean checkout and the
-release have not been run as one target; the rebuild of the base levels by
-their `make` targets took 3 h 49 min (`runs/rebuild.rst`).
+(`runs/shuffle-layout.rst`) and ends the same way as the base. Its check
+partition (`check-shuffle-3`: setup +7.0 ps, hold +9.4 ps) and its lane
+pair (`lp-shuffle-6`: setup +3.1 ps, hold +2.1 ps, after a hold repair with
+the fastest buffer and ten listed threshold swaps) end in SIGNOFF PASS.
+Its top (`top-shuffle-5`) ends in SIGNOFF OPEN on the IR tool row alone
+(2.02% at the same pins), with setup +12.9 ps, hold +10.5 ps and every
+slew met. All three layouts keep the base's die, outlines, SRAM placements
+and pins (`scripts/compare_revisions.py`: LAYOUTS SAME). In the revision,
+the elaborated four-state reset check fails (its final netlists pass) and
+the check partition starts at 62.9% against about 52%; both are listed in
+`signoff/pending`.
+
+Release 1.0 (`doc/release-1.0.rst`) hands both revisions over: `make
+handoff` wrote both (`handoff/MANIFEST.txt`), and `signoff run --release`
+passes on all four partitions and fails on both tops, on the open IR item.
+`make signoff` has not run to its end from a clean checkout: RELEASE_README
 
 ## Targets and results
 
@@ -64,17 +70,17 @@ Sign-off figures come from `signoff run` with `--record` (`runs/signoff.csv`).
 
 | target (specification) | measured | run |
 |---|---|---|
-| 937.5 MHz at SS, 0.63 V, 100 C | lane pair: setup +4.8 ps, hold +3.2 ps; check partition: setup +13.2 ps, hold +15.2 ps; top: setup +14.1 ps, hold +10.1 ps (sign-off, every mode and corner, the top on the partitions' timing views); flat: setup +14.1 ps, hold +9.0 ps | `lp-route-8`, `check-route-5`, `top-route-7`, `scripts/flat_timing.sh` |
+| 937.5 MHz at SS, 0.63 V, 100 C | lane pair: setup +4.8 ps, hold +3.2 ps; check partition: setup +13.2 ps, hold +15.2 ps; top: setup +14.1 ps, hold +10.1 ps (sign-off, every mode and corner, the top on the partitions' timing views); flat: setup +14.1 ps, hold +9.0 ps. Shuffle revision: lane pair +3.1 / +2.1 ps, check partition +7.0 / +9.4 ps, top +12.9 / +10.5 ps (setup / hold); flat +10.2 / +7.8 ps | `lp-route-8`, `check-route-5`, `top-route-7`, `lp-shuffle-6`, `check-shuffle-3`, `top-shuffle-5`, `scripts/flat_timing.sh` |
 | uncertainty 32 ps setup, 8 ps hold | in every SDC | `flow/sdc` |
-| SLVT at most 35% of cells | lane pair 1.9%, check partition 3.9%, top 0.7%, whole design 1.8% of 185,877 cells | `scripts/check_layout.py` |
+| SLVT at most 35% of cells | lane pair 1.9%, check partition 3.9%, top 0.7%, whole design 1.8% of 185,877 cells; shuffle revision 2.4%, 6.0%, 0.7%, whole design 2.4% of 193,671 cells | `scripts/check_layout.py` |
 | one three-operand instruction per 16 cycles at `LANES` = 1 (8 at `LANES` = 2) | 16.00 cycles per instruction (bench `case=workload`); 8.00 at `LANES` = 2 | sign-off bench, `scripts/run_lanes2.sh` |
 | die area at most 76,000 um2 (goal) | 397.82 by 185.22 um, 73,684 um2 | `top-route-7` |
 | starting utilization: lane pair 54% | 54.8% at the floorplan | `lp-route-8` |
 | starting utilization: check 46% (52% after the drop) | base 46.9%; shuffle revision 62.9% at the same outline, a listed miss against 52% | `check-route-5`, `check-shuffle-2` |
 | channels at most 12 um | 9.96 to 10.01 um | `scripts/check_layout.py` |
-| static IR drop: 2.0% per partition, 1.0% top | check partition 0.33%, lane pair 0.72% (`check-route-5`, `lp-route-8`); top 1.99% on VDD and 1.91% on VSS at the lane pairs' supply pins under the check's point current model (`top-route-7`), 0.25% on VDD and 0.17% on VSS at the pins and 0.20% at the top's own cells with the current spread along the pins (`scripts/ir_spread.tcl` on `top-route-7`): **open**, listed as a fault of the check's current model | sign-off `ir`, `scripts/ir_spread.tcl` |
+| static IR drop: 2.0% per partition, 1.0% top | check partition 0.33%, lane pair 0.72% (`check-route-5`, `lp-route-8`); top 1.99% on VDD and 1.91% on VSS at the lane pairs' supply pins under the check's point current model (`top-route-7`), 0.25% on VDD and 0.17% on VSS at the pins and 0.20% at the top's own cells with the current spread along the pins (`scripts/ir_spread.tcl` on `top-route-7`): **open**, listed as a fault of the check's current model. Shuffle revision: 2.02% and 1.94% under the check's model, 0.25% and 0.17% at the pins with the current spread (`top-shuffle-5`) | sign-off `ir`, `scripts/ir_spread.tcl` |
 | DR-12 and LR-1: check partition routable in both revisions | base routed with no violation (`check-route-5`); shuffle revision routed globally with no overflow from 19.98 to 25.02 um, and routed and signed off at 20.52 um on the frozen floorplan | `check-route-4`, `check-width-*`, `check-shuffle-2` |
-| DR-14: levels within 30 ps | mean arrival at the slow corner: top 582.9 ps, check 595.0 ps, lane pairs 577.6 to 604.1 ps; skew across a level boundary up to 41.7 ps on average (one top-to-check path) and 69.3 ps on the worst path: **open** | `scripts/flat_timing.sh` on `top-route-7` |
+| DR-14: levels within 30 ps | mean arrival at the slow corner: top 582.9 ps, check 595.0 ps, lane pairs 577.6 to 604.1 ps; skew across a level boundary up to 41.7 ps on average (one top-to-check path) and 69.3 ps on the worst path: **open**. Shuffle revision: means within 10.8 ps, worst path 50.9 ps: **open** | `scripts/flat_timing.sh` on `top-route-7` and `top-shuffle-5` |
 
 ## Layout of the repository
 
@@ -104,7 +110,7 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
 | command | what it does |
 |---|---|
 | `make ci` | the CI checks (the test command): sign-off lock, design, bench, coverage and mutants of every level, early sign-off of every level, the lane pair's flow through placement, the floorplan rules and the Python tests |
-| `make signoff` | every level of both revisions from synthesis to GDS and views, `signoff run` and the own checks on each (`scripts/signoff_all.sh`), then the hand-off |
+| `make -j3 signoff` | every level of both revisions from synthesis to GDS and views, `signoff run` and the own checks on each (`scripts/signoff_all.sh`), then the hand-off; with `-j3` a level of the shuffle revision starts as soon as the base's level is final |
 | `make handoff` | each revision's GDS, netlists, LEF, Liberty and sign-off SPEF per corner, an SDC per mode and corner, pin order and sign-off summaries in `build/handoff`, and the manifest `handoff/MANIFEST.txt`; it builds nothing and stops on a missing file or one changed since its sign-off run (`doc/handoff.rst`) |
 | `make shuffle LEVEL=exu_check TARGET=gds` | a level of the shuffle revision, built in its copy (`build/rev/shuffle`) on this build's frozen floorplan |
 | `make LEVEL=exu_lanepair gds` | one level to GDS through the stages `synth floorplan pdn gplace place cts groute route eco final` |
