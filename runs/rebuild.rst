@@ -108,3 +108,48 @@ exu_check    SIGNOFF PASS (27 passed, the record check among them)
 The top was not run with ``--release``: its IR row is open, which the
 release bars fail by definition, and the cores went to the shuffle
 revision's top.
+
+Release 1.0 runs
+----------------
+
+``signoff run signoff/NAME.toml --release --out build/release/NAME`` on
+every level of both revisions (the shuffle revision's in its copy), on the
+runs named in ``doc/release-1.0.rst``:
+
+============ ========================================= =========================================
+level        base                                      shuffle revision
+============ ========================================= =========================================
+exu_lanepair SIGNOFF PASS, 28 passed                   SIGNOFF PASS, 28 passed
+exu_check    SIGNOFF PASS, 27 passed                   SIGNOFF PASS, 27 passed
+bomarea_exu  SIGNOFF FAIL, 29 passed; failed: ``ir``   SIGNOFF FAIL, 29 passed; failed: ``ir``
+============ ========================================= =========================================
+
+Under ``--release`` the open IR item of the top fails the run; every other
+check of the tops passes.
+
+Clean ``make signoff``
+----------------------
+
+``make -j2 signoff`` was started at 07:36 UTC on 2026-12-27 in a fresh
+clone of ``35ba844`` with no build folder (``/var/cache/bomarea/clean-1227``,
+outside the work tree), beside the session's other runs on 15 cores. At
+10:10 the clone was fast-forwarded to ``6e676e2``; the commits between
+change records, documents and the scripts of the last steps
+(``scripts/handoff.py``, ``scripts/reset_xcheck.sh``,
+``scripts/signoff_all.sh``, ``eco/shuffle/checks.patch``), none of which a
+build stage reads.
+
+- Check partition: synthesis to GDS and views in about 50 min. Its
+  databases are byte-identical to ``check-route-5``'s through the global
+  placement, and differ from the detailed placement on: the placer's
+  mirroring step turned 4,623 cells where ``check-route-5``'s turned 4,622,
+  on the same inputs (``DPL-0020``; every other line of the stage's log is
+  the same). This explains why the rebuilds at one commit differ, which
+  the section above left open. Sign-off of the clean check partition
+  (``--out build/repro/exu_check``): SIGNOFF PASS, 26 passed, setup
+  +8.8 ps, hold +14.7 ps, cell area 1,653.3 um\ :sup:`2`; its ``record``
+  check passed, so every figure lies within the record tolerance of
+  ``check-route-5``'s (+13.2 / +15.2 ps).
+- Lane pair: every database through the detailed route is byte-identical
+  to ``lp-route-8``'s (the detailed route took 1 h 37 min on 8 threads on the
+  loaded machine, against 55.5 min for ``lp-route-8``). REPRO_LP_REST

@@ -1,0 +1,187 @@
+Bomarea-EXU release 1.0
+=======================
+
+Release 1.0 hands both revisions of Bomarea-EXU to the GPU top-level owner:
+the base revision and the shuffle revision (the final RTL drop), at
+``LANES`` = 1, in ASAP7 for 937.5 MHz at SS, 0.63 V, 100 C. The release is
+**not signed off**. Four of its six levels end in SIGNOFF PASS; both tops
+end in SIGNOFF OPEN on one item, the IR drop at the lane pairs' supply pins,
+which is listed as a fault of the sign-off command's current model. Under
+``--release`` an open item fails, so both tops fail there.
+
+Commit
+------
+
+The hand-off was made at ``5be0766`` (``handoff/MANIFEST.txt``): there,
+``make handoff`` found every file that a sign-off run recorded (RTL, bench,
+SDC, design files and the built layouts and views) as that run judged it,
+for both revisions. The commits since then change records, documents, the
+project's own check scripts and the order of ``make signoff``'s steps, and
+no file that a flow stage or a sign-off run reads. Each layout was made by
+the flow files of the commit named with its run in ``runs/runs.rst``; the
+base's levels at ``b5853f9``, whose flow differs from the release's only
+in steps that the base's runs did not take: the fine hold step (below a
+hold trigger of 0), the split on clear paths and the listed threshold
+swaps, which only the revision sets; the frozen floorplan, which only a
+revision reads; and the global route's retry of a failed legalisation,
+which no base run needed.
+
+What is signed off
+------------------
+
+Each level was judged by ``signoff run signoff/LEVEL.toml --record`` (in
+the revision's copy ``build/rev/shuffle`` for the shuffle revision), and
+again with ``--release`` into a folder of its own (``--out
+build/release/LEVEL``). Signoff 1.6d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - level
+     - run
+     - sign-off
+     - ``--release``
+     - setup / hold (ps)
+   * - base
+     - ``exu_lanepair``
+     - ``lp-route-8``
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 passed
+     - +4.8 / +3.2
+   * - base
+     - ``exu_check``
+     - ``check-route-5``
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 27 passed
+     - +13.2 / +15.2
+   * - base
+     - ``bomarea_exu``
+     - ``top-route-7``
+     - SIGNOFF OPEN: ``ir``
+     - SIGNOFF FAIL, 29 passed; failed: ``ir``
+     - +14.1 / +10.1
+   * - shuffle
+     - ``exu_lanepair``
+     - ``lp-shuffle-6``
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 passed
+     - +3.1 / +2.1
+   * - shuffle
+     - ``exu_check``
+     - ``check-shuffle-3``
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 27 passed
+     - +7.0 / +9.4
+   * - shuffle
+     - ``bomarea_exu``
+     - ``top-shuffle-5``
+     - SIGNOFF OPEN: ``ir``
+     - SIGNOFF FAIL, 29 passed; failed: ``ir``
+     - +12.9 / +10.5
+
+Sign-off's ``gatesim`` runs every bench case on each level's synthesized
+and final netlists from three random starts and from all ones (DR-03's
+gate-level line), and passes at every level of both revisions.
+
+In the revision's copy the ``lock`` check has nothing to compare (N/A):
+sign-off looks for the lock beside the project's root, and the copy lies
+inside the build folder. The copy's three ``*.limits.toml`` files are
+byte-identical to the base's, whose runs pass ``lock``.
+
+The project's own checks
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base
+     - shuffle revision
+   * - ``scripts/scan_shift.py``, every chain of every level
+     - PASS (``runs/rebuild.rst``)
+     - PASS
+   * - ``scripts/reset_xcheck.sh --yosys`` (elaborated RTL)
+     - PASS
+     - **FAIL**, listed (``signoff/pending``, ``reset_xcheck``)
+   * - ``scripts/reset_xcheck.sh --netlist`` (final netlists)
+     - PASS
+     - PASS
+   * - ``scripts/check_layout.py``
+     - PASS
+     - **FAIL** on the check partition's starting utilization, 62.9%
+       against about 52%, listed (``layout``)
+   * - ``scripts/flat_timing.sh``
+     - setup +14.1 ps and hold +9.0 ps met; DR-14 open (69.3 ps)
+     - setup +10.2 ps and hold +7.8 ps met; DR-14 open (50.9 ps)
+   * - ``scripts/ir_spread.tcl`` (stands in for the tops' ``ir``)
+     - PASS: 0.25% and 0.17% at the pins
+     - PASS: 0.25% and 0.17% at the pins
+
+Records: ``runs/rebuild.rst`` and ``runs/top-slew.rst`` (base),
+``runs/shuffle-layout.rst`` (shuffle revision), ``runs/ir-drop.rst``.
+
+What stays open, and why
+------------------------
+
+Every item stands in ``signoff/pending`` with its figure and cause.
+
+- The tops' IR drop (``bomarea_exu:ir``, a ``tool:`` row): the check draws
+  each partition's whole current at the middle of each of its M6 supply
+  pins, and reads 1.99% (base) and 2.02% (shuffle) at ``g_lp[2]``'s pins
+  against 1.0%. With the current spread along the pins, the same grid drops
+  0.25% (``scripts/ir_spread.tcl``). Tried again with signoff 1.6d in
+  this release's session: the same figures.
+- DR-14, the clock skew across a level boundary: 69.3 ps on the worst path
+  in the base (47.7 ps in the shuffle revision) against 30 ps, while the
+  flat timing meets setup and hold. The top's tree was tried three ways
+  (``top-route-5`` to ``-7``, ``runs/top-slew.rst``); the worst path stayed
+  between 50.6 and 78.3 ps.
+- The shuffle revision's elaborated four-state reset check (the scheduler's
+  unreset ``run_shuffle`` behind a don't-care multiplexer of the
+  elaboration); its final netlists pass the same bench.
+- The shuffle revision's check partition starts at 62.9% against about
+  52%, on the base's frozen outline.
+- The known weaknesses W-1, W-2 and, in the shuffle revision, W-3
+  (``doc/handoff.rst``).
+
+How to rebuild
+--------------
+
+From a clean checkout, with ``build`` empty (or a link to an empty folder):
+
+.. code-block:: sh
+
+   make signoff
+
+It builds every level of the base from synthesis to GDS and views, then
+each level of the shuffle revision in ``build/rev/shuffle`` on the base's
+frozen floorplan, runs ``signoff run`` and the own checks on every level of
+both revisions (``scripts/signoff_all.sh``), and writes the hand-off.
+With ``-j3`` a level of the shuffle revision starts as soon as the base's
+level is final, and each revision's sign-off as soon as its layouts are.
+One after the other, the target is longer than a working session on this
+machine: the base's levels alone took 3 h 49 min (``runs/rebuild.rst``),
+and the revision's lane pair, which can only start from the base's final
+lane pair, takes about as long as the base's.
+
+A clean run was started for this release, in a fresh clone with no build
+folder. It had not ended when this note was written; how far it got, and
+how its layouts compare with the released ones, is recorded in
+``runs/rebuild.rst`` (Clean ``make signoff``). It is resumed by ``make -j3
+signoff`` in the same clone, which redoes only the stages that are not
+finished. The flow does not repeat exactly: the detailed placer's mirroring
+step turned one more cell in the clean check partition than in
+``check-route-5``, on identical inputs, so a rebuild reproduces the figures
+within sign-off's record tolerance rather than bit for bit.
+
+Not done
+--------
+
+- ``make signoff`` has not run to its end from a clean checkout (above).
+  The figures of this note come from the runs named in the table, which
+  were built stage by stage under ``make`` in one build folder.
+- The shuffle revision's lane pair takes its last ten hold repairs from a
+  hand-made list of threshold swaps (``eco/shuffle/swaps.patch``), written
+  for ``lp-shuffle-6``'s route. A rebuild that routes differently may find
+  a listed cell missing (the final stage then stops) or other paths short.
