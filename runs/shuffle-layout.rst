@@ -484,16 +484,16 @@ window.
 
 Probes on that database (``repair_timing`` only, nothing saved):
 
-====================================== ============ ============ ==============
+====================================== ============ ============== ==============
 repair                                 worst hold   ``[87]`` setup ``[87]`` hold
-====================================== ============ ============ ==============
-as built                               -4.4 ps      +43.2 ps     -4.4 ps
-margin 10 / setup 10, regular buffer   -4.4 ps      +43.2 ps     -4.4 ps
-margin 10 / setup 0, regular buffer    +5.3 ps      +12.7 ps     +7.9 ps
-then ``rot_word_q[93]``                             +6.2 ps      +15.3 ps
-margin 10 / setup 5, BUFx2 SL only     +4.5 ps      +25.2 ps     +4.5 ps
-the same, then threshold swaps         +7.6 ps      +12.1 ps     +8.0 ps
-====================================== ============ ============ ==============
+====================================== ============ ============== ==============
+as built                               -4.4 ps      +43.2 ps       -4.4 ps
+margin 10 / setup 10, regular buffer   -4.4 ps      +43.2 ps       -4.4 ps
+margin 10 / setup 0, regular buffer    +5.3 ps      +12.7 ps       +7.9 ps
+then ``rot_word_q[93]``                             +6.2 ps        +15.3 ps
+margin 10 / setup 5, BUFx2 SL only     +4.5 ps      +25.2 ps       +4.5 ps
+the same, then threshold swaps         +7.6 ps      +12.1 ps       +8.0 ps
+====================================== ============ ============== ==============
 
 Setup margin 0 left ``rot_word_q[93]`` at +6.2 ps of setup, about -2 ps in
 sign-off, which reads these paths about 8 ps worse in setup and 4.4 ps worse

@@ -64,16 +64,16 @@ Fixes
 Results
 -------
 
-=============================================== ================ ================
-figure (slow corner, global route)              ``top-route-4``  ``top-route-5``
-=============================================== ================ ================
-top cells in the channel between u_lp0 and u_lp1 1,339            55
-first global route, before repair               -925.4 ps        -77.6 ps
-after repair                                    -208.9 ps        0.0 ps
-fast corner after repair                        not recorded     0.0 ps
-clock leaves on the global route                610.7 to 711.3   579.6 to 607.5
-wire length of the global route                 431,482 um       391,254 um
-=============================================== ================ ================
+================================================= ================ ================
+figure (slow corner, global route)                ``top-route-4``  ``top-route-5``
+================================================= ================ ================
+top cells in the channel between u_lp0 and u_lp1  1,339            55
+first global route, before repair                 -925.4 ps        -77.6 ps
+after repair                                      -208.9 ps        0.0 ps
+fast corner after repair                          not recorded     0.0 ps
+clock leaves on the global route                  610.7 to 711.3   579.6 to 607.5
+wire length of the global route                   431,482 um       391,254 um
+================================================= ================ ================
 
 The global route of ``top-route-5`` ended without overflow after its
 rip-up rounds. Both runs used the lane pair's first-ECO views of
