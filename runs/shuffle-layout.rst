@@ -770,16 +770,36 @@ CI
 passed, 0 failed, in 16 min 53 s, with the machine loaded by the top's ECO
 (8 threads) and the lane pair's sign-off (8 jobs).
 
+``.ci/run`` on ``6e676e2`` the same way: 11 passed, 0 failed, in 21 min
+35 s, beside two release runs and the clean ``make signoff``.
+
+Hand-off
+~~~~~~~~
+
+``scripts/handoff.py`` looked for a revision's sign-off runs under the
+level's name, where the revision's runs are named after the configuration
+(``exu_lanepair-shuffle``), and took every recorded input outside
+``build/`` for a committed file, where the revision's [frozen] section
+records the base's layout as ``../../LEVEL/final.odb``. It now reads the
+configuration's name with its [vars], and checks such a path like a built
+file (``ac10f89``). Seen to fail: with the base's lane pair layout replaced
+by another file beside a copy of the revision's tree, it stops with
+``../../exu_lanepair/final.odb: changed since the run``; with the lane
+pair's configuration set to another revision, it stops on the missing
+``build/signoff/exu_lanepair-other`` files.
+
+``make handoff`` at ``5be0766`` then wrote both revisions (7 min 47 s, 106
+files in ``handoff/MANIFEST.txt``). Every SDC of the revision gives the
+same worst slack in sta as the flow's SDC, to 0.1 ps
+(``build/handoff/shuffle/sdc_check.txt``).
+
 Not run or not checked
 ----------------------
 
-- The revision is not signed off: its top fails ``electrical`` on two pins
-  (above). Its hand-off was not made, since ``make
-  handoff`` takes each level's files as its last sign-off run judged them,
-  and ``make signoff`` and the release runs were not run on it.
-- ``scripts/ir_spread.tcl``, ``scripts/scan_shift.py``,
-  ``scripts/reset_xcheck.sh`` and ``scripts/check_layout.py`` were not run
-  on the revision.
+- The revision is not signed off: its top ends in SIGNOFF OPEN on the IR
+  tool row, and under ``--release`` in SIGNOFF FAIL on it
+  (``runs/rebuild.rst``). ``make signoff`` has not been run to its end on
+  it from a clean checkout.
 - The fine hold step's trigger differs between the revisions (0 in the
   base, 5 ps in the revision), and the swap lists are hand-made from the
   sign-off reports of one layout: a rebuild of the revision from an empty
@@ -787,6 +807,8 @@ Not run or not checked
   (the final stage then stops) or other paths may miss.
 - ``top-shuffle-3``'s floorplan to global route used ``lp-shuffle-2``'s
   timing views; a rebuild runs them on the last lane pair's.
+- The split on clear paths was not tried on the base's top, whose
+  sign-off passes ``electrical`` with the L-shaped paths.
 - The lane pair's ECO was run once more, from the same detailed route, with
   the base's current ECO script (``a3fb7c7``: chain ends within 100 um and
   unshared buffers only, far ends on SDFHx4, leaves split at 60 ps, hold
