@@ -23,8 +23,9 @@ folder with `make` at `b5853f9` (record `runs/rebuild.rst`); the figures
 below come from those runs, `lp-route-8`, `check-route-5` and `top-route-7`
 at `LANES` = 1 (records `runs/rebuild.rst` and `runs/top-slew.rst`), and
 the shuffle revision's from `lp-shuffle-6`, `check-shuffle-3` and
-`top-shuffle-5` (`runs/shuffle-layout.rst`). The commit of the layouts and
-sign-off runs is named in `doc/release-1.0.rst`.
+`top-shuffle-5` (`runs/shuffle-layout.rst`). The hand-off of both
+revisions was made at `5be0766`, where every file that these sign-off runs
+recorded is as committed (`doc/release-1.0.rst`, Commit).
 
 - The lane pair is signed off: `signoff run signoff/exu_lanepair.toml`
   ends in SIGNOFF PASS (setup +4.8 ps, hold +3.2 ps).
