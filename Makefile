@@ -26,6 +26,12 @@ BLACKBOXES_bomarea_exu := $(PARTITIONS)
 .PHONY: synth floorplan pdn gplace place cts groute route eco final gds abstract image congestion check all ci test clean_level handoff signoff
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
+# Every stage's database stays, so that a later run starts from the stage
+# that changed. Without this, a level that another level's target builds
+# (a partition under the top, every level under signoff) has its stages
+# taken for intermediate files, which make deletes when it ends or is
+# stopped.
+.SECONDARY:
 
 synth: build/$(LEVEL)/1_synth.v
 floorplan: build/$(LEVEL)/2_floorplan.odb

@@ -132,12 +132,13 @@ Clean ``make signoff``
 
 ``make -j2 signoff`` was started at 07:36 UTC on 2026-12-27 in a fresh
 clone of ``35ba844`` with no build folder (``/var/cache/bomarea/clean-1227``,
-outside the work tree), beside the session's other runs on 15 cores. At
-10:10 the clone was fast-forwarded to ``6e676e2``; the commits between
-change records, documents and the scripts of the last steps
+outside the work tree), beside the session's other runs on 15 cores.
+During the run the clone was fast-forwarded to ``6e676e2`` and then to
+``6dbb499``; the commits between change records, documents, the order of
+the ``signoff`` target's steps and the scripts of its last steps
 (``scripts/handoff.py``, ``scripts/reset_xcheck.sh``,
 ``scripts/signoff_all.sh``, ``eco/shuffle/checks.patch``), none of which a
-build stage reads.
+build stage reads. The running ``make`` kept the rules that it had read.
 
 - Check partition: synthesis to GDS and views in about 50 min. Its
   databases are byte-identical to ``check-route-5``'s through the global
@@ -152,4 +153,26 @@ build stage reads.
   ``check-route-5``'s (+13.2 / +15.2 ps).
 - Lane pair: every database through the detailed route is byte-identical
   to ``lp-route-8``'s (the detailed route took 1 h 37 min on 8 threads on the
-  loaded machine, against 55.5 min for ``lp-route-8``). REPRO_LP_REST
+  loaded machine, against 55.5 min for ``lp-route-8``); its SPEF differs
+  only in its date line. The first ECO round then made the same repairs,
+  line for line in its log, but its route differed from the first
+  iteration on (7,870 violations after it, against 7,852), so the round's
+  database is not the same. The lane pair's GDS and views were done at
+  11:54, 4 h 17 min after the start, against 2 h 36 min for ``lp-route-8``
+  on a quieter machine. REPRO_LP_SIGNOFF
+- Check partition of the shuffle revision: once the rule of ``6dbb499``
+  was in the clone, ``make shuffle-views-exu_check`` was started beside the
+  running target (10:27 to 11:10). Its final database is byte-identical to
+  ``check-shuffle-3``'s (its placement database differs, its routed ones do
+  not), and its sign-off in the copy (``--out build/repro/exu_check``)
+  gives SIGNOFF PASS, 27 passed, with ``check-shuffle-3``'s figures (setup
+  +7.0 ps, hold +9.4 ps, 2,130.5 um\ :sup:`2`).
+
+At 11:56 the target was stopped once the lane pair was done (it had
+started the top's global placement) and started again as ``make -j3
+signoff`` under the rules of ``6dbb499``, so that the revision's lane pair
+is built beside the base's top. On the stop, ``make`` deleted the check
+partition's and the top's intermediate databases (the stages before
+``final``), which the finished check partition does not need again.
+REPRO_LATER
+
