@@ -166,10 +166,16 @@ and the revision's lane pair, which can only start from the base's final
 lane pair, takes about as long as the base's.
 
 A clean run was started for this release, in a fresh clone with no build
-folder. It had not ended when this note was written; how far it got, and
-how its layouts compare with the released ones, is recorded in
-``runs/rebuild.rst`` (Clean ``make signoff``). It is resumed by ``make -j3
-signoff`` in the same clone, which redoes only the stages that are not
+folder (``runs/rebuild.rst``, Clean ``make signoff``). Its lane pair and
+check partition of the base, and the revision's check partition, passed
+sign-off within the record tolerance of the released runs (the revision's
+check partition with the same figures). **Its base top stopped** in the
+global route's clock balance: on the rebuilt lane pair's views, OpenROAD
+refused the buffer in front of a partition's clock pin (``EST-0104``,
+inconsistent parasitics state), a step that passed on the released views.
+The cause was not found, so the release cannot yet be rebuilt from
+committed files alone. The run is resumed by ``make -j3 signoff`` in the
+same clone once the step is mended; it redoes only the stages that are not
 finished. The flow does not repeat exactly: the detailed placer's mirroring
 step turned one more cell in the clean check partition than in
 ``check-route-5``, on identical inputs, so a rebuild reproduces the figures
@@ -178,7 +184,9 @@ within sign-off's record tolerance rather than bit for bit.
 Not done
 --------
 
-- ``make signoff`` has not run to its end from a clean checkout (above).
+- ``make signoff`` has not run to its end from a clean checkout: the
+  base's top stops in its global route on the rebuilt lane pair's views
+  (above).
   The figures of this note come from the runs named in the table, which
   were built stage by stage under ``make`` in one build folder.
 - The shuffle revision's lane pair takes its last ten hold repairs from a

@@ -159,7 +159,10 @@ build stage reads. The running ``make`` kept the rules that it had read.
   iteration on (7,870 violations after it, against 7,852), so the round's
   database is not the same. The lane pair's GDS and views were done at
   11:54, 4 h 17 min after the start, against 2 h 36 min for ``lp-route-8``
-  on a quieter machine. REPRO_LP_SIGNOFF
+  on a quieter machine. Its sign-off (``--out
+  build/repro/exu_lanepair``): SIGNOFF PASS, 27 passed, setup +6.0 ps, hold
+  +1.4 ps, cell area 5,311.8 um\ :sup:`2`; its ``record`` check passed
+  against ``lp-route-8``'s +4.8 / +3.2 ps.
 - Check partition of the shuffle revision: once the rule of ``6dbb499``
   was in the clone, ``make shuffle-views-exu_check`` was started beside the
   running target (10:27 to 11:10). Its final database is byte-identical to
@@ -174,5 +177,22 @@ signoff`` under the rules of ``6dbb499``, so that the revision's lane pair
 is built beside the base's top. On the stop, ``make`` deleted the check
 partition's and the top's intermediate databases (the stages before
 ``final``), which the finished check partition does not need again.
-REPRO_LATER
+That run was stopped again within a minute, for ``cfccc2d`` (``.SECONDARY``
+in the Makefile), and started as ``make -j3 signoff`` at 11:57:50 with the
+clone at ``cfccc2d`` and the revision's copy given that commit's Makefile
+(the copy had been made at ``6dbb499``; no other file of it differs).
+That run stopped the base's top in its global-route stage at 12:12: the
+clock balance on the routes (``flow/lib/balance.tcl``, ``balance_blocks``)
+put a buffer in front of ``g_lp[0]``'s clock pin with ``insert_buffer``,
+and OpenROAD refused it with ``EST-0104`` (inconsistent parasitics state).
+The same step on the clean top's tree database, run again alone, stops at
+the same call. On ``lp-route-8``'s views the step had inserted such buffers
+without error (``top-route-7``: one each in front of ``g_lp[1]`` and
+``g_lp[3]``), as it did on the revision's top (11 buffers); here the leaf
+balance before it had added one buffer, where ``top-route-7``'s added none.
+The cause was not found in this session. ``make`` went on with the
+revision's lane pair, which had started beside the top, and the target
+could not end in this session. Resuming it (``make -j3 signoff`` in the
+clone) redoes the top's global route, which stops again until the step is
+mended.
 

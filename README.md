@@ -62,8 +62,11 @@ the check partition starts at 62.9% against about 52%; both are listed in
 Release 1.0 (`doc/release-1.0.rst`) hands both revisions over: `make
 handoff` wrote both (`handoff/MANIFEST.txt`), and `signoff run --release`
 passes on all four partitions and fails on both tops, on the open IR item.
-`make signoff` has not run to its end from a clean checkout: a clean run
-was started and is recorded as far as it got (`runs/rebuild.rst`).
+`make signoff` has not run to its end from a clean checkout: in a clean
+run the partitions passed sign-off within the record tolerance, but the
+base's top stopped in its global route's clock balance (`EST-0104` from
+OpenROAD on the rebuilt lane pair's views; cause not found,
+`runs/rebuild.rst`).
 
 ## Targets and results
 
