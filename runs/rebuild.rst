@@ -190,7 +190,10 @@ the same call. On ``lp-route-8``'s views the step had inserted such buffers
 without error (``top-route-7``: one each in front of ``g_lp[1]`` and
 ``g_lp[3]``), as it did on the revision's top (11 buffers); here the leaf
 balance before it had added one buffer, where ``top-route-7``'s added none.
-The cause was not found in this session. ``make`` went on with the
+One guess was tried on the same database and did not help: the balance's
+re-estimate (``balance_estimate``) taking the routed parasitics after the
+incremental route is started again rather than before. The cause was not
+found in this session. ``make`` went on with the
 revision's lane pair, which had started beside the top, and the target
 could not end in this session. Resuming it (``make -j3 signoff`` in the
 clone) redoes the top's global route, which stops again until the step is
