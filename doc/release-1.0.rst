@@ -16,8 +16,8 @@ The hand-off was made at ``5be0766`` (``handoff/MANIFEST.txt``): there,
 ``make handoff`` found every file that a sign-off run recorded (RTL, bench,
 SDC, design files and the built layouts and views) as that run judged it,
 for both revisions. The commits since then change records, documents, the
-project's own check scripts and the order of ``make signoff``'s steps, and
-no file that a flow stage or a sign-off run reads. Each layout was made by
+project's own check scripts, the order of ``make signoff``'s steps and
+which stage databases ``make`` keeps, and no file that a flow stage or a sign-off run reads. Each layout was made by
 the flow files of the commit named with its run in ``runs/runs.rst``; the
 base's levels at ``b5853f9``, whose flow differs from the release's only
 in steps that the base's runs did not take: the fine hold step (below a
@@ -133,7 +133,7 @@ Every item stands in ``signoff/pending`` with its figure and cause.
   0.25% (``scripts/ir_spread.tcl``). Tried again with signoff 1.6d in
   this release's session: the same figures.
 - DR-14, the clock skew across a level boundary: 69.3 ps on the worst path
-  in the base (47.7 ps in the shuffle revision) against 30 ps, while the
+  in the base (50.9 ps in the shuffle revision) against 30 ps, while the
   flat timing meets setup and hold. The top's tree was tried three ways
   (``top-route-5`` to ``-7``, ``runs/top-slew.rst``); the worst path stayed
   between 50.6 and 78.3 ps.
@@ -152,7 +152,7 @@ From a clean checkout, with ``build`` empty (or a link to an empty folder):
 
 .. code-block:: sh
 
-   make signoff
+   make -j3 signoff
 
 It builds every level of the base from synthesis to GDS and views, then
 each level of the shuffle revision in ``build/rev/shuffle`` on the base's
