@@ -772,6 +772,7 @@ passed, 0 failed, in 16 min 53 s, with the machine loaded by the top's ECO
 
 ``.ci/run`` on ``6e676e2`` the same way: 11 passed, 0 failed, in 21 min
 35 s, beside two release runs and the clean ``make signoff``.
+On ``4f8a17c``: 11 passed, 0 failed, in 14 min 40 s.
 
 Hand-off
 ~~~~~~~~
