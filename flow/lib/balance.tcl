@@ -200,6 +200,11 @@ proc block_arrivals {corner} {
   return $result
 }
 
+proc insert_sink_buffer {iterm master x y tag} {
+  insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -load_pins [get_pins [$iterm getName]] \
+    -location [list [um $x] [um $y]] -buffer_name clkbalance_$tag -net_name clkbalance_net_$tag
+}
+
 # One buffer between a sink pin and its net, placed at the sink. On a global
 # route the resizer inserts it, so that the router follows the change.
 proc delay_sink {iterm master {x ""} {y ""}} {
@@ -207,8 +212,23 @@ proc delay_sink {iterm master {x ""} {y ""}} {
   set tag [incr ::balance_index]
   if {$x eq ""} { lassign [$iterm getAvgXY] ok x y }
   if {$::balance_stage eq "groute"} {
-    insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -load_pins [get_pins [$iterm getName]] \
-      -location [list [um $x] [um $y]] -buffer_name clkbalance_$tag -net_name clkbalance_net_$tag
+    # EST-0104 ("inconsistent parasitics state"): in the clean make
+    # signoff's base top, insert_buffer stopped so at g_lp[0]'s clock pin
+    # after the leaf balance had split one register group straight in the
+    # database (split_registers). Without the leaf balance the same
+    # insertion went through; estimating from the routes again, and ending
+    # and restarting the incremental route, did not help; after a
+    # placement estimate it went through (debug runs on that 6_cts). So on
+    # EST-0104 the placement estimate is made, the routes' estimate taken
+    # again, and the insertion tried once more. A level that never meets
+    # EST-0104 takes the first call alone and is built as before.
+    if {[catch {insert_sink_buffer $iterm $master $x $y $tag} message options]} {
+      if {![string match *EST-0104* $message]} { return -options $options $message }
+      puts "delay_sink: EST-0104 at [$iterm getName]; parasitics estimated again before the insertion"
+      estimate_parasitics -placement
+      estimate_parasitics -global_routing
+      insert_sink_buffer $iterm $master $x $y $tag
+    }
     [$iterm getNet] setSigType CLOCK
     return
   }
