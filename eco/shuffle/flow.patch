@@ -24,17 +24,7 @@
    if {![llength [$bterm getBPins]]} {
 --- a/flow/lib/eco.tcl
 +++ b/flow/lib/eco.tcl
-@@ -152,7 +152,8 @@
- # split_on_clear_path set, the buffer goes halfway along the shortest path,
- # on a 1 um grid, that keeps clear of every partition. The base revision's
- # top was made without it and keeps the L-shaped paths.
--set split_on_clear_path 0
-+# The revision's top takes the clear path.
-+set split_on_clear_path 1
- 
- proc clear_path_midpoint {dx dy lx ly boxes core} {
-   set step [dbu 1.0]
-@@ -744,7 +745,11 @@
+@@ -748,7 +748,11 @@
    # about 10 ps of hold for 21 ps of setup, and keeps 5 ps of setup. No
    # level of the base revision ends its repair with a hold miss, so none of
    # them takes this step.

@@ -150,9 +150,13 @@ proc size_up_drivers {pins} {
 # them: the second split buffer went next to the load, and the net between
 # the two, routed 160 um round g_lp[3], came to 349 ps in sign-off. With
 # split_on_clear_path set, the buffer goes halfway along the shortest path,
-# on a 1 um grid, that keeps clear of every partition. The base revision's
-# top was made without it and keeps the L-shaped paths.
-set split_on_clear_path 0
+# on a 1 um grid, that keeps clear of every partition. The revision's top
+# was the first made with it (top-shuffle-5). The base's top-route-7 was
+# made without it, but the clean make signoff's base top, made without it
+# too, ended its second round with st_out_data[75] at 372 ps of slew in
+# sign-off (the buffer beside the loads in the south strip, 98 um below
+# g_lp[2]'s pin), so both revisions now take the clear path.
+set split_on_clear_path 1
 
 proc clear_path_midpoint {dx dy lx ly boxes core} {
   set step [dbu 1.0]
