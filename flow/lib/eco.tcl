@@ -151,11 +151,8 @@ proc size_up_drivers {pins} {
 # the two, routed 160 um round g_lp[3], came to 349 ps in sign-off. With
 # split_on_clear_path set, the buffer goes halfway along the shortest path,
 # on a 1 um grid, that keeps clear of every partition. The revision's top
-# was the first made with it (top-shuffle-5). The base's top-route-7 was
-# made without it, but the clean make signoff's base top, made without it
-# too, ended its second round with st_out_data[75] at 372 ps of slew in
-# sign-off (the buffer beside the loads in the south strip, 98 um below
-# g_lp[2]'s pin), so both revisions now take the clear path.
+# was the first made with it (top-shuffle-5); the base's top-route-7 was
+# made without it. Both revisions take it now.
 set split_on_clear_path 1
 
 proc clear_path_midpoint {dx dy lx ly boxes core} {
@@ -317,6 +314,17 @@ proc split_slow_nets {pins} {
     if {![llength $loads]} continue
     set loads [lsort -real -decreasing -index 0 $loads]
     set few [expr {[llength $loads] < 4}]
+    # On the top, a net whose nearest load lies more than 50 um from its
+    # driver is a long wire to a far group of loads: a buffer at the group's
+    # centre would leave that wire as it was. In the clean make signoff's
+    # base top, st_out_data[75] ran 100 um from g_lp[2]'s pin to four loads
+    # in the south strip; the second round put two of them behind a buffer
+    # beside them, and the pin's net read 372 ps in sign-off. Such a net is
+    # taken as one of few loads: all of them behind the buffer, halfway.
+    if {!$few && [llength $::blocks] && [lindex $loads end 0] > [dbu 50.0]} {
+      puts [format "ECO: %s has every load at least %.0f um from its driver" $name [um [lindex $loads end 0]]]
+      set few 1
+    }
     if {!$few} { set loads [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]] }
 
     # The buffer delays the loads that it takes, so they need setup slack.
