@@ -17,14 +17,20 @@ The hand-off was made at ``5be0766`` (``handoff/MANIFEST.txt``): there,
 SDC, design files and the built layouts and views) as that run judged it,
 for both revisions. The commits since then change records, documents, the
 project's own check scripts, the order of ``make signoff``'s steps and
-which stage databases ``make`` keeps, and no file that a flow stage or a sign-off run reads. Each layout was made by
-the flow files of the commit named with its run in ``runs/runs.rst``; the
-base's levels at ``b5853f9``, whose flow differs from the release's only
-in steps that the base's runs did not take: the fine hold step (below a
-hold trigger of 0), the split on clear paths and the listed threshold
-swaps, which only the revision sets; the frozen floorplan, which only a
-revision reads; and the global route's retry of a failed legalisation,
-which no base run needed.
+which stage databases ``make`` keeps, and three steps of the flow that the
+clean rebuild below found wanting (``ab74db8``, ``2f55727``,
+``30b1895``). Each layout
+was made by the flow files of the commit named with its run in
+``runs/runs.rst``; the base's levels at ``b5853f9``, whose flow differs from
+the release's in steps that the base's runs did not take (the fine hold
+step below a hold trigger of 0, the listed threshold swaps and the frozen
+floorplan, which only the revision takes; the global route's retry of a
+failed legalisation and of an ``EST-0104`` refusal, which no base run
+needed) and in one that ``top-route-7`` did take: its ECO placed split
+buffers on L-shaped paths, where the release's flow places them halfway
+along a path clear of the partitions, as the revision's top was made, and
+splits a net whose loads all lie far from its driver whole, a rule that
+neither ``top-route-7`` nor ``top-shuffle-5`` was made with.
 
 What is signed off
 ------------------
@@ -130,8 +136,8 @@ Every item stands in ``signoff/pending`` with its figure and cause.
   each partition's whole current at the middle of each of its M6 supply
   pins, and reads 1.99% (base) and 2.02% (shuffle) at ``g_lp[2]``'s pins
   against 1.0%. With the current spread along the pins, the same grid drops
-  0.25% (``scripts/ir_spread.tcl``). Tried again with signoff 1.6d in
-  this release's session: the same figures.
+  0.25% (``scripts/ir_spread.tcl``). Tried again three times with signoff
+  1.6d (``runs/ir-drop.rst``): the same figures.
 - DR-14, the clock skew across a level boundary: 69.3 ps on the worst path
   in the base (50.9 ps in the shuffle revision) against 30 ps, while the
   flat timing meets setup and hold. The top's tree was tried three ways
@@ -166,30 +172,45 @@ and the revision's lane pair, which can only start from the base's final
 lane pair, takes about as long as the base's.
 
 A clean run was started for this release, in a fresh clone with no build
-folder (``runs/rebuild.rst``, Clean ``make signoff``). Its lane pair and
-check partition of the base, and the revision's check partition, passed
-sign-off within the record tolerance of the released runs (the revision's
-check partition with the same figures). **Its base top stopped** in the
-global route's clock balance: on the rebuilt lane pair's views, OpenROAD
-refused the buffer in front of a partition's clock pin (``EST-0104``,
-inconsistent parasitics state), a step that passed on the released views.
-The cause was not found, so the release cannot yet be rebuilt from
-committed files alone. The run is resumed by ``make -j3 signoff`` in the
-same clone once the step is mended; it redoes only the stages that are not
-finished. The flow does not repeat exactly: the detailed placer's mirroring
-step turned one more cell in the clean check partition than in
-``check-route-5``, on identical inputs, so a rebuild reproduces the figures
-within sign-off's record tolerance rather than bit for bit.
+folder, and resumed in a second session (``runs/rebuild.rst``, Clean
+``make signoff`` and its resumption). It found two faults of the flow and
+one of its own:
+
+- The base top's global route stopped in the clock balance with
+  ``EST-0104`` from OpenROAD (a buffer in front of a partition's clock
+  pin); ``ab74db8`` retries the insertion after a placement estimate.
+- The base top then failed sign-off's ``electrical`` check on 3 pins of
+  one net (372 ps of slew against 320 ps): the ECO put its split buffer
+  beside the far half of the loads and left the 100 um wire from the
+  partition pin unbuffered. ``30b1895`` splits such a net whole, halfway
+  along a path clear of the partitions (with ``2f55727``, which gives the
+  base's top the revision's split on clear paths).
+- The revision's top ran away in its global route's leaf balance (1,206
+  buffers): one 110 um trunk wire to the west strip took 322 ps on the clean
+  route against 107 ps on ``top-shuffle-3``'s, and the balance chased the
+  32 leaves behind it. Not mended in this release.
+
+Its partitions of the base passed sign-off with figures within the record
+tolerance of the released runs, as did the revision's check partition
+(byte-identical to ``check-shuffle-3``) and the base top on every figure
+but the slew above. So the release cannot yet be rebuilt from committed
+files alone. The flow does not repeat exactly: the detailed placer's
+mirroring step turned one more cell in the clean check partition than in
+``check-route-5``, on identical inputs, and the ECO routes of the lane pairs
+and of the top differ from run to run, so a rebuild reproduces the figures
+within sign-off's record tolerance at best, not bit for bit.
 
 Not done
 --------
 
-- ``make signoff`` has not run to its end from a clean checkout: the
-  base's top stops in its global route on the rebuilt lane pair's views
-  (above).
+- ``make signoff`` has not run to its end from a clean checkout (above,
+  and ``runs/rebuild.rst``).
   The figures of this note come from the runs named in the table, which
   were built stage by stage under ``make`` in one build folder.
 - The shuffle revision's lane pair takes its last ten hold repairs from a
   hand-made list of threshold swaps (``eco/shuffle/swaps.patch``), written
   for ``lp-shuffle-6``'s route. A rebuild that routes differently may find
   a listed cell missing (the final stage then stops) or other paths short.
+  In the clean rebuild, whose first ECO round routed differently, every
+  listed cell was there with its cell and swapped; that lane pair's
+  sign-off was not reached in the session.

@@ -199,3 +199,177 @@ could not end in this session. Resuming it (``make -j3 signoff`` in the
 clone) redoes the top's global route, which stops again until the step is
 mended.
 
+
+Clean ``make signoff`` resumed (second session)
+-----------------------------------------------
+
+The ``EST-0104`` stop was taken apart on the clean top's tree database
+(``6_cts.odb``) with the global-route stage's script up to the clock
+balance, in debug runs outside the clone:
+
+- With the leaf balance skipped, ``balance_blocks`` inserted the same
+  buffer in front of ``g_lp[0]``'s clock pin without error (3 buffers in
+  all).
+- With the leaf balance, whose one change was a register split made
+  straight in the database (``split_registers``; a check of the stage
+  databases found no such split in ``top-route-7``'s global route, 2 in
+  ``lp-shuffle-6``'s and 47 in the revision's top, so a split alone does not
+  cause it), ``insert_buffer`` stopped with ``EST-0104`` again and again:
+  as it was, after ``estimate_parasitics -global_routing``, after the
+  incremental route was ended, the routes estimated and the route started
+  again, and after it was ended alone. After ``estimate_parasitics
+  -placement`` the insertion went through.
+
+``ab74db8`` therefore catches ``EST-0104`` in ``delay_sink`` on the global
+route, makes the placement estimate, takes the routes' estimate again and
+inserts once more; any other error still stops the stage. A level that
+never meets ``EST-0104`` runs exactly as before. On the clean top's tree
+database the step then balanced all five partition clock pins (3 buffers:
+``g_lp[0]``, ``g_lp[1]``, ``g_lp[3]``). Why the resizer holds the state
+was not found out: OpenROAD's source is not on this machine.
+
+The clone was then brought to ``ab74db8`` and the run resumed in steps, on
+15 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start (UTC)
+     - command in the clone
+     - what it did
+   * - 12:55
+     - ``make shuffle-views-exu_lanepair``
+     - The revision's lane pair from its detailed route on: its databases
+       are byte-identical to ``lp-shuffle-6``'s through the detailed route;
+       the first ECO round's database differs (as the base lane pair's
+       did). The ten listed threshold swaps (``eco/shuffle/swaps.patch``)
+       found each of their cells, with the same cell and flavour, and were
+       made. Views done at 15:54.
+   * - 13:13
+     - ``make -o flow/lib/balance.tcl`` on the base top's GDS and views
+     - The base top from its global route, 2 h 08 min. ``-o`` keeps the
+       partitions' stages, made before ``ab74db8`` by a branch that the
+       change does not touch, from being made again by date. The leaf
+       balance split one register group; ``EST-0104`` came once, at
+       ``g_lp[0]``'s pin, and the retry inserted the buffer; 3 block
+       buffers. The global route met timing at both corners. The first ECO
+       round's route left one marker, whose net the flow's retry session
+       (``flow/lib/eco_retry.tcl``) routed clean. The second round went from
+       49 to 24 pins over the ECO's own 270 ps slew target.
+   * - 15:31
+     - ``make -o flow/lib/balance.tcl signoff-base``
+     - Stopped at 15:56. The check partition's sign-off failed
+       ``gatesim``, ``size`` and ``equiv`` for a missing
+       ``build/exu_check/1_synth.v``: ``make`` had deleted it with the other
+       intermediate files when the first run was stopped at 11:56, before
+       ``.SECONDARY``. The synthesis rule's command was run again into a
+       scratch folder; its netlist is byte-identical to ``check-route-5``'s
+       (MD5 ``329c6387...``) and its statistics file to the clean run's, and
+       it was put back with its stage's date, so that ``make`` does not
+       take the partition for changed.
+   * - 15:56
+     - ``make -j3 -o flow/lib/balance.tcl signoff``
+     - The whole target: the base's sign-off and own checks beside the
+       revision's top, then the revision's sign-off and the hand-off.
+
+In the revision's copy, made at ``6dbb499``, ``flow/lib/balance.tcl`` was
+given ``ab74db8``'s content (no patch of the revision touches it) with the
+date of the copy's other files, for the same reason as ``-o``.
+
+Base revision, ``make signoff`` from 15:56 (``scripts/signoff_all.sh``,
+``--record``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup / hold (ps)
+     - released run
+   * - exu_lanepair
+     - SIGNOFF PASS, 26 passed
+     - +6.0 / +1.4
+     - ``lp-route-8``: +4.8 / +3.2
+   * - exu_check
+     - SIGNOFF PASS, 25 passed
+     - +8.8 / +14.7
+     - ``check-route-5``: +13.2 / +15.2
+   * - bomarea_exu
+     - **SIGNOFF FAIL**, 26 passed; failed: ``electrical``; open: ``ir``
+     - +12.8 / +6.6
+     - ``top-route-7``: +14.1 / +10.1
+
+The top's ``electrical`` check failed on slew, 3 pins over in both modes
+and at every corner; the report names the worst two,
+``eco_split_10_eco_3/A`` at 371.8 ps and ``_34018_/A`` at 371.1 ps at SS,
+against 320 ps. Both are loads of ``st_out_data[75]`` (three loads), driven from ``g_lp[2]``'s pin at (254.2, 108.7) um down
+to loads in the south strip near (259, 9) um. The net had four loads, so
+the second ECO round (``split_slow_nets``) took the two farthest from the
+pin and put the buffer at their centre, beside them; the 100 um wire from
+the pin to the strip stayed as it was, with the buffer and two loads at its
+end. Every other figure that sign-off wrote for the top
+lies within its record tolerance of ``top-route-7``'s: cell area 3,818.8
+against 3,821.9 um\ :sup:`2`, power 170.84 against 170.88 mW, wire length
+359,928 against 358,710 um.
+
+With ``--record``, ``scripts/signoff_all.sh`` writes each run's figures
+into the clone's ``runs/signoff.csv``, and sign-off's ``record`` check is
+then N/A ("figures were written, not compared"). So the clean run's
+comparison with the released figures was read from the written rows
+against the committed ones, not judged by the ``record`` check; the
+earlier runs without ``--record`` in this clone (``build/repro``) did judge
+the partitions' and passed.
+
+Own checks of the base in the same run: scan shift of all three levels,
+the four-state reset check (elaborated and netlist), flat timing and the
+layout targets passed. The flat timing's worst skew across a level
+boundary (DR-14) was 45.6 ps at SS and 64.8 ps at FF (``top-route-7``:
+69.3 and 71.0 ps), against 30 ps.
+
+``2f55727`` set ``split_on_clear_path`` for the base's top too, on a
+first reading that the split point on L-shaped paths had put the buffer
+there; the ECO log showed that the rule for nets of few loads, which that
+setting changes, was not used for this net. ``30b1895`` mends the cause: on
+the top, a net whose nearest load lies more than 50 um from its driver
+puts every load behind the buffer, halfway along a path clear of the
+partitions. Partitions never take either branch.
+
+The revision's top in the same run (``make shuffle`` in the copy, from
+15:57) went the other way from ``top-shuffle-3``'s global route, from which
+``top-shuffle-5`` was made. Its clock tree database gave 233 leaves between
+570.9 and 627.9 ps, but on the global route the leaves of the four
+west-strip taps (``clktap_18``, ``_19``, ``_21`` and ``_22``, 32 of the 233
+leaves) arrived at 871 to 902 ps, against a median of 620.9 ps. Walking up
+the tree on the clean tree database and on ``top-shuffle-3``'s, each
+re-routed globally in a debug run, puts the whole difference on one trunk
+wire: from ``clktrunk_16`` in the south strip (26.1, 12.4 um) to
+``clktrunk_25`` at the foot of the west strip's trunk (5.7, 102.3 um), about
+110 um with no repeater (``trunk_repeat``), which took 322 ps on the clean
+route and 107 ps on ``top-shuffle-3``'s. The route's shape on that net was
+not read out (the length query of the global router returned nothing in
+the debug script). The leaf balance takes its latest leaf at the 0.95
+quantile, which here fell among the 32 late leaves, so it delayed the
+other leaves round after round without converging: 1,206 buffers in six
+rounds, the mean arrival from 657.4 to 790.6 ps, then 50 buffers in front
+of the partition pins to bring them to the top's registers at 866.5 ps
+(``top-shuffle-3``: 252 and 11 buffers, 701.0 ps). The run could not end
+in this session: ``make`` was stopped at 17:08 during that stage's repair,
+to give the cores to the base top's ECO below, with ``signoff-shuffle``
+and the hand-off not run.
+
+Base top's ECO again
+~~~~~~~~~~~~~~~~~~~~
+
+The top's two ECO rounds were run again from the clean detailed route in
+second clones of ``/work/main`` (``clean-1227-eco`` and
+``clean-1227-eco2``), each given copies of the clean run's base databases
+and of its partitions' sign-off folders, with the clone's committed files
+dated before them so that ``make -W build/bomarea_exu/8_route.spef`` makes
+the ECO rounds and what follows them, and nothing else:
+
+- At ``2f55727``, from 16:27: stopped at 17:08 in the second round, once its
+  log showed ``st_out_data[75]`` split as before (two loads, at their
+  centre).
+- At ``30b1895``, from 17:09, then ``signoff run signoff/bomarea_exu.toml
+  -j 8 --out build/repro/bomarea_exu`` (without ``--record``, so that the
+  ``record`` check compares with ``top-route-7``'s figures).

@@ -62,11 +62,15 @@ the check partition starts at 62.9% against about 52%; both are listed in
 Release 1.0 (`doc/release-1.0.rst`) hands both revisions over: `make
 handoff` wrote both (`handoff/MANIFEST.txt`), and `signoff run --release`
 passes on all four partitions and fails on both tops, on the open IR item.
-`make signoff` has not run to its end from a clean checkout: in a clean
-run the partitions passed sign-off within the record tolerance, but the
-base's top stopped in its global route's clock balance (`EST-0104` from
-OpenROAD on the rebuilt lane pair's views; cause not found,
-`runs/rebuild.rst`).
+`make signoff` has not run to its end from a clean checkout. A clean run,
+resumed over two sessions (`runs/rebuild.rst`), rebuilt the base's
+partitions and the revision's check partition within sign-off's record
+tolerance of the released runs, and found three faults of the flow on the
+way: OpenROAD's `EST-0104` in the top's clock balance (retried since
+`ab74db8`), a long net from a lane pair's pin whose ECO split left its wire
+unbuffered (372 ps of slew in the clean base top; split whole since
+`30b1895`), and a leaf balance that ran away on the revision's clean top
+behind one slow trunk wire (not mended).
 
 ## Targets and results
 
