@@ -345,9 +345,13 @@ re-routed globally in a debug run, puts the whole difference on one trunk
 wire: from ``clktrunk_16`` in the south strip (26.1, 12.4 um) to
 ``clktrunk_25`` at the foot of the west strip's trunk (5.7, 102.3 um), about
 110 um with no repeater (``trunk_repeat``), which took 322 ps on the clean
-route and 107 ps on ``top-shuffle-3``'s. The route's shape on that net was
-not read out (the length query of the global router returned nothing in
-the debug script). The leaf balance takes its latest leaf at the 0.95
+route and 107 ps on ``top-shuffle-3``'s. The global route's guides of that
+net (a third pair of debug runs) show why: on the clean database the route
+leaves ``clktrunk_25`` eastwards on M6 along y = 102 um to x = 183 um, comes
+down on M5 to the south strip and runs back west along it to
+``clktrunk_16``, some 450 um; on ``top-shuffle-3``'s it steps straight down
+the west strip on M5 to M7. Why the router took the detour (congestion in
+the west strip, or the wire's end moved by 1.1 um) was not found. The leaf balance takes its latest leaf at the 0.95
 quantile, which here fell among the 32 late leaves, so it delayed the
 other leaves round after round without converging: 1,206 buffers in six
 rounds, the mean arrival from 657.4 to 790.6 ps, then 50 buffers in front
