@@ -773,6 +773,8 @@ passed, 0 failed, in 16 min 53 s, with the machine loaded by the top's ECO
 ``.ci/run`` on ``6e676e2`` the same way: 11 passed, 0 failed, in 21 min
 35 s, beside two release runs and the clean ``make signoff``.
 On ``4f8a17c``: 11 passed, 0 failed, in 14 min 40 s.
+On ``93b4e3e``: 11 passed, 0 failed, in 15 min 44 s, beside the clean
+run's detailed routes. On ``d5a7ab7``: 11 passed, 0 failed, in 9 min 48 s.
 
 Hand-off
 ~~~~~~~~
