@@ -349,9 +349,13 @@ route and 107 ps on ``top-shuffle-3``'s. The global route's guides of that
 net (a third pair of debug runs) show why: on the clean database the route
 leaves ``clktrunk_25`` eastwards on M6 along y = 102 um to x = 183 um, comes
 down on M5 to the south strip and runs back west along it to
-``clktrunk_16``, some 450 um; on ``top-shuffle-3``'s it steps straight down
-the west strip on M5 to M7. Why the router took the detour (congestion in
-the west strip, or the wire's end moved by 1.1 um) was not found. The leaf balance takes its latest leaf at the 0.95
+``clktrunk_16``, some 450 um; on ``top-shuffle-3``'s it goes down the west
+strip, but in steps of one to four gcells with a jog between M5, M6 and M7
+at almost every step, which reads as a strip whose vertical tracks are
+nearly full. The clean route, whose end at ``clktrunk_16`` lies 1.1 um
+further east, gave the strip up. Whether congestion alone decided it was
+not found; reserving tracks for the trunk in the west strip, or a
+repeater where the trunk turns into it, are the next things to try. The leaf balance takes its latest leaf at the 0.95
 quantile, which here fell among the 32 late leaves, so it delayed the
 other leaves round after round without converging: 1,206 buffers in six
 rounds, the mean arrival from 657.4 to 790.6 ps, then 50 buffers in front
