@@ -380,4 +380,15 @@ the ECO rounds and what follows them, and nothing else:
   centre).
 - At ``30b1895``, from 17:09, then ``signoff run signoff/bomarea_exu.toml
   -j 8 --out build/repro/bomarea_exu`` (without ``--record``, so that the
-  ``record`` check compares with ``top-route-7``'s figures).
+  ``record`` check compares with ``top-route-7``'s figures). The ECO
+  rounds, final stage and views took 49 min 8 s (the first round's route
+  again left one marker, which the retry session cleared); the second round
+  split ``st_out_data[75]`` whole, its 4 loads behind a BUFx12f at (220.6,
+  53.6) um, halfway along a clear path of 166 um. Sign-off, 22 min 9 s:
+  **SIGNOFF OPEN, 28 passed; open: ``ir``** (1.9917% and 1.9121%, the
+  pending tool row), with ``electrical`` passed (every slew met), setup
+  +17.3 ps, hold +8.5 ps, cell area 3,818.8 um\ :sup:`2`, and the
+  ``record`` check passed on all 16 items against ``top-route-7``. That is
+  ``top-route-7``'s verdict, within the record tolerance. The own checks
+  were not run on this layout, and the base's hand-off was not written
+  from it.

@@ -69,7 +69,9 @@ tolerance of the released runs, and found three faults of the flow on the
 way: OpenROAD's `EST-0104` in the top's clock balance (retried since
 `ab74db8`), a long net from a lane pair's pin whose ECO split left its wire
 unbuffered (372 ps of slew in the clean base top; split whole since
-`30b1895`), and a leaf balance that ran away on the revision's clean top
+`30b1895`, after which the clean base top's ECO rounds gave SIGNOFF OPEN on
+the IR tool row alone, with sign-off's record check passed against
+`top-route-7`), and a leaf balance that ran away on the revision's clean top
 behind one slow trunk wire (not mended).
 
 ## Targets and results
