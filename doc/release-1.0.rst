@@ -184,7 +184,9 @@ one of its own:
   beside the far half of the loads and left the 100 um wire from the
   partition pin unbuffered. ``30b1895`` splits such a net whole, halfway
   along a path clear of the partitions (with ``2f55727``, which gives the
-  base's top the revision's split on clear paths).
+  base's top the revision's split on clear paths). The clean base top's
+  two ECO rounds, run again with it, end in SIGNOFF OPEN on the IR tool row
+  alone, with sign-off's record check passed against ``top-route-7``.
 - The revision's top ran away in its global route's leaf balance (1,206
   buffers): one 110 um trunk wire to the west strip took 322 ps on the clean
   route against 107 ps on ``top-shuffle-3``'s, and the balance chased the
