@@ -389,6 +389,11 @@ the ECO rounds and what follows them, and nothing else:
   pending tool row), with ``electrical`` passed (every slew met), setup
   +17.3 ps, hold +8.5 ps, cell area 3,818.8 um\ :sup:`2`, and the
   ``record`` check passed on all 16 items against ``top-route-7``. That is
-  ``top-route-7``'s verdict, within the record tolerance. The own checks
-  were not run on this layout, and the base's hand-off was not written
-  from it.
+  ``top-route-7``'s verdict, within the record tolerance. Own checks on
+  this layout, run one by one in the clone at 18:20: scan shift of the
+  top, the netlist four-state reset check, the layout targets and the flat
+  timing passed (setup and hold met in both modes at both corners; DR-14
+  worst 46.7 ps at SS and 65.6 ps at FF, against 30 ps). The elaborated
+  reset check and the partitions' scan shift, which this ECO does not
+  touch, were not run again here. The base's hand-off was not written from
+  this layout.
