@@ -136,7 +136,7 @@ Every item stands in ``signoff/pending`` with its figure and cause.
   each partition's whole current at the middle of each of its M6 supply
   pins, and reads 1.99% (base) and 2.02% (shuffle) at ``g_lp[2]``'s pins
   against 1.0%. With the current spread along the pins, the same grid drops
-  0.25% (``scripts/ir_spread.tcl``). Tried again three times with signoff
+  0.25% (``scripts/ir_spread.tcl``). Tried again four times with signoff
   1.6d (``runs/ir-drop.rst``): the same figures.
 - DR-14, the clock skew across a level boundary: 69.3 ps on the worst path
   in the base (50.9 ps in the shuffle revision) against 30 ps, while the

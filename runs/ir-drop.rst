@@ -231,11 +231,11 @@ partitions' pins, and 1.41 mV (0.20%) and 1.34 mV (0.19%) at the top's own
 cells. Both runs end in IR SPREAD PASS.
 
 The tool library's notice to try every 'tool:' row again was followed
-three times on ``top-route-7`` with the same sign-off version (1.6d),
-each with ``signoff run signoff/bomarea_exu.toml --only ir`` in an output
-folder of its own, the last on 2026-12-27 at 13:14 UTC (5 min 37 s): each
-read 1.9916% on VDD and 1.912% on VSS at ``g_lp[2].u_lp``, so the row
-stays.
+four times on ``top-route-7`` with the same sign-off version (1.6d, its
+files unchanged since 2026-12-26 19:29 UTC), each with ``signoff run
+signoff/bomarea_exu.toml --only ir`` in an output folder of its own, the
+last on 2026-12-27 at 18:36 UTC (217 s): each read 1.9916% on VDD and
+1.912% on VSS at ``g_lp[2].u_lp``, so the row stays.
 
 Not checked
 -----------
