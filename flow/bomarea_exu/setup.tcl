@@ -53,7 +53,15 @@ set async_inputs {rst_n hresetn}
 # and 460 ps of slew on top-route-4), so these margins get no global-route
 # capacity below M7. The strips and channels keep theirs, since their rows
 # reach the core's edge.
+#
+# The same call sets the layers whose global-route adjustment differs from
+# the flow's 0.25, as layer and adjustment pairs in route_layer_adjustments.
+# The base revision keeps 0.25 on every layer.
+set route_layer_adjustments {}
 proc set_route_keepouts {} {
+  foreach {layer adjustment} $::route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set margin [dbu 3.0]
