@@ -22,10 +22,14 @@ run() {
 }
 
 # SIGN-OFF COMMAND
-# The partitions go first: the top takes their DRC and LVS runs.
-run signoff_exu_lanepair signoff run signoff/exu_lanepair.toml -j 8 --record
-run signoff_exu_check signoff run signoff/exu_check.toml -j 8 --record
-run signoff_bomarea_exu signoff run signoff/bomarea_exu.toml -j 12 --record
+# The partitions go first: the top takes their DRC and LVS runs. Without
+# --record, so that sign-off's record check compares each level's figures
+# with the committed runs/signoff.csv: a rebuild is judged against the
+# released runs, not written over them. After a change that moves the
+# figures, the level is run again with --record and the file committed.
+run signoff_exu_lanepair signoff run signoff/exu_lanepair.toml -j 8
+run signoff_exu_check signoff run signoff/exu_check.toml -j 8
+run signoff_bomarea_exu signoff run signoff/bomarea_exu.toml -j 12
 for level in exu_lanepair exu_check bomarea_exu; do
   tail -n 1 "$out/signoff_$level.log"
 done

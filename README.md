@@ -78,6 +78,8 @@ behind one slow trunk wire (not mended).
 
 Figures are from the runs named in the last column (records in `runs/`).
 Sign-off figures come from `signoff run` with `--record` (`runs/signoff.csv`).
+`make signoff` runs it without, so that the record check compares a
+rebuild with them.
 
 | target (specification) | measured | run |
 |---|---|---|
