@@ -17,9 +17,12 @@ The hand-off was made at ``5be0766`` (``handoff/MANIFEST.txt``): there,
 SDC, design files and the built layouts and views) as that run judged it,
 for both revisions. The commits since then change records, documents, the
 project's own check scripts, the order of ``make signoff``'s steps and
-which stage databases ``make`` keeps, and three steps of the flow that the
-clean rebuild below found wanting (``ab74db8``, ``2f55727``,
-``30b1895``). Each layout
+which stage databases ``make`` keeps, ``make signoff``'s sign-off runs,
+which no longer write ``runs/signoff.csv`` (``4c79f0f``), and four steps
+of the flow that the clean rebuild below found wanting (``ab74db8``,
+``2f55727``, ``30b1895``, and ``1cef5c8``, the revision's global-route
+layer adjustments at the top, which ``top-shuffle-5`` was made without).
+Each layout
 was made by the flow files of the commit named with its run in
 ``runs/runs.rst``; the base's levels at ``b5853f9``, whose flow differs from
 the release's in steps that the base's runs did not take (the fine hold
@@ -172,9 +175,9 @@ and the revision's lane pair, which can only start from the base's final
 lane pair, takes about as long as the base's.
 
 A clean run was started for this release, in a fresh clone with no build
-folder, and resumed in a second session (``runs/rebuild.rst``, Clean
-``make signoff`` and its resumption). It found two faults of the flow and
-one of its own:
+folder, and resumed in two more sessions until ``make signoff`` ran to its
+end, at ``4c79f0f`` (``runs/rebuild.rst``, Clean ``make signoff`` and the
+sections after it). It found three faults of the flow, each mended:
 
 - The base top's global route stopped in the clock balance with
   ``EST-0104`` from OpenROAD (a buffer in front of a partition's clock
@@ -184,35 +187,58 @@ one of its own:
   beside the far half of the loads and left the 100 um wire from the
   partition pin unbuffered. ``30b1895`` splits such a net whole, halfway
   along a path clear of the partitions (with ``2f55727``, which gives the
-  base's top the revision's split on clear paths). The clean base top's
-  two ECO rounds, run again with it, end in SIGNOFF OPEN on the IR tool row
-  alone, with sign-off's record check passed against ``top-route-7``.
+  base's top the revision's split on clear paths).
 - The revision's top ran away in its global route's leaf balance (1,206
-  buffers): one 110 um trunk wire to the west strip took 322 ps on the clean
-  route against 107 ps on ``top-shuffle-3``'s, and the balance chased the
-  32 leaves behind it. Not mended in this release.
+  buffers): one 110 um trunk wire into the west strip, whose vertical
+  tracks are nearly full of the top's own nets, was routed 450 um round
+  through the channels (322 ps against 107 ps on ``top-shuffle-3``'s
+  route), and the balance chased the 32 leaves behind it. ``1cef5c8`` gives
+  the revision's top the whole of M7 and an adjustment of 0.15 on M5 in
+  its global route; the wire then stays in the strip (50 ps on the routed
+  layout) and the balance takes 208 buffers.
 
-Its partitions of the base passed sign-off with figures within the record
-tolerance of the released runs, as did the revision's check partition
-(byte-identical to ``check-shuffle-3``) and the base top on every figure
-but the slew above. So the release cannot yet be rebuilt from committed
-files alone. The flow does not repeat exactly: the detailed placer's
-mirroring step turned one more cell in the clean check partition than in
-``check-route-5``, on identical inputs, and the ECO routes of the lane pairs
-and of the top differ from run to run, so a rebuild reproduces the figures
-within sign-off's record tolerance at best, not bit for bit.
+Result, with each level's ``record`` check judging the rebuild against
+the committed figures:
+
+- Base: both partitions SIGNOFF PASS and the top SIGNOFF OPEN on the IR
+  tool row alone, each within the record tolerance of ``lp-route-8``,
+  ``check-route-5`` and ``top-route-7``; every own check passes.
+- Shuffle revision: the check partition SIGNOFF PASS within the tolerance
+  of ``check-shuffle-3``. The lane pair **fails** setup by 8.6 ps on four
+  inputs from the check partition (``rot_data``), though within the record
+  tolerance of ``lp-shuffle-6``; the top **fails** setup by 9.4 ps on a
+  register path of its west strip, ``levels`` on the lane pair, and
+  ``record`` on its setup slack and 2.04% less wire than
+  ``top-shuffle-5``.
+
+So the base can be rebuilt from committed files, and the revision cannot
+yet: the released revision's lane pair and top were made in steps that the
+clean run does not repeat exactly. The flow does not repeat exactly: the
+detailed placer's mirroring step turned one more cell in the clean check
+partition than in ``check-route-5``, on identical inputs, and the ECO
+routes of the lane pairs and of the top differ from run to run, so a
+rebuild reproduces the figures within sign-off's record tolerance at best,
+not bit for bit. The lane pair's miss has a second cause, found in the
+clean run: the flow times the partitions' port budgets in its own SDC mode,
+with the scan enable free, and then takes another reference register than
+sign-off's functional mode does, 9 ps apart on these inputs; the
+revision's hand-made swap list made up for that on ``lp-shuffle-6``'s
+layout only.
 
 Not done
 --------
 
-- ``make signoff`` has not run to its end from a clean checkout (above,
-  and ``runs/rebuild.rst``).
-  The figures of this note come from the runs named in the table, which
-  were built stage by stage under ``make`` in one build folder.
+- ``make signoff`` from a clean checkout fails on the shuffle revision's
+  lane pair and top (above, and ``runs/rebuild.rst``). The figures of this
+  note come from the runs named in the table, which were built stage by
+  stage under ``make`` in one build folder.
+- The flow's port budgets are timed from another reference register than
+  sign-off's (above). Not mended: the flow would pick the register as the
+  functional mode does, which changes every stage of every level.
 - The shuffle revision's lane pair takes its last ten hold repairs from a
   hand-made list of threshold swaps (``eco/shuffle/swaps.patch``), written
   for ``lp-shuffle-6``'s route. A rebuild that routes differently may find
   a listed cell missing (the final stage then stops) or other paths short.
   In the clean rebuild, whose first ECO round routed differently, every
-  listed cell was there with its cell and swapped; that lane pair's
-  sign-off was not reached in the session.
+  listed cell was there with its cell and swapped, and that lane pair
+  missed setup by 8.6 ps on four other input paths.

@@ -397,3 +397,209 @@ the ECO rounds and what follows them, and nothing else:
   reset check and the partitions' scan shift, which this ECO does not
   touch, were not run again here. The base's hand-off was not written from
   this layout.
+
+
+Clean ``make signoff`` to its end (third session)
+-------------------------------------------------
+
+The revision's top: the trunk wire into the west strip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clean revision top's tree database (``6_cts.odb`` in the clone's
+copy) was routed globally again in debug runs outside the clone, each with
+the global-route stage's settings up to ``global_route`` and one change
+(3 or 4 threads each, 18:37 to 18:52 UTC on 2026-12-27). Each run counted the nets
+whose vertical guides cross the west strip (x from 1.08 to 11.1 um) and
+read the guides of ``clktrunk_16_net`` and the arrivals on the routes'
+estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change to the stage's global route
+     - guides of the trunk wire (um)
+     - ``clktrunk_25`` (ps)
+     - the four west-strip taps (ps)
+   * - none (as the stage ran)
+     - 464.5
+     - 698.3
+     - 852.2 to 879.4
+   * - M7 adjustment 0.0
+     - 273.6
+     - 488.6
+     - 640.3 to 659.8
+   * - clock layers M3 to M7
+     - 287.8
+     - 507.5
+     - 661.1 to 685.7
+   * - clock layers M6 to M7, M7 adjustment 0.0
+     - 624.2
+     - 788.6
+     - 939.6 to 948.5
+   * - M5 adjustment 0.15, M7 adjustment 0.0
+     - 229.7
+     - 480.1
+     - 629.6 to 643.9
+   * - a BUFx12f where the trunk turns into the strip, (5.7, 12.4) um
+     - 31.4 and 303.2
+     - 543.8
+     - 690.7 to 709.7
+
+``clktrunk_16`` arrived at 371.6 to 377.8 ps in every run. Across the strip
+at y = 80 um, the unchanged route had the guides of 230 nets on M3, 153 on
+M5 and 54 on M7; 230 of the nets crossing there are the top's own
+synthesised nets (``net*``) and 85 more carry escaped names of its logic,
+with 5 clock nets and 3 ports. So the strip's vertical tracks are nearly
+full of the top's logic, while the top's global route uses 7% of M7 and
+16% of M5 overall. With M7 given its whole capacity and M5 an adjustment
+of 0.15, the trunk wire stays in the strip, in short steps. ``1cef5c8``
+lets the top's ``setup.tcl`` name layer adjustments that differ from the
+flow's 0.25 (``route_layer_adjustments``, applied with the route keep-outs
+in the global route and in both ECO rounds); the base names none and is
+unchanged, and the revision's patch (``eco/shuffle/flow.patch``) names
+M5 0.15 and M7 0.0. The base's top, whose trunk wire went down the same
+crowded strip in ``top-route-7`` and in the clean rebuild, was left as it
+was signed off.
+
+The resumed run
+~~~~~~~~~~~~~~~
+
+The clone was brought to ``1cef5c8`` and then ``4c79f0f``; the revision's
+copy was given the content of a fresh ``scripts/make_revision.sh shuffle``
+at that commit (rsync by checksum, its build folder kept), and every
+committed file of clone and copy was dated 07:00, before every stage file,
+so that ``make`` redoes only what is missing. ``4c79f0f`` makes
+``scripts/signoff_all.sh`` run sign-off without ``--record``, so that the
+``record`` check compares each level with the committed
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - start (UTC)
+     - command
+     - what it did
+   * - 18:55
+     - ``make LEVEL=bomarea_exu FROZEN_BUILD=... gds abstract`` in the copy
+     - The revision's top from its global route (the stage stopped in the
+       previous session) to GDS and views, 1 h 16 min. The global route
+       (29 min): leaf balance 603.3 to 676.8 ps at first (674.5 at the
+       quantile), 208 buffers in four rounds; top registers at 693.9 ps
+       (``top-shuffle-3``: 252 buffers, 701.0 ps); 9 block buffers; WNS
+       -173.2 ps before repair and 0.0 after, with 14 slew misses left.
+       Detailed route 21 min, no violation. Each ECO round 15 min, neither
+       needing the retry session. The final stage reads -9.4 ps of setup
+       at the slow corner. On the final database with its SPEF the trunk
+       wire takes 50.1 ps (``clktrunk_16/Y`` 368.8 ps, ``clktrunk_25/A``
+       419.0 ps).
+   * - before 19:03
+     - base top
+     - The clean-1227-eco2 clone's ECO rounds, final stage, GDS and views of
+       the base top (at ``30b1895``, from a copy of this clone's own
+       ``8_route`` databases, MD5-identical; ``flow/lib/eco.tcl`` has not
+       changed since) were copied into the clone's build folder with their
+       dates, and the clone's own ECO results from before ``30b1895`` moved
+       aside.
+   * - 19:03
+     - ``make signoff-base``
+     - The base's sign-off and own checks, 42 min (a first start at 18:55
+       with ``--record`` was stopped for ``4c79f0f``).
+   * - 20:12
+     - ``make -o signoff-base signoff``
+     - The revision's sign-off and own checks, then the hand-off of both
+       revisions. ``-o`` keeps the base's sign-off just made from being run
+       again.
+
+Sign-off, each level's ``record`` check judged against the committed rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup / hold (ps)
+     - ``record`` check
+   * - exu_lanepair
+     - SIGNOFF PASS, 27 passed
+     - +6.0 / +1.4
+     - passed, 15 of 15 (``lp-route-8``)
+   * - exu_check
+     - SIGNOFF PASS, 26 passed
+     - +8.8 / +14.7
+     - passed, 15 of 15 (``check-route-5``)
+   * - bomarea_exu
+     - SIGNOFF OPEN, 28 passed; open: ``ir``
+     - +17.3 / +8.5
+     - passed, 16 of 16 (``top-route-7``)
+   * - exu_lanepair, shuffle
+     - **SIGNOFF FAIL**, 27 passed; failed: ``slack``
+     - -8.6 / +4.2
+     - passed, 15 of 15 (``lp-shuffle-6``)
+   * - exu_check, shuffle
+     - SIGNOFF PASS, 27 passed
+     - +7.0 / +9.4
+     - passed, 15 of 15 (``check-shuffle-3``)
+   * - bomarea_exu, shuffle
+     - **SIGNOFF FAIL**, 26 passed; failed: ``slack``, ``levels``,
+       ``record``; open: ``ir``
+     - -9.4 / +8.6
+     - failed, 14 of 16: setup (recorded +12.9 ps, tolerance 21.3 ps) and
+       wire length (405,600 um against 414,060 um, 2.04%)
+
+Own checks: the base passed all of them (scan shift of every level, both
+four-state reset checks, flat timing with DR-14 at 46.7 ps at SS and 65.6
+ps at FF, layout targets). The revision failed the elaborated reset check
+and the layout targets (the check partition's utilization), both listed
+misses, and the flat timing (setup -9.4 / -10.8 ps at SS, the top's path
+below). ``make handoff`` found every source file matching its sign-off run
+in both revisions and wrote both, and the target failed at the end on the
+revision's sign-off, as it is written to.
+
+So ``make signoff`` has run to its end from a clean checkout, over three
+sessions. It reproduces the base: both partitions SIGNOFF PASS and the top
+SIGNOFF OPEN on the IR tool row alone, each within the record tolerance of
+the released run. It does not reproduce the revision's lane pair and top.
+
+**The revision's lane pair** misses setup on four input paths from the
+check partition (``rot_data[82]``, ``[81]``, ``[87]``, ``[92]`` into
+``rot_word_q``), by up to 8.6 ps, where the flow's final stage reads
+-0.2 ps. Timed again in debug runs on the same database:
+
+- with the flow's SDC mode (``scan_en`` free), the slow corner alone and
+  sign-off's own SPEF, the SDC read after the SPEF, the path has +0.44 ps;
+- with sign-off's functional mode (``scan_en`` held at 0) and otherwise the
+  same, -8.59 ps, sign-off's figure to the hundredth;
+- with both corners and the flow's SPEF, as the ECO rounds time it:
+  -0.22 / +10.77 ps (setup / hold) in the flow's mode, -8.95 / +6.24 ps
+  in the functional mode.
+
+The data path and the capturing clock are the same in each; what moves is
+the reference register of the port budgets, which the SDC takes from
+sign-off's helper as the register nearest the mean clock arrival
+(``at_mean_arrival``, at every corner loaded). Sign-off's functional mode
+at SS takes ``u_hold.g_set[2].g_slot[7].word[18]_reg``, behind a clock
+gate, which the late clock reaches at 357.6 ps; with both corners the flow's
+mode takes ``g_lane[0].u_lane.alu_delay[0][6]_reg`` and the functional mode
+``u_collector.g_set[0].g_slot[6].g_src[1].word[26]_reg``. So every stage of
+the flow has timed the partitions' port paths several picoseconds away
+from sign-off (9 ps here), which the hand-made swap list
+(``eco/shuffle/swaps.patch``) made up for on ``lp-shuffle-6``'s layout
+only; the notes of the list itself saw sign-off's input paths up to 4.4 ps
+worse in hold than the ECO. Substituting sign-off's copy of the sequential
+Liberty views, whose clock gate arcs have no ``when`` condition, changed
+nothing here. Not mended in this session: the flow's mode would have to
+pick the reference register as the functional mode does (for instance with
+``scan_en`` held at 0 while the SDC picks it), which changes the timing of
+every stage of every level, so every layout would be made again.
+
+**The revision's top** misses setup on two paths in the west strip
+(``u_csr.u_regs.count[3][2]`` to ``count[3][4]``, -9.4 ps, and to
+``count[3][12]``, -1.4 ps), register to register, launched from
+``clktap_18`` (706.5 ps) and captured from ``clktap_22`` (675.5 ps). The
+flow's final stage reads the same -9.4 ps; the two ECO rounds did not mend
+it. Its ``levels`` check fails on the lane pair above, and its ``record``
+check on the setup slack and on 2.04% less wire than ``top-shuffle-5``.
+
+The released runs of the revision (``lp-shuffle-6``, ``check-shuffle-3``,
+``top-shuffle-5``) stay as released: the clean run does not replace them,
+and no figure was recorded from it.

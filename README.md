@@ -62,17 +62,25 @@ the check partition starts at 62.9% against about 52%; both are listed in
 Release 1.0 (`doc/release-1.0.rst`) hands both revisions over: `make
 handoff` wrote both (`handoff/MANIFEST.txt`), and `signoff run --release`
 passes on all four partitions and fails on both tops, on the open IR item.
-`make signoff` has not run to its end from a clean checkout. A clean run,
-resumed over two sessions (`runs/rebuild.rst`), rebuilt the base's
-partitions and the revision's check partition within sign-off's record
-tolerance of the released runs, and found three faults of the flow on the
-way: OpenROAD's `EST-0104` in the top's clock balance (retried since
-`ab74db8`), a long net from a lane pair's pin whose ECO split left its wire
-unbuffered (372 ps of slew in the clean base top; split whole since
-`30b1895`, after which the clean base top's ECO rounds gave SIGNOFF OPEN on
-the IR tool row alone, with sign-off's record check passed against
-`top-route-7`), and a leaf balance that ran away on the revision's clean top
-behind one slow trunk wire (not mended).
+`make signoff` has run to its end from a clean checkout once, resumed over
+three sessions at `4c79f0f` (`runs/rebuild.rst`), and failed on the shuffle
+revision. It reproduces the base: both partitions SIGNOFF PASS and the top
+SIGNOFF OPEN on the IR tool row alone, with sign-off's record check passed
+on every level against `lp-route-8`, `check-route-5` and `top-route-7`. In
+the revision, the check partition passes as `check-shuffle-3`, but the lane
+pair misses setup by 8.6 ps on four inputs from the check partition and the
+top by 9.4 ps on a register path in the west strip, so neither reproduces
+`lp-shuffle-6` or `top-shuffle-5`. The lane pair's miss has a found cause:
+in its own SDC mode the flow times the partitions' port budgets from
+another reference register than sign-off's functional mode, about 9 ps
+apart here, which the revision's hand-made swap list made up for on
+`lp-shuffle-6` only (not mended). On the way the clean run found three
+faults of the flow, mended in `ab74db8`, `30b1895` and `1cef5c8`:
+OpenROAD's `EST-0104` in the top's clock balance, an ECO split that left
+a long wire from a lane pair's pin unbuffered (372 ps of slew), and, in the
+revision's top, a trunk wire into the crowded west strip that the global
+route sent 450 um round (1,206 leaf-balance buffers), now kept in the strip
+by the revision's layer adjustments.
 
 ## Targets and results
 
