@@ -39,8 +39,10 @@ proc cover_outline {file} {
   close $handle
 }
 
-# One view a session. The SDC has no driving cell on the clock, so its
-# delay is not folded into every arc of the view.
+# One view a session. The SDC leaves the driving cell off the clock in a
+# session that writes a timing view, so that its delay is not folded into
+# every arc of the view.
+set ::timing_view 1
 set source $::env(SOURCE)
 if {$::env(VIEW) eq "lef"} {
   read_db $build/$source.odb

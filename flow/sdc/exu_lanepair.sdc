@@ -29,11 +29,16 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x34]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x34]
 
 # DRIVERS AND LOADS
-# The timing views are written without a driving cell on the clock, since
-# write_timing_model would count it into every arc. Sign-off reads the SDC in
-# its own modes and gets the driver on every input.
+# Every input gets a driving cell, the clock too, as in sign-off's modes.
+# Without it on the clock the flow ranked the registers' clock arrivals
+# otherwise and took another reference register for the port budgets (see
+# at_mean_arrival below): on the shuffle revision's clean lane pair its
+# stages read -0.2 ps of setup on an input path where sign-off read
+# -8.6 ps, and -9.0 ps with the driver. Only the
+# timing views are written without it (flow/lib/abstract.tcl sets
+# timing_view), since write_timing_model would count it into every arc.
 set data_inputs [all_inputs]
-if {$sdc_mode eq "flow"} {
+if {[info exists ::timing_view] && $::timing_view} {
   set data_inputs [lsearch -all -inline -not -exact $data_inputs [get_ports clk]]
 }
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
