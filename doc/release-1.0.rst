@@ -18,10 +18,12 @@ SDC, design files and the built layouts and views) as that run judged it,
 for both revisions. The commits since then change records, documents, the
 project's own check scripts, the order of ``make signoff``'s steps and
 which stage databases ``make`` keeps, ``make signoff``'s sign-off runs,
-which no longer write ``runs/signoff.csv`` (``4c79f0f``), and four steps
+which no longer write ``runs/signoff.csv`` (``4c79f0f``), and five steps
 of the flow that the clean rebuild below found wanting (``ab74db8``,
-``2f55727``, ``30b1895``, and ``1cef5c8``, the revision's global-route
-layer adjustments at the top, which ``top-shuffle-5`` was made without).
+``2f55727``, ``30b1895``; ``1cef5c8``, the revision's global-route layer
+adjustments at the top, which ``top-shuffle-5`` was made without; and
+``264489a``, the clock port's driving cell in the partitions' SDCs in the
+flow's mode, with which no released layout was made).
 Each layout
 was made by the flow files of the commit named with its run in
 ``runs/runs.rst``; the base's levels at ``b5853f9``, whose flow differs from
@@ -219,11 +221,12 @@ partition than in ``check-route-5``, on identical inputs, and the ECO
 routes of the lane pairs and of the top differ from run to run, so a
 rebuild reproduces the figures within sign-off's record tolerance at best,
 not bit for bit. The lane pair's miss has a second cause, found in the
-clean run: the flow times the partitions' port budgets in its own SDC mode,
-with the scan enable free, and then takes another reference register than
-sign-off's functional mode does, 9 ps apart on these inputs; the
-revision's hand-made swap list made up for that on ``lp-shuffle-6``'s
-layout only.
+clean run: the partitions' SDCs left the clock port's driving cell off in
+the flow's mode (for the timing views), so that the flow timed the port
+budgets from another reference register than sign-off, 9 ps apart on these
+inputs; the revision's hand-made swap list made up for that on
+``lp-shuffle-6``'s layout only. ``264489a``, after this release, drives the
+clock in the flow's mode too; no layout of this release was made with it.
 
 Not done
 --------
@@ -232,9 +235,9 @@ Not done
   lane pair and top (above, and ``runs/rebuild.rst``). The figures of this
   note come from the runs named in the table, which were built stage by
   stage under ``make`` in one build folder.
-- The flow's port budgets are timed from another reference register than
-  sign-off's (above). Not mended: the flow would pick the register as the
-  functional mode does, which changes every stage of every level.
+- The released layouts were timed in the flow against another reference
+  register for the port budgets than sign-off's (above, mended in
+  ``264489a`` for layouts made after it).
 - The shuffle revision's lane pair takes its last ten hold repairs from a
   hand-made list of threshold swaps (``eco/shuffle/swaps.patch``), written
   for ``lp-shuffle-6``'s route. A rebuild that routes differently may find

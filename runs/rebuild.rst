@@ -565,10 +565,10 @@ check partition (``rot_data[82]``, ``[81]``, ``[87]``, ``[92]`` into
 ``rot_word_q``), by up to 8.6 ps, where the flow's final stage reads
 -0.2 ps. Timed again in debug runs on the same database:
 
-- with the flow's SDC mode (``scan_en`` free), the slow corner alone and
-  sign-off's own SPEF, the SDC read after the SPEF, the path has +0.44 ps;
-- with sign-off's functional mode (``scan_en`` held at 0) and otherwise the
-  same, -8.59 ps, sign-off's figure to the hundredth;
+- with the flow's SDC mode, the slow corner alone and sign-off's own SPEF,
+  the SDC read after the SPEF, the path has +0.44 ps;
+- with sign-off's functional mode and otherwise the same, -8.59 ps,
+  sign-off's figure to the hundredth;
 - with both corners and the flow's SPEF, as the ECO rounds time it:
   -0.22 / +10.77 ps (setup / hold) in the flow's mode, -8.95 / +6.24 ps
   in the functional mode.
@@ -580,17 +580,31 @@ sign-off's helper as the register nearest the mean clock arrival
 at SS takes ``u_hold.g_set[2].g_slot[7].word[18]_reg``, behind a clock
 gate, which the late clock reaches at 357.6 ps; with both corners the flow's
 mode takes ``g_lane[0].u_lane.alu_delay[0][6]_reg`` and the functional mode
-``u_collector.g_set[0].g_slot[6].g_src[1].word[26]_reg``. So every stage of
-the flow has timed the partitions' port paths several picoseconds away
-from sign-off (9 ps here), which the hand-made swap list
+``u_collector.g_set[0].g_slot[6].g_src[1].word[26]_reg``. Two differences
+of the modes were tried, each in a debug run on the same database with both
+corners:
+
+- the scan enable held at 0 while the SDC is read in the flow's mode (a
+  changed ``read_constraints``): the same register and figures as the
+  flow's mode, -0.22 / +10.77 ps;
+- the clock port given the SDC's driving cell in the flow's mode too,
+  which the flow's mode left off so that the timing views are not
+  charged with it: the functional mode's register and figures, -8.95 /
+  +6.24 ps.
+
+So the clock port's driver decides it: without it the registers' clock
+arrivals rank otherwise around their mean, and every stage of the flow has
+timed the partitions' port paths against another register than sign-off,
+9 ps apart on these inputs, which the hand-made swap list
 (``eco/shuffle/swaps.patch``) made up for on ``lp-shuffle-6``'s layout
 only; the notes of the list itself saw sign-off's input paths up to 4.4 ps
 worse in hold than the ECO. Substituting sign-off's copy of the sequential
 Liberty views, whose clock gate arcs have no ``when`` condition, changed
-nothing here. Not mended in this session: the flow's mode would have to
-pick the reference register as the functional mode does (for instance with
-``scan_en`` held at 0 while the SDC picks it), which changes the timing of
-every stage of every level, so every layout would be made again.
+nothing. ``264489a`` gives the partitions' clock ports their driving cell
+in the flow's mode too, and leaves it off only in the sessions that write a
+timing view (``flow/lib/abstract.tcl`` sets ``timing_view``). The top's SDC
+already drove every input. Sign-off reads the SDCs as before, since its
+modes drove the clock already; the layouts of every level change with it.
 
 **The revision's top** misses setup on two paths in the west strip
 (``u_csr.u_regs.count[3][2]`` to ``count[3][4]``, -9.4 ps, and to

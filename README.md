@@ -71,10 +71,12 @@ the revision, the check partition passes as `check-shuffle-3`, but the lane
 pair misses setup by 8.6 ps on four inputs from the check partition and the
 top by 9.4 ps on a register path in the west strip, so neither reproduces
 `lp-shuffle-6` or `top-shuffle-5`. The lane pair's miss has a found cause:
-in its own SDC mode the flow times the partitions' port budgets from
-another reference register than sign-off's functional mode, about 9 ps
-apart here, which the revision's hand-made swap list made up for on
-`lp-shuffle-6` only (not mended). On the way the clean run found three
+the partitions' SDCs left the clock port's driving cell off in the flow's
+mode, so the flow timed the port budgets from another reference register
+than sign-off, about 9 ps apart here, which the revision's hand-made swap
+list made up for on `lp-shuffle-6` only. `264489a` mends it; every layout
+changes with it, and a new clean `make signoff` was started on it
+(`runs/rebuild.rst`). On the way the clean run found three
 faults of the flow, mended in `ab74db8`, `30b1895` and `1cef5c8`:
 OpenROAD's `EST-0104` in the top's clock balance, an ECO split that left
 a long wire from a lane pair's pin unbuffered (372 ps of slew), and, in the
