@@ -238,10 +238,14 @@ Not done
 - The released layouts were timed in the flow against another reference
   register for the port budgets than sign-off's (above, mended in
   ``264489a`` for layouts made after it).
-- The shuffle revision's lane pair takes its last ten hold repairs from a
-  hand-made list of threshold swaps (``eco/shuffle/swaps.patch``), written
-  for ``lp-shuffle-6``'s route. A rebuild that routes differently may find
-  a listed cell missing (the final stage then stops) or other paths short.
-  In the clean rebuild, whose first ECO round routed differently, every
-  listed cell was there with its cell and swapped, and that lane pair
-  missed setup by 8.6 ps on four other input paths.
+- The shuffle revision's lane pair of this release (``lp-shuffle-6``) took
+  its last ten hold repairs from a hand-made list of threshold swaps,
+  written for its route. In the clean rebuild, whose first ECO round routed
+  differently, every listed cell was there and swapped, and that lane pair
+  missed setup by 8.6 ps on four other input paths. The list made up for
+  the flow's other reference register (above); after ``264489a`` it would
+  undo the ECO's setup repair of the same paths, so it was taken out of
+  ``eco/shuffle`` after the release. Without it, the ECO rounds with
+  ``264489a`` on the clean rebuild's routed lane pair read +1.3 ps of setup
+  and -0.2 ps of hold (one input, ``rot_data[81]`` at FF) in sign-off's
+  ``slack`` check (``runs/rebuild.rst``).

@@ -617,3 +617,53 @@ check on the setup slack and on 2.04% less wire than ``top-shuffle-5``.
 The released runs of the revision (``lp-shuffle-6``, ``check-shuffle-3``,
 ``top-shuffle-5``) stay as released: the clean run does not replace them,
 and no figure was recorded from it.
+
+The driver fix on the revision's lane pair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A copy of the clean run's revision copy (``/var/cache/bomarea/sdcref-test``)
+with its lane pair's databases through the detailed route, the SDC of
+``264489a`` and no swap list, made the ECO rounds, the final stage and the
+views again (``make LEVEL=exu_lanepair -W
+build/exu_lanepair/8_route.spef gds abstract``, 8 threads, 21:13 to 22:41
+UTC beside the new clean run below). A first start at 21:00 with the scan
+enable held while the SDC picks the register was stopped at 21:11, once
+the debug runs above showed that it changes nothing.
+
+- The first round started at -15.3 ps of setup at SS (the clean run's, on
+  the same route with the old SDC: -6.0 ps), since the ECO now saw the
+  input paths as sign-off does, and ended at 0.0 ps. Its hold repair took
+  569 endpoints (the clean run's: 463) and ended at +0.2 ps after 20
+  threshold swaps of its own hold buffers.
+- The second round's hold repair ended at -2.7 ps in the ECO's reading;
+  the final stage reads 0.0 ps of setup at both corners.
+- ``signoff run signoff/exu_lanepair.toml --only slack``: setup +1.3 ps,
+  hold **-0.2 ps** at FF on one input (``rot_data[81]`` to
+  ``rot_word_q[81]_reg``, in both modes). These inputs leave the ECO a
+  window of about a picosecond, in which its steps (a buffer or a swap of
+  a few picoseconds) do not land.
+
+So the hand-made swap list, which slows four hold buffers of these inputs
+by about 12 ps each at SS, would now undo the ECO's setup repair; it was
+taken out of ``eco/shuffle``.
+The hold window of the check partition's inputs into the lane pair stays
+open.
+
+A new clean run at ``264489a``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -j3 signoff`` was started at 21:13 in a fresh clone of ``264489a``
+with no build folder (``/var/cache/bomarea/clean-1227b``), to run past
+this session's records; a later session resumes it.
+
+- Base check partition: synthesis to views in 21 min. Its sign-off
+  (``--out build/repro/exu_check``, without ``--record``): SIGNOFF PASS, 26
+  passed, setup +11.3 ps, hold +17.6 ps, cell area 1,659.8 um\ :sup:`2`;
+  the ``record`` check passed against ``check-route-5`` (+13.2 / +15.2
+  ps).
+- The revision's check partition: from 21:34, views at 22:18.
+- Base lane pair: global route at 21:25 (-3.1 ps at SS), detailed route to
+  22:41, its first ECO round started at -1.3 ps.
+- The revision's copy was made at 21:34 from ``264489a``, with the swap
+  list; its ``flow/exu_lanepair/swaps.tcl`` was deleted at 22:50, before
+  its lane pair started, as the list was taken out of ``eco/shuffle``.
