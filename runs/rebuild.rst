@@ -661,7 +661,11 @@ this session's records; a later session resumes it.
   passed, setup +11.3 ps, hold +17.6 ps, cell area 1,659.8 um\ :sup:`2`;
   the ``record`` check passed against ``check-route-5`` (+13.2 / +15.2
   ps).
-- The revision's check partition: from 21:34, views at 22:18.
+- The revision's check partition: from 21:34, views at 22:18. Its
+  sign-off in the copy (``--out build/repro/exu_check``): SIGNOFF PASS, 27
+  passed, setup +7.2 ps, hold +11.0 ps, cell area 2,134.2 um\ :sup:`2`;
+  the ``record`` check passed against ``check-shuffle-3`` (+7.0 / +9.4
+  ps).
 - Base lane pair: global route at 21:25 (-3.1 ps at SS), detailed route to
   22:41, its first ECO round started at -1.3 ps.
 - The revision's copy was made at 21:34 from ``264489a``, with the swap
