@@ -777,7 +777,8 @@ On ``93b4e3e``: 11 passed, 0 failed, in 15 min 44 s, beside the clean
 run's detailed routes. On ``d5a7ab7``: 11 passed, 0 failed, in 9 min 48 s.
 On ``4c79f0f``: 11 passed, 0 failed, in 7 min 21 s, beside the clean run's
 sign-off of the revision. On ``264489a``: 11 passed, 0 failed, in 10 min
-57 s, beside a new clean run's synthesis and an ECO test.
+57 s, beside a new clean run's synthesis and an ECO test. On ``692127c``
+(the swap list taken out): 11 passed, 0 failed, in 10 min 40 s.
 
 Hand-off
 ~~~~~~~~
