@@ -50,7 +50,9 @@ The shuffle revision is built in a copy on the base's frozen floorplan
 (`runs/shuffle-layout.rst`) and ends the same way as the base. Its check
 partition (`check-shuffle-3`: setup +7.0 ps, hold +9.4 ps) and its lane
 pair (`lp-shuffle-6`: setup +3.1 ps, hold +2.1 ps, after a hold repair with
-the fastest buffer and ten listed threshold swaps) end in SIGNOFF PASS.
+the fastest buffer and ten listed threshold swaps, a hand-made list that was
+taken out of `eco/shuffle` after the release, at `692127c`) end in SIGNOFF
+PASS.
 Its top (`top-shuffle-5`) ends in SIGNOFF OPEN on the IR tool row alone
 (2.02% at the same pins), with setup +12.9 ps, hold +10.5 ps and every
 slew met. All three layouts keep the base's die, outlines, SRAM placements
