@@ -429,3 +429,27 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - 0
      - ECO 0 and 0 (20.7 and 23.1 min on 8 threads)
      - 3,977.8 (sign-off)
+   * - ``clean-1227`` lane pair, shuffle (record: rebuild)
+     - exu_lanepair, shuffle revision, clean ``make signoff`` resumed at ``4c79f0f``; byte-identical to ``lp-shuffle-6`` through the detailed route, its ECO rounds routed differently; the ten listed swaps made
+     - final, GDS, views; SIGNOFF FAIL, 27 passed: ``slack`` (four ``rot_data`` inputs); ``record`` passed against ``lp-shuffle-6``
+     - sign-off -8.6; final stage -0.2
+     - sign-off +4.2
+     - 0
+     - ECO 0 and 0
+     - 5,393.5 (sign-off)
+   * - ``clean-1227`` top, shuffle (record: rebuild)
+     - bomarea_exu, shuffle revision, clean ``make signoff`` resumed at ``1cef5c8`` (M5 0.15 and M7 0.0 in the global route)
+     - final, GDS, views; SIGNOFF FAIL, 26 passed: ``slack``, ``levels`` (the lane pair above), ``record`` (setup, wire length); IR open (tool row)
+     - groute -173.2 before repair, 0.0 after; sign-off -9.4; flat -9.4
+     - sign-off +8.6
+     - 0
+     - 0 (21 min on 8 threads); ECO 0 and 0
+     - 3,916.9 (sign-off)
+   * - ``lp-shuffle-ecotest`` (record: rebuild)
+     - exu_lanepair, shuffle revision, both ECO rounds again from the ``clean-1227`` lane pair's detailed route, with ``264489a`` (the clock port driven in the flow's mode) and no swap list
+     - final, GDS, views; ``signoff run --only slack``: FAIL on hold
+     - ECO -15.3 before the first round, 0.0 after; sign-off +1.3
+     - ECO -2.7 after the second round; sign-off -0.2 at FF (``rot_data[81]``)
+     - not run
+     - not read
+     - not recorded
