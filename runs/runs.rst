@@ -451,5 +451,5 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - ECO -15.3 before the first round, 0.0 after; sign-off +1.3
      - ECO -2.7 after the second round; sign-off -0.2 at FF (``rot_data[81]``)
      - not run
-     - not read
+     - ECO 0 and 0 (the routers' last iterations; sign-off's ``drc`` not run)
      - not recorded
