@@ -641,7 +641,10 @@ the debug runs above showed that it changes nothing.
   hold **-0.2 ps** at FF on one input (``rot_data[81]`` to
   ``rot_word_q[81]_reg``, in both modes). These inputs leave the ECO a
   window of about a picosecond, in which its steps (a buffer or a swap of
-  a few picoseconds) do not land.
+  a few picoseconds) do not land. Sign-off picks the reference register at
+  each corner by itself: at SS the capturing registers lie 57 ps before
+  its register (``u_hold.g_set[2].g_slot[7].word[18]_reg``), at FF 50 ps
+  after its register (``st_out_data[23]_reg``).
 
 So the hand-made swap list, which slows four hold buffers of these inputs
 by about 12 ps each at SS, would now undo the ECO's setup repair; it was
