@@ -317,7 +317,8 @@ same die, outlines, SRAM and partition placements and pins
 revision differs from the base in its cells and in two soft placement
 blockages of its top, in the channels beside the check partition
 (``eco/shuffle/plan.patch``), and in the lane pair's last repairs, threshold
-swaps listed in ``eco/shuffle/swaps.patch``; its top's ECO puts a split
+swaps listed in ``eco/shuffle/swaps.patch`` at the hand-off's commit (taken
+out of the repository after it, at ``692127c``); its top's ECO puts a split
 buffer halfway along the shortest path clear of the partitions
 (``eco/shuffle/flow.patch``). Its partitions end in SIGNOFF PASS and its top
 in SIGNOFF OPEN on the same IR item as the base's (2.02% and 1.94% under the
