@@ -457,9 +457,10 @@ lets the top's ``setup.tcl`` name layer adjustments that differ from the
 flow's 0.25 (``route_layer_adjustments``, applied with the route keep-outs
 in the global route and in both ECO rounds); the base names none and is
 unchanged, and the revision's patch (``eco/shuffle/flow.patch``) names
-M5 0.15 and M7 0.0. The base's top, whose trunk wire went down the same
-crowded strip in ``top-route-7`` and in the clean rebuild, was left as it
-was signed off.
+M5 0.15 and M7 0.0. The base's top was left as it was signed off: on the
+clean rebuild's routed base top the same wire, from ``clktrunk_16`` to the
+strip's root buffer (``clktrunk_24`` there, at (5.7, 102.1) um), takes
+19.8 ps with the final SPEF (read at 23:10).
 
 The resumed run
 ~~~~~~~~~~~~~~~
