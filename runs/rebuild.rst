@@ -460,7 +460,7 @@ unchanged, and the revision's patch (``eco/shuffle/flow.patch``) names
 M5 0.15 and M7 0.0. The base's top was left as it was signed off: on the
 clean rebuild's routed base top the same wire, from ``clktrunk_16`` to the
 strip's root buffer (``clktrunk_24`` there, at (5.7, 102.1) um), takes
-19.8 ps with the final SPEF (read at 23:10).
+19.8 ps with the final SPEF (read at 23:05).
 
 The resumed run
 ~~~~~~~~~~~~~~~
