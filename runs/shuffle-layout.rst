@@ -778,7 +778,8 @@ run's detailed routes. On ``d5a7ab7``: 11 passed, 0 failed, in 9 min 48 s.
 On ``4c79f0f``: 11 passed, 0 failed, in 7 min 21 s, beside the clean run's
 sign-off of the revision. On ``264489a``: 11 passed, 0 failed, in 10 min
 57 s, beside a new clean run's synthesis and an ECO test. On ``692127c``
-(the swap list taken out): 11 passed, 0 failed, in 10 min 40 s.
+(the swap list taken out): 11 passed, 0 failed, in 10 min 40 s. On
+``6a9d153``: 11 passed, 0 failed, in 9 min 3 s.
 
 Hand-off
 ~~~~~~~~
