@@ -671,7 +671,12 @@ this session's records; a later session resumes it.
   the ``record`` check passed against ``check-shuffle-3`` (+7.0 / +9.4
   ps).
 - Base lane pair: global route at 21:25 (-3.1 ps at SS), detailed route to
-  22:41, its first ECO round started at -1.3 ps.
+  22:41, its first ECO round started at -1.3 ps; views at 00:11. Its
+  sign-off (``--out build/repro/exu_lanepair``, without ``--record``):
+  SIGNOFF PASS, 27 passed, setup +10.0 ps, hold +2.5 ps, cell area
+  5,321.3 um\ :sup:`2`; the ``record`` check passed against
+  ``lp-route-8`` (+4.8 / +3.2 ps). The base top and the revision's lane
+  pair started from it.
 - The revision's copy was made at 21:34 from ``264489a``, with the swap
   list; its ``flow/exu_lanepair/swaps.tcl`` was deleted at 22:50, before
   its lane pair started, as the list was taken out of ``eco/shuffle``.
