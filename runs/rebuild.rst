@@ -680,3 +680,39 @@ this session's records; a later session resumes it.
 - The revision's copy was made at 21:34 from ``264489a``, with the swap
   list; its ``flow/exu_lanepair/swaps.tcl`` was deleted at 22:50, before
   its lane pair started, as the list was taken out of ``eco/shuffle``.
+
+Fifth session (28 December): the run resumed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The session's end had stopped the base top in its global route and the
+revision's lane pair in its detailed route. ``make -j3 signoff`` was
+started again in the clone at 00:31 (the revision copy still without
+``swaps.tcl``); make took both up from their last saved stage.
+
+- Base top: global route to 00:39, detailed route to about 00:55, first
+  ECO round to 01:16. Its second round was **ended by the kernel's
+  out-of-memory killer at 01:35** (16 GB), while two scratch ECO rounds of
+  this session's debug work (13 and 15 GB, ``runs/shuffle-closure.rst``)
+  ran beside the revision lane pair's first round (16 GB) on this 47 GB
+  machine. That stopped the make, which finished the jobs it had running.
+  The round was started again by itself at 02:44 (``make
+  build/bomarea_exu/10_eco.odb`` in the clone), with at most one other
+  detailed route beside it from then on. Its route left violations, and
+  the designed retry (``flow/lib/eco_retry.tcl``) took over at 03:01.
+- The revision's lane pair: detailed route to 01:26, first ECO round to
+  02:11 (setup -14.3 ps before it; its hold repair ended at -11.1 ps and,
+  with the fastest buffer and 23 threshold swaps, at -1.0 ps), second
+  round to 02:51 (setup -10.8 ps before it, +10.4 ps after its sizing on
+  the estimate; hold -2.2 ps after the repair), views at about 03:00.
+  ``signoff run signoff/exu_lanepair.toml --only slack --out
+  build/repro/lp_slack`` in the copy: **FAIL**, 35 of 36 items: output
+  setup -14.0 ps at SS on ``op_data[93]`` (func); hold +0.05 ps. The
+  final stage reads -14.4 ps as well. Read in the flow on the first
+  round's database and on the final one: the register's clock arrives at
+  the same time in both (363.8 and 364.4 ps at SS, on one of the far
+  leaves named in ``runs/shuffle-closure.rst``, 102 ps behind its
+  driver), but its path to the pin grew from 217.6 to 244.2 ps, its
+  clock-to-output from 101.1 ps (falling) to 118.3 ps (rising). The
+  second round had sized ``op_data[94]_reg`` up to an SDFHx4, whose scan
+  input hangs on ``op_data[93]_reg``'s output net, and read the path at
+  +10.4 ps or better on its estimate.

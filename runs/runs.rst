@@ -453,3 +453,35 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - not run
      - ECO 0 and 0 (the routers' last iterations; sign-off's ``drc`` not run)
      - not recorded
+   * - ``top-csr-place-1`` to ``-3`` (record: shuffle-closure)
+     - bomarea_exu, shuffle revision, from ``clean-1227``'s netlist on the frozen floorplan: CSR moved into y = 80 to 105 um, into y = 58 to 90 um, and only the east channel beside the check partition blocked
+     - global route, each stopped
+     - groute before repair: trunk detour (leaves to 903.2 ps); -3,348.8; -84.1 (CSR spread from y = 4.6 to 159.3 um)
+     - not run
+     - 0 in the third; not read in the first two
+     - not run
+     - not recorded
+   * - ``lp-leaf-proto`` (record: shuffle-closure)
+     - exu_lanepair, shuffle revision, an extra ECO round on ``lp-shuffle-ecotest`` with the nine far clock leaves of ``rot_data[81]`` to ``[101]`` behind one buffer
+     - final, GDS; ``signoff run --only slack``: FAIL
+     - sign-off -5.8 (output ``op_data[96]``)
+     - sign-off -11.0 at FF (scan links of ``g_rotated_delay``)
+     - not run
+     - ECO 0
+     - not recorded
+   * - ``top-skew-proto`` (record: shuffle-closure)
+     - bomarea_exu, shuffle revision, an extra ECO round on ``clean-1227``'s revision top with the useful-skew step (two registers behind a BUFx4)
+     - final, GDS; ``signoff run --only slack``: PASS
+     - sign-off +11.2 (was -9.4)
+     - sign-off +8.3
+     - not run
+     - ECO 0
+     - not recorded
+   * - ``clean-1227b`` lane pair, shuffle (record: rebuild)
+     - exu_lanepair, shuffle revision, clean ``make signoff`` at ``264489a`` without the swap list
+     - final, GDS, views; ``signoff run --only slack``: FAIL
+     - sign-off -14.0 (output ``op_data[93]``); final stage -14.4
+     - sign-off +0.05
+     - 0
+     - ECO 0 and 0
+     - not recorded
