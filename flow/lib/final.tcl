@@ -6,9 +6,11 @@ file mkdir $build/reports
 
 # THRESHOLD SWAPS
 # A level's last repairs can be listed as threshold swaps in
-# flow/LEVEL/swaps.tcl, which only a revision's patches add: the kit's
-# flavours share their footprint, so no cell moves and no net is routed
-# again. Each name must exist and keep its cell, only the flavour changes.
+# flow/LEVEL/swaps.tcl: the kit's flavours share their footprint, so no
+# cell moves and no net is routed again. Each name must exist and keep its
+# cell, only the flavour changes. The base's top has such a list for its
+# last slew miss; a revision's patches take it out, since the revision's
+# layouts are their own.
 if {[file exists $flow/$level/swaps.tcl]} {
   source $flow/$level/swaps.tcl
   foreach {name master} $swaps {
