@@ -249,3 +249,9 @@ Not done
   ``264489a`` on the clean rebuild's routed lane pair read +1.3 ps of setup
   and -0.2 ps of hold (one input, ``rot_data[81]`` at FF) in sign-off's
   ``slack`` check (``runs/rebuild.rst``).
+- After this release, a second clean ``make signoff`` from ``264489a``
+  (``runs/rebuild.rst``, fifth session) reproduced the base within the
+  record tolerance on new layouts, the top after one threshold swap for a
+  slew miss of 0.6 ps (``1587056``), and failed the revision's lane pair
+  again, by 14.0 ps of output setup on ``op_data[93]``
+  (``runs/shuffle-closure.rst``). No release was made from it.

@@ -716,3 +716,35 @@ started again in the clone at 00:31 (the revision copy still without
   second round had sized ``op_data[94]_reg`` up to an SDFHx4, whose scan
   input hangs on ``op_data[93]_reg``'s output net, and read the path at
   +10.4 ps or better on its estimate.
+- The make stopped after the revision lane pair's views, on the base top's
+  failed round. The base top's second round (with its retry) ended at
+  03:13, and ``make -j3 signoff`` was started again at 03:15: the base
+  top's final stage, GDS and views, then ``scripts/signoff_all.sh`` for
+  the base (as ``signoff-base`` runs it), beside the revision's top.
+- Base sign-off, without ``--record``: lane pair SIGNOFF PASS (27 passed,
+  setup +10.0 ps, hold +2.5 ps), check partition SIGNOFF PASS (26 passed,
+  +11.3 / +17.6 ps); the top **SIGNOFF FAIL** on ``electrical`` alone
+  besides the IR tool row: one pin, ``eco_split_10_eco_10/A``, at
+  320.6 ps of slew at SS against 320 ps (both modes). The net is the input
+  ``rd_mask[9]``, from its driver ``_22138_`` (INVx8, L) in the south strip
+  98 um to the buffer that the second ECO round split off beside the
+  partition pins; the round's splits are its last change and are not
+  repaired again. Every own check passed (scan shift of every chain, both
+  four-state reset benches, flat timing, layout targets).
+- ``1587056`` lists one threshold swap for the base top
+  (``flow/bomarea_exu/swaps.tcl``): ``_22138_`` from L to SL, the same
+  footprint. The flow read 315.3 ps there on the same extraction (320.6 ps
+  before, equal to sign-off), and the hold through it 58.7 ps (59.1). The
+  clone was moved to ``1587056`` at 03:55; ``flow/lib/final.tcl`` changed
+  in a comment only, so its date was kept and make remade only the base
+  top's final stage, GDS and views. ``scripts/signoff_all.sh`` ran again
+  for the base from 03:58: lane pair and check partition SIGNOFF PASS as
+  before, the top **SIGNOFF OPEN** on the IR tool row alone (28 passed,
+  setup +12.5 ps, hold +8.8 ps, cell area 3,831.0 um\ :sup:`2`, IR 1.99%
+  under the check's model), and the ``record`` check passed on all three
+  levels against ``lp-route-8``, ``check-route-5`` and ``top-route-7``.
+  Every own check passed again (``0 failed``, 04:42). The flat timing
+  meets setup and hold in both modes at both corners; DR-14 stays open,
+  with the skew across a level boundary up to 56.7 ps on the worst path
+  (top to lane pair, FF) and 50.5 ps (lane pair to top, SS), and up to
+  20.6 ps on average (top to lane pair, FF).

@@ -86,6 +86,24 @@ revision's top, a trunk wire into the crowded west strip that the global
 route sent 450 um round (1,206 leaf-balance buffers), now kept in the strip
 by the revision's layer adjustments.
 
+The second clean `make signoff` (`clean-1227b`, from `264489a`, resumed
+over two sessions; `runs/rebuild.rst`) reproduces the base again, with
+new layouts: lane pair SIGNOFF PASS (setup +10.0 ps, hold +2.5 ps), check
+partition SIGNOFF PASS (+11.3 / +17.6 ps), and the top SIGNOFF OPEN on the
+IR tool row alone (+12.5 / +8.8 ps), after one threshold swap for its
+last slew miss (0.6 ps over on one pin, `1587056`); sign-off's record
+check passed on all three levels, and every own check passed. The
+revision still fails: its lane pair misses output setup by 14.0 ps on
+`op_data[93]` (the second ECO round sized up the next flop of the scan
+chain, whose input loads this output's net), and its check bus inputs
+keep a window of about a picosecond between setup and hold, from the long
+clock wires to their registers at the partition's edge
+(`runs/shuffle-closure.rst`). The revision top's CSR path has a found
+cause, the west strip filled by the logic that the revision keeps out of
+the channels beside the check partition, and a fix that passed sign-off's
+slack check as an extra ECO round: a useful-skew step in the revision's
+ECO (`edd7b9b`).
+
 ## Targets and results
 
 Figures are from the runs named in the last column (records in `runs/`).
