@@ -748,3 +748,22 @@ started again in the clone at 00:31 (the revision copy still without
   with the skew across a level boundary up to 56.7 ps on the worst path
   (top to lane pair, FF) and 50.5 ps (lane pair to top, SS), and up to
   20.6 ps on average (top to lane pair, FF).
+- The revision's top ran from 03:15 beside the base's sign-off, with the
+  useful-skew step of ``edd7b9b`` in its copy's ECO script (the copy took
+  the file before the top's first round; ``runs/shuffle-closure.rst``).
+  Its placement spread the CSR again (``count[3]`` from y = 35.1 to
+  173.6 um); global route -185.2 ps before repair with the leaves from
+  614.0 to 650.8 ps and no balance buffers; both ECO rounds ended their
+  sizing above the margin (+12.9 and +10.9 ps on the estimate), so the
+  skew step had nothing to do. Views at 04:37.
+- The revision's sign-off, ``scripts/signoff_all.sh`` in the copy (as
+  ``signoff-shuffle`` runs it): the lane pair **SIGNOFF FAIL** on
+  ``slack`` alone (27 passed; output setup -14.0 ps on ``op_data[93]``;
+  its ``record`` check passed against ``lp-shuffle-6``); the check
+  partition SIGNOFF PASS (27 passed); the top **SIGNOFF FAIL** (27
+  passed) on ``levels`` (the lane pair) and ``record`` (cell area
+  3,850.2 um\ :sup:`2` against 3,977.8 and wire 395,860 um against
+  414,060 in ``top-shuffle-5``, each over the 2% tolerance), with the IR
+  tool row open (2.02%); its own slack check passed, setup +9.9 ps and
+  hold +9.2 ps, so the CSR path of the first clean run does not miss on
+  this layout.

@@ -485,3 +485,43 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - 0
      - ECO 0 and 0
      - not recorded
+   * - ``clean-1227b`` lane pair, base (record: rebuild)
+     - exu_lanepair, second clean ``make signoff`` from ``264489a``
+     - final, GDS, views; SIGNOFF PASS, 27 passed; ``record`` passed against ``lp-route-8``
+     - sign-off +10.0
+     - sign-off +2.5
+     - 0
+     - ECO 0 and 0
+     - 5,321.3 (sign-off)
+   * - ``clean-1227b`` check partition, base (record: rebuild)
+     - exu_check, second clean ``make signoff`` from ``264489a``
+     - final, GDS, views; SIGNOFF PASS, 26 passed; ``record`` passed against ``check-route-5``
+     - sign-off +11.3
+     - sign-off +17.6
+     - 0
+     - ECO 0 and 0
+     - 1,659.8 (sign-off)
+   * - ``clean-1227b`` top, base (record: rebuild)
+     - bomarea_exu, second clean ``make signoff`` from ``264489a``, with the threshold swap of ``1587056``
+     - final, GDS, views; SIGNOFF OPEN, 28 passed: IR open (tool row) alone (before the swap: FAIL on one slew, 320.6 ps); ``record`` passed against ``top-route-7``
+     - sign-off +12.5; flat met
+     - sign-off +8.8; flat met
+     - 0
+     - ECO 0 and 0 (the second round after its retry)
+     - 3,831.0 (sign-off)
+   * - ``clean-1227b`` check partition, shuffle (record: rebuild)
+     - exu_check, shuffle revision, second clean ``make signoff``
+     - final, GDS, views; SIGNOFF PASS, 27 passed; ``record`` passed against ``check-shuffle-3``
+     - sign-off +7.2
+     - sign-off +11.0
+     - 0
+     - ECO 0 and 0
+     - 2,134.2 (sign-off)
+   * - ``clean-1227b`` top, shuffle (record: rebuild)
+     - bomarea_exu, shuffle revision, second clean ``make signoff``, the useful-skew step of ``edd7b9b`` in its ECO (not taken)
+     - final, GDS, views; SIGNOFF FAIL, 27 passed: ``levels`` (the lane pair), ``record`` (cell area and wire length against ``top-shuffle-5``); IR open (tool row)
+     - groute -185.2 before repair; sign-off +9.9
+     - sign-off +9.2
+     - 0
+     - ECO 0 and 0
+     - 3,850.2 (sign-off)

@@ -102,7 +102,10 @@ clock wires to their registers at the partition's edge
 cause, the west strip filled by the logic that the revision keeps out of
 the channels beside the check partition, and a fix that passed sign-off's
 slack check as an extra ECO round: a useful-skew step in the revision's
-ECO (`edd7b9b`).
+ECO (`edd7b9b`). The rebuilt revision top did not need it: its sign-off
+meets setup (+9.9 ps) and hold (+9.2 ps), and fails on `levels` (the lane
+pair) and on its `record` check, its cell area and wire length more than
+2% below `top-shuffle-5`'s.
 
 ## Targets and results
 
