@@ -767,3 +767,22 @@ started again in the clone at 00:31 (the revision copy still without
   tool row open (2.02%); its own slack check passed, setup +9.9 ps and
   hold +9.2 ps, so the CSR path of the first clean run does not miss on
   this layout.
+- The revision's own checks: scan shift passed on every level, and the
+  four-state reset bench on the final netlists; the elaborated reset bench
+  failed (3 unknown control outputs) and the check partition's starting
+  utilization read 62.9%, both listed misses. The flat timing **failed**
+  by 2.1 ps of setup at SS, from the top's ``rd_opcode[5]_reg`` (clocked
+  at 676.1 ps) into ``g_lp[2]``'s ``rd_opcode_q[5]_reg`` (at 536.5 ps);
+  the skew from the top to the lane pairs reaches -62.5 ps on the worst
+  path and -24.5 ps on average at SS. The top's own sign-off, on the lane
+  pair's timing view, passed that path.
+- ``make`` then wrote the hand-off of both revisions in the clone
+  (``build/handoff``, 106 files in its manifest) and ended at 05:21 with
+  ``signoff: shuffle failed`` (Error 1), as the target is written to:
+  base status 0 (from the second ``signoff_all.sh`` run), revision 5
+  failed (the lane pair's and the top's sign-off, the elaborated reset
+  bench, the flat timing, the layout targets). Counted from its start at
+  21:13 on 27 December, the run took three sessions; its make steps ran
+  21:13 to 00:22, 00:31 to 02:53 and 03:15 to 05:21, with the base top's
+  second ECO round (02:44 to 03:13) and its swap rerun (03:56 to 04:42)
+  run by hand in the clone.

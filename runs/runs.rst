@@ -520,8 +520,8 @@ run`` on the routed layout. Records of this pass are in first-pass.
    * - ``clean-1227b`` top, shuffle (record: rebuild)
      - bomarea_exu, shuffle revision, second clean ``make signoff``, the useful-skew step of ``edd7b9b`` in its ECO (not taken)
      - final, GDS, views; SIGNOFF FAIL, 27 passed: ``levels`` (the lane pair), ``record`` (cell area and wire length against ``top-shuffle-5``); IR open (tool row)
-     - groute -185.2 before repair; sign-off +9.9
-     - sign-off +9.2
+     - groute -185.2 before repair; sign-off +9.9; flat -2.1 (``rd_opcode[5]`` into ``g_lp[2]``)
+     - sign-off +9.2; flat met
      - 0
      - ECO 0 and 0
      - 3,850.2 (sign-off)

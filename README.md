@@ -105,7 +105,8 @@ slack check as an extra ECO round: a useful-skew step in the revision's
 ECO (`edd7b9b`). The rebuilt revision top did not need it: its sign-off
 meets setup (+9.9 ps) and hold (+9.2 ps), and fails on `levels` (the lane
 pair) and on its `record` check, its cell area and wire length more than
-2% below `top-shuffle-5`'s.
+2% below `top-shuffle-5`'s; the flat timing across the revision misses
+setup by 2.1 ps at SS on one path from the top into `g_lp[2]`.
 
 ## Targets and results
 
