@@ -779,7 +779,9 @@ On ``4c79f0f``: 11 passed, 0 failed, in 7 min 21 s, beside the clean run's
 sign-off of the revision. On ``264489a``: 11 passed, 0 failed, in 10 min
 57 s, beside a new clean run's synthesis and an ECO test. On ``692127c``
 (the swap list taken out): 11 passed, 0 failed, in 10 min 40 s. On
-``6a9d153``: 11 passed, 0 failed, in 9 min 3 s.
+``6a9d153``: 11 passed, 0 failed, in 9 min 3 s. On ``edd7b9b``: 11 passed, 0 failed,
+in 9 min 17 s, and on ``5076fff`` in 7 min 23 s, both beside the second
+clean run.
 
 Hand-off
 ~~~~~~~~
