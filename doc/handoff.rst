@@ -70,8 +70,9 @@ macro by 10%, since it has a typical view only. The inputs are driven by a
 ``BUFx4_ASAP7_75t_R`` and the outputs loaded with 10 fF.
 
 - ``func`` holds ``scan_en`` at 0.
-- ``shift`` holds ``scan_en`` at 1, which opens every clock gate, and runs
-  both clocks at 10 ns.
+- ``shift`` holds the SE pin of every scan flop at 1 and runs both clocks at
+  10 ns. The clock gates' SE pins stay free, because OpenSTA stops the clock
+  of a gate whose SE is held at 1.
 
 The paths between ``clk`` and ``hclk`` are bounded to one core clock period,
 launch to capture (``set_max_delay -ignore_clock_latency``), with no hold
@@ -97,20 +98,10 @@ lane pair      292.7    207.9    161.6
 check          245.5    177.1    139.6
 ============== ======== ======== ========
 
-Each hand-off SDC was read back in sta with the final netlist and the sign-off
-SPEF. It gives the same worst setup and hold slack as the flow's SDC in each
-mode and corner of each level, and leaves the same endpoints unconstrained
-(``sdc_check.txt``).
-
-Note that OpenSTA stops the clock of a clock gate whose enable is held at 1
-by case analysis. In the ``shift`` SDC of the lane pair, read in a plain sta or
-OpenROAD session, the registers behind the collector's clock gates therefore
-have no clock, and 4,628 endpoints (4,625 scan inputs of those registers and
-3 scan outputs) were unconstrained on ``lp-route-7``, with the flow's SDC as
-with the hand-off SDC. Such a session's shift-mode slack is not
-sign-off's (setup 8,943.0 ps against 8,898.8 ps at SS). To time the shift
-paths, hold the enable at the registers' SE pins instead, as
-``scripts/flat_timing.sh`` does.
+``make handoff`` reads each hand-off SDC back in sta with the final netlist
+and the sign-off SPEF. It must give the same worst setup and hold slack as
+the flow's SDC in each mode and corner of each level, and neither SDC may
+leave an endpoint unconstrained (``sdc_check.txt``).
 
 Resets
 ------

@@ -260,9 +260,7 @@ Own scripts
   survivors against its unit bench (see Survivors).
 - ``scripts/flat_timing.sh``: every level's final netlist and parasitics in
   one sta session per mode and corner, with the clock arrival of each path
-  that crosses a level boundary (DR-14). In shift mode it holds the enable at
-  the flops' SE pins, since OpenSTA stops the clock gates' clocks when their
-  SE pins are held at 1. It fails on a missing SPEF, a cut clock and a link
-  error.
+  that crosses a level boundary (DR-14). It fails on a missing SPEF, a cut
+  clock and a link error.
 - ``scripts/check_layout.py``: SLVT share, starting utilization, channel
   widths and the clock slew limit, which no SDC sets.

@@ -227,19 +227,6 @@ if {[llength $::query_misses]} {
   row "SDC queries" "all [tcl::mathop::+ 0 {*}[dict values $::query_count]] match ($counts)" pass
 }
 
-# In shift mode the SDC holds scan_en at 1, which OpenSTA carries through the
-# clock gates' SE pins and takes as stopping their clock. The enable is held
-# at the flops' SE pins instead, so that the gated registers stay clocked.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_pins {}
-  foreach pin [get_pins -hierarchical */SE] {
-    if {[string match SDFH* [get_property [$pin instance] ref_name]]} { lappend scan_pins $pin }
-  }
-  set_case_analysis 1 $scan_pins
-  note "shift: scan_en held at [llength $scan_pins] flop SE pins rather than at the port"
-}
-
 # The top's SDC has no SRAM inside, so it lacks the doubled derate that the
 # lane pair's SDC gives the typical-only macro view. It is applied here so
 # that the macro paths are timed as in the partition's own sign-off.

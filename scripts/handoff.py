@@ -354,9 +354,9 @@ def build(revision, root, out, logs, jobs, check_sdc, frozen):
             lines.append(f"{task['level']}\t{task['mode']}\t{task['corner']}\tunconstrained endpoints\t"
                          f"{flow['unconstrained']:.0f}\t{handoff['unconstrained']:.0f}\t"
                          f"{handoff['unconstrained'] - flow['unconstrained']:+.0f}\t-")
-            if handoff["unconstrained"] != flow["unconstrained"]:
-                misses.append(f"  {task['name']}: {handoff['unconstrained']:.0f} unconstrained endpoints, "
-                              f"the flow's SDC leaves {flow['unconstrained']:.0f}")
+            if handoff["unconstrained"] or flow["unconstrained"]:
+                misses.append(f"  {task['name']}: {handoff['unconstrained']:.0f} unconstrained endpoints with the "
+                              f"hand-off SDC, {flow['unconstrained']:.0f} with the flow's")
             for check in ("setup", "hold"):
                 key = f"{check}_slack_{task['mode']}_{CORNERS[task['corner']]}_ns"
                 signoff = f"{figures[key] * 1e3:.1f}" if key in figures else "-"
@@ -368,7 +368,7 @@ def build(revision, root, out, logs, jobs, check_sdc, frozen):
         with open(os.path.join(target, "sdc_check.txt"), "w") as handle:
             handle.write("\n".join(lines) + "\n")
         if misses:
-            raise HandoffError(f"revision {revision}: the hand-off SDC times differently from the flow's:\n" + "\n".join(misses))
+            raise HandoffError(f"revision {revision}: the hand-off SDC times differently from the flow's or leaves endpoints unconstrained:\n" + "\n".join(misses))
 
     with open(os.path.join(target, "runs.json"), "w") as handle:
         json.dump(runs, handle, indent=1)

@@ -12,17 +12,24 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Capture holds the scan enable low and shift holds it high, which also
-# opens every clock gate. The flow leaves it free so that placement and hold
-# repair see the functional and the shift paths together.
+# Capture holds the scan enable low and shift holds it high. The flow leaves
+# it free so that placement and hold repair see the functional and the shift
+# paths together.
 if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$sdc_mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
+  # Shift holds the enable at the scan flops' SE pins and leaves the clock
+  # gates' SE free. A gate whose SE is held at 1 stops its clock in OpenSTA,
+  # which left the registers behind the gates untimed. Before scan insertion
+  # no flop has an SE pin, and nothing is held.
+  set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
+  if {[llength $scan_flops]} {
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  }
 } else {
   # Only the shift paths' hold needs the free enable. Its own setup paths to
   # several thousand SE pins across the die are left unrepaired, since both
-  # sign-off modes hold it constant.
+  # sign-off modes hold it constant at the flops.
   set_false_path -setup -from [get_ports scan_en]
 }
 
