@@ -108,8 +108,10 @@ issue_data     in    96    the instruction word
 ============== ===== ===== ====================================================
 
 A transfer happens on a rising ``clk`` edge where valid and ready are both high.
-``issue_ready`` is a register output. The offering side may not withdraw or
-change an offered instruction until it is taken.
+``issue_ready`` is a register output. After a transfer it stays low for at
+least two cycles, so the unit takes at most one instruction every three
+cycles. The offering side may not withdraw or change an offered instruction
+until it is taken.
 
 Instruction word
 ~~~~~~~~~~~~~~~~
@@ -248,8 +250,8 @@ the order of issue except after a replay (see Release and faults). The outputs
 hold while ``st_valid`` is high and ``st_ready`` low. The data of an inactive
 thread is the register's content and has no meaning. ``st_error`` is set on all
 four beats of a store whose release is a fault, and on a beat in which a lane
-pair finds a held first-pass word with bad parity as it reads the beat out; the
-data of those beats is the first pass's.
+pair finds a held first-pass word of an active thread with bad parity as it
+reads the beat out; the data of those beats is the first pass's.
 
 Scoreboard release
 ------------------
@@ -276,8 +278,11 @@ store's release may pass or be passed by that of an instruction that writes its
 
 The releases that follow a check (arithmetic instructions and stores, with or
 without a fault) come at most one a bank frame and all in the same cycle of the
-frame, which runs from the core reset release. Releases of loads and
-illegal instructions can come in any cycle.
+frame, which runs from the core reset release. In the ``LANES`` = 2 variant, a
+release whose decision meets a load completion and an illegal instruction that
+entered the release queue together in the cycle before it comes one cycle
+later (*Design review*, LR-5). Releases of loads and illegal instructions can
+come in any cycle.
 
 Faults
 ------
@@ -338,11 +343,15 @@ The AHB-Lite slave runs on ``hclk``. It takes a transfer in the address phase
 (``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high), holds
 ``ahb_hreadyout`` low while the access crosses to the core clock and back, and
 completes it with OKAY or with the two-cycle ERROR response. A transfer takes
-between 6 and 11 ``hclk`` cycles, and a refused one 4. ERROR is given, and nothing is changed, for an
-address that is not in the table, a size other than 32 bits, an address that is
-not a multiple of four, a write to a read-only register, a rotation other than
-2, 4 or 6, and any access while the core is in reset or its reset release has
-not yet reached the ``hclk`` side. Reads have no side effects.
+between 6 and 11 ``hclk`` cycles, and a refused one 4, counted from the
+address phase to the last cycle of the data phase, both included. ERROR is
+given, and nothing is changed, for an address that is not in the table, a size
+other than 32 bits, an address that is not a multiple of four, a write to a
+read-only register, a ROTATION write whose data is not 2, 4 or 6 (all 32 bits
+are compared), and any access while the core is in reset or its reset release
+has not yet reached the ``hclk`` side. An access whose address phase comes
+within three ``hclk`` edges after ``rst_n`` rises can end either way. Reads
+have no side effects.
 
 ========= =========== ====== ======= ==========================================
 address   name        access reset   meaning
@@ -351,7 +360,8 @@ address   name        access reset   meaning
 0x004     STATUS      ro     --      bit 0 CLEARING, bit 1 BUSY, bit 2 INJECT
                                      pending; other bits 0
 0x008     INJECT      rw     0       error injection, below
-0x010     MISMATCHES  rw     0       compares that found a difference
+0x010     MISMATCHES  rw     0       compares that found a difference,
+                                     parity faults excluded
 0x014     REPLAYS     rw     0       replays started
 0x018     PARITY      rw     0       instructions with a parity error
 0x01C     FAULTS      rw     0       fault releases, illegal opcodes included
@@ -379,17 +389,20 @@ bits   field    meaning
 
 MODE 1 flips bit 0 of the second-pass result of thread LANE (lane LANE of thread
 slot 0) in the next instruction that starts its first pass after the write has
-reached the core; its replay is clean. That second pass runs in lane pair
-(LANE + r / 2) mod 4, or in lane (LANE + r) mod 8 in the ``LANES`` = 2 variant.
+reached the core; its replay is clean. A replay does not take it. That second
+pass runs in lane pair (LANE + r / 2) mod 4, or in lane (LANE + r) mod 8 in the ``LANES`` = 2 variant.
 MODE 2 does the same on the attempt and on the replay, which gives fault code 1. MODE 3
 flips the first parity bit (bit 32) of the lane LANE word in the next bank
 write, either the first slot write of a release or the first load beat,
-whichever comes first; the fault shows when that word is read. MODE returns to 0
-once the injection is applied, and ``STATUS.INJECT`` is high until then. The
-injection only changes a result if the chosen thread is active: thread LANE for
+whichever comes first; the fault shows when that word is read. When a load
+beat and a passing release both wait to be written, either can take it, and
+only one does. MODE returns to 0 once the injection is applied, and
+``STATUS.INJECT`` is high until then. LANE keeps its value. Bits 31:5 read 0.
+The injection only changes a result if the chosen thread is active: thread LANE for
 modes 1 and 2, and lane LANE of the written slot for mode 3. Only a passing
-release or a load beat takes a mode 3 injection; a store or a faulted
-instruction writes nothing and leaves it pending.
+release or a load beat takes a mode 3 injection, a passing release with a mask
+of zero included; a store or a faulted instruction writes nothing and leaves it
+pending.
 
 Order where requests meet
 -------------------------
