@@ -8,8 +8,8 @@
 # repaired again. The driver goes from L to SL, the same footprint, so no
 # wire changes: the flow then reads 315.3 ps there on the same extraction
 # (320.6 ps before, as sign-off), and the hold through it goes from 59.1
-# to 58.7 ps. The revision's top has its own layout and takes this list
-# out (eco/shuffle/flow.patch).
+# to 58.7 ps. It was flow/bomarea_exu/swaps.tcl at 1587056 and runs there
+# on that layout only.
 set swaps {
   _22138_         INVx8_ASAP7_75t_SL
 }
