@@ -41,7 +41,7 @@ place: build/$(LEVEL)/5_place.odb build/$(LEVEL)/5_place.png build/$(LEVEL)/5_pl
 cts: build/$(LEVEL)/6_cts.odb
 groute: build/$(LEVEL)/7_groute.odb
 route: build/$(LEVEL)/8_route.odb
-eco: build/$(LEVEL)/10_eco.odb
+eco: build/$(LEVEL)/11_eco.odb
 final: build/$(LEVEL)/final.odb
 gds: build/$(LEVEL)/final.gds build/$(LEVEL)/final.png
 abstract: build/$(LEVEL)/abstract/$(LEVEL).lef build/$(LEVEL)/abstract/$(LEVEL)_slow.lib build/$(LEVEL)/abstract/$(LEVEL)_fast.lib build/$(LEVEL)/abstract/$(LEVEL)_typical.lib
@@ -101,15 +101,19 @@ build/%/7_groute.odb: build/%/6_cts.odb flow/lib/route.tcl flow/lib/report.tcl $
 build/%/8_route.odb: build/%/7_groute.odb flow/lib/droute.tcl $$(LEVEL_FILES)
 	LEVEL=$* BUILD=build/$* openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log build/$*/8_route.log flow/lib/droute.tcl
 
-.PRECIOUS: build/%/8_route.spef build/%/9_eco.spef build/%/9_eco.odb
+.PRECIOUS: build/%/8_route.spef build/%/9_eco.spef build/%/9_eco.odb build/%/10_eco.spef build/%/10_eco.odb
 build/%/8_route.spef: build/%/8_route.odb flow/lib/extract.tcl
 	LEVEL=$* BUILD=build/$* STAGE=8_route $(OPENROAD) -log build/$*/8_route_extract.log flow/lib/extract.tcl
 
 build/%/9_eco.spef: build/%/9_eco.odb flow/lib/extract.tcl
 	LEVEL=$* BUILD=build/$* STAGE=9_eco $(OPENROAD) -log build/$*/9_eco_extract.log flow/lib/extract.tcl
 
+build/%/10_eco.spef: build/%/10_eco.odb flow/lib/extract.tcl
+	LEVEL=$* BUILD=build/$* STAGE=10_eco $(OPENROAD) -log build/$*/10_eco_extract.log flow/lib/extract.tcl
+
 # Repair of the last misses on the routed layout, with extracted parasitics,
-# in two rounds: the second one works on the first one's own route. A route
+# in rounds that each work on the last one's own route. The third changes
+# the layout only where the second one's result misses. A route
 # that ends with markers leaves STAGE_unclean.odb, whose marked nets a
 # second session routes again.
 ECO = rm -f build/$*/$(2)_unclean.odb; \
@@ -123,8 +127,11 @@ build/%/9_eco.odb: build/%/8_route.odb build/%/8_route.spef flow/lib/eco.tcl flo
 build/%/10_eco.odb: build/%/9_eco.odb build/%/9_eco.spef flow/lib/eco.tcl flow/lib/eco_retry.tcl flow/lib/report.tcl $$(LEVEL_FILES)
 	$(call ECO,9_eco,10_eco)
 
+build/%/11_eco.odb: build/%/10_eco.odb build/%/10_eco.spef flow/lib/eco.tcl flow/lib/eco_retry.tcl flow/lib/report.tcl $$(LEVEL_FILES)
+	$(call ECO,10_eco,11_eco)
+
 # The database, DEF, netlists and parasitics of the routed level.
-build/%/final.odb: build/%/10_eco.odb flow/lib/final.tcl flow/lib/report.tcl $$(LEVEL_FILES) $$(wildcard flow/$$*/swaps.tcl)
+build/%/final.odb: build/%/11_eco.odb flow/lib/final.tcl flow/lib/report.tcl $$(LEVEL_FILES) $$(wildcard flow/$$*/swaps.tcl)
 	LEVEL=$* BUILD=build/$* $(OPENROAD) -log build/$*/final.log flow/lib/final.tcl
 
 build/%/final.gds: build/%/final.odb flow/lib/gds.py $$(GDS_IN_$$*)

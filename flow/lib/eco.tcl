@@ -6,10 +6,16 @@ source $flow/$level/clock.tcl
 # The first round repairs the detailed route. The second repairs the first
 # round's result on its own extraction, where the nets that the first round
 # added are no longer placement estimates. It leaves the chain ends and the
-# clock leaves as the first round made them.
+# clock leaves as the first round made them. A third round repairs the
+# second one's result only where it misses on its own extraction, since a
+# round judges its own sizing and splits on placement estimates. On the
+# shuffle revision's lane pair the second round sized up op_data[94]_reg,
+# whose scan input loads the net of the output op_data[93], and read
+# +10.4 ps there; the routed net came to -14.4 ps.
 set source $::env(ECO_FROM)
 set stage $::env(ECO_TO)
 set first_round [expr {$source eq "8_route"}]
+set last_round [expr {$source eq "10_eco"}]
 
 load_stage $source
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
@@ -717,7 +723,8 @@ if {$first_round && [llength $blocks]} {
     if {abs($offset) > $cts_block_tolerance / 2.0} { incr off_balance }
   }
 }
-if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]] || $off_balance} {
+set setup_trigger [expr {$last_round ? 0.0 : $setup_margin}]
+if {[worst max] < $setup_trigger || [worst min] < 0 || [llength [slew_violators]] || $off_balance} {
   set places {}
   foreach inst [[ord::get_db_block] getInsts] {
     dict set places [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
@@ -916,5 +923,7 @@ if {[worst max] < $setup_margin || [worst min] < 0 || [llength [slew_violators]]
     write_db $build/${stage}_unclean.odb
     error "ECO: the route left $violations violations ($report)"
   }
+} else {
+  puts "ECO: no miss on this extraction, the layout is kept"
 }
 save_stage $stage

@@ -1,16 +1,14 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 
-load_stage 10_eco
+load_stage 11_eco
 file mkdir $build/reports
 
 # THRESHOLD SWAPS
 # A level's last repairs can be listed as threshold swaps in
 # flow/LEVEL/swaps.tcl: the kit's flavours share their footprint, so no
 # cell moves and no net is routed again. Each name must exist and keep its
-# cell, only the flavour changes. The base's top has such a list for its
-# last slew miss; a revision's patches take it out, since the revision's
-# layouts are their own.
+# cell, only the flavour changes. No level has such a list now.
 if {[file exists $flow/$level/swaps.tcl]} {
   source $flow/$level/swaps.tcl
   foreach {name master} $swaps {
