@@ -58,6 +58,8 @@ run                                                 purpose
 
 The bench holds both resets from time zero, ``rst_n`` for ``+rst_clk`` clk
 cycles (38 unless given) and ``hresetn`` for ``+hrst_hclk`` hclk cycles (8).
+Its AHB-Lite master shares ``hresetn`` and starts a waiting transfer at the
+first ``hclk`` edge that sees the pin high.
 The case format is one command a line (``issue``, ``load``, ``load_hold``,
 ``expect_release``, ``expect_store``, ``expect_fault``, ``ahb_write``,
 ``ahb_read``, ``wait_idle``, ``delay``, ``core_reset``, ``ahb_reset``,

@@ -11,8 +11,8 @@ module exu_tb;
   localparam int END_QUIET = 64;
   localparam longint RST_EFFECT = 6;       // clk edges until rst_n has reached every output
   localparam longint HRST_EFFECT = 5;      // hclk edges until hresetn has reached the AHB outputs
-  localparam longint HRST_RELEASE = 2;     // hclk edges the AHB side stays in reset after the pin
-  localparam longint MASTER_RELEASE = 3;   // hclk edges the bench master stays in reset after the pin
+  localparam longint HRST_RELEASE = 2;     // hclk edges after the pin rises in which the AHB outputs stay idle
+  localparam longint MASTER_RELEASE = 1;   // hclk edges the bench master stays in reset after the pin
   localparam longint CLEAR_MIN = 258;      // clk edges from the rst_n rise to issue_ready, bounds
   localparam longint CLEAR_MAX = 268;
   localparam realtime HCLK_HALF = 2.0ns;
