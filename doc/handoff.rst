@@ -115,10 +115,12 @@ paths, hold the enable at the registers' SE pins instead, as
 Resets
 ------
 
-``rst_n`` (core) and ``hresetn`` (AHB-Lite) are active low and asynchronous
-at the pins. Each passes two plain flip-flops in its own clock domain, for
-assertion as well as for release, and the clock must run while the reset is
-low.
+``rst_n`` (core) and ``hresetn`` (AHB-Lite) are active low. Each is asserted
+through two plain flip-flops in its own clock domain, and the clock must run
+while the reset is low. ``rst_n`` is asynchronous at the pin and is released
+through the same flip-flops. ``hresetn`` releases the AHB side from the pin,
+so it must rise synchronously to ``hclk`` (*Bomarea-EXU interface*, Clocks and
+resets).
 
 - ``rst_n`` must stay low for at least 5 ``hclk`` cycles, which at the
   nominal clocks is 19 ``clk`` cycles (20.3 ns). The ``clk`` count alone is
@@ -130,7 +132,8 @@ low.
   is taken at most 264 cycles after the synchronizer releases the reset.
 
 Both resets take an input delay of 0 and are bounded to one core clock period
-with no hold check, since they reach only synchronizer first stages.
+with no hold check. ``rst_n`` reaches only synchronizer first stages, but the
+rise of ``hresetn`` also reaches the registers of the AHB side.
 
 Port budgets
 ------------

@@ -19,15 +19,23 @@ port       dir   meaning
 clk        in    core clock, 937.5 MHz (1066.7 ps)
 rst_n      in    core reset, active low, asynchronous to ``clk`` at the pin
 hclk       in    AHB-Lite clock, 250 MHz, asynchronous to ``clk``
-hresetn    in    AHB-Lite reset, active low, asynchronous to ``hclk`` at the pin
+hresetn    in    AHB-Lite reset, active low, rises synchronously to ``hclk``
 ========== ===== =============================================================
 
-Both resets are sampled by two plain flip-flops in their own domain, for
-assertion as well as for release, and no register sees the raw pin. A reset
+Both resets are sampled by two plain flip-flops in their own domain. A reset
 therefore takes effect two or three cycles of its clock after the pin falls,
-and the clock must run while it is low. ``rst_n`` is also sampled into the
-``hclk`` domain by two more flip-flops, so that the AHB side knows when the core
-is in reset.
+and the clock must run while it is low. ``rst_n`` is released through the same
+flip-flops, and no register sees its raw pin. ``rst_n`` is also sampled into
+the ``hclk`` domain by two more flip-flops, so that the AHB side knows when the
+core is in reset.
+
+The AHB side is released by the ``hresetn`` pin itself, not by its flip-flops.
+The pin may fall at any time, but it must rise after a rising ``hclk`` edge,
+as AHB-Lite requires, and meet the setup and hold times of the other AHB
+inputs. The AHB side then leaves reset at the first ``hclk`` edge that sees the
+pin high, together with a bus master on the same reset. A transfer that the
+master starts at that edge has its address phase at the next edge, and it is
+taken and performed like any other.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~

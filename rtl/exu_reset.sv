@@ -23,11 +23,18 @@ module exu_reset (
   end
 
   // AHB RESET
+  // Only the fall of hresetn goes through the synchronizer. Its rise is taken
+  // from the pin, which AHB-Lite releases synchronously to hclk, so that the
+  // AHB side leaves reset at the same edge as the bus master.
+  logic ahb_sync;
+
   exu_sync u_ahb_sync (
     .clk(hclk),
     .d  (hresetn),
-    .q  (hrst_n)
+    .q  (ahb_sync)
   );
+
+  assign hrst_n = ahb_sync | hresetn;
 
   // CORE RESET SEEN FROM HCLK
   logic core_seen;

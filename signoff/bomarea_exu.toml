@@ -112,8 +112,13 @@ reason = "the flow swaps every flop for its scan twin and stitches the chains af
 # CLOCK CROSSINGS
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
-reason = "both resets assert asynchronously and are released through two-stage synchronizers, rst_n into clk and into hclk, hresetn into hclk"
+from = ["rst_n"]
+reason = "asserted asynchronously and released through two-stage synchronizers into clk and into hclk"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+reason = "asserted asynchronously through a two-stage synchronizer into hclk, whose output is ORed with the pin, and released by the pin, which AHB-Lite deasserts synchronously to hclk"
 
 [[crossing]]
 scheme = "synchroniser"
