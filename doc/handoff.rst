@@ -122,9 +122,10 @@ resets).
   cycles, with ``issue_ready`` and ``ldret_ready`` low. The first instruction
   is taken at most 264 cycles after the synchronizer releases the reset.
 
-Both resets take an input delay of 0 and are bounded to one core clock period
-with no hold check. ``rst_n`` reaches only synchronizer first stages, but the
-rise of ``hresetn`` also reaches the registers of the AHB side.
+``rst_n`` takes an input delay of 0 and is bounded to one core clock period
+with no hold check, since it reaches only synchronizer first stages.
+``hresetn`` is timed as an AHB-Lite input (2.0 ns), since its rise also
+reaches the registers of the AHB side.
 
 Port budgets
 ------------

@@ -77,7 +77,11 @@ set_output_delay {*}$core_clock -max 480 [get_ports fault_*]
 set_output_delay {*}$core_clock -min 0 [get_ports fault_*]
 
 # AHB
-set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+# hresetn rises after an hclk edge, as AHB-Lite deasserts it, and that rise
+# releases the AHB side's registers without the synchronizer. It is timed as
+# a bus input. Its fall, which can come at any time, reaches them only
+# through the synchronizer.
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 set_input_delay {*}$bus_clock -max 2000 $ahb_inputs
 set_input_delay {*}$bus_clock -min 0 $ahb_inputs
@@ -107,14 +111,13 @@ set_input_delay {*}$bus_clock -min 0 $hclk_scan_in
 set_output_delay {*}$bus_clock -max [expr {$hclk_period * $scan_share}] $hclk_scan_out
 set_output_delay {*}$bus_clock -min 0 $hclk_scan_out
 
-# RESETS
-# Both resets are asynchronous at their pins and reach only synchronizer
-# first stages: rst_n those of clk and hclk, hresetn that of hclk. Each is
-# bounded to one core clock period and has no hold check.
+# CORE RESET
+# rst_n is asynchronous at its pin and reaches only the synchronizer first
+# stages of clk and hclk. It is bounded to one core clock period and has no
+# hold check.
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$bus_clock 0 [get_ports hresetn]
-set_max_delay 1066.7 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+set_max_delay 1066.7 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # CLOCK CROSSINGS
 # clk and hclk are asynchronous. Requests and acknowledges cross through
