@@ -102,6 +102,21 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# hresetn rises synchronously to hclk and releases the AHB side, so it takes
+# the AHB-Lite budget.
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func", "shift"]
+input_ns = [0.0, 2.0]
+
+# The scan enable changes only between shift bursts and arrives early, which
+# leaves most of the cycle to its buffer tree. Shift holds it at the scan
+# flops, so its paths to the clock gates are timed there.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.2]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
