@@ -30,6 +30,9 @@ SETTLE = 40
 LOAD_HOLD = 300
 LOAD_NEAR = 12
 
+# Cycles from taking a load to taking the load behind it, when neither waits.
+LOAD_AFTER_NEXT = 3
+
 
 def design_lanes():
     """LANES of the design: EXU_LANES from the environment, as synthesis takes it, else the package default."""
@@ -834,7 +837,31 @@ def masks():
     return case
 
 
-CASES = [directed, random_stream, loads, errors, workload, csr, masks]
+# LOADS INTO A BUSY BANK
+
+def load_bound():
+    case = Case("load_bound", 909, "two loads, one into the bank that a stream of FFMA writes in every frame")
+    rng = case.rng
+
+    case.comment("sources")
+    for warp in range(8):
+        for reg in range(3):
+            case.load(warp, reg, [random_float(rng) for _ in range(32)])
+    case.wait_idle()
+
+    # The r27 load's beats wait until the r16 load has been taken, and then
+    # both loads' beats return back to back, the r27 load's first.
+    case.comment("FFMA into bank 3, warps 0 to 6 eight at a time, loads after the sixteenth")
+    for step in range(200):
+        case.issue(FFMA, (step // 8) % 7, 3 + 4 * (step % 8), 0, 1, 2)
+        if step == 15:
+            case.load(7, 27, [random_float(rng) for _ in range(32)], hold=LOAD_AFTER_NEXT)
+            case.load(7, 16, [random_float(rng) for _ in range(32)])
+    case.dump([(7, 27), (7, 16)])
+    return case
+
+
+CASES = [directed, random_stream, loads, errors, workload, csr, masks, load_bound]
 
 
 def main(directory=CASE_DIR, quiet=False):

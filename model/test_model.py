@@ -442,7 +442,7 @@ def test_core_reset():
 # GENERATED CASES
 
 
-CASE_NAMES = ["directed", "random", "loads", "errors", "workload", "csr", "masks"]
+CASE_NAMES = ["directed", "random", "loads", "errors", "workload", "csr", "masks", "load_bound"]
 TOKENS = {
     "issue": 3, "expect_release": 4, "expect_fault": 3, "expect_store": 13,
     "ahb_write": 4, "ahb_read": 4, "wait_idle": 1, "delay": 2, "core_reset": 2,

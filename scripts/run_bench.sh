@@ -23,6 +23,7 @@ declare -A RUNS=(
   [reset_both]="+case=reset_both +rst_clk=19 +hrst_hclk=4"
   [workload]="+case=workload"
   [masks]="+case=masks"
+  [load_bound]="+case=load_bound +ld_wait=91 +ld_release=98"
   # The random runs start every register and memory from random bits, so the
   # first reset, at its minimum length, is taken from a random state.
   [reset_core_random]="+case=reset_core +rst_clk=19 +verilator+rand+reset+2 +verilator+seed+11"
@@ -30,6 +31,7 @@ declare -A RUNS=(
   [reset_both_random]="+case=reset_both +rst_clk=19 +hrst_hclk=4 +verilator+rand+reset+2 +verilator+seed+13"
 )
 ORDER="directed loads_lat0 loads_mixed loads_full errors random_stall csr reset_core reset_ahb reset_both workload masks"
+ORDER+=" load_bound"
 ORDER+=" reset_core_random reset_ahb_random reset_both_random"
 
 build=1

@@ -10,13 +10,15 @@ PERIOD_NS=1.0667
 EXPECTED_CPI=8.00
 
 # RUNS
-# The sign-off runs of design.json, and the release-queue case of LR-5.
+# The sign-off runs of design.json, the release-queue case of LR-5, and the
+# loads into a busy bank with the variant's limits.
 mapfile -t RUNS < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 if [[ ${#RUNS[@]} -eq 0 ]]; then
   echo "LANES=2 FAIL: no bench runs in design.json"
   exit 1
 fi
 RUNS+=("+case=release_meet +verbose=1")
+RUNS+=("+case=load_bound +ld_wait=45 +ld_release=52")
 
 # KNOWN MISSES
 # A listed run must fail, and is then reported with its reason instead of

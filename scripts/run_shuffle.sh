@@ -79,9 +79,15 @@ echo "build          PASS  LANES $lanes, $(( $(date +%s) - start )) s"
 
 # BENCH RUNS
 # Every run that design.json lists for the sign-off bench, and the shuffles
-# case, which the sign-off's limit of twelve runs leaves out.
+# and busy-bank loads cases, which the sign-off's limit of twelve runs leaves
+# out.
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 runs+=("+case=shuffles")
+if [[ $lanes -eq 1 ]]; then
+  runs+=("+case=load_bound +ld_wait=91 +ld_release=98")
+else
+  runs+=("+case=load_bound +ld_wait=45 +ld_release=52")
+fi
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
   log=build/shuffle_bench/$name.log

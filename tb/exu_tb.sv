@@ -170,6 +170,8 @@ module exu_tb;
   int ld_lat;
   int ld_mix;
   int ld_gap;
+  int ld_wait;
+  int ld_release;
   int st_stall;
   longint max_cycles;
   int verbose;
@@ -183,6 +185,8 @@ module exu_tb;
     if (!$value$plusargs("ld_lat=%d", ld_lat)) ld_lat = 0;
     if (!$value$plusargs("ld_mix=%d", ld_mix)) ld_mix = 0;
     if (!$value$plusargs("ld_gap=%d", ld_gap)) ld_gap = 0;
+    if (!$value$plusargs("ld_wait=%d", ld_wait)) ld_wait = 0;
+    if (!$value$plusargs("ld_release=%d", ld_release)) ld_release = 0;
     if (!$value$plusargs("st_stall=%d", st_stall)) st_stall = 0;
     if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 50000;
     if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
@@ -264,6 +268,12 @@ module exu_tb;
   typedef struct packed {
     bit [2:0] warp;
     bit [4:0] dst;
+    bit [63:0] last_beat;
+  } load_done_t;
+
+  typedef struct packed {
+    bit [2:0] warp;
+    bit [4:0] dst;
     bit fault;
   } release_t;
 
@@ -283,6 +293,7 @@ module exu_tb;
   issue_t issue_queue[$];
   load_line_t load_lines[$];
   load_t loads[$];
+  load_done_t loads_sent[$];
 
   release_t release_expected[$];
   release_t release_seen[$];
@@ -562,8 +573,10 @@ module exu_tb;
   bit beat_valid = 1'b0;
   int beat_load;
   int beat_slot;
+  longint beat_offered;
 
   task automatic load_edge();
+    load_done_t done;
     if (!(s_ldret_valid && s_ldret_ready)) return;
     trace($sformatf("load beat tag %03h", ldret_tag));
     load_beat_count++;
@@ -571,7 +584,43 @@ module exu_tb;
     if (!beat_valid) return;
     beat_valid = 1'b0;
     loads[beat_load].sent[beat_slot] = 1'b1;
-    if (loads[beat_load].sent == 4'hF) loads.delete(beat_load);
+    if (loads[beat_load].sent != 4'hF) return;
+    done.warp = loads[beat_load].warp;
+    done.dst = loads[beat_load].dst;
+    done.last_beat = 64'(cycle);
+    if (ld_release > 0) loads_sent.push_back(done);
+    loads.delete(beat_load);
+  endtask
+
+  // The limits hold for beats that the unit can write at once, which a case
+  // that sets them must make sure of.
+  task automatic load_limits();
+    if (!powered_up || !rst_n) begin
+      loads_sent.delete();
+      return;
+    end
+    if (ld_wait > 0 && beat_valid && cycle - beat_offered == longint'(ld_wait) + 1)
+      fail($sformatf("load beat warp %0d reg %0d slot %0d not taken within %0d cycles",
+                     loads[beat_load].warp, loads[beat_load].dst, beat_slot, ld_wait));
+    foreach (loads_sent[i]) begin
+      if (cycle - longint'(loads_sent[i].last_beat) > longint'(ld_release)) begin
+        fail($sformatf("load warp %0d reg %0d not released within %0d cycles of its last beat",
+                       loads_sent[i].warp, loads_sent[i].dst, ld_release));
+        loads_sent.delete(i);
+        break;
+      end
+    end
+  endtask
+
+  task automatic load_released(bit [2:0] warp, bit [4:0] dst);
+    foreach (loads_sent[i]) begin
+      if (loads_sent[i].warp == warp && loads_sent[i].dst == dst) begin
+        trace($sformatf("load warp %0d reg %0d released %0d cycles after its last beat",
+                        warp, dst, cycle - longint'(loads_sent[i].last_beat)));
+        loads_sent.delete(i);
+        return;
+      end
+    end
   endtask
 
   // Beats carry no more than warp, register and slot, so the loads to one register return in
@@ -608,6 +657,7 @@ module exu_tb;
       while (loads[beat_load].sent[beat_slot]) beat_slot++;
     end
     beat_valid = 1'b1;
+    beat_offered = cycle;
   endtask
 
   task automatic load_drive();
@@ -696,6 +746,7 @@ module exu_tb;
       r.dst = s_sb_reg;
       r.fault = s_sb_fault;
       if (!dropping) add_release_seen(r);
+      if (!s_sb_fault) load_released(s_sb_warp, s_sb_reg);
     end
     if (s_fault_valid) begin
       f.code = s_fault_code;
@@ -750,6 +801,7 @@ module exu_tb;
       load_edge();
       store_edge();
       release_edge();
+      load_limits();
       issue_drive();
       load_drive();
       store_drive();
