@@ -228,6 +228,13 @@ has been written. A beat whose tag matches no entry of the load table, or a
 slot that was already written, breaks the protocol; the unit takes it and
 discards it.
 
+Load beats are written within the bound given under Order where requests meet.
+While the loads of the buffered beats have left the issue register and the
+instructions before them have read their sources, and no instruction already
+started takes an extra frame, ``ldret_ready`` is therefore low for at most 91
+cycles at a time (45 in the ``LANES`` = 2 variant), and a load is released at
+most 98 cycles (52) after its last beat is taken.
+
 Store link
 ----------
 
@@ -403,6 +410,28 @@ one bank                                         bank frame and writes 8 to 15; 
                                                  cycles of its bank, and a beat
                                                  waits for two write cycles of
                                                  its bank that no release uses
+load beat refused by release writes in eight     no instruction leaves the issue
+write cycles (four in the ``LANES`` = 2 variant) register until the beat is
+                                                 written. The instructions
+                                                 already started finish their
+                                                 release writes, and the beat is
+                                                 written in the frame after the
+                                                 last of them. That is at most 91
+                                                 cycles (45 in the variant) after
+                                                 the beat is taken or, if later,
+                                                 after its load has left the
+                                                 issue register and the
+                                                 instructions before the load
+                                                 have read their sources. Only an
+                                                 extra read or run frame of the
+                                                 instructions already started,
+                                                 such as a read over several
+                                                 frames or a replay, makes it
+                                                 later. A beat for another bank
+                                                 that is already in the buffer is
+                                                 written meanwhile, and the beats
+                                                 on the link follow as the buffer
+                                                 drains.
 instruction against a reserved source or         held at issue until the last
 destination                                      slot write of the older one, or
                                                  its fault release

@@ -190,6 +190,21 @@ destination and takes no frame. Beats wait in a two-beat buffer until that flag
 is clear and write cycles of their bank are free. Each beat takes two write
 cycles, one for each of its lane-pair slots (one cycle in the variant).
 
+A stream of instructions that write one bank, read one a frame, leaves that
+bank no free write cycle. A beat for it would wait as long as the stream lasts,
+and once both buffer entries hold such beats the link waits too. The load table
+therefore counts, for each buffered beat, the write cycles in which a release
+had its bank. When the count reaches the write cycles of a frame, every
+instruction is held in the issue register until the beat is written. The count
+is reached before the end of the frame after the first one whose write cycles
+refused the beat, so the last instruction read before the hold is read in that
+frame at the latest and written three frames later. The beat is written in the
+fifth frame after the one that first refused it, in its third and fourth write
+cycles at the latest (its second in the variant) if the other buffered beat
+goes first, and later only by the extra read and run frames of the
+instructions already started. The interface note gives the bound in cycles
+(*Bomarea-EXU interface*, Order where requests meet).
+
 Release queue
 ~~~~~~~~~~~~~
 

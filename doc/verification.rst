@@ -248,9 +248,17 @@ Own scripts
   and with ``--short-reset`` it fails (``st_valid``, ``sb_release_valid``
   and ``fault_valid`` unknown). In the shuffle revision the elaborated run
   fails where the netlist run passes (``runs/shuffle-layout.rst``).
-- ``scripts/run_bench.sh``: the twelve runs of ``design.json`` and the three
-  reset cases from a random start (``+verilator+rand+reset+2``); all 15
-  pass at ``LANES`` = 1.
+- ``scripts/run_bench.sh``: the twelve runs of ``design.json``, the three
+  reset cases from a random start (``+verilator+rand+reset+2``) and
+  ``case=load_bound``; all 16 pass at ``LANES`` = 1.
+- ``case=load_bound``: 200 FFMA into bank 3, one a frame, and after the
+  sixteenth a load into bank 3 and one into bank 0, whose eight beats are
+  offered back to back once both are taken. ``+ld_wait=N`` fails a beat
+  that is not taken within N cycles, and ``+ld_release=N`` a load that is not
+  released within N cycles of its last beat. The run takes the limits of the
+  interface note (*Bomarea-EXU interface*, Load-return link) at ``LANES`` = 1,
+  and ``scripts/run_lanes2.sh`` and ``scripts/run_shuffle.sh`` take those of
+  their lane count.
 - ``tests/unit/run_release_write.sh``: wraps the top-level bench and times
   every passed arithmetic release on ``sb_`` to its last slot write, the
   cycle in which the lane pair's ``rw_`` input register holds the word. It

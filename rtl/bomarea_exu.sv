@@ -219,6 +219,7 @@ module bomarea_exu
   logic [7:0]           store_tag;
   logic                 store_error;
   logic                 sched_busy;
+  logic                 load_starved;
 
   logic                 rd_valid;
   logic [1:0]           rd_set;
@@ -254,7 +255,7 @@ module bomarea_exu
   exu_scheduler u_scheduler (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .inst_ready       (inst_ready),
+    .inst_ready       (inst_ready && !load_starved),
     .inst_load        (inst_load),
     .inst_store       (inst_store),
     .inst_illegal     (inst_illegal),
@@ -383,6 +384,7 @@ module bomarea_exu
     .full          (load_full),
     .filling       (load_filling),
     .busy          (load_busy),
+    .starved       (load_starved),
     .write_cycle   (write_cycle),
     .bank_busy     (bank_busy),
     .bank_busy_bank(bank_busy_bank),

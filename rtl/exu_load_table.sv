@@ -25,6 +25,7 @@ module exu_load_table
   output logic                      full,
   output logic                      filling,       // full after this cycle's allocation
   output logic                      busy,
+  output logic                      starved,       // hold every instruction at issue
 
   // WRITE CYCLES
   input  logic                      write_cycle,
@@ -106,12 +107,15 @@ module exu_load_table
   logic [3:0]         cand_written [2];
   logic [1:0]         cand_drop;
   logic [1:0]         cand_write;
+  logic [1:0]         cand_refused;    // a release write has its bank
 
   always_comb begin
     for (int q = 0; q < 2; q++) begin
       logic wait_now;
       logic usable;
       logic held_match;
+      logic writable;
+      logic bank_taken;
 
       {cand_slot[q], cand_warp[q], cand_reg[q]} = beat_tag[beat_head ^ q[0]];
       cand_mask[q] = '0;
@@ -127,10 +131,39 @@ module exu_load_table
       held_match = held_load && held_warp == cand_warp[q] && held_reg == cand_reg[q];
       // A beat without an entry, or for a slot already written, is taken and dropped.
       cand_drop[q] = beat_count > 2'(q) && !usable && !held_match;
-      cand_write[q] = beat_count > 2'(q) && usable && !wait_now && write_cycle
-                   && !(bank_busy && bank_busy_bank == cand_reg[q][1:0]);
+      writable = beat_count > 2'(q) && usable && !wait_now && write_cycle;
+      bank_taken = bank_busy && bank_busy_bank == cand_reg[q][1:0];
+      cand_write[q] = writable && !bank_taken;
+      cand_refused[q] = writable && bank_taken;
     end
   end
+
+  // STARVED BEATS
+  // A beat that release writes have kept from its bank for as many write
+  // cycles as a frame has holds every instruction at issue until it is
+  // written. The releases already started then run out and leave its bank a
+  // free frame.
+  logic [SB-1:0] refused [2];     // by buffer entry, not by age
+  logic [1:0]    starved_entry;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (!rst_n) begin
+        refused[e] <= '0;
+        starved_entry[e] <= 1'b0;
+      end else if (pop && (beat_head ^ second) == e[0]) begin
+        refused[e] <= '0;
+        starved_entry[e] <= 1'b0;
+      end else if (cand_refused[e[0] ^ beat_head]) begin
+        refused[e] <= refused[e] + 1'b1;
+        if (refused[e] == SB'(SLOTS - 1)) begin
+          starved_entry[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign starved = |starved_entry;
 
   // WRITE OR DROP
   logic               half;
