@@ -156,7 +156,7 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks (the test command): sign-off lock, design, bench, coverage and mutants of every level, early sign-off of every level, the lane pair's flow through placement, the floorplan rules and the Python tests |
+| `make ci` | the CI checks (the test command): sign-off lock, design, bench, coverage and mutants of every level, the load-bound bench run, early sign-off of every level, the lane pair's flow through placement, the floorplan rules and the Python tests |
 | `make -j3 signoff` | every level of both revisions from synthesis to GDS and views, `signoff run` and the own checks on each (`scripts/signoff_all.sh`), then the hand-off; with `-j3` a level of the shuffle revision starts as soon as the base's level is final |
 | `make handoff` | each revision's GDS, netlists, LEF, Liberty and sign-off SPEF per corner, an SDC per mode and corner, pin order and sign-off summaries in `build/handoff`, and the manifest `handoff/MANIFEST.txt`; it builds nothing and stops on a missing file or one changed since its sign-off run (`doc/handoff.rst`) |
 | `make shuffle LEVEL=exu_check TARGET=gds` | a level of the shuffle revision, built in its copy (`build/rev/shuffle`) on this build's frozen floorplan |
