@@ -291,3 +291,11 @@ listed here with that reason.
   first synthesis at ``LANES`` = 1 is the size nearest the estimate (see
   Levels). Nothing else in the RTL changed, and ``EXU_LANES=2`` still builds the
   variant.
+- ``77ea44a`` releases the AHB side from the ``hresetn`` pin instead of from
+  its synchronizer, because a transfer that a master on the same reset started
+  at the first ``hclk`` edge after the pin rose ended with OKAY without being
+  performed (``case=reset_ahb``).
+- ``789110d`` holds new instructions at issue while a load-return beat has
+  been refused its bank for a frame's write cycles, because a load into a
+  bank that a release wrote in every frame waited without bound and blocked
+  the link (``case=load_bound``).
