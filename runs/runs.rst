@@ -525,3 +525,27 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - 0
      - ECO 0 and 0
      - 3,850.2 (sign-off)
+   * - ``clean-1228`` check partition, base (record: fix-round)
+     - exu_check, clean rebuild at ``ea7c7e7`` (shift SDC, third ECO round)
+     - final, GDS, views; SIGNOFF PASS, 26 passed; ``record`` passed against ``check-route-5``
+     - sign-off +11.3
+     - sign-off +17.6
+     - 0
+     - ECO 0, 0 and 0 (the second and third rounds kept the layout)
+     - 1,659.8 (sign-off)
+   * - ``clean-1228`` check partition, shuffle (record: fix-round)
+     - exu_check, shuffle revision, on the base's power-grid stage as frozen floorplan
+     - final, GDS, views; SIGNOFF PASS, 27 passed; ``record`` passed against ``check-shuffle-3``
+     - sign-off +13.3
+     - sign-off +11.1
+     - 0
+     - ECO 0, 0 and 0 (the third round kept the layout)
+     - 2,132.2 (sign-off)
+   * - ``clean-1228`` lane pair, base and shuffle (record: fix-round)
+     - exu_lanepair, both revisions
+     - detailed route, not finished in the session
+     - not run
+     - not run
+     - 0
+     - not run
+     - not recorded

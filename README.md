@@ -18,7 +18,23 @@ slot in turn, so the unit takes one three-operand instruction per 16 cycles.
 The picture is the routed lane pair of run `lp-route-8` after its second
 ECO round, its eight SRAM macros along the north edge (see runs/).
 
-**Status: not signed off.** Every level was rebuilt from an empty build
+**Status: not signed off.** The top's RTL and every level's shift-mode
+constraints changed after the runs below. The AHB side now leaves reset at
+the `hclk` edge where `hresetn` is first seen high (`77ea44a`), a load-return
+beat that release writes keep from its bank for a frame's write cycles holds
+new instructions at issue (`789110d`), and the shift SDCs hold the scan
+enable at the scan flops' SE pins instead of at the port, so that no
+register behind a clock gate is left untimed (`3a6ae18`). The ECO gained a
+third round that repairs only where the second round's result misses on its
+own extraction (`ea7c7e7`). A clean rebuild of both revisions on these
+changes (`runs/fix-round.rst`) has signed off both check partitions (base
+SIGNOFF PASS, setup +11.3 ps, hold +17.6 ps; shuffle revision SIGNOFF PASS,
++13.3 / +11.1 ps). Its lane pairs were stopped in detailed routing, and no
+top of the changed RTL has been laid out, so the committed top has no layout
+and no sign-off yet (`signoff/pending`). The figures below come from
+the earlier RTL and constraints.
+
+Every level was rebuilt from an empty build
 folder with `make` at `b5853f9` (record `runs/rebuild.rst`); the figures
 below come from those runs, `lp-route-8`, `check-route-5` and `top-route-7`
 at `LANES` = 1 (records `runs/rebuild.rst` and `runs/top-slew.rst`), and
@@ -140,6 +156,7 @@ rebuild with them.
 | `scripts/` | own checks (scan shift, four-state reset, flat timing, layout targets), pin order, bench runs, revision copies |
 | `signoff/`, `design.json`, `designs/` | sign-off configurations and the locked limits |
 | `eco/shuffle/` | the shuffle revision (final RTL drop) as patches to the base |
+| `eco/retired/` | threshold swap lists that earlier layouts needed, outside the build: the base top's (as `flow/bomarea_exu/swaps.tcl` at `1587056`) and the shuffle lane pair's (as `eco/shuffle/swaps.patch` up to `692127c`'s parent) |
 | `doc/` | specification (`plan.rst`, `interface.rst`), floorplan, design review, verification |
 | `runs/` | table of runs, records of the runs that decided something, sign-off figures |
 
