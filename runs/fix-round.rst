@@ -115,19 +115,18 @@ local CI run shared the machine, at a load of 24 to 38):
        and 2,134.2 um\ :sup:`2`; the cause of the difference was not read.
    * - lane pair, base
      - ``make LEVEL=exu_lanepair final gds abstract``
-     - detailed route still running at 00:30, 3 h 17 min after it started
-       (5 violations left in its late iterations); not finished in this
-       session
+     - detailed route ended with no violation after 3 h 34 min (55.5 min on
+       a quiet machine for ``lp-route-8``); the ECO rounds had not finished
+       when this record was written
    * - lane pair, shuffle
      - ``make -C build/rev/shuffle LEVEL=exu_lanepair gds abstract``
-     - detailed route in its third iteration at 00:30 (1,486 violations
-       after the second); not finished in this session
+     - detailed route ended with no violation after 3 h 48 min; the ECO
+       rounds had not finished when this record was written
    * - top, both revisions
      - not started
      - they need the lane pair's final views
 
-Not run in this session: the lane pairs' and the tops' layouts past
-detailed routing, their sign-off, the flat timing, the scan shift and
+Not run: the lane pairs' layouts past detailed routing, the tops' layouts, their sign-off, the flat timing, the scan shift and
 four-state netlist checks on new netlists, ``scripts/compare_revisions.py``
 (it needs every level), and ``make handoff``, so the hand-off check's new
 rule has not yet been seen to fail on a layout. The count that it uses
@@ -136,7 +135,8 @@ rule has not yet been seen to fail on a layout. The count that it uses
 
 CI on ``f3fcfab`` (``.ci/run`` in a fresh clone with an empty home): 12
 passed, 0 failed, in 32 min 6 s on the loaded machine, against 7 to 9 min on
-a quiet one.
+a quiet one, and on ``e70f0f7`` (records, README and ``signoff/pending``): 12
+passed in 28 min 6 s.
 
 Weaknesses found on the way, left as they are:
 

@@ -543,7 +543,7 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - 2,132.2 (sign-off)
    * - ``clean-1228`` lane pair, base and shuffle (record: fix-round)
      - exu_lanepair, both revisions
-     - detailed route, not finished in the session
+     - detailed route with no violation; ECO rounds not finished
      - not run
      - not run
      - 0

@@ -29,8 +29,8 @@ third round that repairs only where the second round's result misses on its
 own extraction (`ea7c7e7`). A clean rebuild of both revisions on these
 changes (`runs/fix-round.rst`) has signed off both check partitions (base
 SIGNOFF PASS, setup +11.3 ps, hold +17.6 ps; shuffle revision SIGNOFF PASS,
-+13.3 / +11.1 ps). Its lane pairs were stopped in detailed routing, and no
-top of the changed RTL has been laid out, so the committed top has no layout
++13.3 / +11.1 ps). Its lane pairs were routed with no violation but had not
+finished their ECO rounds, and no top of the changed RTL has been laid out, so the committed top has no layout
 and no sign-off yet (`signoff/pending`). The figures below come from
 the earlier RTL and constraints.
 
