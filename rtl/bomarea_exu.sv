@@ -53,6 +53,7 @@ module bomarea_exu
   // RESETS
   logic core_rst_n;
   logic hrst_n;
+  logic hrst_sync_n;
   logic core_reset_h;
 
   exu_reset u_reset (
@@ -62,6 +63,7 @@ module bomarea_exu
     .hresetn     (hresetn),
     .core_rst_n  (core_rst_n),
     .hrst_n      (hrst_n),
+    .hrst_sync_n (hrst_sync_n),
     .core_reset_h(core_reset_h)
   );
 
@@ -81,6 +83,7 @@ module bomarea_exu
   exu_csr u_csr (
     .hclk           (hclk),
     .hrst_n         (hrst_n),
+    .hrst_sync_n    (hrst_sync_n),
     .core_reset_h   (core_reset_h),
     .clk            (clk),
     .rst_n          (core_rst_n),

@@ -2,6 +2,7 @@
 module exu_ahb_slave (
   input  logic        hclk,
   input  logic        hrst_n,
+  input  logic        hrst_sync_n,     // hrst_n without the pin's release
   input  logic        core_reset_h,
 
   input  logic        ahb_hsel,
@@ -124,8 +125,12 @@ module exu_ahb_slave (
     end
   end
 
-  // The reset forces the idle response at once, not one edge later.
-  assign ahb_hreadyout = ready | ~hrst_n;
-  assign ahb_hresp = error & hrst_n;
+  // The reset forces the idle response at once, not one edge later. The
+  // synchronizer's output does it rather than hrst_n, whose release comes
+  // from the hresetn pin and would make a path from that pin to these
+  // outputs. It rises two edges after the pin, when the registers above can
+  // first have left their reset values.
+  assign ahb_hreadyout = ready | ~hrst_sync_n;
+  assign ahb_hresp = error & hrst_sync_n;
 
 endmodule

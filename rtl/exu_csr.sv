@@ -2,6 +2,7 @@
 module exu_csr (
   input  logic        hclk,
   input  logic        hrst_n,
+  input  logic        hrst_sync_n,
   input  logic        core_reset_h,
   input  logic        clk,
   input  logic        rst_n,
@@ -55,6 +56,7 @@ module exu_csr (
   exu_ahb_slave u_slave (
     .hclk(hclk),
     .hrst_n(hrst_n),
+    .hrst_sync_n(hrst_sync_n),
     .core_reset_h(core_reset_h),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),

@@ -6,6 +6,7 @@ module exu_reset (
   input  logic hresetn,
   output logic core_rst_n,     // clk domain, to every core register
   output logic hrst_n,         // hclk domain
+  output logic hrst_sync_n,    // hclk domain, released two edges after hrst_n
   output logic core_reset_h    // hclk domain, high while the core is in reset
 );
 
@@ -26,15 +27,13 @@ module exu_reset (
   // Only the fall of hresetn goes through the synchronizer. Its rise is taken
   // from the pin, which AHB-Lite releases synchronously to hclk, so that the
   // AHB side leaves reset at the same edge as the bus master.
-  logic ahb_sync;
-
   exu_sync u_ahb_sync (
     .clk(hclk),
     .d  (hresetn),
-    .q  (ahb_sync)
+    .q  (hrst_sync_n)
   );
 
-  assign hrst_n = ahb_sync | hresetn;
+  assign hrst_n = hrst_sync_n | hresetn;
 
   // CORE RESET SEEN FROM HCLK
   logic core_seen;

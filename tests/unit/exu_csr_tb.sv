@@ -74,6 +74,7 @@ module exu_csr_tb #(
   exu_csr dut (
     .hclk(hclk),
     .hrst_n(hrst_n),
+    .hrst_sync_n(hrst_n),
     .core_reset_h(core_reset_h),
     .clk(clk),
     .rst_n(rst_n),
