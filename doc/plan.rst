@@ -294,7 +294,9 @@ listed here with that reason.
 - ``77ea44a`` releases the AHB side from the ``hresetn`` pin instead of from
   its synchronizer, because a transfer that a master on the same reset started
   at the first ``hclk`` edge after the pin rose ended with OKAY without being
-  performed (``case=reset_ahb``).
+  performed (``case=reset_ahb``). ``0399c89`` forces the slave's outputs from
+  the synchronizer's output, because the pin then reached them through gates
+  alone.
 - ``789110d`` holds new instructions at issue while a load-return beat has
   been refused its bank for a frame's write cycles, because a load into a
   bank that a release wrote in every frame waited without bound and blocked

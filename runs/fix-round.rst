@@ -138,6 +138,22 @@ passed, 0 failed, in 32 min 6 s on the loaded machine, against 7 to 9 min on
 a quiet one, and on ``e70f0f7`` (records, README and ``signoff/pending``): 12
 passed in 28 min 6 s.
 
+Top preview
+-----------
+
+No top of the changed RTL could be laid out on final partition views, so a
+scratch copy placed it on the base lane pair's views written from its
+routed stage (``VIEW_SOURCE_exu_lanepair=8_route``) and the clean check
+partition's final views. The placed top read -139.8 ps of setup at SS and
+-96.8 ps of hold at FF, from ``hresetn`` to ``ahb_hreadyout`` and
+``ahb_hresp``: the slave forced its outputs with ``~hrst_n``, which since
+``77ea44a`` carries the pin's release, so the pin reached both outputs
+through gates alone. ``0399c89`` forces them from the synchronizer's output,
+which rises two ``hclk`` edges after the pin, when a transfer can first have
+moved the slave's registers. The same placement then read 0.0 ps at both
+corners. The top's own registers have no clock gate, and its placed
+database leaves no endpoint unconstrained in either mode with either SDC.
+
 Weaknesses found on the way, left as they are:
 
 - ``hresetn`` now reaches the AHB side through an OR with its synchronizer,

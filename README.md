@@ -20,7 +20,8 @@ ECO round, its eight SRAM macros along the north edge (see runs/).
 
 **Status: not signed off.** The top's RTL and every level's shift-mode
 constraints changed after the runs below. The AHB side now leaves reset at
-the `hclk` edge where `hresetn` is first seen high (`77ea44a`), a load-return
+the `hclk` edge where `hresetn` is first seen high (`77ea44a`, with the
+slave's outputs forced from the synchronizer in `0399c89`), a load-return
 beat that release writes keep from its bank for a frame's write cycles holds
 new instructions at issue (`789110d`), and the shift SDCs hold the scan
 enable at the scan flops' SE pins instead of at the port, so that no
