@@ -136,7 +136,8 @@ rule has not yet been seen to fail on a layout. The count that it uses
 CI on ``f3fcfab`` (``.ci/run`` in a fresh clone with an empty home): 12
 passed, 0 failed, in 32 min 6 s on the loaded machine, against 7 to 9 min on
 a quiet one, and on ``e70f0f7`` (records, README and ``signoff/pending``): 12
-passed in 28 min 6 s.
+passed in 28 min 6 s, and on ``0399c89`` (the slave's outputs): 12 passed in
+27 min 38 s.
 
 Top preview
 -----------
