@@ -173,3 +173,146 @@ Weaknesses found on the way, left as they are:
 - The flow's scan stitching takes every flop within four gates of
   ``hresetn`` for a synchronizer's first stage, now the AHB slave's state
   registers too. That changes the order of chain 23, not its function.
+
+Second clean rebuild
+--------------------
+
+The machine was replaced again before ``clean-1228``'s lane pairs had
+finished, so the build folders were lost. ``clean-1229`` is a clone at
+``d9c5188`` on the new machine (15 cores, 48 GB), started with ``make -j3
+signoff``. After 37 minutes that run was stopped and the stages were
+driven level by level, so that the revision's lane pair could start on the
+base lane pair's power-grid stage instead of waiting for its final stage
+(the shortcut of ``clean-1228``). The revision's check partition had been
+started by ``make -j3 signoff`` itself, on the base's final stage.
+The machine's load stayed at 9 to 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layout
+     - sign-off (``signoff run``, no ``--record``)
+   * - check partition, base
+     - synthesis to views in 19 min; the first ECO round routed again, the
+       second and third kept the layout
+     - SIGNOFF PASS, 26 passed, setup +11.3 ps, hold +17.6 ps, cell area
+       1,659.8 um\ :sup:`2`, ``record`` passed against ``check-route-5``
+   * - check partition, shuffle
+     - on the base's final stage, 36 min; the third round kept the layout
+     - SIGNOFF PASS, 27 passed, setup +8.1 ps, hold +11.3 ps, cell area
+       2,134.2 um\ :sup:`2`, ``record`` passed against ``check-shuffle-3``
+   * - lane pair, base
+     - 3 h 28 min: detailed route 69 min with no violation, ECO rounds 56
+       and 57 min (detailed routes with no violation), the third round kept
+       the layout
+     - SIGNOFF PASS, 27 passed, setup +9.5 ps, hold +4.0 ps, cell area
+       5,321.6 um\ :sup:`2`, ``record`` passed against ``lp-route-8``
+   * - lane pair, shuffle
+     - on the base's power-grid stage, 4 h 14 min; the second round's own
+       extraction read -15.1 ps at SS and the third round repaired, after
+       which the final stage read -10.5 ps
+     - SIGNOFF FAIL on ``slack`` alone (27 passed): output setup -14.1 ps
+       on ``op_data[92]`` (1 of 193 outputs), hold -2.2 ps at FF from
+       ``rot_data[92]`` to ``rot_word_q[92]_reg`` (8 endpoints, 9.7 ps in
+       all), cell area 5,385.6 um\ :sup:`2`
+   * - top, base
+     - global route stopped twice (below)
+     - not run
+   * - top, shuffle
+     - started on the base top's power-grid stage at ``cfc7389``
+     - see below
+
+The revision's lane pair misses as ``clean-1227b``'s did (-14.0 ps on
+``op_data[93]``): the output register ``op_data[92]_reg`` (``SDFHx1``,
+5.3 fF on ``QN``, 120 ps) drives an inverter, a placement buffer and the
+output buffer, and is clocked from a leaf whose 18-sink parent net gives it
+103 ps. The third ECO round, which ``ea7c7e7`` added for this miss, did not
+close it. The hold misses are the check bus inputs' window between setup and
+hold that ``runs/shuffle-closure.rst`` describes.
+
+Base top's global route
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first run (at ``d9c5188``) stopped with ``GRT-0116`` after 50 extra
+iterations, 172 overflows in all (M6 129, M2 36):
+
+- 36 gcells with no capacity carry one net across the check partition at
+  y = 102.6 um. ``net3758`` runs from a placement buffer at (188.0, 91.5)
+  um, in the channel west of the check partition, to ``lw_data[9]`` of
+  ``g_lp[2]`` on the east side. Its driver, an inverter beside it, also
+  feeds ``lw_data[73]`` of ``g_lp[1]``. The only legal route goes down the
+  channel, along the south strip and up the east channel, about 230 um
+  against a bounding box that ends 67 um above the strip.
+- 7 gcells with an overflow of one on M2, at x = 215 to 222 um just above
+  the south strip, where the nets to the east lane pairs climb the channel
+  east of the check partition (the shuffle revision's ``top-shuffle-2``
+  overflowed at the same place).
+
+139 nets have pins on both sides of the check partition and none in the
+south strip. The second run (``2b311d5``) blocked both channels beside the
+check partition, as ``eco/shuffle/plan.patch`` does in the revision. It
+overflowed worse, 325 in all, with 598,300 um of wire against 420,621 um:
+the logic went to the strips, the west strip from 1,693 to 3,024 cells, and
+the overflow moved to x = 0 to 12 um at y = 108 to 113 um, where the channel
+between ``g_lp[0]`` and ``g_lp[1]`` meets the west strip beside the AHB
+pins (``hclk`` and a clock trunk net, usage 201 against 19 in one row of
+gcells). ``cfc7389`` reverts it.
+
+A probe outside the flow (not a committed step) then split each of the 139
+nets on ``clean-1229``'s first tree database: the loads across the check
+partition went behind a ``BUFx6f`` placed halfway along the shortest path
+clear of the partitions, as the ECO's split does, which put every buffer in
+the south strip under the check partition. With ``-allow_congestion`` the
+global route then overflowed 425 times (M2 180, M6 175), on the check
+partition's column at y = 30 to 110 um and beside it, with -238.5 ps of
+setup and -20.0 ps of hold. The router takes the blocked column rather than
+the channels beside it, which the first run had already filled to their
+mouths, so splitting the nets does not relieve them. The cause lies in the
+channels' capacity against the nets that the changed top sends through
+them, which no run of this session measured; the previous RTL's
+``clean-1227b`` top routed on the same floorplan with no overflow.
+
+The shuffle revision's top, started at ``cfc7389`` on the base top's
+power-grid stage with the revision's own blockages beside the check
+partition, passed its global route with no overflow; its layout was still
+running when this record was written.
+
+Hand-off rule on a layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off's SDC sessions (``scripts/handoff_sdc.tcl`` and
+``scripts/handoff_sdc_check.tcl``) were run on the base lane pair's final
+layout of ``clean-1229`` with its final extraction at SS, in a scratch tree
+whose lane-pair SDC is the one at ``bb2f1f4``, and in one with the
+committed SDC. ``make handoff`` itself was not run, since it needs a
+sign-off run of every level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane-pair SDC
+     - mode
+     - unconstrained endpoints, flow's SDC / hand-off SDC
+     - worst setup slack (ps)
+   * - at ``bb2f1f4``
+     - func
+     - 0 / 0
+     - +9.5
+   * - at ``bb2f1f4``
+     - shift
+     - 4,628 / 4,628
+     - +8,935.6
+   * - committed
+     - func
+     - 0 / 0
+     - +9.5
+   * - committed
+     - shift
+     - 0 / 0
+     - +8,942.8
+
+With the old SDC, the old rule (as many unconstrained endpoints as the
+flow's SDC) passed, and the rule of ``3a6ae18``, which fails on any
+unconstrained endpoint, fails. ``scripts/handoff.py`` was not run on these
+counts.

@@ -549,3 +549,59 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - 0
      - not run
      - not recorded
+   * - ``clean-1229`` check partition, base (record: fix-round)
+     - exu_check, clean rebuild at ``d9c5188`` on the replaced machine
+     - final, GDS, views; SIGNOFF PASS, 26 passed; ``record`` passed against ``check-route-5``
+     - sign-off +11.3
+     - sign-off +17.6
+     - 0
+     - ECO 0 (the second and third rounds kept the layout)
+     - 1,659.8 (sign-off)
+   * - ``clean-1229`` check partition, shuffle (record: fix-round)
+     - exu_check, shuffle revision, on the base's final stage
+     - final, GDS, views; SIGNOFF PASS, 27 passed; ``record`` passed against ``check-shuffle-3``
+     - sign-off +8.1
+     - sign-off +11.3
+     - 0
+     - ECO 0 and 0 (the third round kept the layout)
+     - 2,134.2 (sign-off)
+   * - ``clean-1229`` lane pair, base (record: fix-round)
+     - exu_lanepair
+     - final, GDS, views; SIGNOFF PASS, 27 passed; ``record`` passed against ``lp-route-8``
+     - sign-off +9.5
+     - sign-off +4.0
+     - 0
+     - 0, ECO 0 and 0 (the third round kept the layout)
+     - 5,321.6 (sign-off)
+   * - ``clean-1229`` lane pair, shuffle (record: fix-round)
+     - exu_lanepair, shuffle revision, on the base's power-grid stage
+     - final, GDS, views; SIGNOFF FAIL on ``slack`` alone, 27 passed
+     - flow -15.1 before the third round, -10.5 after; sign-off -14.1 (``op_data[92]``)
+     - sign-off -2.2 at FF (8 check bus inputs)
+     - 0
+     - 0, ECO 0, 0 and 0
+     - 5,385.6 (sign-off)
+   * - ``clean-1229`` top, base, first run (record: fix-round)
+     - bomarea_exu at ``d9c5188``
+     - global route stopped (GRT-0116)
+     - flow 0.0 after the tree
+     - flow 0.0 after the tree
+     - 172 (M6 129, M2 36), 420,621 um
+     - not run
+     - not recorded
+   * - ``clean-1229`` top, base, channel blockages (record: fix-round)
+     - bomarea_exu at ``2b311d5`` (reverted in ``cfc7389``)
+     - global route stopped (GRT-0116)
+     - flow 0.0 after the tree
+     - flow 0.0 after the tree
+     - 325 (M6 151, M3 91), 598,300 um
+     - not run
+     - not recorded
+   * - ``clean-1229`` top, base, split probe (record: fix-round)
+     - bomarea_exu, first run's tree database, 139 nets split (not a flow step)
+     - global route with ``-allow_congestion``
+     - groute -238.5
+     - groute -20.0
+     - 425 (M2 180, M6 175), 430,334 um
+     - not run
+     - not recorded

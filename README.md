@@ -27,12 +27,15 @@ new instructions at issue (`789110d`), and the shift SDCs hold the scan
 enable at the scan flops' SE pins instead of at the port, so that no
 register behind a clock gate is left untimed (`3a6ae18`). The ECO gained a
 third round that repairs only where the second round's result misses on its
-own extraction (`ea7c7e7`). A clean rebuild of both revisions on these
-changes (`runs/fix-round.rst`) has signed off both check partitions (base
-SIGNOFF PASS, setup +11.3 ps, hold +17.6 ps; shuffle revision SIGNOFF PASS,
-+13.3 / +11.1 ps). Its lane pairs were routed with no violation but had not
-finished their ECO rounds, and no top of the changed RTL has been laid out, so the committed top has no layout
-and no sign-off yet (`signoff/pending`). The figures below come from
+own extraction (`ea7c7e7`). The second clean rebuild on these changes
+(`clean-1229`, `runs/fix-round.rst`) signs off three partitions: the base's
+lane pair (SIGNOFF PASS, setup +9.5 ps, hold +4.0 ps) and check partition
+(+11.3 / +17.6 ps), and the shuffle revision's check partition (+8.1 /
++11.3 ps). The revision's lane pair fails on slack alone: output setup
+-14.1 ps on `op_data[92]` and hold -2.2 ps on eight check bus inputs. The
+base top's global route overflows (172 on the first run, 325 with the
+channels beside the check partition blocked, which was reverted), so the
+committed top has no layout and no sign-off (`signoff/pending`). The figures below come from
 the earlier RTL and constraints.
 
 Every level was rebuilt from an empty build
