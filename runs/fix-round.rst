@@ -273,6 +273,18 @@ channels' capacity against the nets that the changed top sends through
 them, which no run of this session measured; the previous RTL's
 ``clean-1227b`` top routed on the same floorplan with no overflow.
 
+A second probe took the blocked floorplan of ``2b311d5`` to its tree
+again in a scratch copy and ran the global route with ``-allow_congestion``.
+The ``hclk`` port sits on the west edge at y = 110.4 um, and its net and
+``clknet_0_hclk`` carry the tree's non-default rule (double width and
+spacing). As built, the route overflowed 325 times, as the second run did. With the
+rule taken off those two nets it overflowed 131 times (M6 99, M3 19, M5 9,
+M7 4), all within x = 0 to 10 um and y = 100 to 110 um, where the west
+strip meets the channel between ``g_lp[0]`` and ``g_lp[1]``, with 595,728 um
+of wire. The blockages beside the check partition therefore move the
+congestion to the west strip's middle, and the ``hclk`` rule made it worse
+there. Neither probe is a flow step.
+
 The shuffle revision's top, started at ``cfc7389`` on the base top's
 power-grid stage with the revision's own blockages beside the check
 partition, passed its global route with no overflow; its layout was still

@@ -605,3 +605,11 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - 425 (M2 180, M6 175), 430,334 um
      - not run
      - not recorded
+   * - ``clean-1229`` top, base, hclk probe (record: fix-round)
+     - bomarea_exu at ``2b311d5``'s floorplan, tree database rebuilt in a scratch copy, ``hclk`` and ``clknet_0_hclk`` without the non-default rule (not a flow step)
+     - global route with ``-allow_congestion``
+     - not read
+     - not read
+     - 131 (M6 99, M3 19), all at x = 0 to 10 um, y = 100 to 110 um; 595,728 um
+     - not run
+     - not recorded
