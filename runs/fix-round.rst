@@ -283,7 +283,9 @@ M7 4), all within x = 0 to 10 um and y = 100 to 110 um, where the west
 strip meets the channel between ``g_lp[0]`` and ``g_lp[1]``, with 595,728 um
 of wire. The blockages beside the check partition therefore move the
 congestion to the west strip's middle, and the ``hclk`` rule made it worse
-there. Neither probe is a flow step.
+there. A third probe, which added a blockage of 30% maximum density over
+the west strip from y = 92 to 122 um to that floorplan, stopped at detailed
+placement (``DPL-0033``). None of the probes is a flow step.
 
 The shuffle revision's top, started at ``cfc7389`` on the base top's
 power-grid stage with the revision's own blockages beside the check
