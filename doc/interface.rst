@@ -426,11 +426,14 @@ Order where requests meet
 case                                             outcome
 ================================================ ================================
 load beat, release write and operand read on     reads use cycles 0 to 7 of each
-one bank                                         bank frame and writes 8 to 15; a
+one bank                                         bank frame and writes 8 to 15
+                                                 (0 to 3 and 4 to 7 in the
+                                                 ``LANES`` = 2 variant); a
                                                  release takes all eight write
-                                                 cycles of its bank, and a beat
-                                                 waits for two write cycles of
-                                                 its bank that no release uses
+                                                 cycles of its bank (four), and a
+                                                 beat waits for two write cycles
+                                                 of its bank (one) that no
+                                                 release uses
 load beat refused by release writes in eight     no instruction leaves the issue
 write cycles (four in the ``LANES`` = 2 variant) register until the beat is
                                                  written. The instructions
