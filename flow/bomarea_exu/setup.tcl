@@ -56,8 +56,14 @@ set async_inputs {rst_n hresetn}
 #
 # The same call sets the layers whose global-route adjustment differs from
 # the flow's 0.25, as layer and adjustment pairs in route_layer_adjustments.
-# The base revision keeps 0.25 on every layer.
-set route_layer_adjustments {}
+# The west strip's vertical tracks are nearly full of the top's own nets
+# (230 on M3 and 153 on M5 across its 10 um at y = 80 um, against 54 on M7),
+# while the top's global route uses 7% of M7 and 16% of M5. At 0.25 the
+# router sent a 110 um clock trunk wire into the strip 450 um round through
+# the channels, and with the channels beside the check partition blocked it
+# overflowed where the channel between g_lp[0] and g_lp[1] meets the strip.
+# M7 therefore keeps all its tracks and M5 gets 0.15.
+set route_layer_adjustments {M5 0.15 M7 0.0}
 proc set_route_keepouts {} {
   foreach {layer adjustment} $::route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
