@@ -121,13 +121,13 @@ ECO = rm -f build/$*/$(2)_unclean.odb; \
   { test -f build/$*/$(2)_unclean.odb && \
     ECO_TO=$(2) LEVEL=$* BUILD=build/$* openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log build/$*/$(2)_retry.log flow/lib/eco_retry.tcl; }
 
-build/%/9_eco.odb: build/%/8_route.odb build/%/8_route.spef flow/lib/eco.tcl flow/lib/eco_retry.tcl flow/lib/report.tcl $$(LEVEL_FILES)
+build/%/9_eco.odb: build/%/8_route.odb build/%/8_route.spef flow/lib/eco.tcl flow/lib/eco_retry.tcl flow/lib/pin_access.tcl flow/lib/report.tcl $$(LEVEL_FILES)
 	$(call ECO,8_route,9_eco)
 
-build/%/10_eco.odb: build/%/9_eco.odb build/%/9_eco.spef flow/lib/eco.tcl flow/lib/eco_retry.tcl flow/lib/report.tcl $$(LEVEL_FILES)
+build/%/10_eco.odb: build/%/9_eco.odb build/%/9_eco.spef flow/lib/eco.tcl flow/lib/eco_retry.tcl flow/lib/pin_access.tcl flow/lib/report.tcl $$(LEVEL_FILES)
 	$(call ECO,9_eco,10_eco)
 
-build/%/11_eco.odb: build/%/10_eco.odb build/%/10_eco.spef flow/lib/eco.tcl flow/lib/eco_retry.tcl flow/lib/report.tcl $$(LEVEL_FILES)
+build/%/11_eco.odb: build/%/10_eco.odb build/%/10_eco.spef flow/lib/eco.tcl flow/lib/eco_retry.tcl flow/lib/pin_access.tcl flow/lib/report.tcl $$(LEVEL_FILES)
 	$(call ECO,10_eco,11_eco)
 
 # The database, DEF, netlists and parasitics of the routed level.

@@ -24,7 +24,7 @@
    if {![llength [$bterm getBPins]]} {
 --- a/flow/lib/eco.tcl
 +++ b/flow/lib/eco.tcl
-@@ -690,6 +690,52 @@
+@@ -633,6 +633,52 @@
    return $touched
  }
  
@@ -77,7 +77,7 @@
  # REPAIR
  # Only when the routed layout misses, and only by sizing, threshold swaps
  # and hold buffers: repair that rebuilds nets belongs to the global route
-@@ -742,6 +788,22 @@
+@@ -686,6 +732,22 @@
      block_capture_uncertainty
    }
    repair_timing -setup -setup_margin 10 -max_passes 20 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
@@ -100,7 +100,7 @@
    if {[worst min] < 0} {
      repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 1
    }
-@@ -756,7 +818,11 @@
+@@ -700,7 +762,11 @@
    # about 10 ps of hold for 21 ps of setup, and keeps 5 ps of setup. No
    # level of the base revision ends its repair with a hold miss, so none of
    # them takes this step.

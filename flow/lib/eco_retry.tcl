@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 source $flow/$level/clock.tcl
+source $flow/lib/pin_access.tcl
 
 # A new session for the nets that the ECO's route left with a marker: the
 # router keeps the design that it read in its first call, so the same
@@ -30,6 +31,25 @@ foreach word $names {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   puts "ECO retry: $name routed again"
 }
+
+# A new router session meets the same two faults of routed wires as the
+# ECO's own route, so the same nets are routed again: those with a
+# non-default rule, and those that enter an M2 pin on M2. Without them the
+# retry of top-shuffle on clean-1229 stopped with DRT-1231 on
+# u_store_buffer.buffer[3][181]_reg/SI.
+set rule_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr rule_nets
+}
+set pin_nets [m2_pin_nets]
+foreach net $pin_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO retry: $rule_nets nets with a non-default rule and [llength $pin_nets] that enter an M2 pin on M2 routed again"
 global_route -end_incremental
 
 # ROUTE
