@@ -330,3 +330,108 @@ With the old SDC, the old rule (as many unconstrained endpoints as the
 flow's SDC) passed, and the rule of ``3a6ae18``, which fails on any
 unconstrained endpoint, fails. ``scripts/handoff.py`` was not run on these
 counts.
+
+Third session on ``clean-1229``
+-------------------------------
+
+The build folders of ``clean-1229`` survived, so this session went on from
+them: the revision's top from its failed first ECO round, the revision's
+lane pair from its routed layout, and the base top from its floorplan.
+
+The revision's top
+~~~~~~~~~~~~~~~~~~
+
+Its first ECO round had left one M4 spacing marker (``net4971``, a 170 um
+net up the west strip, beside ``g_lp[1]``'s outline), and the retry
+session, which routed only that net again, stopped with ``DRT-1231`` on
+``u_store_buffer.buffer[3][181]_reg/SI``. A new router session meets the
+two faults of routed wires that the ECO's own route already works round
+(clock nets read without their rule's taper, and kept wires that enter M2
+pins on M2), so ``ebd66d9`` routes the same classes of nets again in the
+retry: 26 nets with a non-default rule and 2,533 M2-pin nets, which closed
+with no violation. The revision copy took the new ECO files with ``make
+-o`` on them, since its partitions' ECO stages are unchanged in what they
+do. The second and third rounds routed with no violation, and the final
+stage read 0.0 ps at both corners.
+
+``signoff run signoff/bomarea_exu.toml`` in the revision copy (signoff
+1.6d, 26 min):
+
+- ``slack`` passed: setup +13.7 ps, hold +8.6 ps; ``levels``, ``drc``,
+  ``lvs``, ``clocks``, ``electrical`` and the rest passed as well.
+- ``ir`` OPEN on the tool row, 2.02% on VDD and 1.94% on VSS at
+  ``g_lp[2].u_lp``, as every earlier top: the row was tried again and the
+  tool is still 1.6d.
+- ``rtl`` failed on the pending row ``bomarea_exu:rtl``, under which
+  nothing fails; the row is removed.
+- ``frozen`` could not run, since the base top has no final layout for it
+  to compare with.
+- ``record`` failed on ``excepted_endpoints``, 432 against the 436 of
+  ``top-shuffle-5``, whose RTL was the earlier one.
+
+The revision's lane pair
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The misses of ``clean-1229``'s revision lane pair (output setup -14.1 ps on
+``op_data[92]``, hold -2.2 ps at FF on check bus inputs) sit on registers
+that hang on the far leaves of ``clkbuf_4_15__f_clk_regs``. The resizer
+does not change a register's flavour, and the three ECO rounds read these
+inputs' hold a few picoseconds off sign-off. ``scripts/threshold_swaps.tcl``
+opens sign-off's own timing session of a corner and either proposes
+threshold swaps for hold (greedy, the fastest buffer of the worst path
+one flavour slower, until every path holds 0.5 ps) or applies a list and
+reports the worst slacks. On the sign-off session at SS, ``op_data[92]_reg``
+as ``SDFHx1`` L instead of R read +17.5 ps (from -14.13 ps). At FF the
+script proposed 20 hold buffer swaps (18 SL to L, two of them on to R). A
+first list with a 1.5 ps hold margin (28 swaps) left ``rot_word_q[82]``
+at -1.01 ps of setup at SS, since a buffer's swap costs about four times
+as much setup at SS as it gains hold at FF, so the margin was lowered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session (sign-off's parasitics and SDC)
+     - as routed
+     - with the 21 swaps
+   * - func SS, setup / hold
+     - -14.13 / +13.16 ps
+     - +1.46 / +13.16 ps
+   * - func FF, setup / hold
+     - +87.32 / -2.20 ps
+     - +87.32 / +0.53 ps
+   * - func TT, setup / hold
+     - +56.45 / +12.69 ps
+     - +65.11 / +12.69 ps
+   * - shift SS and FF, hold
+     - +13.16 and -2.20 ps
+     - +13.16 and +0.53 ps
+
+``4d28ab5`` adds the list as the revision's ``flow/exu_lanepair/swaps.tcl``
+(``eco/shuffle/swaps.patch``), which the final stage applies; the flavours
+share their footprint, so only the final stage, the GDS and the views ran
+again (8 min). ``signoff run signoff/exu_lanepair.toml`` then passed:
+SIGNOFF PASS, 28 passed, setup +1.46 ps, hold +0.53 ps, cell area
+5,385.6 um\ :sup:`2`, ``record`` passed. The mutants check passed with two
+survivors in its sample (``rtl/exu_lanepair.sv`` line 264, a guest mask
+bit inverted, and ``rtl/exu_collector.sv`` line 34, a source enable stuck
+at 1), which no test of this session was written for.
+
+The revision's top was laid out on the lane pair's views from before the
+swaps; its sign-off above read the views after them.
+
+The base top
+~~~~~~~~~~~~
+
+``024462f`` gives the base top the revision's two blockages beside the
+check partition and its layer adjustments (M7 0.0, M5 0.15), with which
+the revision's top had routed. The global route then ended with no
+overflow (533,127 um of wire), but before repair it read -1,712.6 ps at SS
+and -1,271.2 ps at FF, against the revision's -783.3 and -288.0 ps. The
+worst paths are wire delays on nets from the south strip to logic that
+the placer put up the west strip: ``place4307`` (``BUFx3``, 36 loads,
+36.0 fF) took 1,185.8 ps on the way from ``check_reg[6]_reg`` to
+``u_issue.blocked_reg``, and ``place2704`` (``BUFx2``, 101.9 fF) 1,256 ps
+into ``u_scoreboard.reserved[201]_reg``; 952 pins were over the slew
+limit, up to 3,287 ps at the SE pins of ``u_scoreboard.reserved``
+registers (a probe of the same global route on the tree database, outside
+the flow).

@@ -613,3 +613,27 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - 131 (M6 99, M3 19), all at x = 0 to 10 um, y = 100 to 110 um; 595,728 um
      - not run
      - not recorded
+   * - ``clean-1229`` lane pair, shuffle, swaps (record: fix-round)
+     - exu_lanepair, shuffle revision, final stage again with ``eco/shuffle/swaps.patch`` (``4d28ab5``)
+     - final, GDS, views; SIGNOFF PASS, 28 passed
+     - sign-off +1.46
+     - sign-off +0.53 (FF)
+     - 0
+     - 0 (layout unchanged)
+     - 5,385.6 (sign-off)
+   * - ``clean-1229`` top, shuffle (record: fix-round)
+     - bomarea_exu, shuffle revision, on the base top's power-grid stage at ``cfc7389``; ECO retry of ``ebd66d9``
+     - final, GDS, views; SIGNOFF FAIL (``rtl`` on a stale pending row, ``frozen`` without the base's final layout, ``record``), ``ir`` open
+     - flow 0.0; sign-off +13.7
+     - flow 0.0; sign-off +8.6
+     - 0, 471,839 um
+     - 0 after the retry of the first round, 0 and 0
+     - 3,913.3 (sign-off)
+   * - ``clean-1229`` top, base, revision's floorplan settings (record: fix-round)
+     - bomarea_exu at ``024462f`` (blockages beside the check partition, M7 0.0, M5 0.15)
+     - global route with no overflow; repair on the global route running for over two hours
+     - groute -1,712.6 before repair
+     - groute -1,271.2 setup at FF before repair
+     - 0, 533,127 um
+     - not run
+     - not recorded

@@ -28,15 +28,19 @@ enable at the scan flops' SE pins instead of at the port, so that no
 register behind a clock gate is left untimed (`3a6ae18`). The ECO gained a
 third round that repairs only where the second round's result misses on its
 own extraction (`ea7c7e7`). The second clean rebuild on these changes
-(`clean-1229`, `runs/fix-round.rst`) signs off three partitions: the base's
+(`clean-1229`, `runs/fix-round.rst`) signs off four partitions: the base's
 lane pair (SIGNOFF PASS, setup +9.5 ps, hold +4.0 ps) and check partition
 (+11.3 / +17.6 ps), and the shuffle revision's check partition (+8.1 /
-+11.3 ps). The revision's lane pair fails on slack alone: output setup
--14.1 ps on `op_data[92]` and hold -2.2 ps on eight check bus inputs. The
-base top's global route overflows (172 on the first run, 325 with the
-channels beside the check partition blocked, which was reverted), so the
-committed top has no layout and no sign-off (`signoff/pending`). The figures below come from
-the earlier RTL and constraints.
++11.3 ps) and lane pair (+1.46 / +0.53 ps, after 21 threshold swaps in its
+final stage, `4d28ab5`). The revision's top is laid out and meets setup
+(+13.7 ps) and hold (+8.6 ps) in sign-off, with `levels`, DRC and LVS
+passed; its IR row stays open on the tool, and its `frozen` check cannot
+run until the base top has a final layout. The base top now takes the
+revision's blockages beside the check partition and its layer adjustments
+(`024462f`): its global route has no overflow, but the logic that the
+placer puts up the west strip leaves -1.7 ns before repair, and its layout
+was not finished, so the committed base top has no sign-off. The figures
+below come from the earlier RTL and constraints.
 
 Every level was rebuilt from an empty build
 folder with `make` at `b5853f9` (record `runs/rebuild.rst`); the figures
@@ -104,7 +108,7 @@ OpenROAD's `EST-0104` in the top's clock balance, an ECO split that left
 a long wire from a lane pair's pin unbuffered (372 ps of slew), and, in the
 revision's top, a trunk wire into the crowded west strip that the global
 route sent 450 um round (1,206 leaf-balance buffers), now kept in the strip
-by the revision's layer adjustments.
+by layer adjustments that both revisions' tops take since `024462f`.
 
 The second clean `make signoff` (`clean-1227b`, from `264489a`, resumed
 over two sessions; `runs/rebuild.rst`) reproduces the base again, with
