@@ -105,10 +105,7 @@ Top
 The top's synthesis gives 22,540 cells, 2,887.5 um\ :sup:`2` and 4,182
 flops, against 9,000 planned. Its cells sit in the south strip, the west
 strip and the channels, which the partitions' outlines leave over, so its
-utilization follows from the outline. Soft placement blockages leave the
-channels between the lane pairs and beside the check partition to wires and
-repair buffers, since logic there feeds partitions on both sides of a
-blocked column and its nets must go round through the strip. The south strip is 24 um tall because
+utilization follows from the outline. The south strip is 24 um tall because
 its east-west link nets need the tracks, not because of area.
 
 Pins

@@ -309,8 +309,10 @@ base's at all three levels, and its outlines and pins are those of the base.
 All three levels of the revision are laid out on the base's floorplan: the
 same die, outlines, SRAM and partition placements and pins
 (``scripts/compare_revisions.py``: LAYOUTS SAME). Inside the outlines the
-revision differs from the base in its cells and in the lane pair's last
-repairs, threshold swaps listed in ``eco/shuffle/swaps.patch`` at the hand-off's commit (taken
+revision differs from the base in its cells and in two soft placement
+blockages of its top, in the channels beside the check partition
+(``eco/shuffle/plan.patch``), and in the lane pair's last repairs, threshold
+swaps listed in ``eco/shuffle/swaps.patch`` at the hand-off's commit (taken
 out of the repository after it, at ``692127c``); its top's ECO puts a split
 buffer halfway along the shortest path clear of the partitions
 (``eco/shuffle/flow.patch``). Its partitions end in SIGNOFF PASS and its top

@@ -47,18 +47,3 @@ foreach {north south} {0 1 2 3} {
   set blockage [odb::dbBlockage_create $block [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
   $blockage setSoft
 }
-
-# The channels beside the check partition are the only way from the south
-# strip to the check partition's pins and the lane pairs' inner edges. Logic
-# placed there fed lane pairs on both sides of the check partition, whose
-# nets then had no route but round through the strip, and the global route
-# overflowed where the east channel leaves the strip. They get soft
-# blockages as well.
-set check [[$block findInst [dict get $placed check]] getBBox]
-set west_column [[$block findInst [dict get $placed 1]] getBBox]
-set east_column [[$block findInst [dict get $placed 3]] getBBox]
-set north [[$block findInst [dict get $placed 0]] getBBox]
-foreach {x0 x1} [list [$west_column xMax] [$check xMin] [$check xMax] [$east_column xMin]] {
-  set blockage [odb::dbBlockage_create $block $x0 [$west_column yMin] $x1 [$north yMax]]
-  $blockage setSoft
-}
