@@ -419,6 +419,16 @@ at 1), which no test of this session was written for.
 The revision's top was laid out on the lane pair's views from before the
 swaps; its sign-off above read the views after them.
 
+The project's own checks ran in the revision copy on these layouts:
+``scripts/scan_shift.py`` passed on all three levels (the top's 24 chains
+and the lane pair's four in 1,648 shift cycles each),
+``scripts/reset_xcheck.sh --netlist`` passed (no unknown control output
+over 320 cycles), and ``scripts/flat_timing.sh`` passed, meeting setup and
+hold in both modes at both corners. Its skew across level boundaries still
+misses DR-14's 30 ps on the worst paths: 61.5 ps from the top to the lane
+pairs at SS, and mean arrivals 37.4 ps apart at FF (top 337.6 ps,
+``g_lp[0]`` 375.0 ps).
+
 The base top
 ~~~~~~~~~~~~
 
@@ -435,3 +445,61 @@ into ``u_scoreboard.reserved[201]_reg``; 952 pins were over the slew
 limit, up to 3,287 ps at the SE pins of ``u_scoreboard.reserved``
 registers (a probe of the same global route on the tree database, outside
 the flow).
+
+That run's repair on the global route (``route.tcl``) took 111 minutes:
+repair_design put in 1,033 buffers, setup repair ended at -191.0 ps, and
+the legalization after the hold repair stopped the stage with
+``DPL-0036`` on one buffer (``wire8718``). A probe outside the flow then
+took the plain floorplan (no blockages beside the check partition) with the
+new layer adjustments through the same stages to the tree, in a scratch
+copy with the partitions' views, and ran the same global route: no
+overflow, and -237.4 ps at SS before repair. With M7 whole over the check
+partition, the nets from the channel west of it to ``g_lp[2]``, which gave
+the first run's 36 overflows at zero capacity, cross it on M7, and the
+issue and scoreboard logic stays in the south strip. ``e4bb0ea`` and
+``93d6054`` therefore take the blockages out of the base again and give the
+revision its own ``plan.patch`` back, so that the revision's top keeps the
+floorplan that it was laid out on; the base keeps the adjustments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - base top, global route
+     - overflow
+     - wire
+     - SS before repair
+     - after repair
+   * - plain floorplan, adjustments 0.25 (``d9c5188``)
+     - 172
+     - 420,621 um
+     - not reached
+     - not reached
+   * - blockages beside the check partition, 0.25 (``2b311d5``)
+     - 325
+     - 598,300 um
+     - not reached
+     - not reached
+   * - blockages, M7 0.0 and M5 0.15 (``024462f``)
+     - 0
+     - 533,127 um
+     - -1,712.6 ps
+     - -191.0 ps, then ``DPL-0036``
+   * - plain floorplan, M7 0.0 and M5 0.15 (``93d6054``)
+     - 0
+     - 407,651 um
+     - -237.4 ps
+     - -14.3 ps (one endpoint, ``lw_inject[2]_reg``), hold met
+
+The base top at ``93d6054`` then ran from its floorplan: the global route
+and its repair took 36 minutes and ended at -14.3 ps at SS on one path
+(``u_load_table.beat_head_reg`` to ``lw_inject[2]_reg``, whose capture
+clock comes 104 ps before the launch), with hold met. The detailed route
+took 21 minutes and ended with no violation. On its extraction the first
+ECO round read -18.8 ps (TNS -50.3 ps) at SS and no hold miss, and its
+route left one M2 spacing marker between ``eco_split_net_9_eco_4`` and
+``g_lp[3]``'s outline at (223.05, 53.80) um. That net runs from a split
+buffer at (268.9, 22.4) um in the south strip to ``sr_set[1]`` on the
+south edges of ``g_lp[3]`` and ``g_lp[2]``, up the channel east of the
+check partition. The retry of ``ebd66d9`` routed it again with the 35
+rule nets and 2,497 M2-pin nets and left the same marker after 60
+iterations, so the stage stopped, at 19:51 UTC.

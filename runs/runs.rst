@@ -631,9 +631,17 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - 3,913.3 (sign-off)
    * - ``clean-1229`` top, base, revision's floorplan settings (record: fix-round)
      - bomarea_exu at ``024462f`` (blockages beside the check partition, M7 0.0, M5 0.15)
-     - global route with no overflow; repair on the global route running for over two hours
-     - groute -1,712.6 before repair
+     - global route with no overflow; its repair stopped after 111 min (``DPL-0036``)
+     - groute -1,712.6 before repair, -191.0 after
      - groute -1,271.2 setup at FF before repair
      - 0, 533,127 um
      - not run
+     - not recorded
+   * - ``clean-1229`` top, base, plain floorplan with the adjustments (record: fix-round)
+     - bomarea_exu at ``93d6054``
+     - first ECO round stopped (one marker left by the route and by its retry)
+     - groute -14.3; ECO's extraction -18.8 before repair
+     - met (groute and ECO's extraction)
+     - 0, 407,651 um
+     - 0; ECO 1 and retry 1 (M2 spacing at ``g_lp[3]``'s outline)
      - not recorded

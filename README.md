@@ -35,11 +35,12 @@ lane pair (SIGNOFF PASS, setup +9.5 ps, hold +4.0 ps) and check partition
 final stage, `4d28ab5`). The revision's top is laid out and meets setup
 (+13.7 ps) and hold (+8.6 ps) in sign-off, with `levels`, DRC and LVS
 passed; its IR row stays open on the tool, and its `frozen` check cannot
-run until the base top has a final layout. The base top now takes the
-revision's blockages beside the check partition and its layer adjustments
-(`024462f`): its global route has no overflow, but the logic that the
-placer puts up the west strip leaves -1.7 ns before repair, and its layout
-was not finished, so the committed base top has no sign-off. The figures
+run until the base top has a final layout. The base top keeps the revision's
+layer adjustments but not its blockages beside the check partition
+(`93d6054`): its global route has no overflow and its detailed route no
+violation, but its first ECO round left one spacing marker at a lane
+pair's outline that the retry did not clear, so the committed base top has
+no finished layout and no sign-off. The figures
 below come from the earlier RTL and constraints.
 
 Every level was rebuilt from an empty build
