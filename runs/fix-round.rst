@@ -419,6 +419,14 @@ at 1), which no test of this session was written for.
 The revision's top was laid out on the lane pair's views from before the
 swaps; its sign-off above read the views after them.
 
+A later ``make`` of the top's picture in the revision copy took the lane
+pair's new views as a reason to lay the top out again and re-ran its
+floorplan to tree stages (20:25 to 20:31 UTC) before it was stopped in the
+global route. Those stages' databases and logs are therefore not the ones
+from which the routed and signed-off layout above was made; that layout,
+its final stage and its sign-off folders are untouched, and the
+``before repair`` figures above were read before.
+
 The project's own checks ran in the revision copy on these layouts:
 ``scripts/scan_shift.py`` passed on all three levels (the top's 24 chains
 and the lane pair's four in 1,648 shift cycles each),
