@@ -419,6 +419,12 @@ at 1), which no test of this session was written for.
 The revision's top was laid out on the lane pair's views from before the
 swaps; its sign-off above read the views after them.
 
+.. figure:: top-shuffle-1229.png
+
+   The revision's routed top of ``clean-1229`` (``flow/lib/image.py`` on
+   its final DEF): the lane pairs' M7 straps, the south and west strips and
+   the channels, the two beside the check partition without logic.
+
 A later ``make`` of the top's picture in the revision copy took the lane
 pair's new views as a reason to lay the top out again and re-ran its
 floorplan to tree stages (20:25 to 20:31 UTC) before it was stopped in the
