@@ -423,7 +423,7 @@ swaps; its sign-off above read the views after them.
 
    The revision's routed top of ``clean-1229`` (``flow/lib/image.py`` on
    its final DEF): the lane pairs' M7 straps, the south and west strips and
-   the channels, the two beside the check partition without logic.
+   the channels.
 
 A later ``make`` of the top's picture in the revision copy took the lane
 pair's new views as a reason to lay the top out again and re-ran its
