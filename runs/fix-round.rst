@@ -516,4 +516,6 @@ buffer at (268.9, 22.4) um in the south strip to ``sr_set[1]`` on the
 south edges of ``g_lp[3]`` and ``g_lp[2]``, up the channel east of the
 check partition. The retry of ``ebd66d9`` routed it again with the 35
 rule nets and 2,497 M2-pin nets and left the same marker after 60
-iterations, so the stage stopped, at 19:51 UTC.
+iterations, so the stage stopped, at 19:51 UTC. A probe retry outside the
+flow with another router seed (7 instead of 42) left the same marker at
+the same place after 60 iterations, so the seed is not the cause.
