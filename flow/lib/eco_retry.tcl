@@ -32,6 +32,42 @@ foreach word $names {
   puts "ECO retry: $name routed again"
 }
 
+# NEIGHBOURS OF EACH MARKER
+# A marked net alone finds the same tracks taken again. On the base top of
+# clean-1229 the first round's route, its retry and a retry with another
+# router seed all left eco_split_net_9_eco_4 on the last M3 track beside
+# g_lp[3]'s outline, with an M2 line end 13 nm from the outline. Every net
+# whose guides come within 2 um of a marker is therefore routed again too.
+set reach [dbu 2.0]
+set windows {}
+foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+  lappend windows [list [expr {[dbu $x1] - $reach}] [expr {[dbu $y1] - $reach}] \
+    [expr {[dbu $x2] + $reach}] [expr {[dbu $y2] + $reach}]]
+}
+if {![llength $windows]} { error "ECO retry: no marker box in $report" }
+set neighbours 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set near 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    foreach window $windows {
+      lassign $window x1 y1 x2 y2
+      if {[$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
+        set near 1
+        break
+      }
+    }
+    if {$near} break
+  }
+  if {!$near} continue
+  odb::dbWire_destroy $wire
+  incr neighbours
+}
+puts "ECO retry: $neighbours nets near [llength $windows] markers routed again"
+
 # A new router session meets the same two faults of routed wires as the
 # ECO's own route, so the same nets are routed again: those with a
 # non-default rule, and those that enter an M2 pin on M2. Without them the
