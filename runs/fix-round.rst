@@ -519,3 +519,56 @@ rule nets and 2,497 M2-pin nets and left the same marker after 60
 iterations, so the stage stopped, at 19:51 UTC. A probe retry outside the
 flow with another router seed (7 instead of 42) left the same marker at
 the same place after 60 iterations, so the seed is not the cause.
+
+Fourth session on ``clean-1229``
+--------------------------------
+
+The base top's first ECO round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The marker stayed because the net had nowhere else to go, not because of
+the seed. Its route climbs the last M3 track beside ``g_lp[3]``'s west
+edge (x = 223.029 um, the outline being at 223.056 um) from the south
+strip to y = 53.811 um, and there drops to M2 to move west. The via's M2
+line end comes to 223.043 um, 13 nm from the partition's outline
+obstruction.
+
+``daafe5b`` made the retry route again every net whose guides come within
+2 um of a marker as well (132 nets). That retry ended with the same marker at the same coordinates. ``b7ea280`` then has the
+retry block the last track beside the partition edge that a marker lies
+on, for the edge's whole length, on each layer of the partition's
+obstruction that runs along that edge (here M3 and M5 beside ``g_lp[3]``'s
+west edge). It routes again every net whose guides reach the blocked
+tracks, and takes the blockages out before the database is saved. The
+retry log reads::
+
+   ECO retry: last M3 track blocked along the west edge of g_lp\[3\].u_lp
+   ECO retry: last M5 track blocked along the west edge of g_lp\[3\].u_lp
+   ECO retry: 395 nets near the markers and the blocked tracks routed again
+   ECO retry: 35 nets with a non-default rule and 2491 that enter an M2 pin on M2 routed again
+   [INFO DRT-0199]   Number of violations = 0.
+
+The route took 16.6 minutes and ended after the third optimization
+iteration. ``9_eco.odb`` was saved at 22:29 UTC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - first ECO round's route, base top
+     - nets routed again
+     - markers left
+   * - ECO route (``93d6054``)
+     - changed nets, rule nets, M2-pin nets
+     - 1 (M2, ``g_lp[3]`` outline)
+   * - retry (``ebd66d9``)
+     - marked net, 35 rule nets, 2,497 M2-pin nets
+     - 1, the same
+   * - probe retry, seed 7
+     - the same
+     - 1, the same
+   * - retry with neighbours (``daafe5b``)
+     - and 132 nets within 2 um
+     - 1, the same
+   * - retry with the edge's last tracks blocked (``b7ea280``)
+     - and 395 nets near the blocked tracks
+     - 0
