@@ -572,3 +572,77 @@ iteration. ``9_eco.odb`` was saved at 22:29 UTC.
    * - retry with the edge's last tracks blocked (``b7ea280``)
      - and 395 nets near the blocked tracks
      - 0
+
+The base top's layout and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``9_eco.odb`` saved, ``make`` continued the base top from its first
+round's extraction. The flow's own slack reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, base top
+     - SS before the stage's repair
+     - FF
+     - pins over the slew limit
+     - route
+   * - ECO round 1 (``9_eco``)
+     - -18.8 ps (TNS -50.3 ps)
+     - met
+     - not listed
+     - 1 marker, 0 after the retry
+   * - ECO round 2 (``10_eco``)
+     - met
+     - met
+     - 49, then 15 after sizing; 17 nets split
+     - 0 (98 changed nets)
+   * - ECO round 3 (``11_eco``)
+     - met
+     - met
+     - 4, then 1 after sizing; 3 nets split
+     - 0 (10 changed nets)
+   * - final
+     - met
+     - met
+     -
+     -
+
+The two later rounds took 20 and 19 minutes, and the final stage, GDS and
+views were written at 00:42 UTC. ``signoff run signoff/bomarea_exu.toml
+-j 8 --record`` then ended in SIGNOFF OPEN with ``ir`` as the only open
+check (27 passed)::
+
+   PASS  slack        30 of 30 items passed, 90 s
+   OPEN  ir           0 of 2 items passed, 750 s
+   PASS  drc          3 of 3 items passed, 1865 s
+   PASS  levels       2 of 2 items passed, 0 s
+   figures: ... setup_slack_ns=0.011152 hold_slack_ns=0.001847 timed_endpoints=20959 exceptions=8 excepted_endpoints=432 ...
+   SIGNOFF OPEN bomarea_exu (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Setup is met by 11.2 ps and hold by 1.8 ps. The IR row was tried again
+with signoff 1.6d and read 1.9993% on VDD and 1.9196% on VSS at
+``g_lp[2]``, the same as before. ``scripts/ir_spread.tcl`` on this layout
+reads 0.25% on VDD (``g_lp[1]``'s pins) and 0.20% on VSS (top cells).
+The mutant check passed with three survivors in its sample, and no test
+was written for them: ``exu_reset.sv:36`` (``hrst_sync_n`` inverted in the
+AHB slave's reset, which only differs while ``hresetn`` is low),
+``exu_check.sv:64`` (an operand valid stuck at 1 in its reset branch) and
+``exu_release_queue.sv:63`` (a reset constant of the queue's head).
+
+The project's own checks on the same build all passed:
+
+- ``scripts/scan_shift.py bomarea_exu``: 24 chains, 1,647 shift cycles.
+- ``scripts/reset_xcheck.sh --netlist``: no unknown control output over
+  320 clk cycles.
+- ``scripts/check_layout.py``: every layout target met.
+- ``scripts/flat_timing.sh``: setup and hold met in both modes at both
+  corners. DR-14 is still missed. The mean register arrivals at SS lie
+  within 27.2 ps (top 591.9 ps, check 592.3 ps, lane pairs 583.9 to
+  611.1 ps), at FF within 32.5 ps (top 319.5 ps, ``g_lp[2]`` 352.0 ps),
+  and the worst path's skew is 61.3 ps (lane pair to top, SS).
+- ``scripts/compare_revisions.py build build/rev/shuffle/build``: LAYOUTS
+  SAME (die, partition outlines, 32 SRAM placements, 800 top pins).
+
+The picture ``runs/top-base-1229.png`` is the flow's image of this
+layout's final DEF.

@@ -1,32 +1,32 @@
 name,figure,value
 bomarea_exu,bench_cycles_per_instruction,16
-bomarea_exu,cell_area_um2,3821.91
+bomarea_exu,cell_area_um2,3824.41
 bomarea_exu,core_area_um2,72429.2
 bomarea_exu,die_area_um2,73683.8
-bomarea_exu,excepted_endpoints,436
+bomarea_exu,excepted_endpoints,432
 bomarea_exu,exceptions,8
-bomarea_exu,hold_slack_ns,0.010076
+bomarea_exu,hold_slack_ns,0.001847
 bomarea_exu,max_delays_ns,1.0667
 bomarea_exu,period_ns,1.0667
-bomarea_exu,power_mw,170.881
-bomarea_exu,setup_slack_ns,0.014074
-bomarea_exu,synth_cells,22325
-bomarea_exu,timed_endpoints,20922
-bomarea_exu,wire_length_um,358710
+bomarea_exu,power_mw,171.508
+bomarea_exu,setup_slack_ns,0.011152
+bomarea_exu,synth_cells,22316
+bomarea_exu,timed_endpoints,20959
+bomarea_exu,wire_length_um,357176
 bomarea_exu-shuffle,bench_cycles_per_instruction,16
-bomarea_exu-shuffle,cell_area_um2,3977.79
+bomarea_exu-shuffle,cell_area_um2,3913.29
 bomarea_exu-shuffle,core_area_um2,72429.2
 bomarea_exu-shuffle,die_area_um2,73683.8
-bomarea_exu-shuffle,excepted_endpoints,436
+bomarea_exu-shuffle,excepted_endpoints,432
 bomarea_exu-shuffle,exceptions,8
-bomarea_exu-shuffle,hold_slack_ns,0.010517
+bomarea_exu-shuffle,hold_slack_ns,0.008557
 bomarea_exu-shuffle,max_delays_ns,1.0667
 bomarea_exu-shuffle,period_ns,1.0667
-bomarea_exu-shuffle,power_mw,175.177
-bomarea_exu-shuffle,setup_slack_ns,0.012919
-bomarea_exu-shuffle,synth_cells,22343
-bomarea_exu-shuffle,timed_endpoints,20984
-bomarea_exu-shuffle,wire_length_um,414064
+bomarea_exu-shuffle,power_mw,174.477
+bomarea_exu-shuffle,setup_slack_ns,0.013749
+bomarea_exu-shuffle,synth_cells,22508
+bomarea_exu-shuffle,timed_endpoints,21021
+bomarea_exu-shuffle,wire_length_um,407193
 exu_check,bench_cycles_per_instruction,16
 exu_check,cell_area_um2,1653.11
 exu_check,core_area_um2,2880.13
