@@ -108,6 +108,7 @@ module exu_load_table
   logic [1:0]         cand_drop;
   logic [1:0]         cand_write;
   logic [1:0]         cand_refused;    // a release write has its bank
+  logic [1:0]         cand_usable;     // matches a table entry with its slot unwritten
 
   always_comb begin
     for (int q = 0; q < 2; q++) begin
@@ -128,6 +129,7 @@ module exu_load_table
         wait_now |= entry_wait[e] && cand_match[q][e];
       end
       usable = |cand_match[q] && !cand_written[q][cand_slot[q]];
+      cand_usable[q] = beat_count > 2'(q) && usable;
       held_match = held_load && held_warp == cand_warp[q] && held_reg == cand_reg[q];
       // A beat without an entry, or for a slot already written, is taken and dropped.
       cand_drop[q] = beat_count > 2'(q) && !usable && !held_match;
@@ -163,7 +165,19 @@ module exu_load_table
     end
   end
 
-  assign starved = |starved_entry;
+  // A mark holds issue only while its beat matches a table entry. A beat of
+  // a second load of one register can be counted against the first load's
+  // entry, and once that entry is freed it waits for its own load, which
+  // the hold would keep in the issue register for ever.
+  logic [1:0] starved_usable;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      starved_usable[e] = starved_entry[e] && cand_usable[e[0] ^ beat_head];
+    end
+  end
+
+  assign starved = |starved_usable;
 
   // WRITE OR DROP
   logic               half;
