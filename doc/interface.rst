@@ -436,7 +436,13 @@ one bank                                         bank frame and writes 8 to 15
                                                  release uses
 load beat refused by release writes in eight     no instruction leaves the issue
 write cycles (four in the ``LANES`` = 2 variant) register until the beat is
-                                                 written. The instructions
+                                                 written, while the beat matches
+                                                 a load in the load table. A
+                                                 beat that waits for its load to
+                                                 leave the issue register, such
+                                                 as the younger of two loads of
+                                                 one register, holds nothing.
+                                                 The instructions
                                                  already started finish their
                                                  release writes, and the beat is
                                                  written in the frame after the

@@ -195,7 +195,11 @@ bank no free write cycle. A beat for it would wait as long as the stream lasts,
 and once both buffer entries hold such beats the link waits too. The load table
 therefore counts, for each buffered beat, the write cycles in which a release
 had its bank. When the count reaches the write cycles of a frame, every
-instruction is held in the issue register until the beat is written. The count
+instruction is held in the issue register until the beat is written. The hold
+lasts only while the beat matches a load in the table: a beat of the younger
+of two loads of one register can be counted against the older load's entry,
+and once that entry is freed it waits for its own load to leave the issue
+register, which the hold would prevent. The count
 is reached before the end of the frame after the first one whose write cycles
 refused the beat, so the last instruction read before the hold is read in that
 frame at the latest and written three frames later. The beat is written in the
@@ -301,3 +305,7 @@ listed here with that reason.
   been refused its bank for a frame's write cycles, because a load into a
   bank that a release wrote in every frame waited without bound and blocked
   the link (``case=load_bound``).
+- ``4029807`` holds issue for a refused beat only while that beat matches a
+  load in the load table, because a beat of the younger of two loads of one
+  register, counted against the older load's entry, held its own load in the
+  issue register for ever (``case=load_pair``).
