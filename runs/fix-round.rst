@@ -646,3 +646,48 @@ The project's own checks on the same build all passed:
 
 The picture ``runs/top-base-1229.png`` is the flow's image of this
 layout's final DEF.
+
+The revision's top, signed off again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the base top final, the revision's top (laid out in the second
+session, unchanged since) ran ``signoff run signoff/bomarea_exu.toml -j 6
+--record`` in its copy, beside the base top's run. ``frozen`` now passes
+against the base's final layout, and the run ends in SIGNOFF OPEN with
+``ir`` as the only open check (28 passed)::
+
+   PASS  frozen       3 of 3 items passed, 116 s
+   PASS  slack        30 of 30 items passed, 146 s
+   OPEN  ir           0 of 2 items passed, 766 s
+   PASS  drc          3 of 3 items passed, 2442 s
+   SIGNOFF OPEN bomarea_exu-shuffle (not signed off): 28 passed; open: ir; not applicable: lock, antenna, rebuilt, faults, record
+
+The IR row reads 2.0181% on VDD and 1.9376% on VSS at ``g_lp[2]``. The
+mutant check passed with two survivors (``exu_reset.sv:36`` and
+``exu_release_queue.sv:63``, as in the base). Both tops' figures were
+written to ``runs/signoff.csv`` by ``--record``, since the RTL change moved
+``excepted_endpoints`` from 436 to 432.
+
+``make handoff`` on this build then passed the base's source check (every
+file there and matching its sign-off run) and stopped at the revision's
+check partition: its typical timing view is older than its ``final.odb``,
+and the sign-off SPEFs in its sign-off folder were not written by the run
+that ``report.json`` records. That was not followed up, because the top's
+RTL changes again below. No hand-off was written and
+``handoff/MANIFEST.txt`` stays that of release 1.0.
+
+Two loads of one register
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every layout of this build predates ``4029807``. With the hold for a
+refused load beat (``789110d``), the unit hung on two loads of one
+register: the younger load's slot-0 beat was refused while it matched the
+older load's table entry and was marked, the older load's own slot-0 beat
+then freed that entry, and the marked beat waited for its load to leave
+the issue register while its mark held every instruction there.
+``4029807`` lets the mark hold issue only while its beat matches a table
+entry. The load table's other logic is unchanged, so the bound of the
+order table stands, and ``case=load_bound`` still passes (local bench run
+of ``load_bound``, ``directed`` and ``loads_mixed`` at ``4029807``).
+Both revisions' tops must be laid out and signed off again on it; the
+partitions do not change.

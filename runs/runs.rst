@@ -623,7 +623,7 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - 5,385.6 (sign-off)
    * - ``clean-1229`` top, shuffle (record: fix-round)
      - bomarea_exu, shuffle revision, on the base top's power-grid stage at ``cfc7389``; ECO retry of ``ebd66d9``
-     - final, GDS, views; SIGNOFF FAIL (``rtl`` on a stale pending row, ``frozen`` without the base's final layout, ``record``), ``ir`` open
+     - final, GDS, views; first sign-off FAIL (``rtl`` on a stale pending row, ``frozen`` without the base's final layout, ``record``); again once the base top was final, with ``--record``: SIGNOFF OPEN, 28 passed, ``ir`` open
      - flow 0.0; sign-off +13.7
      - flow 0.0; sign-off +8.6
      - 0, 471,839 um
@@ -638,10 +638,10 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - not run
      - not recorded
    * - ``clean-1229`` top, base, plain floorplan with the adjustments (record: fix-round)
-     - bomarea_exu at ``93d6054``
-     - first ECO round stopped (one marker left by the route and by its retry)
-     - groute -14.3; ECO's extraction -18.8 before repair
-     - met (groute and ECO's extraction)
+     - bomarea_exu at ``93d6054``; first ECO round's retry of ``b7ea280``
+     - final, GDS, views; SIGNOFF OPEN, 27 passed, ``ir`` open
+     - groute -14.3; ECO's extraction -18.8 before repair; sign-off +11.2
+     - sign-off +1.8
      - 0, 407,651 um
-     - 0; ECO 1 and retry 1 (M2 spacing at ``g_lp[3]``'s outline)
-     - not recorded
+     - 0; ECO 1 left one marker (M2 spacing at ``g_lp[3]``'s outline) through its route and three retries, 0 after the retry of ``b7ea280``; ECO 2 and 3: 0
+     - 3,824.4 (sign-off)
