@@ -66,8 +66,11 @@ The case format is one command a line (``issue``, ``load``, ``load_hold``,
 ``drop``, ``end``, and for the reset cases ``rst_n``, ``hresetn``, their
 ``_pulse`` forms, ``wait_ready``, ``hdelay``, ``ahb_start_write``,
 ``ahb_start_read``, ``ahb_wait`` and ``ahb_read_either``). ``load_hold N``
-makes the beats of the next load return N cycles after it is taken. Releases
-and faults are matched in any order; store beats by tag and slot.
+makes the beats of the next load return N cycles after it is taken.
+``load_beats`` gives four pairs of slot and cycle count for the next load,
+whose beats are then offered in that slot order, each taken no earlier than
+its count of cycles after the load. Releases and faults are matched in any
+order; store beats by tag and slot.
 
 Reset lengths
 -------------
@@ -251,8 +254,9 @@ Own scripts
   and ``fault_valid`` unknown). In the shuffle revision the elaborated run
   fails where the netlist run passes (``runs/shuffle-layout.rst``).
 - ``scripts/run_bench.sh``: the twelve runs of ``design.json``, the three
-  reset cases from a random start (``+verilator+rand+reset+2``) and
-  ``case=load_bound``; all 16 pass at ``LANES`` = 1.
+  reset cases from a random start (``+verilator+rand+reset+2``),
+  ``case=load_bound`` and ``case=load_pair``. All but ``load_pair`` pass at
+  ``LANES`` = 1.
 - ``case=load_bound``: 200 FFMA into bank 3, one a frame, and after the
   sixteenth a load into bank 3 and one into bank 0, whose eight beats are
   offered back to back once both are taken. ``+ld_wait=N`` fails a beat
@@ -261,6 +265,16 @@ Own scripts
   interface note (*Bomarea-EXU interface*, Load-return link) at ``LANES`` = 1,
   and ``scripts/run_lanes2.sh`` and ``scripts/run_shuffle.sh`` take those of
   their lane count.
+- ``case=load_pair``: six FFMA into banks 1 and 2, one a frame, then two
+  loads of w4 r1 and a store of it. The older load's beats return in the
+  slot order 2, 3, 1, 0 (``load_beats``), so that its slot-0 beat and the
+  younger load's slot-0 beat wait in the buffer together while a release
+  writes bank 1. The pair is run once with beat times for each frame length,
+  and a random stream of such pairs in warps 4 to 7 among the same FFMA
+  traffic follows. The runs take the limits of ``case=load_bound`` and a
+  watchdog of 6000 cycles. On the present ``exu_load_table`` the unit hangs
+  in the pair of its lane count, and the run fails with ``load beat warp 4
+  reg 1 slot 2 not taken within 91 cycles`` (45 at ``LANES`` = 2).
 - ``tests/unit/run_release_write.sh``: wraps the top-level bench and times
   every passed arithmetic release on ``sb_`` to its last slot write, the
   cycle in which the lane pair's ``rw_`` input register holds the word. It

@@ -160,7 +160,7 @@ class Case:
     # INSTRUCTIONS
 
     def issue(self, opcode, warp=0, dst=0, srca=0, srcb=0, srcc=0, mask=FULL, imm=0,
-              gap=0, data=None, spare=0, hold=0):
+              gap=0, data=None, spare=0, hold=0, beats=None):
         if opcode == ST:
             if self.next_tag > 0xFF:
                 raise RuntimeError("case %s runs out of store tags" % self.name)
@@ -182,6 +182,8 @@ class Case:
             self.emit("expect_store %02x %x %02x %x %s" % (beat.tag, beat.slot, beat.mask, beat.error, lanes))
         if hold:
             self.emit("load_hold %d" % hold)
+        if beats:
+            self.emit("load_beats %s" % " ".join("%d %d" % beat for beat in beats))
         self.emit("issue %d %024x" % (gap, word))
         self.instructions += 1
         return outcome
@@ -189,8 +191,8 @@ class Case:
     def store(self, warp, reg, mask=FULL, gap=0, dst=0):
         return self.issue(ST, warp=warp, dst=dst, srca=reg, mask=mask, gap=gap)
 
-    def load(self, warp, reg, data, mask=FULL, gap=0, hold=0):
-        return self.issue(LD, warp=warp, dst=reg, mask=mask, data=list(data), gap=gap, hold=hold)
+    def load(self, warp, reg, data, mask=FULL, gap=0, hold=0, beats=None):
+        return self.issue(LD, warp=warp, dst=reg, mask=mask, data=list(data), gap=gap, hold=hold, beats=beats)
 
     def dump(self, registers, mask=FULL):
         for warp, reg in registers:
@@ -861,7 +863,60 @@ def load_bound():
     return case
 
 
-CASES = [directed, random_stream, loads, errors, workload, csr, masks, load_bound]
+# LOADS OF ONE REGISTER
+
+def load_pair():
+    case = Case("load_pair", 1010, "two loads of one register, the older one's beats out of slot order among release writes")
+    rng = case.rng
+
+    case.comment("sources")
+    for warp in range(4):
+        for reg in (0, 2, 3):
+            case.load(warp, reg, [random_float(rng) for _ in range(32)])
+    case.wait_idle()
+
+    # The FFMA destinations alternate between banks 1 and 2, so release writes
+    # take bank 1 in every second frame. The older load's slot-0 beat and the
+    # younger load's slot-0 beat then wait in the buffer together while the
+    # release of w0 r21 writes bank 1. The first pair's beat times fit the
+    # 16-cycle frame of LANES = 1, and the second pair's the eight-cycle frame.
+    case.comment("FFMA into banks 1 and 2, then two loads of w4 r1 and a store of it, once for each frame length")
+    for beats in ([(2, 5), (3, 6), (1, 26), (0, 30)], [(2, 5), (3, 6), (1, 14), (0, 16)]):
+        for warp, dst in ((0, 5), (1, 10), (2, 13), (3, 18), (0, 21), (1, 26)):
+            case.issue(FFMA, warp, dst, 0, 2, 3)
+        case.load(4, 1, [random_float(rng) for _ in range(32)], beats=beats)
+        case.load(4, 1, [random_float(rng) for _ in range(32)])
+        case.store(4, 1)
+        case.wait_idle()
+
+    # The older load of each pair returns its beats in a random slot order,
+    # up to 24 cycles apart, and the younger one's beats follow at once.
+    case.comment("random pairs of loads of one register among FFMA into banks 1 and 2")
+    destinations = [reg for reg in range(32) if reg & 3 in (1, 2)]
+    loaded = set()
+    for step in range(72):
+        if rng.random() < 0.7:
+            case.issue(FFMA, step % 4, rng.choice(destinations), 0, 2, 3, gap=rng.choice([0, 0, 0, 5, 16]))
+            continue
+        warp = rng.randrange(4, 8)
+        reg = rng.choice(destinations)
+        slots = rng.sample(range(4), 4)
+        due = rng.randint(2, 12)
+        beats = []
+        for slot in slots:
+            beats.append((slot, due))
+            due += rng.choice([1, 1, 2, 4, 8, 16, 24])
+        case.load(warp, reg, [random_float(rng) for _ in range(32)], beats=beats)
+        case.load(warp, reg, [random_float(rng) for _ in range(32)])
+        loaded.add((warp, reg))
+        if rng.random() < 0.5:
+            case.store(warp, reg)
+    case.wait_idle()
+    case.dump(sorted(loaded))
+    return case
+
+
+CASES = [directed, random_stream, loads, errors, workload, csr, masks, load_bound, load_pair]
 
 
 def main(directory=CASE_DIR, quiet=False):

@@ -442,11 +442,11 @@ def test_core_reset():
 # GENERATED CASES
 
 
-CASE_NAMES = ["directed", "random", "loads", "errors", "workload", "csr", "masks", "load_bound"]
+CASE_NAMES = ["directed", "random", "loads", "errors", "workload", "csr", "masks", "load_bound", "load_pair"]
 TOKENS = {
     "issue": 3, "expect_release": 4, "expect_fault": 3, "expect_store": 13,
     "ahb_write": 4, "ahb_read": 4, "wait_idle": 1, "delay": 2, "core_reset": 2,
-    "ahb_reset": 2, "drop": 1, "end": 1, "load": 35, "load_hold": 2,
+    "ahb_reset": 2, "drop": 1, "end": 1, "load": 35, "load_hold": 2, "load_beats": 9,
 }
 
 

@@ -60,8 +60,9 @@ wait
 
 # The second group runs once the sign-off steps are done with the cores.
 step lanes2 env JOBS=2 BUILD=build/ci/lanes2 bash scripts/run_lanes2.sh
-# The sign-off bench takes twelve runs at most, so the load bound runs here.
-step load_bound env JOBS=2 BUILD=build/ci/bench bash scripts/run_bench.sh load_bound
+# The sign-off bench takes twelve runs at most, so the load-bound runs go
+# here. They share one build, so they run in one step.
+step load_bound env JOBS=2 BUILD=build/ci/bench bash scripts/run_bench.sh load_bound load_pair
 step shuffle env JOBS=2 bash scripts/run_shuffle.sh build/ci/shuffle
 step reset_xcheck reset_checks
 step check_survivors env OUT=build/ci/check_survivors bash tests/unit/run_check_survivors.sh

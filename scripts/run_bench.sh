@@ -24,6 +24,9 @@ declare -A RUNS=(
   [workload]="+case=workload"
   [masks]="+case=masks"
   [load_bound]="+case=load_bound +ld_wait=91 +ld_release=98"
+  # A hang holds issue_ready low for good, so the watchdog is set at about
+  # twice the case's length.
+  [load_pair]="+case=load_pair +ld_wait=91 +ld_release=98 +max_cycles=6000"
   # The random runs start every register and memory from random bits, so the
   # first reset, at its minimum length, is taken from a random state.
   [reset_core_random]="+case=reset_core +rst_clk=19 +verilator+rand+reset+2 +verilator+seed+11"
@@ -31,7 +34,7 @@ declare -A RUNS=(
   [reset_both_random]="+case=reset_both +rst_clk=19 +hrst_hclk=4 +verilator+rand+reset+2 +verilator+seed+13"
 )
 ORDER="directed loads_lat0 loads_mixed loads_full errors random_stall csr reset_core reset_ahb reset_both workload masks"
-ORDER+=" load_bound"
+ORDER+=" load_bound load_pair"
 ORDER+=" reset_core_random reset_ahb_random reset_both_random"
 
 build=1

@@ -11,7 +11,8 @@ EXPECTED_CPI=8.00
 
 # RUNS
 # The sign-off runs of design.json, the release-queue case of LR-5, and the
-# loads into a busy bank with the variant's limits.
+# loads into a busy bank and the loads of one register with the variant's
+# limits.
 mapfile -t RUNS < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 if [[ ${#RUNS[@]} -eq 0 ]]; then
   echo "LANES=2 FAIL: no bench runs in design.json"
@@ -19,6 +20,7 @@ if [[ ${#RUNS[@]} -eq 0 ]]; then
 fi
 RUNS+=("+case=release_meet +verbose=1")
 RUNS+=("+case=load_bound +ld_wait=45 +ld_release=52")
+RUNS+=("+case=load_pair +ld_wait=45 +ld_release=52 +max_cycles=6000")
 
 # KNOWN MISSES
 # A listed run must fail, and is then reported with its reason instead of

@@ -78,15 +78,17 @@ fi
 echo "build          PASS  LANES $lanes, $(( $(date +%s) - start )) s"
 
 # BENCH RUNS
-# Every run that design.json lists for the sign-off bench, and the shuffles
-# and busy-bank loads cases, which the sign-off's limit of twelve runs leaves
-# out.
+# Every run that design.json lists for the sign-off bench, and the shuffles,
+# busy-bank loads and load pair cases, which the sign-off's limit of twelve
+# runs leaves out.
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 runs+=("+case=shuffles")
 if [[ $lanes -eq 1 ]]; then
   runs+=("+case=load_bound +ld_wait=91 +ld_release=98")
+  runs+=("+case=load_pair +ld_wait=91 +ld_release=98 +max_cycles=6000")
 else
   runs+=("+case=load_bound +ld_wait=45 +ld_release=52")
+  runs+=("+case=load_pair +ld_wait=45 +ld_release=52 +max_cycles=6000")
 fi
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')

@@ -247,6 +247,9 @@ module exu_tb;
     bit [31:0] gap;
     bit [95:0] word;
     bit [31:0] hold;         // cycles until a load's beats may return, 0 for the ld_lat draw
+    bit ordered;             // the load's beats follow order and due
+    bit [3:0][1:0] order;
+    bit [3:0][31:0] due;     // cycles from taking the load to taking the beat, at the earliest
     bit has_load;
     bit [31:0][31:0] load_data;
   } issue_t;
@@ -263,6 +266,9 @@ module exu_tb;
     bit [31:0][31:0] data;
     bit [63:0] ready_cycle;
     bit [3:0] sent;
+    bit ordered;
+    bit [3:0][1:0] order;
+    bit [3:0][63:0] due;
   } load_t;
 
   typedef struct packed {
@@ -549,6 +555,11 @@ module exu_tb;
       entry.ready_cycle = 64'(cycle + rnd(ld_lat + 1));
       if (issue_queue[0].hold != 0) entry.ready_cycle = 64'(cycle + issue_queue[0].hold);
       entry.sent = 4'h0;
+      entry.ordered = issue_queue[0].ordered;
+      entry.order = issue_queue[0].order;
+      for (int position = 0; position < 4; position++) begin
+        entry.due[position] = 64'(cycle + longint'(issue_queue[0].due[position]) - 1);
+      end
       loads.push_back(entry);
     end
     void'(issue_queue.pop_front());
@@ -632,29 +643,50 @@ module exu_tb;
     return 1'b0;
   endfunction
 
+  // A load with a beat order offers its beats one by one, each from one
+  // cycle before its due cycle.
+  function automatic bit beat_due(int index);
+    if (!loads[index].ordered) return loads[index].ready_cycle <= 64'(cycle);
+    return loads[index].due[$countones(loads[index].sent)] <= 64'(cycle);
+  endfunction
+
+  function automatic int ordered_slot(int index);
+    return int'(loads[index].order[$countones(loads[index].sent)]);
+  endfunction
+
   task automatic pick_beat();
     int ready_loads[$];
     int free_slots[$];
     if (loads.size() == 0) return;
     if (ld_mix != 0) begin
       foreach (loads[i]) begin
-        if (loads[i].ready_cycle <= 64'(cycle) && !older_to_same(i)) ready_loads.push_back(i);
+        if (beat_due(i) && !older_to_same(i)) ready_loads.push_back(i);
       end
       if (ready_loads.size() == 0) return;
       beat_load = ready_loads[rnd(ready_loads.size())];
-      for (int slot = 0; slot < 4; slot++) begin
-        if (!loads[beat_load].sent[slot]) free_slots.push_back(slot);
+      if (loads[beat_load].ordered) begin
+        beat_slot = ordered_slot(beat_load);
       end
-      beat_slot = free_slots[rnd(free_slots.size())];
+      else begin
+        for (int slot = 0; slot < 4; slot++) begin
+          if (!loads[beat_load].sent[slot]) free_slots.push_back(slot);
+        end
+        beat_slot = free_slots[rnd(free_slots.size())];
+      end
     end
     else begin
       beat_load = -1;
       foreach (loads[i]) begin
-        if (beat_load < 0 && loads[i].ready_cycle <= 64'(cycle) && !older_to_same(i)) beat_load = i;
+        if (beat_load < 0 && beat_due(i) && !older_to_same(i)) beat_load = i;
       end
       if (beat_load < 0) return;
-      beat_slot = 0;
-      while (loads[beat_load].sent[beat_slot]) beat_slot++;
+      if (loads[beat_load].ordered) begin
+        beat_slot = ordered_slot(beat_load);
+      end
+      else begin
+        beat_slot = 0;
+        while (loads[beat_load].sent[beat_slot]) beat_slot++;
+      end
     end
     beat_valid = 1'b1;
     beat_offered = cycle;
@@ -1075,6 +1107,9 @@ module exu_tb;
   int line_number = 0;
   bit parse_error = 1'b0;
   int next_hold = 0;
+  bit next_ordered = 1'b0;
+  bit [3:0][1:0] next_order;
+  bit [3:0][31:0] next_due;
 
   function automatic bit [255:0] hex(string text);
     bit [255:0] value;
@@ -1118,7 +1153,11 @@ module exu_tb;
         entry.word = 96'(hex(tokens[2]));
         if (entry.word[5:0] == OP_LD) begin
           entry.hold = 32'(next_hold);
+          entry.ordered = next_ordered;
+          entry.order = next_order;
+          entry.due = next_due;
           next_hold = 0;
+          next_ordered = 1'b0;
           found = 1'b0;
           foreach (load_lines[i]) begin
             if (!found && load_lines[i].warp == entry.word[8:6] && load_lines[i].dst == entry.word[13:9]) begin
@@ -1143,6 +1182,19 @@ module exu_tb;
       "load_hold": begin
         need_tokens(2);
         next_hold = dec(tokens[1]);
+      end
+      "load_beats": begin
+        bit [3:0] slots;
+        need_tokens(9);
+        slots = '0;
+        for (int position = 0; position < 4; position++) begin
+          next_order[position] = 2'(dec(tokens[1 + 2*position]));
+          next_due[position] = 32'(dec(tokens[2 + 2*position]));
+          slots[next_order[position]] = 1'b1;
+          if (next_due[position] == 0) parse_error = 1'b1;
+        end
+        if (slots != 4'hF) parse_error = 1'b1;
+        next_ordered = 1'b1;
       end
       "expect_release": begin
         need_tokens(4);

@@ -103,7 +103,7 @@
  
  # Waiting this long after wait_idle lets the last release writes finish, so BUSY reads 0.
  SETTLE = 40
-@@ -313,6 +314,26 @@
+@@ -315,6 +316,26 @@
      case.issue(MOVI, 1, 26, imm=0x55AA55AA, mask=0)
      case.store(1, 26)
  
@@ -130,7 +130,7 @@
      case.comment("masked loads and stores")
      masks = [0x000000FF, 0xFF000000, 0x0000FF00, 0x80000001, 0, 0xAAAAAAAA]
      for position, mask in enumerate(masks):
-@@ -349,7 +370,7 @@
+@@ -351,7 +372,7 @@
      case.comment("random stream")
      weights = [(FFMA, 10), (FMUL, 6), (FADD, 6), (IADD, 4), (ISUB, 3), (AND, 2), (OR, 2), (XOR, 2),
                 (SHL, 2), (SHR, 2), (SRA, 2), (IMIN, 2), (IMAX, 2), (SLT, 2), (SLTU, 2), (SEL, 3),
@@ -139,7 +139,7 @@
      opcodes = [opcode for opcode, weight in weights for _ in range(weight)]
      last_dst = {warp: None for warp in range(8)}
      warp = 0
-@@ -614,6 +635,49 @@
+@@ -616,6 +637,49 @@
          case.store(warp, 29)
          case.wait_idle()
  
@@ -189,11 +189,11 @@
      case.comment("illegal opcodes, on an idle unit and between traffic")
      for position, opcode in enumerate(ILLEGAL_OPS):
          case.issue(opcode, rng.randrange(8), rng.randrange(32), rng.randrange(32), rng.randrange(32),
-@@ -861,7 +925,29 @@
+@@ -916,7 +980,29 @@
      return case
  
  
--CASES = [directed, random_stream, loads, errors, workload, csr, masks, load_bound]
+-CASES = [directed, random_stream, loads, errors, workload, csr, masks, load_bound, load_pair]
 +def shuffles():
 +    case = Case("shuffles", 808, "every shuffle at every rotation, one at a time, on all threads and on half of them")
 +    rng = case.rng
@@ -216,7 +216,7 @@
 +    return case
 +
 +
-+CASES = [directed, random_stream, loads, errors, workload, csr, masks, load_bound, shuffles]
++CASES = [directed, random_stream, loads, errors, workload, csr, masks, load_bound, load_pair, shuffles]
  
  
  def main(directory=CASE_DIR, quiet=False):
@@ -303,8 +303,8 @@
  # GENERATED CASES
  
  
--CASE_NAMES = ["directed", "random", "loads", "errors", "workload", "csr", "masks", "load_bound"]
-+CASE_NAMES = ["directed", "random", "loads", "errors", "workload", "csr", "masks", "load_bound", "shuffles"]
+-CASE_NAMES = ["directed", "random", "loads", "errors", "workload", "csr", "masks", "load_bound", "load_pair"]
++CASE_NAMES = ["directed", "random", "loads", "errors", "workload", "csr", "masks", "load_bound", "load_pair", "shuffles"]
  TOKENS = {
      "issue": 3, "expect_release": 4, "expect_fault": 3, "expect_store": 13,
      "ahb_write": 4, "ahb_read": 4, "wait_idle": 1, "delay": 2, "core_reset": 2,
