@@ -255,8 +255,7 @@ Own scripts
   fails where the netlist run passes (``runs/shuffle-layout.rst``).
 - ``scripts/run_bench.sh``: the twelve runs of ``design.json``, the three
   reset cases from a random start (``+verilator+rand+reset+2``),
-  ``case=load_bound`` and ``case=load_pair``. All but ``load_pair`` pass at
-  ``LANES`` = 1.
+  ``case=load_bound`` and ``case=load_pair``. All 17 pass at ``LANES`` = 1.
 - ``case=load_bound``: 200 FFMA into bank 3, one a frame, and after the
   sixteenth a load into bank 3 and one into bank 0, whose eight beats are
   offered back to back once both are taken. ``+ld_wait=N`` fails a beat
@@ -272,9 +271,10 @@ Own scripts
   writes bank 1. The pair is run once with beat times for each frame length,
   and a random stream of such pairs in warps 4 to 7 among the same FFMA
   traffic follows. The runs take the limits of ``case=load_bound`` and a
-  watchdog of 6000 cycles. On the present ``exu_load_table`` the unit hangs
-  in the pair of its lane count, and the run fails with ``load beat warp 4
-  reg 1 slot 2 not taken within 91 cycles`` (45 at ``LANES`` = 2).
+  watchdog of 6000 cycles. Before ``4029807`` the unit hung in the pair of
+  its lane count, and the run failed with ``load beat warp 4 reg 1 slot 2
+  not taken within 91 cycles`` (45 at ``LANES`` = 2). It passes at both lane
+  counts and in the shuffle revision.
 - ``tests/unit/run_release_write.sh``: wraps the top-level bench and times
   every passed arithmetic release on ``sb_`` to its last slot write, the
   cycle in which the lane pair's ``rw_`` input register holds the word. It
