@@ -691,3 +691,34 @@ order table stands, and ``case=load_bound`` still passes (local bench run
 of ``load_bound``, ``directed`` and ``loads_mixed`` at ``4029807``).
 Both revisions' tops must be laid out and signed off again on it; the
 partitions do not change.
+
+``case=load_pair`` (``2f7e5fb``) gives the failing input: six FFMA into
+banks 1 and 2, two loads of w4 r1 and a store of it, the older load's
+beats taken in slot order 2, 3, 1, 0 at T + 5, 6, 26 and 30. On the RTL
+before ``4029807`` it hung at both lane counts::
+
+   load_pair      FAIL    1.4 s
+       ERROR cycle 734 hclk 195 (783.791 ns): load beat warp 4 reg 1 slot 2 not taken within 91 cycles
+       ERROR cycle 4589 hclk 1223 (4895.920 ns): instruction 00000000ffffffff00004121 not taken for 4000 cycles
+
+On ``4029807`` it passes, and so do the other runs: ``run_bench.sh`` 17 of
+17, ``run_lanes2.sh`` 15 runs with its one listed miss
+(``release_meet``), and ``run_shuffle.sh`` at ``LANES`` = 1.
+
+New layout of both tops
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both tops were started again on ``4029807`` in ``clean-1229`` at 01:27
+UTC, the base with ``make`` and the revision in its copy, after the first
+layouts' databases and sign-off folders were kept outside the build. The
+partitions' stages were left as they were. The base top's synthesis gives
+22,209 cells (2,866.8 um2). Both global routes ended with no overflow
+(base 402,625 um, revision 454,169 um of wire). Repair on the global route
+took the base from -109.2 ps to met at SS, and the revision from -501.3 ps
+to -37.6 ps, on the CSR counter path in the west strip
+(``u_csr.request_index[1]_reg`` to ``u_csr.u_regs.count[1][11]_reg``).
+
+Both detailed routes ended with no violation (base at 02:32 UTC, revision
+at 02:37 UTC). On their extraction the first ECO round read -6.8 ps (TNS
+-35.3 ps) on the base and -11.8 ps (TNS -15.7 ps) on the revision at SS,
+with the fast corner met, and started its repair.
