@@ -722,3 +722,9 @@ Both detailed routes ended with no violation (base at 02:32 UTC, revision
 at 02:37 UTC). On their extraction the first ECO round read -6.8 ps (TNS
 -35.3 ps) on the base and -11.8 ps (TNS -15.7 ps) on the revision at SS,
 with the fast corner met, and started its repair.
+Both first rounds routed with no violation and no retry (base at 02:52
+UTC, revision at 02:57 UTC), and on their own extraction the second round
+read setup and hold met at both corners on both tops. The second rounds
+were routing when the session landed at about 03:10 UTC, so neither top
+has a final layout or a sign-off on ``4029807`` yet. The stages up to
+``9_eco`` are saved in ``clean-1229``.

@@ -647,17 +647,17 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - 3,824.4 (sign-off)
    * - ``clean-1229`` top, base, second layout (record: fix-round)
      - bomarea_exu at ``4029807`` (the starved-beat hold mended)
-     - detailed route (no violation); ECO rounds in progress when the session landed
+     - first ECO round routed clean; second round in progress when the session landed
      - groute -109.2 before repair, met after
      - met (groute)
      - 0, 402,625 um
-     - 0 after detailed route; ECO 1 read -6.8 ps at SS before repair
+     - 0 after detailed route and ECO 1; ECO 1 read -6.8 ps at SS before repair, ECO 2 met
      - 2,866.8 (synthesis), 22,209 cells
    * - ``clean-1229`` top, shuffle, second layout (record: fix-round)
      - bomarea_exu, shuffle revision, at ``4029807``
-     - detailed route (no violation); ECO rounds in progress when the session landed
+     - first ECO round routed clean; second round in progress when the session landed
      - groute -501.3 before repair, -37.6 after
      - groute -196.4 setup at FF before repair
      - 0, 454,169 um
-     - 0 after detailed route; ECO 1 read -11.8 ps at SS before repair
+     - 0 after detailed route and ECO 1; ECO 1 read -11.8 ps at SS before repair, ECO 2 met
      - not recorded
