@@ -160,3 +160,12 @@ reason = "the widest register, an event counter, has 16 bits, so read data bits 
 what = "unread_input"
 names = ["ahb_htrans[0]", "issue_data[29]", "issue_data[30]", "issue_data[31]"]
 reason = "an AHB-Lite slave tells a transfer from IDLE and BUSY by htrans[1] alone, and bits 31:29 of the instruction word are ignored"
+
+# LOAD-RETURN BOUND
+# The design's bench holds its limit of twelve runs, so the refused-beat
+# bound and two loads of one register run as a second bench of the same top.
+[[extra_bench]]
+top = "exu_tb"
+files = ["tb/exu_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+case=load_bound +ld_wait=91 +ld_release=98", "+case=load_pair +ld_wait=91 +ld_release=98 +max_cycles=6000"]
