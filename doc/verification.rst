@@ -165,6 +165,14 @@ elaboration only.
 At ``LANES`` = 2 the routed check partition passed every check of the full
 ``signoff run`` except the mutants (run ``check-route-2``).
 
+The design's bench holds twelve runs, the command's limit, so the top's
+configuration lists ``case=load_bound`` and ``case=load_pair`` as an extra
+bench of the same testbench, which counts for coverage and mutants. Without
+it, the top's mutant draw on ``4029807`` left ``u_load_table.starved``
+stuck at 0 a control survivor in both revisions; ``case=load_bound`` fails
+on that mutant (a beat not taken within 91 cycles), and the sign-off runs
+of both tops with the extra bench caught it.
+
 Survivors
 ~~~~~~~~~
 

@@ -725,6 +725,167 @@ with the fast corner met, and started its repair.
 Both first rounds routed with no violation and no retry (base at 02:52
 UTC, revision at 02:57 UTC), and on their own extraction the second round
 read setup and hold met at both corners on both tops. The second rounds
-were routing when the session landed at about 03:10 UTC, so neither top
-has a final layout or a sign-off on ``4029807`` yet. The stages up to
-``9_eco`` are saved in ``clean-1229``.
+were stopped when that session landed at about 03:10 UTC. The stages up
+to ``9_eco`` were saved in ``clean-1229``, and both tops were continued
+from there in the next session.
+
+Both tops finished on 4029807
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On 2026-12-30 ``make`` ran both tops again from ``9_eco`` in
+``clean-1229``, with ``-o`` on the ECO scripts so that no partition stage
+was remade (``make -n`` showed only the top's stages from ``10_eco``). In
+both later rounds the repair found no setup or hold violation at either
+corner and only sized drivers over the slew limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO round
+     - base top
+     - revision's top
+   * - 2 (``10_eco``)
+     - 22 slew repairs; the route left one marker, M2 spacing at
+       ``g_lp[3]``'s outline (``eco_split_net_10_eco_3``), 0 after the
+       retry of ``b7ea280``
+     - 41 slew repairs; routed with no violation
+   * - 3 (``11_eco``)
+     - 3 slew repairs, 2 nets split and 2 loads of ``rd_imm[31]`` and
+       ``rd_mask[7]`` buffered; routed with no violation
+     - 3 slew repairs; routed with no violation
+   * - final
+     - met at both corners, written at 04:56 UTC
+     - met at both corners, written at 04:35 UTC
+
+The base's marker was the one that ``b7ea280`` was written for::
+
+   Error: eco.tcl, 865 ECO: the route left 1 violations (build/bomarea_exu/reports/10_eco_drc.rpt)
+   violation type: Metal Spacing
+       srcs: inst:g_lp\\[3\\].u_lp net:eco_split_net_10_eco_3
+       bbox = (223.0430, 53.8380) - (223.0560, 53.8560) on Layer M2
+
+and the retry's route went from 5,345 markers to 0 in five iterations.
+
+The starved hold in the mutant draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first sign-off runs of the new tops (stopped before their DRC) passed
+the mutant check, but with a new control survivor in both revisions::
+
+   note: survivor 106 (control): rtl/exu_load_table.sv:180: u_load_table.starved stuck at 0
+
+The design's bench holds its twelve runs, the limit, and none of them
+refuses a beat for long, so nothing in the sign-off bench depended on the
+hold. ``case=load_bound`` fails on that mutant (RTL with ``starved`` tied
+low, local bench run)::
+
+   load_bound     FAIL    1.5 s
+       ERROR cycle 1034 hclk 275 (1103.801 ns): load beat warp 7 reg 27 slot 2 not taken within 91 cycles
+
+``f854b70`` lists ``case=load_bound`` and ``case=load_pair`` as an extra
+bench of the top's sign-off, which counts for coverage and mutants. Both
+tops were signed off again with it, and the survivor was caught.
+
+Sign-off of every level on the final RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions' layouts did not change, but their sign-off runs record
+the whole RTL and the bench, so each was run again with ``--record``: the
+base's on ``ec996a8`` (``load_pair`` and ``4029807``), the revision's on
+``ec996a8`` and once more on ``f854b70``, because refreshing the
+revision's copy from ``make_revision.sh`` put back the committed
+``runs/signoff.csv`` over the rows of their first runs. The tops were run
+on ``f854b70``. Every run read the layouts above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - base
+     - shuffle revision
+   * - lane pair
+     - SIGNOFF PASS, 26 passed, +9.5 / +4.0 ps
+     - SIGNOFF PASS, 27 passed, +1.5 / +0.5 ps
+   * - check partition
+     - SIGNOFF PASS, 25 passed, +11.3 / +17.6 ps
+     - SIGNOFF PASS, 26 passed, +8.1 / +11.3 ps
+   * - top
+     - SIGNOFF OPEN, 27 passed, ``ir`` open, +15.8 / +6.8 ps
+     - SIGNOFF OPEN, 28 passed, ``ir`` open, +11.6 / +11.2 ps,
+       ``frozen`` passed
+
+The tops' lines::
+
+   OPEN  ir           0 of 2 items passed, 758 s
+           fail drop/VDD: 1.9993 % (at most 1), 14 mV at g_lp[2].u_lp (309.348, 145.557)
+           fail drop/VSS: 1.9196 % (at most 1), 13.4 mV at g_lp[2].u_lp (309.348, 145.173)
+   figures: ... cell_area_um2=3839.6 wire_length_um=3.5237e+05 power_mw=171.61 ... setup_slack_ns=0.015791 hold_slack_ns=0.006798 ...
+   SIGNOFF OPEN bomarea_exu (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+   OPEN  ir           0 of 2 items passed, 888 s
+           fail drop/VDD: 2.0181 % (at most 1), 14.1 mV at g_lp[2].u_lp (309.348, 145.557)
+           fail drop/VSS: 1.9376 % (at most 1), 13.6 mV at g_lp[2].u_lp (309.348, 145.173)
+   figures: ... cell_area_um2=3914.4 wire_length_um=3.9327e+05 power_mw=174.09 ... setup_slack_ns=0.011633 hold_slack_ns=0.011166 ...
+   SIGNOFF OPEN bomarea_exu-shuffle (not signed off): 28 passed; open: ir; not applicable: lock, antenna, rebuilt, faults, record
+
+The IR figures are those of the earlier layouts to the fourth digit, as
+the check draws the partitions' current at their pins. The mutant check
+left ``exu_reset.sv:36``, ``exu_check.sv:64`` and
+``exu_release_queue.sv:63`` in the base (two of them in the revision),
+the survivors of the earlier runs, with no test written for them.
+
+Own checks
+~~~~~~~~~~
+
+On the base build, all passed:
+
+- ``scripts/scan_shift.py bomarea_exu``; ``scripts/reset_xcheck.sh --yosys``
+  and ``--netlist``; ``scripts/check_layout.py`` (SLVT 1.0% at the top,
+  2.9% of 186,924 cells in the design).
+- ``scripts/ir_spread.tcl``: 0.25% on VDD (``g_lp[1]``'s pins) and 0.25%
+  on VSS (top cells, 0.17% at the partitions' pins).
+- ``scripts/flat_timing.sh``: setup and hold met in both modes at both
+  corners. DR-14 is still missed: the mean register arrivals lie within
+  16.8 ps at SS (top 582.5 ps, check 587.1 ps, lane pairs 578.5 to
+  595.3 ps) and within 36.3 ps at FF (top 313.0 ps, ``g_lp[0]``
+  349.3 ps), and the worst path's skew is 60.0 ps (top to lane pair, FF;
+  55.5 ps at SS).
+- ``scripts/compare_revisions.py build build/rev/shuffle/build``: LAYOUTS
+  SAME.
+
+On the revision's build the same checks gave:
+
+- ``scripts/scan_shift.py bomarea_exu`` and ``scripts/reset_xcheck.sh
+  --netlist``: passed. ``--yosys`` fails as listed (``sb_release_valid``,
+  ``fault_valid`` and ``st_valid`` unknown).
+- ``scripts/ir_spread.tcl`` (with ``BLOCK_MW`` from the revision's
+  partition runs, since their sign-off folders carry the revision's name):
+  0.25% on VDD and 0.17% on VSS at the partitions' pins, 0.20% at the top's
+  cells.
+- ``scripts/flat_timing.sh``: setup (+1.5 ps at SS, in the lane pair) and
+  hold (+8.9 ps at FF) met. DR-14: mean arrivals within 24.4 ps at SS (top
+  621.1 ps, check 613.6 ps, lane pairs 617.1 to 638.0 ps) and 40.2 ps at FF
+  (top 334.6 ps, ``g_lp[0]`` 374.8 ps), 61.9 ps on the worst path (top to
+  lane pair, FF).
+- ``scripts/check_layout.py``: fails on the check partition's starting
+  utilization (62.9% against about 52%), as listed.
+
+``runs/signoff.csv`` now holds these runs' figures for all six levels.
+Before, the partitions' rows were those of earlier runs, although the
+README quoted ``clean-1229``'s.
+
+Hand-off
+~~~~~~~~
+
+The first ``make handoff`` stopped at the revision's check partition::
+
+   handoff: revision shuffle, exu_check: the sign-off run does not match the files:
+     build/exu_check/abstract/exu_check_typical.lib: older than build/exu_check/final.odb
+
+Its final stage had been run again on 2026-12-29, and only the slow and
+fast views with it. ``make ... abstract`` wrote the typical view again,
+with the same content byte for byte, so the revision's top sign-off, which
+records that file, still matches. ``make handoff`` then passed at
+``f854b70`` for both revisions, with no unconstrained endpoint in either
+mode of any level's SDC (``sdc_check.txt``), and wrote
+``handoff/MANIFEST.txt`` (release 1.1, ``doc/release-1.1.rst``).

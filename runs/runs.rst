@@ -646,18 +646,18 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - 0; ECO 1 left one marker (M2 spacing at ``g_lp[3]``'s outline) through its route and three retries, 0 after the retry of ``b7ea280``; ECO 2 and 3: 0
      - 3,824.4 (sign-off)
    * - ``clean-1229`` top, base, second layout (record: fix-round)
-     - bomarea_exu at ``4029807`` (the starved-beat hold mended)
-     - first ECO round routed clean; second round in progress when the session landed
-     - groute -109.2 before repair, met after
-     - met (groute)
+     - bomarea_exu at ``4029807`` (the starved-beat hold mended); ECO retry of ``b7ea280``; sign-off at ``f854b70``
+     - final, GDS, views; SIGNOFF OPEN, 27 passed, ``ir`` open; hand-off of release 1.1
+     - groute -109.2 before repair, met after; ECO 1 read -6.8 at SS; sign-off +15.8
+     - sign-off +6.8
      - 0, 402,625 um
-     - 0 after detailed route and ECO 1; ECO 1 read -6.8 ps at SS before repair, ECO 2 met
-     - 2,866.8 (synthesis), 22,209 cells
+     - 0 after detailed route and ECO 1; ECO 2 left one marker (M2 at ``g_lp[3]``'s outline), 0 after the retry; ECO 3: 0
+     - 3,839.6 (sign-off)
    * - ``clean-1229`` top, shuffle, second layout (record: fix-round)
-     - bomarea_exu, shuffle revision, at ``4029807``
-     - first ECO round routed clean; second round in progress when the session landed
-     - groute -501.3 before repair, -37.6 after
-     - groute -196.4 setup at FF before repair
+     - bomarea_exu, shuffle revision, at ``4029807``; sign-off at ``f854b70``
+     - final, GDS, views; SIGNOFF OPEN, 28 passed, ``ir`` open, ``frozen`` passed; hand-off of release 1.1
+     - groute -501.3 before repair, -37.6 after; ECO 1 read -11.8 at SS; sign-off +11.6
+     - groute -196.4 setup at FF before repair; sign-off +11.2
      - 0, 454,169 um
-     - 0 after detailed route and ECO 1; ECO 1 read -11.8 ps at SS before repair, ECO 2 met
-     - not recorded
+     - 0 after detailed route and each ECO round
+     - 3,914.4 (sign-off)
