@@ -9,13 +9,11 @@ strips and channels between them. The block is built for 937.5 MHz at SS,
 0.63 V, 100 C. It is delivered in two revisions, the base and the shuffle
 revision (the final RTL drop), with the same outline and pins.
 
-The block is not signed off (release 1.0, ``doc/release-1.0.rst``). The
-figures in this note are from the base revision's runs ``lp-route-8`` (lane
-pair), ``check-route-5`` (check partition) and ``top-route-7`` (top), each
-after its second ECO round and rebuilt from an empty build folder at
-``b5853f9``, and from the sign-off runs on their final databases. The
-shuffle revision's runs are ``lp-shuffle-6``, ``check-shuffle-3`` and
-``top-shuffle-5`` (``runs/shuffle-layout.rst``). Figures that rest on
+The block is not signed off (release 1.1, ``doc/release-1.1.rst``). The
+figures in this note are from the layouts of the clean rebuild
+``clean-1229`` (``runs/fix-round.rst``), whose tops were laid out again on
+``4029807``, and from the sign-off runs on their final databases, for the
+base revision unless a figure names the shuffle revision. Figures that rest on
 the partitions' Liberty abstracts or on the SRAM macro's typical-only model
 are marked as estimates.
 
@@ -92,10 +90,10 @@ checksum, the SPEF and the commit. The mean arrivals of the sign-off runs:
 ============== ======== ======== ========
 clock, level   SS (ps)  TT (ps)  FF (ps)
 ============== ======== ======== ========
-``clk``, top   669.4    471.6    359.9
-``hclk``, top  99.6     70.7     54.8
-lane pair      292.7    207.9    161.6
-check          245.5    177.1    139.6
+``clk``, top   582.5    409.6    313.0
+``hclk``, top  84.9     60.3     47.0
+lane pair      292.0    206.9    160.5
+check          233.6    166.5    130.2
 ============== ======== ======== ========
 
 ``make handoff`` reads each hand-off SDC back in sta with the final netlist
@@ -178,8 +176,7 @@ level              south west  east  north source of the order
 ``exu_check``      11    537   532   0     ``flow/exu_check/floorplan.tcl``
 ================== ===== ===== ===== ===== ====================================
 
-The counts are those of the final DEFs of ``top-route-4``, ``lp-route-7`` and
-``check-route-4``. ``top-route-5`` to ``top-route-7`` and their partitions have the same pins.
+The counts are those of the final DEFs of ``clean-1229``.
 
 - South edge of the top, on M5: ``issue_``, ``ldret_``, ``clk``, ``st_`` and
   ``sb_``, west to east, in the order that ``scripts/pin_order.py`` writes to
@@ -216,7 +213,7 @@ stage and at each inverter on the chain. ``scripts/scan_shift.py bomarea_exu``
 traces each chain of the final netlists from ``scan_out`` back to
 ``scan_in``, prints its length and whether it inverts, and shifts a random
 pattern through all of them in Icarus. All 24 chains passed on the final
-netlists of ``top-route-7``, ``lp-route-8`` and ``check-route-5``.
+netlists of ``clean-1229``, in both revisions.
 
 Supplies and IR drop
 --------------------
@@ -245,24 +242,24 @@ The IR figures assume:
 =============================================== ============================= =================
 item                                            drop                          run
 =============================================== ============================= =================
-lane pair, worst cell                           0.72% VDD, 0.57% VSS          ``lp-route-8``
-check partition, worse rail                     0.33%                         ``check-route-5``
-top at the lane pairs' pins, sign-off model     1.99% VDD, 1.91% VSS          ``top-route-7``
-top at the lane pairs' pins, current spread     0.25% VDD, 0.17% VSS          ``top-route-7``
-top, its own cells, current spread              0.20%                         ``top-route-7``
+lane pair, worst cell                           0.73% VDD, 0.59% VSS          ``clean-1229``
+check partition, worse rail                     0.34%                         ``clean-1229``
+top at the lane pairs' pins, sign-off model     2.00% VDD, 1.92% VSS          ``clean-1229``
+top at the lane pairs' pins, current spread     0.25% VDD, 0.17% VSS          ``clean-1229``
+top, its own cells, current spread              0.25%                         ``clean-1229``
 =============================================== ============================= =================
 
 All of them are estimates, because the SRAM power comes from the macro's
 typical-only view and the 1.2 mW allowance. Sign-off draws a hardened
 partition's whole current at the middle of each of its M6 pins, in one column
-of 15 points, which gives the 1.99%. With the current spread along the pins
+of 15 points, which gives the 2.00%. With the current spread along the pins
 (``scripts/ir_spread.tcl``) the same grid drops 0.25%, so the miss is listed
 as a fault of the check's current model (*Top: static IR drop at the lane
 pairs' supply pins*). Electromigration is not judged.
 
-The sign-off power of the block is 170.9 mW, of which about 161.6 mW are
-the partitions (39.07 mW for each lane pair, about 30.85 mW of that in its
-SRAMs, and 5.34 mW for the check partition). It is an estimate for the same reason.
+The sign-off power of the block is 171.6 mW, of which about 162.2 mW are
+the partitions (39.22 mW for each lane pair, about 30.85 mW of that in its
+SRAMs, and 5.35 mW for the check partition). It is an estimate for the same reason.
 
 Timing
 ------
@@ -272,16 +269,16 @@ The worst slack of the sign-off runs in the functional mode:
 ================== ================= ================ ===================
 level              setup (ps)        hold (ps)        run
 ================== ================= ================ ===================
-lane pair          +4.8 (SS)         +3.2 (FF)        ``lp-route-8``
-check partition    +13.2 (SS)        +15.2 (FF)       ``check-route-5``
-top                +14.1 (SS)        +10.1 (FF)       ``top-route-7``
+lane pair          +9.5 (SS)         +4.0 (FF)        ``clean-1229``
+check partition    +11.3 (SS)        +17.6 (FF)       ``clean-1229``
+top                +15.8 (SS)        +6.8 (FF)        ``clean-1229``
 ================== ================= ================ ===================
 
 The lane pair's paths through the SRAMs are estimates (typical-only view).
 The top is timed on the partitions' Liberty abstracts, not flat, so its
 figures are estimates too. Timed flat with all levels' netlists and SPEF
-(``scripts/flat_timing.sh``), setup is met by 14.1 ps at SS and hold by
-9.0 ps at FF, in both modes.
+(``scripts/flat_timing.sh``), setup is met by 15.8 ps at SS and hold by
+6.8 ps at FF, in both modes.
 
 The top's SDC limits the slew at every pin to the kit's 320 ps, the
 partitions' pins included, because the partitions were closed with their
@@ -311,13 +308,12 @@ same die, outlines, SRAM and partition placements and pins
 (``scripts/compare_revisions.py``: LAYOUTS SAME). Inside the outlines the
 revision differs from the base in its cells and in two soft placement
 blockages of its top, in the channels beside the check partition
-(``eco/shuffle/plan.patch``), and in the lane pair's last repairs, threshold
-swaps listed in ``eco/shuffle/swaps.patch`` at the hand-off's commit (taken
-out of the repository after it, at ``692127c``); its top's ECO puts a split
+(``eco/shuffle/plan.patch``), and in the lane pair's last repairs, 21
+threshold swaps in its final stage (``eco/shuffle/swaps.patch``); its top's ECO puts a split
 buffer halfway along the shortest path clear of the partitions
 (``eco/shuffle/flow.patch``). Its partitions end in SIGNOFF PASS and its top
 in SIGNOFF OPEN on the same IR item as the base's (2.02% and 1.94% under the
-check's model; setup +12.9 ps, hold +10.5 ps). Its hand-off is in
+check's model; setup +11.6 ps, hold +11.2 ps). Its hand-off is in
 ``build/handoff/shuffle`` and the manifest. Its sign-off runs are named
 after the revision (``build/rev/shuffle/build/signoff/LEVEL-shuffle``).
 
@@ -344,12 +340,13 @@ Open items
 ================================ ==========================================================
 item                             state
 ================================ ==========================================================
-top, IR drop                     1.99% at the lane pairs' pins under the check's model,
+top, IR drop                     2.00% at the lane pairs' pins under the check's model,
                                  listed as a fault of the tool (see above)
-clock arrival across levels      mean arrivals at SS of 582.9 ps (top), 595.0 ps (check) and
-(DR-14)                          577.6 to 604.1 ps (lane pairs); skew across a level
-                                 boundary up to 41.7 ps on average (one top-to-check path)
-                                 and 69.3 ps on the worst path, against 30 ps
+clock arrival across levels      mean arrivals at SS of 582.5 ps (top), 587.1 ps (check) and
+(DR-14)                          578.5 to 595.3 ps (lane pairs); skew across a level
+                                 boundary up to 25.0 ps on average (eight check-to-top
+                                 paths) and 60.0 ps on the worst path (top to lane pair,
+                                 FF), against 30 ps
 shuffle revision                 partitions SIGNOFF PASS; top SIGNOFF OPEN on the IR item
                                  above (2.02%); its elaborated four-state reset check fails
                                  on a don't-care of the elaboration (its final netlists

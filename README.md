@@ -13,45 +13,50 @@ partition (`LANES` = 1): each lane pair runs lanes p and p + 4 of every thread
 slot in turn, so the unit takes one three-operand instruction per 16 cycles.
 `LANES` = 2, the planned variant, stays buildable and is tested in CI.
 
-![routed top](runs/top-base-1229.png)
+![routed top](runs/top-base-1230.png)
 
-The picture is the routed base top of the build `clean-1229` (four lane
-pairs with their SRAM macros, the check partition in the middle, the top's
-strips along the south and west edges), drawn by the flow's image step.
+The picture is the routed base top of the build `clean-1229` on
+`4029807` (four lane pairs with their SRAM macros, the check partition in
+the middle, the top's strips along the south and west edges), drawn by the
+flow's image step.
 
-**Status: not signed off.** The top's RTL changed again after the layouts
-below: `4029807` lets a refused load beat hold issue only while the beat
-matches a load in the load table, because two loads of one register hung
-the unit (`runs/fix-round.rst`, Two loads of one register). Both
-revisions' tops must be laid out and signed off again on it. The
-partitions do not change.
+**Status: not signed off.** Both revisions' tops end in SIGNOFF OPEN on
+one item, the IR drop at the lane pairs' supply pins, which stands in
+`signoff/pending` as a fault of the check's current model. Every
+partition of both revisions ends in SIGNOFF PASS.
 
-The layouts below are the second clean rebuild, `clean-1229`, made from
-`93d6054` with the ECO retry of `b7ea280` (`runs/fix-round.rst`). They
-contain the AHB reset release (`77ea44a`, `0399c89`), the hold for a
-starved load beat (`789110d`, before `4029807`) and the shift constraints
-that hold the scan enable at the scan flops' SE pins (`3a6ae18`).
+The layouts are the second clean rebuild, `clean-1229`. Its partitions
+are those of the rebuild's first pass, begun at `d9c5188`, and both tops
+were laid out again from
+`4029807` (synthesis to final, ECO rounds with the retry of `b7ea280`).
+They contain the AHB reset release (`77ea44a`, `0399c89`), the hold for a
+starved load beat (`789110d`) with its mend for two loads of one register
+(`4029807`), and the shift constraints that hold the scan enable at the
+scan flops' SE pins (`3a6ae18`). Every level was signed off on the final
+RTL and bench (`runs/fix-round.rst`, Sign-off of every level on the final
+RTL), the tops at `f854b70`, which adds the load-return runs to the top's
+sign-off as an extra bench.
 
 | level | base | shuffle revision |
 |---|---|---|
 | lane pair | SIGNOFF PASS, setup +9.5 ps, hold +4.0 ps | SIGNOFF PASS, +1.5 / +0.5 ps, after 21 threshold swaps in its final stage (`eco/shuffle/swaps.patch`) |
 | check partition | SIGNOFF PASS, +11.3 / +17.6 ps | SIGNOFF PASS, +8.1 / +11.3 ps |
-| top | SIGNOFF OPEN on `ir` alone, +11.2 / +1.8 ps | SIGNOFF OPEN on `ir` alone, +13.7 / +8.6 ps, `frozen` passed |
+| top | SIGNOFF OPEN on `ir` alone, +15.8 / +6.8 ps | SIGNOFF OPEN on `ir` alone, +11.6 / +11.2 ps, `frozen` passed |
 
-The tops' IR row is a fault of the check's current model (2.00% against
-1.0% where it draws each partition's whole current at the middle of its
-supply pins), and `scripts/ir_spread.tcl` stands in for it (0.25% on the
-base). The flat timing meets setup and hold in both revisions, and DR-14
-(30 ps between levels) is still missed (61.3 ps on the base's worst path).
-In the revision, the elaborated four-state reset check fails (its final
-netlists pass) and the check partition starts at 62.9% against about 52%.
-Every open item stands in `signoff/pending` with its figure and cause.
+The tops' IR row reads 2.00% on VDD against 1.0% where the check draws
+each partition's whole current at the middle of its supply pins, and
+`scripts/ir_spread.tcl` stands in for it (0.25% on the base). The flat
+timing meets setup and hold in both revisions, and DR-14 (30 ps between
+levels) is still missed (60.0 ps on the base's worst path). In the
+revision, the elaborated four-state reset check fails (its final netlists
+pass) and the check partition starts at 62.9% against about 52%. Every
+open item stands in `signoff/pending` with its figure and cause.
 `scripts/compare_revisions.py` finds the two revisions' die, outlines,
 SRAM placements and pins the same.
 
-Release 1.0 (`doc/release-1.0.rst`, made at `5be0766` from earlier
-layouts) is the last hand-off (`handoff/MANIFEST.txt`). The earlier runs
-and clean rebuilds are recorded in `runs/rebuild.rst`,
+The hand-off of these layouts (`handoff/MANIFEST.txt`, `make handoff` at
+`f854b70`) is release 1.1 (`doc/release-1.1.rst`). The earlier runs and
+clean rebuilds are recorded in `runs/rebuild.rst`,
 `runs/shuffle-layout.rst`, `runs/shuffle-closure.rst` and
 `runs/fix-round.rst`.
 
@@ -64,17 +69,17 @@ rebuild with them.
 
 | target (specification) | measured | run |
 |---|---|---|
-| 937.5 MHz at SS, 0.63 V, 100 C | sign-off, every mode and corner, setup / hold: lane pair +9.5 / +4.0 ps, check partition +11.3 / +17.6 ps, top +11.2 / +1.8 ps (the top on the partitions' timing views); flat timing met in both modes at both corners. Shuffle revision: lane pair +1.5 / +0.5 ps, check partition +8.1 / +11.3 ps, top +13.7 / +8.6 ps; flat timing met. The tops predate `4029807` | `clean-1229` (both revisions), `scripts/flat_timing.sh` |
+| 937.5 MHz at SS, 0.63 V, 100 C | sign-off, every mode and corner, setup / hold: lane pair +9.5 / +4.0 ps, check partition +11.3 / +17.6 ps, top +15.8 / +6.8 ps (the top on the partitions' timing views); flat timing met in both modes at both corners. Shuffle revision: lane pair +1.5 / +0.5 ps, check partition +8.1 / +11.3 ps, top +11.6 / +11.2 ps; flat timing met | `clean-1229` (both revisions), `scripts/flat_timing.sh` |
 | uncertainty 32 ps setup, 8 ps hold | in every SDC | `flow/sdc` |
-| SLVT at most 35% of cells | lane pair 3.0%, check partition 5.1%, top 1.4%, whole design 2.9% of 186,874 cells; shuffle revision 2.7%, 6.7%, 0.6%, whole design 2.7% of 192,819 cells | `scripts/check_layout.py` on `clean-1229` |
+| SLVT at most 35% of cells | lane pair 3.0%, check partition 5.1%, top 1.0%, whole design 2.9% of 186,924 cells; shuffle revision 2.7%, 6.7%, 1.9%, whole design 2.9% of 193,100 cells | `scripts/check_layout.py` on `clean-1229` |
 | one three-operand instruction per 16 cycles at `LANES` = 1 (8 at `LANES` = 2) | 16.00 cycles per instruction (bench `case=workload`); 8.00 at `LANES` = 2 | sign-off bench, `scripts/run_lanes2.sh` |
 | die area at most 76,000 um2 (goal) | 397.82 by 185.22 um, 73,684 um2 | `clean-1229` |
 | starting utilization: lane pair 54% | 54.8% at the floorplan (54.4% in the shuffle revision) | `clean-1229` |
 | starting utilization: check 46% (52% after the drop) | base 46.9%; shuffle revision 62.9% at the same outline, a listed miss against 52% | `clean-1229` |
 | channels at most 12 um | 9.96 to 10.01 um | `scripts/check_layout.py` |
-| static IR drop: 2.0% per partition, 1.0% top | lane pair 0.73%, check partition 0.34% (shuffle revision 0.49% and 0.43%); top 2.00% on VDD and 1.92% on VSS at the lane pairs' supply pins under the check's point current model (shuffle revision 2.02% and 1.94%), 0.25% on VDD and 0.20% on VSS with the current spread along the pins (`scripts/ir_spread.tcl` on the base top): **open**, listed as a fault of the check's current model | sign-off `ir` on `clean-1229`, `scripts/ir_spread.tcl` |
+| static IR drop: 2.0% per partition, 1.0% top | lane pair 0.73%, check partition 0.34% (shuffle revision 0.49% and 0.43%); top 2.00% on VDD and 1.92% on VSS at the lane pairs' supply pins under the check's point current model (shuffle revision 2.02% and 1.94%), 0.25% on VDD and 0.25% on VSS with the current spread along the pins (`scripts/ir_spread.tcl` on the base top): **open**, listed as a fault of the check's current model | sign-off `ir` on `clean-1229`, `scripts/ir_spread.tcl` |
 | DR-12 and LR-1: check partition routable in both revisions | base routed with no violation (`check-route-5`); shuffle revision routed globally with no overflow from 19.98 to 25.02 um, and routed and signed off at 20.52 um on the frozen floorplan | `check-route-4`, `check-width-*`, `check-shuffle-2` |
-| DR-14: levels within 30 ps | base: mean register arrivals within 27.2 ps at SS and 32.5 ps at FF, 61.3 ps on the worst path (lane pair to top, SS): **open**. Shuffle revision: within 12.5 ps at SS and 37.4 ps at FF, 61.5 ps on the worst path: **open** | `scripts/flat_timing.sh` on `clean-1229` |
+| DR-14: levels within 30 ps | base: mean register arrivals within 16.8 ps at SS and 36.3 ps at FF, 60.0 ps on the worst path (top to lane pair, FF): **open**. Shuffle revision: within 24.4 ps at SS and 40.2 ps at FF, 61.9 ps on the worst path (top to lane pair, FF): **open** | `scripts/flat_timing.sh` on `clean-1229` |
 
 ## Layout of the repository
 
