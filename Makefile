@@ -101,7 +101,7 @@ build/%/7_groute.odb: build/%/6_cts.odb flow/lib/route.tcl flow/lib/report.tcl $
 build/%/8_route.odb: build/%/7_groute.odb flow/lib/droute.tcl $$(LEVEL_FILES)
 	LEVEL=$* BUILD=build/$* openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log build/$*/8_route.log flow/lib/droute.tcl
 
-.PRECIOUS: build/%/8_route.spef build/%/9_eco.spef build/%/9_eco.odb build/%/10_eco.spef build/%/10_eco.odb
+.PRECIOUS: build/%/8_route.spef build/%/9_eco.spef build/%/9_eco.odb build/%/10_eco.spef build/%/10_eco.odb build/%/11_eco.spef
 build/%/8_route.spef: build/%/8_route.odb flow/lib/extract.tcl
 	LEVEL=$* BUILD=build/$* STAGE=8_route $(OPENROAD) -log build/$*/8_route_extract.log flow/lib/extract.tcl
 
@@ -110,6 +110,9 @@ build/%/9_eco.spef: build/%/9_eco.odb flow/lib/extract.tcl
 
 build/%/10_eco.spef: build/%/10_eco.odb flow/lib/extract.tcl
 	LEVEL=$* BUILD=build/$* STAGE=10_eco $(OPENROAD) -log build/$*/10_eco_extract.log flow/lib/extract.tcl
+
+build/%/11_eco.spef: build/%/11_eco.odb flow/lib/extract.tcl
+	LEVEL=$* BUILD=build/$* STAGE=11_eco $(OPENROAD) -log build/$*/11_eco_extract.log flow/lib/extract.tcl
 
 # Repair of the last misses on the routed layout, with extracted parasitics,
 # in rounds that each work on the last one's own route. The third changes
@@ -130,8 +133,15 @@ build/%/10_eco.odb: build/%/9_eco.odb build/%/9_eco.spef flow/lib/eco.tcl flow/l
 build/%/11_eco.odb: build/%/10_eco.odb build/%/10_eco.spef flow/lib/eco.tcl flow/lib/eco_retry.tcl flow/lib/pin_access.tcl flow/lib/report.tcl $$(LEVEL_FILES)
 	$(call ECO,10_eco,11_eco)
 
+# Threshold swaps for the last setup and hold misses of the routed level,
+# found with each mode and corner timed in a session of its own, as
+# sign-off times them (flow/lib/window.py). The list is empty where every
+# endpoint keeps the margin.
+build/%/swaps.tcl: build/%/11_eco.odb build/%/11_eco.spef flow/lib/window.py flow/lib/window.tcl $$(LEVEL_FILES) $$(VIEWS)
+	LEVEL=$* BUILD=build/$* WINDOW_STAGE=11_eco python3 flow/lib/window.py > build/$*/swaps.log 2>&1 || (cat build/$*/swaps.log; exit 1)
+
 # The database, DEF, netlists and parasitics of the routed level.
-build/%/final.odb: build/%/11_eco.odb flow/lib/final.tcl flow/lib/report.tcl $$(LEVEL_FILES) $$(wildcard flow/$$*/swaps.tcl)
+build/%/final.odb: build/%/11_eco.odb build/%/swaps.tcl flow/lib/final.tcl flow/lib/report.tcl $$(LEVEL_FILES)
 	LEVEL=$* BUILD=build/$* $(OPENROAD) -log build/$*/final.log flow/lib/final.tcl
 
 build/%/final.gds: build/%/final.odb flow/lib/gds.py $$(GDS_IN_$$*)

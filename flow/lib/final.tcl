@@ -5,24 +5,24 @@ load_stage 11_eco
 file mkdir $build/reports
 
 # THRESHOLD SWAPS
-# A level's last repairs can be listed as threshold swaps in
-# flow/LEVEL/swaps.tcl: the kit's flavours share their footprint, so no
-# cell moves and no net is routed again. Each name must exist and keep its
-# cell, only the flavour changes. No level has such a list now.
-if {[file exists $flow/$level/swaps.tcl]} {
-  source $flow/$level/swaps.tcl
-  foreach {name master} $swaps {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} { error "swaps: no instance $name" }
-    set old [[$inst getMaster] getName]
-    if {[regsub {_(R|L|SL)$} $old {}] ne [regsub {_(R|L|SL)$} $master {}] || $old eq $master} {
-      error "swaps: $name is $old, which $master is not another flavour of"
-    }
-    set new [[ord::get_db] findMaster $master]
-    if {$new eq "NULL"} { error "swaps: no cell $master" }
-    $inst swapMaster $new
-    puts "swaps: $name $old -> $master"
+# The level's last repairs, which flow/lib/window.py finds on the last ECO
+# round's layout (BUILD/swaps.tcl): the kit's flavours share their
+# footprint, so no cell moves and no net is routed again. Each name must
+# exist and keep its cell, only the flavour changes.
+if {![file exists $build/swaps.tcl]} { error "swaps: no $build/swaps.tcl" }
+source $build/swaps.tcl
+foreach {name master} $swaps {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {"\\" ""} $name]] }
+  if {$inst eq "NULL"} { error "swaps: no instance $name" }
+  set old [[$inst getMaster] getName]
+  if {[regsub {_(R|L|SL)$} $old {}] ne [regsub {_(R|L|SL)$} $master {}] || $old eq $master} {
+    error "swaps: $name is $old, which $master is not another flavour of"
   }
+  set new [[ord::get_db] findMaster $master]
+  if {$new eq "NULL"} { error "swaps: no cell $master" }
+  $inst swapMaster $new
+  puts "swaps: $name $old -> $master"
 }
 
 # FILL
