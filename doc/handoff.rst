@@ -309,7 +309,9 @@ same die, outlines, SRAM and partition placements and pins
 revision differs from the base in its cells and in two soft placement
 blockages of its top, in the channels beside the check partition
 (``eco/shuffle/plan.patch``), and in the lane pair's last repairs, 21
-threshold swaps in its final stage (``eco/shuffle/swaps.patch``); its top's ECO puts a split
+threshold swaps in its final stage from a list made for that layout, which
+the repository no longer holds (the flow's swap stage, ``flow/lib/window.py``,
+now finds them; see the README); its top's ECO puts a split
 buffer halfway along the shortest path clear of the partitions
 (``eco/shuffle/flow.patch``). Its partitions end in SIGNOFF PASS and its top
 in SIGNOFF OPEN on the same IR item as the base's (2.02% and 1.94% under the

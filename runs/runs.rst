@@ -661,3 +661,19 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - 0, 454,169 um
      - 0 after detailed route and each ECO round
      - 3,914.4 (sign-off)
+   * - ``clean-1231`` lane pair, base (record: swap-stage)
+     - exu_lanepair, clean build folder, inputs of ``74f93c2``; swap stage and final at ``87a2166``
+     - final, GDS, views; SIGNOFF PASS, 28 passed
+     - flow -1.3 before the first ECO round, 0.0 after; swap stage +10.4; sign-off +10.4
+     - swap stage +2.5; sign-off +2.5
+     - not read
+     - 0 after the detailed route and each ECO round that routed
+     - not read
+   * - ``clean-1231`` lane pair, shuffle (record: swap-stage)
+     - exu_lanepair, shuffle revision, on the base's power-grid stage, inputs of ``74f93c2``; swap stage and final at ``87a2166``
+     - final, GDS, views; 26 threshold swaps of the swap stage; SIGNOFF PASS, 28 passed, ``frozen`` passed
+     - flow -14.3 before the first ECO round, -14.9 before the third; swap stage -12.9 before its swaps, +3.86 after; sign-off +3.9
+     - swap stage +1.57; sign-off +1.6
+     - not read
+     - 0 after the detailed route and each ECO round
+     - not read

@@ -25,6 +25,20 @@ one item, the IR drop at the lane pairs' supply pins, which stands in
 `signoff/pending` as a fault of the check's current model. Every
 partition of both revisions ends in SIGNOFF PASS.
 
+Since `clean-1229`, the flow has a swap stage between the last ECO round
+and the final stage (`flow/lib/window.py`): it times each mode at each
+corner in a session of its own, as sign-off does, and swaps threshold
+flavours on the paths of any endpoint under 1.5 ps of setup or hold. It
+replaces the revision lane pair's hand-made list of 21 swaps, which fitted
+only the route that it was made from. Both lane pairs were laid out again
+with it from a clean build folder, `clean-1231`. The base lane pair's
+stage found nothing under the margin, and it ends in SIGNOFF PASS (+10.4 /
++2.5 ps). The revision's stage made 26 swaps, and the lane pair ends in
+SIGNOFF PASS (`runs/swap-stage.rst`). The revision's top has not been
+laid out or signed off again on these lane pair views. Its row and the
+hand-off (release 1.1) stand for `clean-1229`'s lane pair, which the
+committed flow no longer makes.
+
 The layouts are the second clean rebuild, `clean-1229`. Its partitions
 are those of the rebuild's first pass, begun at `d9c5188`, and both tops
 were laid out again from
@@ -39,7 +53,7 @@ sign-off as an extra bench.
 
 | level | base | shuffle revision |
 |---|---|---|
-| lane pair | SIGNOFF PASS, setup +9.5 ps, hold +4.0 ps | SIGNOFF PASS, +1.5 / +0.5 ps, after 21 threshold swaps in its final stage (`eco/shuffle/swaps.patch`) |
+| lane pair | SIGNOFF PASS, setup +9.5 ps, hold +4.0 ps | `clean-1231`: SIGNOFF PASS, +3.9 / +1.6 ps, after 26 threshold swaps of the swap stage |
 | check partition | SIGNOFF PASS, +11.3 / +17.6 ps | SIGNOFF PASS, +8.1 / +11.3 ps |
 | top | SIGNOFF OPEN on `ir` alone, +15.8 / +6.8 ps | SIGNOFF OPEN on `ir` alone, +11.6 / +11.2 ps, `frozen` passed |
 
@@ -69,7 +83,7 @@ rebuild with them.
 
 | target (specification) | measured | run |
 |---|---|---|
-| 937.5 MHz at SS, 0.63 V, 100 C | sign-off, every mode and corner, setup / hold: lane pair +9.5 / +4.0 ps, check partition +11.3 / +17.6 ps, top +15.8 / +6.8 ps (the top on the partitions' timing views); flat timing met in both modes at both corners. Shuffle revision: lane pair +1.5 / +0.5 ps, check partition +8.1 / +11.3 ps, top +11.6 / +11.2 ps; flat timing met | `clean-1229` (both revisions), `scripts/flat_timing.sh` |
+| 937.5 MHz at SS, 0.63 V, 100 C | sign-off, every mode and corner, setup / hold: lane pair +9.5 / +4.0 ps, check partition +11.3 / +17.6 ps, top +15.8 / +6.8 ps (the top on the partitions' timing views); flat timing met in both modes at both corners. Shuffle revision: lane pair +3.9 / +1.6 ps (`clean-1231`), check partition +8.1 / +11.3 ps, top +11.6 / +11.2 ps on `clean-1229`'s lane pair views; flat timing met on `clean-1229` | `clean-1229` (both revisions), `clean-1231` (lane pairs), `scripts/flat_timing.sh` |
 | uncertainty 32 ps setup, 8 ps hold | in every SDC | `flow/sdc` |
 | SLVT at most 35% of cells | lane pair 3.0%, check partition 5.1%, top 1.0%, whole design 2.9% of 186,924 cells; shuffle revision 2.7%, 6.7%, 1.9%, whole design 2.9% of 193,100 cells | `scripts/check_layout.py` on `clean-1229` |
 | one three-operand instruction per 16 cycles at `LANES` = 1 (8 at `LANES` = 2) | 16.00 cycles per instruction (bench `case=workload`); 8.00 at `LANES` = 2 | sign-off bench, `scripts/run_lanes2.sh` |
@@ -113,7 +127,7 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
 | `make -j3 signoff` | every level of both revisions from synthesis to GDS and views, `signoff run` and the own checks on each (`scripts/signoff_all.sh`), then the hand-off; with `-j3` a level of the shuffle revision starts as soon as the base's level is final |
 | `make handoff` | each revision's GDS, netlists, LEF, Liberty and sign-off SPEF per corner, an SDC per mode and corner, pin order and sign-off summaries in `build/handoff`, and the manifest `handoff/MANIFEST.txt`; it builds nothing and stops on a missing file or one changed since its sign-off run (`doc/handoff.rst`) |
 | `make shuffle LEVEL=exu_check TARGET=gds` | a level of the shuffle revision, built in its copy (`build/rev/shuffle`) on this build's frozen floorplan |
-| `make LEVEL=exu_lanepair gds` | one level to GDS through the stages `synth floorplan pdn gplace place cts groute route eco final` |
+| `make LEVEL=exu_lanepair gds` | one level to GDS through the stages `synth floorplan pdn gplace place cts groute route eco final`, with the swap stage (`build/LEVEL/swaps.tcl`) before `final` |
 | `python3 scripts/scan_shift.py [LEVEL]` | shifts a pattern through every scan chain of the final netlist (Icarus) |
 | `bash scripts/reset_xcheck.sh --yosys` | four-state reset simulation of the top; no control output may be unknown (`--netlist`: the same on the final netlists of every level) |
 | `bash scripts/flat_timing.sh` | every level's netlist and parasitics timed flat in sta, with the cross-level clock arrival (DR-14) |
