@@ -106,7 +106,7 @@ rebuild with them.
 | `scripts/` | own checks (scan shift, four-state reset, flat timing, layout targets), pin order, bench runs, revision copies |
 | `signoff/`, `design.json`, `designs/` | sign-off configurations and the locked limits |
 | `eco/shuffle/` | the shuffle revision (final RTL drop) as patches to the base |
-| `eco/retired/` | threshold swap lists that earlier layouts needed, outside the build: the base top's (as `flow/bomarea_exu/swaps.tcl` at `1587056`) and the shuffle lane pair's (as `eco/shuffle/swaps.patch` up to `692127c`'s parent) |
+| `eco/retired/` | threshold swap lists that earlier layouts needed, and the script that proposed them, outside the build and CI: the base top's (as `flow/bomarea_exu/swaps.tcl` at `1587056`), the shuffle lane pair's (as `eco/shuffle/swaps.patch` up to `692127c`'s parent, and `shuffle_swaps_clean-1229.patch` as `eco/shuffle/swaps.patch` at `74f93c2`, the list of `clean-1229`), and `threshold_swaps.tcl` (as `scripts/threshold_swaps.tcl` at `74f93c2`) |
 | `doc/` | specification (`plan.rst`, `interface.rst`), floorplan, design review, verification |
 | `runs/` | table of runs, records of the runs that decided something, sign-off figures |
 
