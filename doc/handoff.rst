@@ -9,10 +9,10 @@ strips and channels between them. The block is built for 937.5 MHz at SS,
 0.63 V, 100 C. It is delivered in two revisions, the base and the shuffle
 revision (the final RTL drop), with the same outline and pins.
 
-The block is not signed off (release 1.1, ``doc/release-1.1.rst``). The
-figures in this note are from the layouts of the clean rebuild
-``clean-1229`` (``runs/fix-round.rst``), whose tops were laid out again on
-``4029807``, and from the sign-off runs on their final databases, for the
+The block is not signed off (release 1.2, ``doc/release-1.2.rst``). The
+figures in this note are from the layouts of the build ``clean-1231``
+(``runs/clean-1231.rst``), in which every level was laid out with the
+committed flow, and from the sign-off runs on their final databases, for the
 base revision unless a figure names the shuffle revision. Figures that rest on
 the partitions' Liberty abstracts or on the SRAM macro's typical-only model
 are marked as estimates.
@@ -176,7 +176,7 @@ level              south west  east  north source of the order
 ``exu_check``      11    537   532   0     ``flow/exu_check/floorplan.tcl``
 ================== ===== ===== ===== ===== ====================================
 
-The counts are those of the final DEFs of ``clean-1229``.
+The counts are those of the final DEFs of ``clean-1231``.
 
 - South edge of the top, on M5: ``issue_``, ``ldret_``, ``clk``, ``st_`` and
   ``sb_``, west to east, in the order that ``scripts/pin_order.py`` writes to
@@ -213,7 +213,7 @@ stage and at each inverter on the chain. ``scripts/scan_shift.py bomarea_exu``
 traces each chain of the final netlists from ``scan_out`` back to
 ``scan_in``, prints its length and whether it inverts, and shifts a random
 pattern through all of them in Icarus. All 24 chains passed on the final
-netlists of ``clean-1229``, in both revisions.
+netlists of ``clean-1231``, in both revisions.
 
 Supplies and IR drop
 --------------------
@@ -242,11 +242,11 @@ The IR figures assume:
 =============================================== ============================= =================
 item                                            drop                          run
 =============================================== ============================= =================
-lane pair, worst cell                           0.73% VDD, 0.59% VSS          ``clean-1229``
-check partition, worse rail                     0.34%                         ``clean-1229``
-top at the lane pairs' pins, sign-off model     2.00% VDD, 1.92% VSS          ``clean-1229``
-top at the lane pairs' pins, current spread     0.25% VDD, 0.17% VSS          ``clean-1229``
-top, its own cells, current spread              0.25%                         ``clean-1229``
+lane pair, worst cell                           0.73% VDD, 0.59% VSS          ``clean-1231``
+check partition, worse rail                     0.34%                         ``clean-1231``
+top at the lane pairs' pins, sign-off model     2.00% VDD, 1.92% VSS          ``clean-1231``
+top at the lane pairs' pins, current spread     0.25% VDD, 0.17% VSS          ``clean-1231``
+top, its own cells, current spread              0.25%                         ``clean-1231``
 =============================================== ============================= =================
 
 All of them are estimates, because the SRAM power comes from the macro's
@@ -269,16 +269,16 @@ The worst slack of the sign-off runs in the functional mode:
 ================== ================= ================ ===================
 level              setup (ps)        hold (ps)        run
 ================== ================= ================ ===================
-lane pair          +9.5 (SS)         +4.0 (FF)        ``clean-1229``
-check partition    +11.3 (SS)        +17.6 (FF)       ``clean-1229``
-top                +15.8 (SS)        +6.8 (FF)        ``clean-1229``
+lane pair          +10.4 (SS)        +2.5 (FF)        ``clean-1231``
+check partition    +11.2 (SS)        +17.7 (FF)       ``clean-1231``
+top                +15.4 (SS)        +5.9 (FF)        ``clean-1231``
 ================== ================= ================ ===================
 
 The lane pair's paths through the SRAMs are estimates (typical-only view).
 The top is timed on the partitions' Liberty abstracts, not flat, so its
 figures are estimates too. Timed flat with all levels' netlists and SPEF
-(``scripts/flat_timing.sh``), setup is met by 15.8 ps at SS and hold by
-6.8 ps at FF, in both modes.
+(``scripts/flat_timing.sh``), no endpoint misses setup or hold at either
+corner in either mode.
 
 The top's SDC limits the slew at every pin to the kit's 320 ps, the
 partitions' pins included, because the partitions were closed with their
@@ -306,16 +306,13 @@ base's at all three levels, and its outlines and pins are those of the base.
 All three levels of the revision are laid out on the base's floorplan: the
 same die, outlines, SRAM and partition placements and pins
 (``scripts/compare_revisions.py``: LAYOUTS SAME). Inside the outlines the
-revision differs from the base in its cells and in two soft placement
+revision differs from the base in its cells, in two soft placement
 blockages of its top, in the channels beside the check partition
-(``eco/shuffle/plan.patch``), and in the lane pair's last repairs, 21
-threshold swaps in its final stage from a list made for that layout, which
-the repository no longer holds (the flow's swap stage, ``flow/lib/window.py``,
-now finds them; see the README); its top's ECO puts a split
-buffer halfway along the shortest path clear of the partitions
-(``eco/shuffle/flow.patch``). Its partitions end in SIGNOFF PASS and its top
-in SIGNOFF OPEN on the same IR item as the base's (2.02% and 1.94% under the
-check's model; setup +11.6 ps, hold +11.2 ps). Its hand-off is in
+(``eco/shuffle/plan.patch``), in its top's ECO, which puts a split buffer
+halfway along the shortest path clear of the partitions
+(``eco/shuffle/flow.patch``), and in 26 threshold swaps that the flow's
+swap stage (``flow/lib/window.py``) made in its lane pair. Its partitions
+end in SIGNOFF PASS. Its top, laid out with the committed flow on ``clean-1231``, ends in SIGNOFF FAIL: it misses setup at SS by 160.2 ps and the slew limit on three pins, both listed as misses (``runs/clean-1231.rst``), and has the same IR item as the base's (2.02% and 1.94% under the check's model). Its hand-off is in
 ``build/handoff/shuffle`` and the manifest. Its sign-off runs are named
 after the revision (``build/rev/shuffle/build/signoff/LEVEL-shuffle``).
 

@@ -677,3 +677,35 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - not read
      - 0 after the detailed route and each ECO round
      - not read
+   * - ``clean-1231`` check partition, base (record: clean-1231)
+     - exu_check, from the previous session's ``11_eco`` (inputs of ``74f93c2``); swap stage and final at ``781c9a5``
+     - final, GDS, views; SIGNOFF PASS, 26 passed
+     - flow -40.4 before the first ECO round, 0.0 after; swap stage and sign-off +11.2
+     - sign-off +17.7
+     - not read
+     - 0 after the detailed route and each ECO round that routed
+     - 1,659.8 (sign-off)
+   * - ``clean-1231`` check partition, shuffle (record: clean-1231)
+     - exu_check, shuffle revision, on the base's power-grid stage, at ``781c9a5``
+     - final, GDS, views; SIGNOFF PASS, 26 passed, ``frozen`` passed
+     - groute -21.2; flow -35.9 before the first ECO round, 0.0 after; sign-off +16.2
+     - sign-off +11.6
+     - 0
+     - 0 after the detailed route and each ECO round that routed
+     - 2,132.2 (sign-off)
+   * - ``clean-1231`` top, base (record: clean-1231)
+     - bomarea_exu at ``781c9a5``, on ``clean-1231``'s partitions
+     - final, GDS, views; SIGNOFF OPEN, 28 passed, ``ir`` open
+     - groute -116.8 before repair, 0.0 after; 0.0 before each ECO round; sign-off +15.4
+     - sign-off +5.9
+     - 0, 352,846 um
+     - 0 after the detailed route and each ECO round
+     - 3,840.5 (sign-off)
+   * - ``clean-1231`` top, shuffle (record: clean-1231)
+     - bomarea_exu, shuffle revision, on the base's power-grid stage, at ``781c9a5``, on ``clean-1231``'s partitions
+     - final, GDS, views; 29 threshold swaps of the swap stage; SIGNOFF FAIL on ``slack`` and ``electrical``, ``ir`` open, ``frozen`` passed
+     - groute -2,119.9 before repair, -166.7 after; -168.5, -162.5, -160.1 before the ECO rounds; sign-off -160.2 (568 endpoints)
+     - sign-off +10.1
+     - 0, 420,993 um
+     - 0 after the detailed route and each ECO round
+     - 4,112.4 (sign-off)

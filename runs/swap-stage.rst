@@ -115,20 +115,8 @@ links (up to -7.4 ps at FF) that have no cell of another flavour or only
 a hold buffer that is already at its slowest flavour. The later ECO rounds
 repair those with buffers.
 
-Not run
--------
-
-- The revision's top was not laid out or signed off again on the new lane
-  pair views. The base top, the revision's check partition, the flat
-  timing and the own checks were not run on this build. The tops'
-  layouts of ``clean-1229`` were lost with the machine.
-- ``make handoff`` and ``make signoff`` were not run. The sign-off runs
-  above ran without ``--record``, so ``runs/signoff.csv`` still holds
-  ``clean-1229``'s lane pair rows, which the ``record`` check compared
-  them with. Release 1.1's
-  manifest stands for ``clean-1229``.
-- The base check partition was built to ``11_eco`` only, as a first run
-  of the stage.
+The other four levels of ``clean-1231``, their sign-off with ``--record``,
+the own checks and the hand-off are in ``runs/clean-1231.rst``.
 
 ``runs/lp-shuffle-1231.png`` is the revision's routed lane pair of this
 build, drawn by the flow's image step.

@@ -13,66 +13,51 @@ partition (`LANES` = 1): each lane pair runs lanes p and p + 4 of every thread
 slot in turn, so the unit takes one three-operand instruction per 16 cycles.
 `LANES` = 2, the planned variant, stays buildable and is tested in CI.
 
-![routed top](runs/top-base-1230.png)
+![routed top](runs/top-base-1231.png)
 
-The picture is the routed base top of the build `clean-1229` on
-`4029807` (four lane pairs with their SRAM macros, the check partition in
+The picture is the routed base top of the build `clean-1231` at
+`781c9a5` (four lane pairs with their SRAM macros, the check partition in
 the middle, the top's strips along the south and west edges), drawn by the
 flow's image step.
 
-**Status: not signed off.** Both revisions' tops end in SIGNOFF OPEN on
-one item, the IR drop at the lane pairs' supply pins, which stands in
-`signoff/pending` as a fault of the check's current model. Every
-partition of both revisions ends in SIGNOFF PASS.
+**Status: not signed off.** Every level of both revisions was laid out
+with the committed flow in one build, `clean-1231`, and signed off with
+`--record` (`runs/clean-1231.rst`). Every partition of both revisions
+ends in SIGNOFF PASS. The base top ends in SIGNOFF OPEN on one item, the
+IR drop at the lane pairs' supply pins, which stands in `signoff/pending`
+as a fault of the check's current model. The revision's top ends in
+SIGNOFF FAIL. On this layout it misses setup at SS by 160.2 ps and the
+slew limit on three pins (350.1 ps against 320 ps), and it has the same
+IR item. Both misses are listed with their cause.
 
-Since `clean-1229`, the flow has a swap stage between the last ECO round
-and the final stage (`flow/lib/window.py`): it times each mode at each
-corner in a session of its own, as sign-off does, and swaps threshold
-flavours on the paths of any endpoint under 1.5 ps of setup or hold. It
-replaces the revision lane pair's hand-made list of 21 swaps, which fitted
-only the route that it was made from. Both lane pairs were laid out again
-with it from a clean build folder, `clean-1231`. The base lane pair's
-stage found nothing under the margin, and it ends in SIGNOFF PASS (+10.4 /
-+2.5 ps). The revision's stage made 26 swaps, and the lane pair ends in
-SIGNOFF PASS (`runs/swap-stage.rst`). The revision's top has not been
-laid out or signed off again on these lane pair views. Its row and the
-hand-off (release 1.1) stand for `clean-1229`'s lane pair, which the
-committed flow no longer makes.
-
-The layouts are the second clean rebuild, `clean-1229`. Its partitions
-are those of the rebuild's first pass, begun at `d9c5188`, and both tops
-were laid out again from
-`4029807` (synthesis to final, ECO rounds with the retry of `b7ea280`).
-They contain the AHB reset release (`77ea44a`, `0399c89`), the hold for a
-starved load beat (`789110d`) with its mend for two loads of one register
-(`4029807`), and the shift constraints that hold the scan enable at the
-scan flops' SE pins (`3a6ae18`). Every level was signed off on the final
-RTL and bench (`runs/fix-round.rst`, Sign-off of every level on the final
-RTL), the tops at `f854b70`, which adds the load-return runs to the top's
-sign-off as an extra bench.
+The flow has a swap stage between the last ECO round and the final stage
+(`flow/lib/window.py`). It times each mode at each corner in a session of
+its own, as sign-off does, and swaps threshold flavours on the paths of
+any endpoint under 1.5 ps of setup or hold (`runs/swap-stage.rst`). On
+`clean-1231` it made 26 swaps in the revision's lane pair and 29 in the
+revision's top, which left the top's setup miss where it was, and none at
+the other levels.
 
 | level | base | shuffle revision |
 |---|---|---|
-| lane pair | SIGNOFF PASS, setup +9.5 ps, hold +4.0 ps | `clean-1231`: SIGNOFF PASS, +3.9 / +1.6 ps, after 26 threshold swaps of the swap stage |
-| check partition | SIGNOFF PASS, +11.3 / +17.6 ps | SIGNOFF PASS, +8.1 / +11.3 ps |
-| top | SIGNOFF OPEN on `ir` alone, +15.8 / +6.8 ps | SIGNOFF OPEN on `ir` alone, +11.6 / +11.2 ps, `frozen` passed |
+| lane pair | SIGNOFF PASS, setup +10.4 ps, hold +2.5 ps | SIGNOFF PASS, +3.9 / +1.6 ps, after 26 threshold swaps of the swap stage, `frozen` passed |
+| check partition | SIGNOFF PASS, +11.2 / +17.7 ps | SIGNOFF PASS, +16.2 / +11.6 ps, `frozen` passed |
+| top | SIGNOFF OPEN on `ir` alone, +15.4 / +5.9 ps | SIGNOFF FAIL: setup -160.2 ps at SS (568 endpoints), slew 350.1 ps on 3 pins, `ir` open; hold +10.1 ps; `frozen` passed |
 
-The tops' IR row reads 2.00% on VDD against 1.0% where the check draws
-each partition's whole current at the middle of its supply pins, and
-`scripts/ir_spread.tcl` stands in for it (0.25% on the base). The flat
-timing meets setup and hold in both revisions, and DR-14 (30 ps between
-levels) is still missed (60.0 ps on the base's worst path). In the
-revision, the elaborated four-state reset check fails (its final netlists
-pass) and the check partition starts at 62.9% against about 52%. Every
+The base top's IR item reads 2.00% on VDD against 1.0% where the check
+draws each partition's whole current at the middle of its supply pins,
+and `scripts/ir_spread.tcl` stands in for it (0.25% at the pins). The
+flat timing meets setup and hold on the base, and DR-14 (30 ps between
+levels) is still missed (60.4 ps on the worst path). In the revision,
+the flat timing fails on the top's setup miss and meets hold, DR-14 is
+missed by 56.5 ps, the elaborated four-state reset check fails (its final
+netlists pass) and the check partition starts at 62.9% against about 52%. Every
 open item stands in `signoff/pending` with its figure and cause.
-`scripts/compare_revisions.py` finds the two revisions' die, outlines,
-SRAM placements and pins the same.
 
-The hand-off of these layouts (`handoff/MANIFEST.txt`, `make handoff` at
-`f854b70`) is release 1.1 (`doc/release-1.1.rst`). The earlier runs and
-clean rebuilds are recorded in `runs/rebuild.rst`,
-`runs/shuffle-layout.rst`, `runs/shuffle-closure.rst` and
-`runs/fix-round.rst`.
+The hand-off of these layouts (`handoff/MANIFEST.txt`) is release 1.2
+(`doc/release-1.2.rst`). The earlier runs and clean rebuilds are recorded
+in `runs/rebuild.rst`, `runs/shuffle-layout.rst`,
+`runs/shuffle-closure.rst` and `runs/fix-round.rst`.
 
 ## Targets and results
 
@@ -83,17 +68,17 @@ rebuild with them.
 
 | target (specification) | measured | run |
 |---|---|---|
-| 937.5 MHz at SS, 0.63 V, 100 C | sign-off, every mode and corner, setup / hold: lane pair +9.5 / +4.0 ps, check partition +11.3 / +17.6 ps, top +15.8 / +6.8 ps (the top on the partitions' timing views); flat timing met in both modes at both corners. Shuffle revision: lane pair +3.9 / +1.6 ps (`clean-1231`), check partition +8.1 / +11.3 ps, top +11.6 / +11.2 ps on `clean-1229`'s lane pair views; flat timing met on `clean-1229` | `clean-1229` (both revisions), `clean-1231` (lane pairs), `scripts/flat_timing.sh` |
+| 937.5 MHz at SS, 0.63 V, 100 C | sign-off, every mode and corner, setup / hold: lane pair +10.4 / +2.5 ps, check partition +11.2 / +17.7 ps, top +15.4 / +5.9 ps (the top on the partitions' timing views); flat timing met in both modes at both corners. Shuffle revision: lane pair +3.9 / +1.6 ps, check partition +16.2 / +11.6 ps, top -160.2 ps at SS (**miss**, listed) / +10.1 ps; flat timing fails on the same setup path | `clean-1231`, `scripts/flat_timing.sh` |
 | uncertainty 32 ps setup, 8 ps hold | in every SDC | `flow/sdc` |
-| SLVT at most 35% of cells | lane pair 3.0%, check partition 5.1%, top 1.0%, whole design 2.9% of 186,924 cells; shuffle revision 2.7%, 6.7%, 1.9%, whole design 2.9% of 193,100 cells | `scripts/check_layout.py` on `clean-1229` |
+| SLVT at most 35% of cells | lane pair 3.0%, check partition 5.1%, top 1.1%, whole design 2.9% of 186,935 cells; shuffle revision 2.7%, 8.7%, 8.2%, whole design 4.0% of 194,036 cells | `scripts/check_layout.py` on `clean-1231` |
 | one three-operand instruction per 16 cycles at `LANES` = 1 (8 at `LANES` = 2) | 16.00 cycles per instruction (bench `case=workload`); 8.00 at `LANES` = 2 | sign-off bench, `scripts/run_lanes2.sh` |
-| die area at most 76,000 um2 (goal) | 397.82 by 185.22 um, 73,684 um2 | `clean-1229` |
-| starting utilization: lane pair 54% | 54.8% at the floorplan (54.4% in the shuffle revision) | `clean-1229` |
-| starting utilization: check 46% (52% after the drop) | base 46.9%; shuffle revision 62.9% at the same outline, a listed miss against 52% | `clean-1229` |
+| die area at most 76,000 um2 (goal) | 397.82 by 185.22 um, 73,684 um2 | `clean-1231` |
+| starting utilization: lane pair 54% | 54.8% at the floorplan | `clean-1231` |
+| starting utilization: check 46% (52% after the drop) | base 46.9%; shuffle revision 62.9% at the same outline, a listed miss against 52% | `clean-1231` |
 | channels at most 12 um | 9.96 to 10.01 um | `scripts/check_layout.py` |
-| static IR drop: 2.0% per partition, 1.0% top | lane pair 0.73%, check partition 0.34% (shuffle revision 0.49% and 0.43%); top 2.00% on VDD and 1.92% on VSS at the lane pairs' supply pins under the check's point current model (shuffle revision 2.02% and 1.94%), 0.25% on VDD and 0.25% on VSS with the current spread along the pins (`scripts/ir_spread.tcl` on the base top): **open**, listed as a fault of the check's current model | sign-off `ir` on `clean-1229`, `scripts/ir_spread.tcl` |
+| static IR drop: 2.0% per partition, 1.0% top | lane pair 0.73%, check partition 0.34% (shuffle revision 0.49% and 0.44%); top 2.00% on VDD and 1.92% on VSS at the lane pairs' supply pins under the check's point current model (shuffle revision 2.02% and 1.94%), 0.25% at the pins and 0.25% at the top's cells with the current spread along the pins (`scripts/ir_spread.tcl` on the base top): **open**, listed as a fault of the check's current model | sign-off `ir` on `clean-1231`, `scripts/ir_spread.tcl` |
 | DR-12 and LR-1: check partition routable in both revisions | base routed with no violation (`check-route-5`); shuffle revision routed globally with no overflow from 19.98 to 25.02 um, and routed and signed off at 20.52 um on the frozen floorplan | `check-route-4`, `check-width-*`, `check-shuffle-2` |
-| DR-14: levels within 30 ps | base: mean register arrivals within 16.8 ps at SS and 36.3 ps at FF, 60.0 ps on the worst path (top to lane pair, FF): **open**. Shuffle revision: within 24.4 ps at SS and 40.2 ps at FF, 61.9 ps on the worst path (top to lane pair, FF): **open** | `scripts/flat_timing.sh` on `clean-1229` |
+| DR-14: levels within 30 ps | base: mean register arrivals within 22.4 ps at SS and 39.5 ps at FF, 60.4 ps on the worst path (top to lane pair, SS): **open**. Shuffle revision: within 18.5 ps at SS and 34.7 ps at FF, 56.5 ps on the worst path (top to lane pair, FF): **open** | `scripts/flat_timing.sh` on `clean-1231` |
 
 ## Layout of the repository
 
