@@ -195,6 +195,14 @@ This is the first attempt on this build, and it is listed as a miss in
 revision top's clock tree and leaf balance, where the spread arises.
 
 
+Hand-off
+--------
+
+``make handoff`` ran at ``e2d3cac`` (6 min 37 s). It found every source
+file of both revisions as its sign-off run recorded it, and read the 18
+SDC files of each revision back in sta. ``handoff/MANIFEST.txt`` lists the
+files, with the base top's run as OPEN and the revision top's as FAIL.
+
 Found on the way
 ----------------
 
