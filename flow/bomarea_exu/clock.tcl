@@ -27,8 +27,11 @@ set cts_leaf_band 40
 set cts_leaf_rounds 6
 set cts_leaf_quantile 0.95
 
-# The tree is balanced again on the global route (route.tcl).
+# The tree is balanced again on the global route (route.tcl): the taps
+# first (groute_tap_balance below), then the leaves within a narrower band
+# than the tree's, since the leaves of one tap lie close together.
 set groute_clock_balance 1
+set groute_leaf_band 20
 
 # Hold margin at global route. Sign-off read -6.6 ps at FF on top-route-4,
 # whose global route repaired hold with none.
@@ -440,6 +443,82 @@ proc pad_taps {target} {
       set pads [expr {int(($target - $mean) / $::trunk_pad_delay + 0.5)}]
       if {$pads <= 0} continue
       pad_input $tap $pads
+      incr added $pads
+    }
+    incr count $added
+    if {!$added} break
+  }
+  return $count
+}
+
+# TAP BALANCE ON THE ROUTES
+# The tap balance above works on the placement estimate, with the tree's
+# wires at M5's resistance. On the global route the long trunk wires lie on
+# M5 to M7 and run longer: on the shuffle revision's top (clean-0101), the
+# wire from the south strip's trunk up to the west strip's root took
+# 54.4 ps against 22.3 ps on the estimate, and the taps of the west strip
+# came 73 to 89 ps later than on the estimate, those of the south strip 5
+# to 13 ps. The leaf balance could then only delay the other leaves
+# towards them in steps of its band, and left them spread over 69 ps
+# (clean-1231). So the taps are brought to one mean arrival again on
+# the routes, with pads in front of each early tap, where the delay lies
+# on the common clock path of the tap's registers. The target is the latest
+# tap, or the latest partition plus the margin if that is later.
+proc tap_sinks {tap} {
+  set sinks {}
+  set nets [list [[$tap findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set out [$inst findITerm Y]
+        if {[$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc groute_tap_balance {} {
+  set block [ord::get_db_block]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clktap_\d+$} [$inst getName]]} { lappend taps $inst }
+  }
+  if {![llength $taps]} { error "no clock taps on the global route" }
+  set sinks [dict create]
+  foreach tap $taps { dict set sinks $tap [tap_sinks $tap] }
+  # The target is set once. Taken again in every round, it followed the
+  # taps that the last round's pads had taken past it (four rounds on the
+  # shuffle revision's top: 769.6, 773.1, 789.7 and 805.6 ps). A tap gets a
+  # pad where it lacks three quarters of one, so that it does not overshoot
+  # by more than a quarter; the leaf balance takes up the rest.
+  set count 0
+  set target ""
+  for {set round 0} {$round < 4} {incr round} {
+    balance_estimate
+    set means {}
+    foreach tap $taps {
+      set times [lmap pin [dict get $sinks $tap] { get_property [get_pins $pin] arrival_max_rise }]
+      lappend means [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : 0.0}]
+    }
+    set partitions [tcl::mathfunc::max {*}[dict values [block_arrivals slow]]]
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}$means [expr {$partitions + $::trunk_block_margin}]]
+    }
+    puts [format "tap balance on the routes round %d: %d taps, %.1f to %.1f ps, latest partition %.1f ps, target %.1f ps" \
+      $round [llength $taps] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $partitions $target]
+    set added 0
+    foreach tap $taps mean $means {
+      set pads [expr {int(($target - $mean) / $::trunk_pad_delay + 0.25)}]
+      for {set i 0} {$i < $pads} {incr i} {
+        delay_sink [$tap findITerm A] $::trunk_pad_buffer
+      }
       incr added $pads
     }
     incr count $added

@@ -24,8 +24,14 @@ if {[info exists groute_clock_balance] && $groute_clock_balance} {
   set ::balance_stage groute
   set ::balance_index [llength [[ord::get_db_block] getInsts]]
   global_route -start_incremental
+  # A level's clock.tcl may balance its own taps on the routes first
+  # (groute_tap_balance), and may narrow the leaf band for the routes.
+  if {[llength [info procs groute_tap_balance]]} {
+    puts "tap balance on the routes: [groute_tap_balance] buffers"
+  }
   set quantile [expr {[info exists groute_leaf_quantile] ? $groute_leaf_quantile : $cts_leaf_quantile}]
-  puts "leaf balance clk: [balance_leaves clk $cts_leaf_band $cts_leaf_rounds $quantile] buffers"
+  set band [expr {[info exists groute_leaf_band] ? $groute_leaf_band : $cts_leaf_band}]
+  puts "leaf balance clk: [balance_leaves clk $band $cts_leaf_rounds $quantile] buffers"
   if {[llength $::blocks]} {
     puts "block balance: [balance_blocks clk $cts_block_tolerance] buffers"
   }
