@@ -29,7 +29,11 @@ The hand-off was made at ``e2d3cac`` (``handoff/MANIFEST.txt``): there,
 ``make handoff`` found every file that a sign-off run recorded (RTL, bench,
 SDC, design files and the built layouts and views) as that run judged it,
 for both revisions, and read every hand-off SDC back in sta. The layouts
-were built at ``781c9a5``'s flow (``runs/clean-1231.rst``).
+were built at ``781c9a5``'s flow (``runs/clean-1231.rst``). They are the
+last finished layouts of both revisions: the flow changed after this
+release (``ef82897``, the top's clock taps balanced again on the global
+route), and no top has been laid out to its end with it
+(``runs/clean-0101.rst``). The shuffle revision's top is not signed off.
 
 What is signed off
 ------------------

@@ -709,3 +709,43 @@ run`` on the routed layout. Records of this pass are in first-pass.
      - 0, 420,993 um
      - 0 after the detailed route and each ECO round
      - 4,112.4 (sign-off)
+   * - ``clean-0101`` check partition, base (record: clean-0101)
+     - exu_check at ``4df400a``
+     - final, GDS, views; SIGNOFF PASS, 27 passed
+     - sign-off +10.6
+     - sign-off +17.1
+     - not read
+     - 0 (sign-off ``drc``)
+     - 1,659.8 (sign-off)
+   * - ``clean-0101`` check partition, shuffle (record: clean-0101)
+     - exu_check, shuffle revision, on the base's power-grid stage, at ``4df400a``
+     - final, GDS, views; SIGNOFF PASS, 27 passed, every figure that of ``clean-1231``
+     - sign-off +16.2
+     - sign-off +11.6
+     - not read
+     - 0 (sign-off ``drc``)
+     - 2,132.2 (sign-off)
+   * - ``clean-0101`` top, shuffle, first run (record: clean-0101)
+     - bomarea_exu, shuffle revision, at ``4df400a``, on the partitions' global-route views, in a scratch copy
+     - global route, stopped in its block balance
+     - groute -671.5 before repair (leaves 639.4 to 718.7 ps, 264 leaf buffers)
+     - not run
+     - not read
+     - not run
+     - not read
+   * - ``clean-0101`` top, shuffle, second run (record: clean-0101)
+     - as the first, with the scoreboard's registers fixed in the south strip and a tap balance on the routes that reset its target every round
+     - global route, stopped after its balance
+     - groute -2,789.6 before repair
+     - not run
+     - not read
+     - not run
+     - not read
+   * - ``clean-0101`` top, shuffle, third run (record: clean-0101)
+     - as the first, at ``ef82897``'s flow
+     - global route; detailed route not finished at the end of the session
+     - groute -671.5 before repair, -640.9 after the tap, leaf and block balance, -15.3 / -51.7 after repair; not routed
+     - not read
+     - 0, 461,051 um (global route)
+     - 1,540 after the second iteration of the detailed route (not finished)
+     - not read

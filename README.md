@@ -20,15 +20,29 @@ The picture is the routed base top of the build `clean-1231` at
 the middle, the top's strips along the south and west edges), drawn by the
 flow's image step.
 
-**Status: not signed off.** Every level of both revisions was laid out
-with the committed flow in one build, `clean-1231`, and signed off with
-`--record` (`runs/clean-1231.rst`). Every partition of both revisions
-ends in SIGNOFF PASS. The base top ends in SIGNOFF OPEN on one item, the
-IR drop at the lane pairs' supply pins, which stands in `signoff/pending`
-as a fault of the check's current model. The revision's top ends in
-SIGNOFF FAIL. On this layout it misses setup at SS by 160.2 ps and the
-slew limit on three pins (350.1 ps against 320 ps), and it has the same
-IR item. Both misses are listed with their cause.
+**Status: not signed off.** The last finished layouts of every level are
+those of the build `clean-1231`, built at `781c9a5` with the committed
+flow and signed off with `--record` (`runs/clean-1231.rst`); release 1.2
+hands them over. Every partition of both revisions ends in SIGNOFF PASS.
+The base top ends in SIGNOFF OPEN on one item, the IR drop at the lane
+pairs' supply pins, which stands in `signoff/pending` as a fault of the
+check's current model. The revision's top ends in SIGNOFF FAIL. On that
+layout it misses setup at SS by 160.2 ps and the slew limit on three pins
+(350.1 ps against 320 ps), and it has the same IR item. Both misses are
+listed with their cause.
+
+Since `ef82897` the top's clock taps are balanced again on the global
+route (`flow/bomarea_exu/clock.tcl`, `runs/clean-0101.rst`). On the
+revision's top the west strip's taps come 73 to 89 ps later on the routes
+than on the tree's estimate, which is where `clean-1231`'s revision top
+lost its setup. A layout of the revision's top with this flow, made on the
+partitions' global-route views in the build `clean-0101`, ended its global
+route at -15.3 ps at SS, against -166.7 ps on `clean-1231`; it was not
+finished, and neither were the lane pairs of that build. Both check
+partitions of `clean-0101` were built and signed off again (SIGNOFF PASS,
+their record checks passed against `clean-1231`). Neither top has been
+laid out and signed off with this flow, so both tops need a new layout and
+sign-off, and the figures below are `clean-1231`'s.
 
 The flow has a swap stage between the last ECO round and the final stage
 (`flow/lib/window.py`). It times each mode at each corner in a session of
